@@ -1,0 +1,226 @@
+Tagger plan
+===========
+
+The displaced-track jet tagger scores every jet of a collision event for
+displaced tracks, for the Level-1 track trigger correlator. One event arrives
+every 450 ns, which is 506 cycles of the 1.125 GHz core clock. The tagger takes
+two track streams from the track finder and one jet stream from the jet finder,
+writes each track into the sector engine that owns it (and its neighbour near a
+sector border), gathers the tracks inside each jet's cone, keeps the twelve
+most displaced, and scores them with a small INT8 network.
+
+The design has two levels in ASAP7: the top level ``djt_tagger`` and one
+hardened partition ``djt_engine``, placed eight times. What is seen at the
+ports and registers is given in the interface note (Interface of the
+displaced-track jet tagger). This plan gives the structure, the clocking, the
+floorplan and the budgets.
+
+Levels
+------
+
+========== ============== ============= ==================== =======================================
+Level      Module         Sign-off name Own cells (estimate) Macros
+========== ============== ============= ==================== =======================================
+top        ``djt_tagger`` ``tagger``    14,000               8 instances of ``djt_engine``
+partition  ``djt_engine`` ``engine``    27,000               4 ``fakeregfile_64x64``, 2 ``fakeram7_128x64``
+========== ============== ============= ==================== =======================================
+
+The engine has one parameter, ``LANES`` (MAC lanes, 8 or 16). The top passes
+no parameter to the engine.
+
+Clocks, resets and modes
+------------------------
+
+============ ============ ======== ======== ==========================================================
+Clock        Port         func     shift    Domain
+============ ============ ======== ======== ==========================================================
+``clk``      ``clk``      889 ps   10 ns    engines, ingress, broadcast, dispatch, merge, core half of the bridge
+``reg_clk``  ``reg_clk``  10 ns    10 ns    register port and its half of the bridge
+============ ============ ======== ======== ==========================================================
+
+The two clocks are asynchronous, and the register bridge is the only crossing.
+In ``shift`` the scan enable is held at 1 and both clocks run at 100 MHz.
+Capture is timed by ``func``.
+
+Each reset is asynchronous at its pin and is synchronized in its own domain by
+a two-flop ``djt_sync``, then acts synchronously, because the ASAP7 scan flop
+has no asynchronous reset. The synchronized core reset goes through three
+pipeline registers to the engines' ``rst_n`` pins, with the same depth to
+every engine, so that all engines leave reset in the same cycle and their slot
+counters agree. The hub leaves reset three cycles before the engines.
+
+Each reset is also synchronized into the other domain. The register half of
+the bridge is held in reset while either reset is asserted. The core half is
+held only by the core reset: after a register-domain reset it finishes the
+access that it has started and discards the response (Register bridge).
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper
+``djt_clock_gate``, with the test enable on ``scan_en``. Synchronizers are
+behind ``djt_sync``, and the SRAMs behind ``djt_bank_ram`` and
+``djt_weight_ram``.
+
+Top level
+---------
+
+Ingress and trim
+~~~~~~~~~~~~~~~~
+
+Each track port has a two-entry skid buffer, so ``trk*_ready`` comes from
+registers. The word at the head of each skid is admitted, dropped (while
+realigning) or held. The event gate keeps one busy bit and one event tag for
+each page parity, shared by both streams. The first word of event N on either
+stream sets the busy bit of N's parity, when it is clear, and records N. A word
+of event N is admitted while that bit is clear or holds N. The bit is cleared
+once a release toggle for that page has come from all eight engines. The gate
+never looks at a page's state, which reaches the ingress about eleven cycles
+late (design review R2).
+
+The trim stage cuts the admitted word to the engine word and adds sector,
+border bits and event bits, which gives the 72-bit broadcast word.
+
+Broadcast
+~~~~~~~~~
+
+Two 72-bit buses, one for each stream, run as valid-only pipelines to all
+eight engines. No ready returns along them: the engines take every beat, and
+flow control happens at the ingress, by event.
+
+================================= =====
+Stage                             Edge
+================================= =====
+skid buffer at the port           1
+trim register                     2
+spine register A                  3
+spine register B                  4
+channel register beside the pins  5
+engine input register             6
+bank write in the engine          7
+================================= =====
+
+Every engine sees a beat on the same edge. The limit is 8.
+
+Jet dispatch
+~~~~~~~~~~~~
+
+The jet port has a two-entry skid buffer. A jet goes to the engine of its
+sector. An end-of-event word is copied as a marker to all eight engines and
+needs a credit from each. The dispatcher keeps a credit count for each engine,
+which starts at 0 and is filled by the engine's ``jet_credit`` pulses after
+reset. The ingress and the dispatcher admit nothing until every engine has
+returned its 8 credits (design review R8). The jet bus runs to the channels as
+one 64-bit bus with one valid for each engine.
+
+Merge
+~~~~~
+
+Each engine sends a result only in its own slot and only against one of its
+two result credits, so results of two engines never meet, and the channels
+and the spine merge them with OR gates. The hub keeps one FIFO of 16 entries,
+two for each engine's credits, takes at most one result a cycle and therefore
+serves results oldest first. It compares the score with the sector's threshold
+and drives the tagged-jet output register. Each word that leaves returns a
+``score_credit`` to its engine.
+
+================================= =====
+Stage                             Edge
+================================= =====
+engine output register            0
+channel register                  1
+spine register                    2
+hub FIFO (bypassed when empty)    3
+threshold compare register        4
+output register (``tag_valid``)   5
+================================= =====
+
+Register bridge
+~~~~~~~~~~~~~~~
+
+The register half takes ``reg_req``, copies address and data into its own
+registers and raises a level request, which reaches the core half through
+``djt_sync``. The core half copies address and data when it sees the request,
+performs the access on the configuration bus, copies the read data into its
+own register and raises a level acknowledge. The register half sees it through
+``djt_sync``, pulses ``reg_ack`` with the copied read data and drops its
+request. The core half then drops its acknowledge. Both copies of the data are
+held stable while their level is high, so they cross as qualified data.
+
+The core half also drives a busy level, high from the request it takes until
+its acknowledge falls. After either reset, the register half takes a new
+request only when it sees busy low and the core out of reset (design review R5
+and the second review's case 4).
+
+The configuration bus runs in the spine as a 16-bit request bus in three
+beats (header with address, low data half, high data half), one receiver in
+each channel turning them back into the engines' parallel ``cfg_*`` pins. Read
+data and acknowledges come back merged by OR, since one access runs at a time.
+
+Engine
+------
+
+Bank write and pages
+~~~~~~~~~~~~~~~~~~~~
+
+A stream writes only its own two banks: stream 0 banks 0 and 1, stream 1 banks
+2 and 3. So the two streams never meet on one write port, even when they are in
+different events. The k-th track of stream s in page p is written to bank
+``2*s + k[0]`` at address ``{p, k[5:1]}``. Each page keeps a count of tracks for
+each stream (0 to 64), its event tag, the end-of-event flag of each stream and
+the truncation flag.
+
+A beat for page p while the page is free opens it (filling). An end-of-event
+beat of stream s sets that stream's flag and records the full tag; with both
+flags set the page is closed. A track for a page that is closed is dropped and
+counted; the event gate prevents it.
+
+Jet queue and page control
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The jet queue holds 8 entries of 64 bits. The entry at its head is handled so:
+
+- a jet whose event is a closed page's tag is gathered, and leaves the queue
+  when its gather starts;
+- a marker whose event is a closed page's tag leaves the queue once every
+  earlier gather has finished, frees the page and toggles its release bit;
+- a jet or marker older than every closed page is dropped and counted;
+- anything else waits.
+
+A marker therefore never frees a page that is still filling (second review,
+case 1).
+
+Gather
+~~~~~~
+
+A gather reads all four banks at one address a cycle, four tracks, for
+``max(ceil(n0/2), ceil(n1/2))`` cycles, with n0 and n1 the page's track
+counts, so a full page takes 32 cycles. The cone test is pipelined over three
+stages: wrap and subtract, square, add and compare.
+
+Sorter
+~~~~~~
+
+The sorter has four lanes, one for each bank. Each lane is a 12-entry
+insertion sorter that takes one track a cycle. After the gather, a merge takes
+the largest head of the four lanes each cycle, for 12 cycles, into the
+network's input register. Equal keys mean equal features, so the tie between
+them may be broken either way (second review, case 5).
+
+Network
+~~~~~~~
+
+With 16 lanes, lane n holds the accumulator of neuron n. In layer 1 the
+sequencer reads row i of both weight macros (128 bits, 16 weights) in each of
+60 cycles, and each lane adds ``W1[n][i] * x[i]``. Layer 2 reads rows 60 to 75
+in 16 cycles with the inputs ``h1[j]``. Layer 3 reads row 76 and sums the
+sixteen products ``W3[k] * h2[k]`` in an adder tree. With 8 lanes each lane
+holds two accumulators and reads one macro a cycle, which doubles the MAC
+cycles. The network takes a fixed number of cycles, a multiple of 8, so its
+result is ready in the engine's own slot. It starts only in its own slot.
+
+A configuration access to the weights is taken only while the network is idle.
+
+Result and configuration
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The result queue holds 2 entries and is bypassed when empty. The configuration
+slave holds the biases, shifts, cone radius and counters, and the weight hold
+register. It answers every access with one ``cfg_ack``.

@@ -1,0 +1,23 @@
+// Two-flop synchronizer for one level signal.
+module djt_sync #(
+  parameter bit RESET_VALUE = 1'b0
+) (
+  input  logic clk,
+  input  logic rst_n,          // synchronous, active low; tie high where none applies
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      meta <= RESET_VALUE;
+      q    <= RESET_VALUE;
+    end else begin
+      meta <= d;
+      q    <= meta;
+    end
+  end
+
+endmodule
