@@ -95,8 +95,8 @@ Bits      Field       Meaning
 [7:0]     ``nconst``  number of jet constituents
 ========= =========== ==================================================
 
-In an end-of-event word only ``eoe`` and ``event`` are read. The jet stream
-ends every event with one end-of-event word, also an event with no jets.
+In an end-of-event word only ``eoe`` and ``event`` are read, and the word
+goes to the engines as it came. The jet stream ends every event with one end-of-event word, also an event with no jets.
 
 Tagged-jet word
 ~~~~~~~~~~~~~~~
@@ -421,7 +421,7 @@ The broadcast word is the engine word with eight bits of routing above it:
 ========= ================ ======================================================
 Bits      Field            Meaning
 ========= ================ ======================================================
-[71]      ``eoe``          end-of-event beat; [7:0] then hold the full event tag and [63:8] are 0
+[71]      ``eoe``          end-of-event beat; [7:0] then hold the full event tag, and [68:8] are 0
 [70:69]   ``event[1:0]``   low bits of the event tag
 [68:66]   ``sector``       sector of the track
 [65]      ``up``           also for sector + 1
