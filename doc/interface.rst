@@ -326,10 +326,12 @@ Reset          Minimum low    What it clears
 synchronizers and the reset pipeline to the engines. The resets may be
 asserted together or apart, at any time, and in any order.
 
-While ``rst_n`` is low, and until the tagger is ready again (below),
-``trk0_ready``, ``trk1_ready`` and ``jet_ready`` are 0, ``tag_valid`` is 0 and
-``reg_ack`` is 0. While ``reg_rst_n`` is low, ``reg_ack`` is 0. Nothing is
-taken from a port in these cycles.
+From the fourth rising edge of ``clk`` after ``rst_n`` falls until the
+tagger is ready again (below), ``trk0_ready``, ``trk1_ready`` and
+``jet_ready`` are 0, ``tag_valid`` is 0 and ``reg_ack`` is 0. The same holds
+for ``reg_ack`` from the fourth rising edge of ``reg_clk`` after
+``reg_rst_n`` falls until it rises. The three edges before are the
+synchronizer's. Nothing is taken from a port in these cycles.
 
 After ``rst_n``
 ~~~~~~~~~~~~~~~
@@ -340,11 +342,13 @@ track and jet finders are not reset with the tagger, so after ``rst_n`` rises:
 1. The ready outputs stay 0 until every engine has left reset and returned its
    jet credits, at most 64 cycles after ``rst_n`` rises.
 2. Each of the three streams then drops words (ready 1) up to and including its
-   next end-of-event word. Words dropped here count in ``REALIGN_DROPS``.
+   next end-of-event word.
 3. The tagger then looks at the event tag of the next word of each stream and
    starts at the newest of the three (modulo 256, within 127). A stream whose
-   next event is older drops whole events until it reaches that event. Words
-   at the heads are held (ready 0) while the tagger waits for all three.
+   next event is older drops whole events until it reaches that event. Each
+   stream's skid buffer takes up to two words and then holds them (ready 0)
+   while the tagger waits for the heads of all three. Every word dropped in
+   steps 2 and 3 counts in ``REALIGN_DROPS``.
 4. ``STATUS[0]`` rises and normal operation starts with that event. Every jet
    of that and later events gives a tagged-jet word.
 
@@ -436,7 +440,8 @@ Every engine takes every end-of-event beat. The engine's flow control:
   and the engine returns one when the entry leaves the queue.
 - Results. The engine starts with 2 result credits. It sends a result only with
   a credit and only in its own slot, a cycle in which its cycle count since
-  reset, modulo 8, equals ``sector_id``. Every engine leaves reset in the same
+  reset, modulo 8, equals ``sector_id``. The count is 0 in the cycle after the
+  first rising edge at which the engine samples ``rst_n`` high. Every engine leaves reset in the same
   cycle, so two engines never send in one cycle. The top returns a credit for
   each result that leaves the tagger.
 - Configuration. One access at a time: ``cfg_valid`` is followed by exactly one

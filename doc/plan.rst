@@ -224,3 +224,14 @@ Result and configuration
 The result queue holds 2 entries and is bypassed when empty. The configuration
 slave holds the biases, shifts, cone radius and counters, and the weight hold
 register. It answers every access with one ``cfg_ack``.
+
+Throughput
+----------
+
+With 16 lanes the network takes a fixed 88 cycles from its start to the
+result, and the gather and sorter merge of the next jet (at most 32 plus 12
+cycles and the pipeline) overlap it, so a busy engine finishes a jet every 88
+cycles. The testbenches measure the largest interval between two results of
+sector 3 in the workload run, with full pages and a queue that never runs
+empty: 88 cycles at the top and in the engine alone, against the limit of
+253 cycles (two jets for each sector in each 506-cycle event).

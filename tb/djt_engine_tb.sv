@@ -1,0 +1,673 @@
+`timescale 1ns/1ps
+
+module djt_engine_tb;
+
+  // LIMITS
+  localparam int BEAT_DEPTH   = 8192;
+  localparam int JET_DEPTH    = 1024;
+  localparam int SCORE_DEPTH  = 1024;
+  localparam int CONFIG_DEPTH = 1024;
+  localparam int READ_DEPTH   = 256;
+  localparam int EVENT_DEPTH  = 256;
+  localparam int NEVER        = 32'h7fff_ffff;
+
+  localparam real SKEW_NS      = 0.05;   // bench inputs change this long after a clock edge
+  localparam int  RESET_CYCLES = 8;
+  localparam int  JET_CREDITS  = 8;
+  localparam int  RESULT_CREDITS = 2;
+  localparam int  PAGE_TRACKS  = 64;
+  localparam int  JET_LIMIT    = 253;
+  localparam int  STEADY_LEAD  = 260;    // a jet counts as queued when it was ready this long before
+  localparam int  CFG_TIMEOUT  = 2000;
+  localparam int  ERROR_LIMIT  = 20;
+
+  // PORTS
+  logic        clk   = 1'b0;
+  logic        rst_n = 1'b0;
+  logic [2:0]  sector_id = 3'd0;
+  logic [1:0]  bc_valid = 2'b00;
+  logic [71:0] bc_data [0:1];
+  wire  [1:0]  page_release;
+  logic        jet_valid = 1'b0;
+  logic [63:0] jet_data  = 64'h0;
+  wire         jet_credit;
+  wire         score_valid;
+  wire  [62:0] score_data;
+  logic        score_credit = 1'b0;
+  logic        cfg_valid = 1'b0;
+  logic        cfg_we    = 1'b0;
+  logic [9:0]  cfg_addr  = 10'h0;
+  logic [31:0] cfg_wdata = 32'h0;
+  wire         cfg_ack;
+  wire  [31:0] cfg_rdata;
+  logic        scan_en = 1'b0;
+  logic [3:0]  scan_in = 4'h0;
+  wire  [3:0]  scan_out;
+
+  djt_engine dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .sector_id    (sector_id),
+    .bc0_valid    (bc_valid[0]),
+    .bc0_data     (bc_data[0]),
+    .bc1_valid    (bc_valid[1]),
+    .bc1_data     (bc_data[1]),
+    .page_release (page_release),
+    .jet_valid    (jet_valid),
+    .jet_data     (jet_data),
+    .jet_credit   (jet_credit),
+    .score_valid  (score_valid),
+    .score_data   (score_data),
+    .score_credit (score_credit),
+    .cfg_valid    (cfg_valid),
+    .cfg_we       (cfg_we),
+    .cfg_addr     (cfg_addr),
+    .cfg_wdata    (cfg_wdata),
+    .cfg_ack      (cfg_ack),
+    .cfg_rdata    (cfg_rdata),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // RUN SETTINGS
+  string test_name = "basic";
+  string case_name = "mixed";
+  string case_dir  = "";
+  int    seed      = 1;
+  real   period_ns = 0.889;
+  real   watchdog_ns = 60000.0;
+
+  int    errors   = 0;
+  bit    finished = 1'b0;
+  bit    judging  = 1'b0;
+  int    cycle    = 0;
+  int    last_progress = 0;
+  int unsigned random_state = 32'h1234_5678;
+
+  // CASE FILES
+  logic [31:0] sizes [0:7];
+  logic [47:0] config_entry [0:CONFIG_DEPTH-1];
+  logic [47:0] readback_entry [0:READ_DEPTH-1];
+  logic [71:0] beat_file0 [0:BEAT_DEPTH-1];
+  logic [71:0] beat_file1 [0:BEAT_DEPTH-1];
+  logic [63:0] jet_word [0:JET_DEPTH-1];
+  logic [63:0] score_file [0:SCORE_DEPTH-1];
+
+  int config_count;
+  int readback_count;
+  int first_tag;
+  int sector;
+  int beat_length [0:1];
+  int jet_length;
+  int score_length;
+
+  logic [71:0] beat_word  [0:1][0:BEAT_DEPTH-1];
+  int          beat_event [0:1][0:BEAT_DEPTH-1];      // 1 is the case's first event
+  int          event_start [0:1][0:EVENT_DEPTH-1];
+  int          eoe_cycle  [0:1][0:EVENT_DEPTH-1];
+  int          jet_event  [0:JET_DEPTH-1];
+  int          jet_cycle  [0:JET_DEPTH-1];
+  int          score_jet  [0:SCORE_DEPTH-1];
+  int          score_event [0:SCORE_DEPTH-1];
+  int          score_cycle [0:SCORE_DEPTH-1];
+  int          event_total;
+
+  // TRAFFIC STATE
+  bit traffic_on = 1'b0;
+  int beat_ptr [0:1];
+  int jet_ptr;
+  int page_busy  [0:1];                                 // event in each page, 0 when free
+  logic [1:0] release_last = 2'b00;
+  bit release_known = 1'b0;
+  int jet_credits = 0;
+  int credit_pulses = 0;
+  int beat_stall = 0;                                   // percent of cycles without a beat
+  int jet_stall  = 0;
+  int credit_delay_max = 6;
+  int credit_due [0:SCORE_DEPTH-1];
+  int credit_count = 0;
+  int credit_next  = 0;
+  int outstanding  = 0;
+  int slot_count   = -1;
+
+  // SCOREBOARD
+  int score_ptr   = 0;                                  // next expected word
+  int score_first = 0;                                  // first word that must arrive
+  int score_after_reset = 0;
+  int start_event = 1;
+  int reset_old_ptr = 0;
+  bit cfg_busy = 1'b0;
+
+  // UTILITIES
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(next_random() % limit);
+  endfunction
+
+  task automatic finish_run();
+    if (finished) return;
+    finished = 1'b1;
+    $display("engine bench: test %s, case %s: %0d of %0d scores checked, %0d errors",
+             test_name, case_name, score_ptr - score_first, score_length - score_first, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic error(input string message);
+    if (finished) return;
+    errors++;
+    $display("ERROR at %.3f ns: %s", $realtime, message);
+    if (errors >= ERROR_LIMIT) finish_run();
+  endtask
+
+  // The caller stops here, so nothing runs on after the verdict
+  task automatic fatal(input string message);
+    errors++;
+    $display("ERROR at %.3f ns: %s", $realtime, message);
+    finish_run();
+    forever #1000.0;
+  endtask
+
+  function automatic bit engine_takes(input logic [71:0] beat);
+    int track_sector;
+    track_sector = int'(beat[68:66]);
+    if (track_sector == sector) return 1'b1;
+    if (beat[65] && ((track_sector + 1) % 8) == sector) return 1'b1;
+    if (beat[64] && ((track_sector + 7) % 8) == sector) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int event_of_tag(input logic [7:0] tag);
+    return int'(8'(tag - 8'(first_tag))) + 1;
+  endfunction
+
+  function automatic logic [31:0] configured(input logic [9:0] address, input logic [31:0] reset_value,
+                                             input logic [31:0] mask);
+    logic [31:0] value;
+    value = reset_value;
+    for (int c = 0; c < config_count; c++)
+      if (config_entry[c][41:32] == address) value = config_entry[c][31:0] & mask;
+    return value;
+  endfunction
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // CASE LOADING
+  task automatic load_case();
+    int key_jet [0:32767];
+    int event_number;
+    logic [63:0] word;
+
+    for (int i = 0; i < 8; i++) sizes[i] = 32'h0;
+    $readmemh({case_dir, "/esizes.hex"}, sizes);
+    config_count   = int'(sizes[0]);
+    beat_length[0] = int'(sizes[1]);
+    beat_length[1] = int'(sizes[2]);
+    jet_length     = int'(sizes[3]);
+    score_length   = int'(sizes[4]);
+    sector         = int'(sizes[5]);
+    first_tag      = int'(sizes[6]);
+    readback_count = int'(sizes[7]);
+    if (beat_length[0] == 0 || jet_length == 0 || score_length == 0)
+      fatal($sformatf("case %s: engine/esizes.hex is missing or empty", case_name));
+    if (config_count > CONFIG_DEPTH || readback_count > READ_DEPTH || beat_length[0] > BEAT_DEPTH ||
+        beat_length[1] > BEAT_DEPTH || jet_length > JET_DEPTH || score_length > SCORE_DEPTH || sector > 7)
+      fatal($sformatf("case %s is larger than the bench's arrays", case_name));
+    $readmemh({case_dir, "/ecfg.hex"}, config_entry);
+    $readmemh({case_dir, "/ereadback.hex"}, readback_entry);
+    $readmemh({case_dir, "/bc0.hex"}, beat_file0);
+    $readmemh({case_dir, "/bc1.hex"}, beat_file1);
+    $readmemh({case_dir, "/ejet.hex"}, jet_word);
+    $readmemh({case_dir, "/escore.hex"}, score_file);
+
+    // Events of the broadcast beats
+    for (int n = 0; n < EVENT_DEPTH; n++)
+      for (int s = 0; s < 2; s++) begin
+        event_start[s][n] = NEVER;
+        eoe_cycle[s][n] = NEVER;
+      end
+    event_total = 0;
+    for (int s = 0; s < 2; s++) begin
+      event_number = 1;
+      for (int i = 0; i < beat_length[s]; i++) begin
+        beat_word[s][i] = s == 0 ? beat_file0[i] : beat_file1[i];
+        if (event_number >= EVENT_DEPTH) fatal($sformatf("case %s: too many events", case_name));
+        beat_event[s][i] = event_number;
+        if (event_start[s][event_number] == NEVER) event_start[s][event_number] = i;
+        if (beat_word[s][i][70:69] != 2'(first_tag + event_number - 1))
+          fatal($sformatf("case %s: beat %0d of stream %0d has event bits %0d", case_name, i, s,
+                          beat_word[s][i][70:69]));
+        if (beat_word[s][i][71]) begin
+          if (event_of_tag(beat_word[s][i][7:0]) != event_number)
+            fatal($sformatf("case %s: end beat %0d of stream %0d carries tag %0d", case_name, i, s,
+                            beat_word[s][i][7:0]));
+          event_number++;
+        end
+      end
+      if (event_number - 1 > event_total) event_total = event_number - 1;
+    end
+
+    // Jets and the scores that they give
+    for (int i = 0; i < 32768; i++) key_jet[i] = -1;
+    for (int i = 0; i < jet_length; i++) begin
+      jet_event[i] = event_of_tag(jet_word[i][62:55]);
+      jet_cycle[i] = NEVER;
+      if (i > 0 && jet_event[i] < jet_event[i - 1])
+        fatal($sformatf("case %s: jet %0d is out of event order", case_name, i));
+      if (!jet_word[i][63]) begin
+        if (int'(jet_word[i][47:45]) != sector)
+          fatal($sformatf("case %s: jet %0d belongs to sector %0d", case_name, i, jet_word[i][47:45]));
+        key_jet[int'(jet_word[i][62:48])] = i;
+      end
+    end
+    for (int k = 0; k < score_length; k++) begin
+      word = score_file[k];
+      score_jet[k] = key_jet[int'(word[62:48])];
+      score_event[k] = event_of_tag(word[62:55]);
+      score_cycle[k] = NEVER;
+      if (score_jet[k] < 0) fatal($sformatf("case %s: score %h has no jet", case_name, word));
+      if (k > 0 && score_jet[k] < score_jet[k - 1])
+        fatal($sformatf("case %s: scores are not in jet order", case_name));
+    end
+  endtask
+
+  // BROADCAST, JET AND CREDIT DRIVERS
+  // The gate admits the first beat of an event only into a free page, as the top's ingress does.
+  function automatic bit beat_ready(input int stream);
+    int i;
+    int page;
+    i = beat_ptr[stream];
+    if (!traffic_on || i >= beat_length[stream]) return 1'b0;
+    page = int'(beat_word[stream][i][69]);
+    if (page_busy[page] != 0 && page_busy[page] != beat_event[stream][i]) return 1'b0;
+    if (beat_stall > 0 && random_below(100) < beat_stall) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  always @(posedge clk) begin : drivers
+    logic [1:0] toggled;
+    int i;
+
+    // Page releases
+    if (rst_n && release_known) begin
+      toggled = page_release ^ release_last;
+      for (int p = 0; p < 2; p++)
+        if (toggled[p]) begin
+          if (page_busy[p] == 0) error($sformatf("page %0d released while it holds no event", p));
+          page_busy[p] = 0;
+          last_progress = cycle;
+        end
+    end
+    release_last = page_release;
+
+    // Broadcast beats
+    for (int s = 0; s < 2; s++) begin
+      if (beat_ready(s)) begin
+        i = beat_ptr[s];
+        page_busy[int'(beat_word[s][i][69])] = beat_event[s][i];
+        if (beat_word[s][i][71]) eoe_cycle[s][beat_event[s][i]] = cycle;
+        bc_valid[s] <= 1'b1;
+        bc_data[s] <= beat_word[s][i];
+        beat_ptr[s] = i + 1;
+        last_progress = cycle;
+      end else begin
+        bc_valid[s] <= 1'b0;
+        bc_data[s] <= 72'h0;
+      end
+    end
+
+    // Jets and markers against credits
+    if (rst_n && jet_credit) begin
+      jet_credits++;
+      credit_pulses++;
+      if (jet_credits > JET_CREDITS) error("more than 8 jet credits");
+    end
+    if (traffic_on && jet_ptr < jet_length && jet_credits > 0 && !(jet_stall > 0 && random_below(100) < jet_stall)) begin
+      jet_valid <= 1'b1;
+      jet_data <= jet_word[jet_ptr];
+      jet_cycle[jet_ptr] = cycle;
+      jet_ptr++;
+      jet_credits--;
+      last_progress = cycle;
+    end else begin
+      jet_valid <= 1'b0;
+      jet_data <= 64'h0;
+    end
+
+    // Result credits, one pulse a cycle
+    if (credit_next < credit_count && credit_due[credit_next] <= cycle) begin
+      score_credit <= 1'b1;
+      credit_next++;
+      outstanding--;
+    end else begin
+      score_credit <= 1'b0;
+    end
+  end
+
+  // SCOREBOARD AND PORT CHECKS
+  task automatic take_score(input logic [62:0] word);
+    int k;
+    last_progress = cycle;
+    if (outstanding >= RESULT_CREDITS) error("score_valid without a result credit");
+    outstanding++;
+    credit_due[credit_count] = cycle + 1 + random_below(credit_delay_max);
+    credit_count++;
+
+    // Results of jets sent before a reset may still appear, in their old order
+    if (event_of_tag(word[62:55]) >= start_event && score_ptr < score_length) begin
+      k = score_ptr;
+      score_ptr++;
+    end else if (event_of_tag(word[62:55]) < start_event && reset_old_ptr < score_length &&
+                 score_event[reset_old_ptr] < start_event) begin
+      k = reset_old_ptr;
+      reset_old_ptr++;
+    end else begin
+      error($sformatf("unexpected score %h", word));
+      return;
+    end
+    score_cycle[k] = cycle;
+    if ({1'b0, word} !== score_file[k])
+      error($sformatf("score %0d (event %0d, index %0d): got %h, expected %h", k, word[62:55], word[54:48],
+                      {1'b0, word}, score_file[k]));
+  endtask
+
+  // Slot 0 is the cycle after the first edge that samples rst_n high.
+  always @(posedge clk) begin : monitor
+    cycle++;
+    if (judging && score_valid) begin
+      if (slot_count >= 0 && slot_count % 8 != sector)
+        error($sformatf("score_valid in slot %0d, not %0d", slot_count % 8, sector));
+      take_score(score_data);
+    end
+    if (!rst_n) slot_count = -1;
+    else slot_count++;
+    if (judging) begin
+      if (!cfg_ack && cfg_rdata != 32'h0) error($sformatf("cfg_rdata %h without cfg_ack", cfg_rdata));
+      if (cfg_ack && !cfg_busy) error("cfg_ack without an access");
+      if (cycle - last_progress > 30000) fatal("no progress for 30000 cycles");
+    end
+  end
+
+  // CONFIGURATION PORT
+  task automatic cfg_access(input logic write, input logic [9:0] address, input logic [31:0] data,
+                            output logic [31:0] rdata);
+    int waited;
+    @(posedge clk);
+    #(SKEW_NS);
+    cfg_busy = 1'b1;
+    cfg_valid = 1'b1;
+    cfg_we = write;
+    cfg_addr = address;
+    cfg_wdata = write ? data : 32'h0;
+    @(posedge clk);
+    #(SKEW_NS);
+    cfg_valid = 1'b0;
+    cfg_we = 1'b0;
+    cfg_addr = 10'h0;
+    cfg_wdata = 32'h0;
+    waited = 0;
+    forever begin
+      @(posedge clk);
+      if (cfg_ack) break;
+      waited++;
+      if (waited > CFG_TIMEOUT) fatal($sformatf("no cfg_ack for the access to %h", address));
+    end
+    rdata = cfg_rdata;
+    last_progress = cycle;
+    #(SKEW_NS);
+    cfg_busy = 1'b0;
+  endtask
+
+  task automatic cfg_write(input logic [9:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    cfg_access(1'b1, address, data, rdata);
+  endtask
+
+  task automatic cfg_check(input logic [9:0] address, input logic [31:0] expected);
+    logic [31:0] rdata;
+    cfg_access(1'b0, address, 32'h0, rdata);
+    if (rdata !== expected) error($sformatf("register %h reads %h, expected %h", address, rdata, expected));
+  endtask
+
+  task automatic load_config(input bit settings_only);
+    for (int c = 0; c < config_count; c++)
+      if (!settings_only || config_entry[c][41:32] >= 10'h200)
+        cfg_write(config_entry[c][41:32], config_entry[c][31:0]);
+  endtask
+
+  task automatic check_readback();
+    for (int r = 0; r < readback_count; r++) cfg_check(readback_entry[r][41:32], readback_entry[r][31:0]);
+  endtask
+
+  // RESET
+  task automatic engine_reset(input int cycles);
+    @(posedge clk);
+    #(SKEW_NS);
+    rst_n = 1'b0;
+    release_known = 1'b0;
+    wait_cycles(cycles);
+    #(SKEW_NS);
+    page_busy[0] = 0;
+    page_busy[1] = 0;
+    jet_credits = 0;
+    credit_pulses = 0;
+    credit_count = 0;
+    credit_next = 0;
+    outstanding = 0;
+    rst_n = 1'b1;
+    @(posedge clk);
+    release_known = 1'b1;
+  endtask
+
+  task automatic wait_credits();
+    wait_cycles(64);
+    if (credit_pulses != JET_CREDITS)
+      error($sformatf("%0d jet credits after reset, not %0d", credit_pulses, JET_CREDITS));
+  endtask
+
+  // COMPLETION
+  task automatic wait_done();
+    while (score_ptr < score_length) @(posedge clk);
+    wait_cycles(600);
+    if (beat_ptr[0] != beat_length[0] || beat_ptr[1] != beat_length[1] || jet_ptr != jet_length)
+      error("traffic was not all sent");
+    if (page_busy[0] != 0 || page_busy[1] != 0) error("a page was never released");
+    if (jet_credits != JET_CREDITS) error($sformatf("%0d jet credits back at the end, not %0d", jet_credits, JET_CREDITS));
+    if (outstanding != 0) error("result credits still outstanding at the end");
+  endtask
+
+  task automatic final_registers();
+    int drops;
+    int count [0:1];
+    drops = 0;
+    for (int s = 0; s < 2; s++) begin
+      count[s] = 0;
+      for (int i = 0; i < beat_length[s]; i++)
+        if (beat_event[s][i] >= start_event) begin
+          if (beat_word[s][i][71]) begin
+            if (count[s] > PAGE_TRACKS) drops += count[s] - PAGE_TRACKS;
+            count[s] = 0;
+          end else if (engine_takes(beat_word[s][i])) begin
+            count[s]++;
+          end
+        end
+    end
+    $display("expected counters: TRACK_DROPS %0d, JETS_SCORED %0d", drops, score_length - score_first);
+    cfg_check(10'h230, 32'(drops > 16'hFFFF ? 16'hFFFF : drops));
+    cfg_check(10'h231, 32'h0);
+    cfg_check(10'h232, 32'((score_length - score_first) & 16'hFFFF));
+  endtask
+
+  task automatic report_interval();
+    int lead;
+    int counted;
+    int worst;
+    counted = 0;
+    worst = 0;
+    for (int k = 0; k + 1 < score_length; k++) begin
+      lead = score_cycle[k] - STEADY_LEAD;
+      if (jet_cycle[score_jet[k + 1]] <= lead && eoe_cycle[0][score_event[k + 1]] <= lead &&
+          eoe_cycle[1][score_event[k + 1]] <= lead) begin
+        counted++;
+        if (score_cycle[k + 1] - score_cycle[k] > worst) worst = score_cycle[k + 1] - score_cycle[k];
+      end
+    end
+    $display("%0d results, %0d intervals with a full queue", score_length, counted);
+    if (counted * 2 < score_length) error("too few intervals with a full queue to measure");
+    $display("FIGURE jet_interval_cycles %0d", worst);
+    if (worst > JET_LIMIT) error($sformatf("jet interval %0d cycles exceeds %0d", worst, JET_LIMIT));
+  endtask
+
+  // TESTS
+  task automatic start_traffic();
+    traffic_on = 1'b1;
+  endtask
+
+  // Reads of configured registers while the network runs
+  task automatic busy_reads();
+    logic [9:0] address;
+    while (score_ptr < score_length) begin
+      case (random_below(4))
+        0: address = 10'h200 + 10'(random_below(16));
+        1: address = 10'h221;
+        2: address = 10'h222;
+        default: address = 10'(random_below(77) << 1) | 10'(random_below(2)) | 10'(random_below(2) << 8);
+      endcase
+      if (address < 10'h200) cfg_check(address, configured(address, 32'h0, 32'hFFFF_FFFF));
+      else if (address == 10'h222) cfg_check(address, configured(address, 32'd65536, 32'h1F_FFFF));
+      else if (address == 10'h221) cfg_check(address, configured(address, 32'h0, 32'hFFF));
+      else cfg_check(address, configured(address, 32'h0, 32'hFFFF));
+      wait_cycles(random_below(40));
+    end
+  endtask
+
+  task automatic test_reset();
+    int reset_event;
+    int restart;
+
+    start_traffic();
+    reset_event = 5 + random_below(4);
+    while (beat_ptr[0] < event_start[0][reset_event] + (event_start[0][reset_event + 1] - event_start[0][reset_event]) / 2)
+      @(posedge clk);
+
+    // Stop every driver, then find the first event that nothing has been sent of
+    traffic_on = 1'b0;
+    restart = 1;
+    for (int s = 0; s < 2; s++)
+      if (beat_ptr[s] > 0 && beat_event[s][beat_ptr[s] - 1] + 1 > restart) restart = beat_event[s][beat_ptr[s] - 1] + 1;
+    if (jet_ptr > 0 && jet_event[jet_ptr - 1] + 1 > restart) restart = jet_event[jet_ptr - 1] + 1;
+    if (restart + 3 > event_total) fatal("fewer than three events after the reset");
+    $display("engine reset at %.3f ns in event %0d; restart at event %0d", $realtime, reset_event, restart);
+    engine_reset(RESET_CYCLES);
+    start_event = restart;
+    score_first = 0;
+    while (score_first < score_length && score_event[score_first] < restart) score_first++;
+    if (score_ptr > score_first) error("scores of the restart events arrived before the reset");
+    reset_old_ptr = score_ptr;
+    score_ptr = score_first;
+    wait_credits();
+
+    // Registers at their reset values, weights kept
+    cfg_check(10'h200, 32'h0);
+    cfg_check(10'h20F, 32'h0);
+    cfg_check(10'h210, 32'h0);
+    cfg_check(10'h220, 32'h0);
+    cfg_check(10'h221, 32'h0);
+    cfg_check(10'h222, 32'd65536);
+    cfg_check(10'h230, 32'h0);
+    cfg_check(10'h231, 32'h0);
+    cfg_check(10'h232, 32'h0);
+    cfg_check(10'h101, configured(10'h101, 32'h0, 32'hFFFF_FFFF));
+    load_config(1'b1);
+
+    beat_ptr[0] = event_start[0][restart];
+    beat_ptr[1] = event_start[1][restart];
+    jet_ptr = 0;
+    while (jet_ptr < jet_length && jet_event[jet_ptr] < restart) jet_ptr++;
+    start_traffic();
+    wait_done();
+  endtask
+
+  // MAIN
+  initial begin : main
+    int high_ps;
+    for (int s = 0; s < 2; s++) begin
+      bc_data[s] = 72'h0;
+      beat_ptr[s] = 0;
+      page_busy[s] = 0;
+    end
+    jet_ptr = 0;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
+    case_dir = {"tests/cases/", case_name, "/engine"};
+    high_ps = int'($floor(period_ns * 500.0));
+    fork
+      forever begin
+        #(period_ns - high_ps / 1000.0) clk = 1'b1;
+        #(high_ps / 1000.0) clk = 1'b0;
+      end
+      begin
+        #(watchdog_ns);
+        fatal($sformatf("watchdog: the run is not done after %.0f ns", watchdog_ns));
+      end
+    join_none
+
+    load_case();
+    sector_id = 3'(sector);
+    $display("engine bench: test %s, case %s, seed %0d, sector %0d, %0d events, %0d scores",
+             test_name, case_name, seed, sector, event_total, score_length);
+    if (test_name == "stalls") begin
+      beat_stall = 30;
+      jet_stall = 50;
+      credit_delay_max = 300;
+    end
+
+    wait_cycles(2 * RESET_CYCLES);
+    #(SKEW_NS);
+    rst_n = 1'b1;
+    @(posedge clk);
+    release_known = 1'b1;
+    judging = 1'b1;
+    wait_credits();
+    load_config(1'b0);
+    check_readback();
+
+    case (test_name)
+      "workload": begin
+        start_traffic();
+        wait_done();
+        report_interval();
+      end
+      "basic", "stalls", "weights", "ties": begin
+        start_traffic();
+        wait_done();
+      end
+      "slots": begin
+        start_traffic();
+        busy_reads();
+        wait_done();
+      end
+      "reset": test_reset();
+      default: fatal($sformatf("unknown test %s", test_name));
+    endcase
+    if (reset_old_ptr > score_first) error("old scores overlap the restart");
+    final_registers();
+    finish_run();
+  end
+
+endmodule
