@@ -407,7 +407,7 @@ Port                     Dir   Meaning
 ``jet_data[63:0]``       in    jet word; ``eoe`` = 1 is a marker
 ``jet_credit``           out   one-cycle pulse for each jet queue entry that becomes free
 ``score_valid``          out   result beat
-``score_data[62:0]``     out   bits [62:0] of the tagged-jet word
+``score_data[62:0]``     out   bits [62:0] of the tagged-jet word while ``score_valid`` is 1, else 0
 ``score_credit``         in    one-cycle pulse for each result that the top has passed on
 ``cfg_valid``            in    one-cycle pulse that starts a register access
 ``cfg_we``               in    1 for a write

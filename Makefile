@@ -1,0 +1,116 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+NUM_THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD := build
+LIB_DIR := $(BUILD)/lib
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
+YOSYS := yosys
+
+export PLATFORM_DIR LIB_DIR NUM_THREADS
+
+.PHONY: all engine engine-synth engine-floorplan engine-pdn engine-place engine-views engine-check engine-image engine-ci ci clean-engine FORCE
+all: engine-place
+
+# LIBERTY
+# The kit ships most Liberty gzipped; both corners are unpacked into build/ for the tools.
+LIB_GZ := $(wildcard $(foreach vt,L R SL,$(foreach corner,SS FF,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_$(corner)_nldm_2[12]????.lib.gz)))
+LIBS := $(patsubst $(PLATFORM_DIR)/lib/NLDM/%.gz,$(LIB_DIR)/%,$(LIB_GZ))
+
+$(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	@zcat $< > $@.tmp && mv $@.tmp $@
+
+# CONTENT STAMPS
+# A stamp holds the digest of a stage's inputs and settings, and is rewritten only when
+# that digest changes, so a stage reruns on new content and never on a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(filter-out FORCE,$^); echo '$(1)'; yosys -V; openroad -version; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# Runs one stage, with its log and its time in seconds.
+define run_stage
+	@mkdir -p $(@D)/logs
+	@echo "$(2) $(1)"
+	@start=$$(date +%s); \
+	( $(3) ) > $(@D)/logs/$(1).log 2>&1 || { tail -n 30 $(@D)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start ))" >> $(@D)/logs/times.txt
+endef
+
+# ENGINE
+ENGINE := $(BUILD)/engine
+ENGINE_RTL = $(sort $(wildcard rtl/common/*.sv rtl/engine/*.sv))
+ENGINE_SDC := constraints/engine/flow.sdc constraints/engine/func.sdc constraints/engine/shift.sdc
+ENGINE_CONFIG := flow/engine/config.tcl
+ENGINE_ENV = LEVEL=engine STAGE_DIR=$(ENGINE)
+
+engine: engine-place
+engine-synth: $(ENGINE)/synth.v
+engine-floorplan: $(ENGINE)/floorplan.odb
+engine-pdn: $(ENGINE)/pdn.odb
+engine-place: $(ENGINE)/placed.odb
+engine-views: $(ENGINE)/djt_engine.lef $(ENGINE)/djt_engine_slow.lib $(ENGINE)/djt_engine_fast.lib
+engine-check: $(ENGINE)/check_floorplan.txt
+engine-image: $(ENGINE)/placed.png
+engine-ci: engine-place engine-check
+
+# Other levels add their own prerequisites to ci.
+ci: engine-ci
+
+$(ENGINE)/synth.stamp: $(ENGINE_RTL) $(ENGINE_CONFIG) flow/common/synth.tcl $(LIB_GZ) FORCE
+	$(call stamp,$(NUM_THREADS))
+
+$(ENGINE)/synth.v: $(ENGINE)/synth.stamp | $(LIBS)
+	$(call run_stage,synth,yosys,$(ENGINE_ENV) $(YOSYS) -c flow/common/synth.tcl)
+
+$(ENGINE)/floorplan.stamp: $(ENGINE)/synth.v $(ENGINE_SDC) $(ENGINE_CONFIG) flow/common/load.tcl flow/common/floorplan.tcl \
+		flow/engine/floorplan.tcl flow/engine/macros.tcl flow/engine/pins.tcl FORCE
+	$(call stamp,$(NUM_THREADS))
+
+$(ENGINE)/floorplan.odb: $(ENGINE)/floorplan.stamp | $(LIBS)
+	$(call run_stage,floorplan,openroad,$(ENGINE_ENV) $(OPENROAD) flow/common/floorplan.tcl)
+
+$(ENGINE)/pdn.stamp: $(ENGINE)/floorplan.odb $(ENGINE_CONFIG) flow/common/load.tcl flow/common/pdn.tcl flow/engine/pdn.tcl FORCE
+	$(call stamp,$(NUM_THREADS))
+
+$(ENGINE)/pdn.odb: $(ENGINE)/pdn.stamp | $(LIBS)
+	$(call run_stage,pdn,openroad,$(ENGINE_ENV) $(OPENROAD) flow/common/pdn.tcl)
+
+$(ENGINE)/place.stamp: $(ENGINE)/pdn.odb $(ENGINE_SDC) $(ENGINE_CONFIG) flow/common/load.tcl flow/common/place.tcl FORCE
+	$(call stamp,$(NUM_THREADS))
+
+$(ENGINE)/placed.odb: $(ENGINE)/place.stamp | $(LIBS)
+	$(call run_stage,place,openroad,$(ENGINE_ENV) $(OPENROAD) flow/common/place.tcl)
+
+$(ENGINE)/views.stamp: $(ENGINE)/placed.odb $(ENGINE_SDC) $(ENGINE_CONFIG) flow/common/load.tcl flow/common/views.tcl FORCE
+	$(call stamp,$(NUM_THREADS))
+
+# One corner a session: with both loaded, the fast model takes the slow clock-to-output.
+$(ENGINE)/djt_engine_slow.lib $(ENGINE)/djt_engine.lef &: $(ENGINE)/views.stamp | $(LIBS)
+	$(call run_stage,views_slow,openroad,$(ENGINE_ENV) CORNER=slow $(OPENROAD) flow/common/views.tcl)
+
+$(ENGINE)/djt_engine_fast.lib: $(ENGINE)/views.stamp | $(LIBS)
+	$(call run_stage,views_fast,openroad,$(ENGINE_ENV) CORNER=fast $(OPENROAD) flow/common/views.tcl)
+
+$(ENGINE)/check.stamp: $(ENGINE)/placed.odb $(ENGINE_CONFIG) scripts/check_floorplan.tcl FORCE
+	$(call stamp,)
+
+$(ENGINE)/check_floorplan.txt: $(ENGINE)/check.stamp | $(LIBS)
+	$(call run_stage,check_floorplan,openroad,$(ENGINE_ENV) $(OPENROAD) scripts/check_floorplan.tcl)
+
+$(ENGINE)/image.stamp: $(ENGINE)/placed.odb flow/common/image.tcl flow/common/image.py FORCE
+	$(call stamp,)
+
+$(ENGINE)/placed.png: $(ENGINE)/image.stamp
+	$(call run_stage,image,klayout,$(ENGINE_ENV) $(OPENROAD) flow/common/image.tcl && $(ENGINE_ENV) klayout -zz -r flow/common/image.py)
+
+clean-engine:
+	rm -rf $(ENGINE)
+
+-include flow/tagger.mk

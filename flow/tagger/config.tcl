@@ -1,0 +1,77 @@
+set design djt_tagger
+set rtl_files [concat [lsort [glob rtl/common/*.sv]] [lsort [glob rtl/tagger/*.sv]]]
+set flow_sdc constraints/tagger/flow.sdc
+set clock_period 889                     ;# ps
+
+# SYNTHESIS
+set vt_order {L R}                       ;# the first gives the flops
+set tie_cells {high {TIEHIx1_ASAP7_75t_L H} low {TIELOx1_ASAP7_75t_L L}}
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
+set scan_twins {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1
+  DFFLQNx2 SDFLx2
+  DFFLQNx3 SDFLx3
+}
+set scan_enable scan_en
+set abc_delay_target 600                 ;# ps of logic between registers; wire takes the rest
+set engine_master djt_engine
+
+# Blocks that keep their boundary until mapping, so that every cell carries its block's name
+# and can be fenced by it.
+set blocks {
+  u_ingress_0 u_ingress_1 u_event_gate u_trim_0 u_trim_1 u_realign
+  u_spine_a u_spine_b_1 u_spine_b_2 u_spine_b_3
+  u_channel_1 u_channel_2 u_channel_3
+  u_hub u_bridge_reg
+}
+
+# FLOORPLAN
+set channel_limit 12.0                   ;# um, every channel between engines and the west strip
+set engine_halo 0.54                     ;# keep-out for rows around each engine
+set back_gap 1.08                        ;# between the backs of two engines
+set hub_utilization 0.50                 ;# hub cells over hub rows
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set min_layer M2
+set max_layer M7
+set edge_pin_layers {M4 M6}              ;# west and notch edges
+set edge_pin_pitch 0.384                 ;# um from one pin to the next on one layer
+set south_pin_layer M7
+set south_pin_tracks 2                   ;# M7 tracks from one pin to the next
+
+# Engine rows, west to east, with the orientation that turns the pin edge to its channel
+set engine_rows {
+  upper {u_engine_0 R0 u_engine_1 MY}
+  lower {u_engine_2 R0 u_engine_3 MY u_engine_4 R0 u_engine_5 MY u_engine_6 R0 u_engine_7 MY}
+}
+
+# Fences: region name, then the blocks placed in it
+set fences {
+  strip   {u_ingress_0 u_ingress_1 u_event_gate u_trim_0 u_trim_1 u_realign}
+  spine_a {u_spine_a}
+  mouth_1 {u_spine_b_1}
+  mouth_2 {u_spine_b_2}
+  mouth_3 {u_spine_b_3}
+  channel_1 {u_channel_1}
+  channel_2 {u_channel_2}
+  channel_3 {u_channel_3}
+  hub     {u_hub u_bridge_reg}
+}
+set mouth_width 24.0                     ;# um of spine on each side of a channel for its B stage
+
+# POWER
+set strap_m3 {width 0.090 pitch 5.4 offset 1.35}
+set strap_m7 {width 0.544 pitch 10.8 offset 2.7}
+set band_m4 {width 0.216 inset 0.27}     ;# supply band in the halo along each edge of the spine
+set strap_m8 {width 1.6 pitch 8.0 offset 2.0}
+set strap_m9 {width 1.6 pitch 8.0 offset 2.0}
+set bump_pitch 40.0                      ;# um between bumps of one rail
+set bump_size 16.0
+set feed_step 4.0                        ;# um between feed points along a strap under a pad
+set weight_height 0.5                    ;# weight macros: middle of the engine's back edge, as a fraction of its height
+
+# PLACEMENT
+set place_density 0.60
