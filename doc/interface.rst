@@ -328,10 +328,9 @@ asserted together or apart, at any time, and in any order.
 
 From the fourth rising edge of ``clk`` after ``rst_n`` falls until the
 tagger is ready again (below), ``trk0_ready``, ``trk1_ready`` and
-``jet_ready`` are 0, ``tag_valid`` is 0 and ``reg_ack`` is 0. The same holds
-for ``reg_ack`` from the fourth rising edge of ``reg_clk`` after
-``reg_rst_n`` falls until it rises. The three edges before are the
-synchronizer's. Nothing is taken from a port in these cycles.
+``jet_ready`` are 0 and ``tag_valid`` is 0. From the fourth rising edge of
+``reg_clk`` after either reset pin falls until the register half is ready
+again, ``reg_ack`` is 0. The three edges before are the synchronizer's. Nothing is taken from a port in these cycles.
 
 After ``rst_n``
 ~~~~~~~~~~~~~~~

@@ -13,7 +13,8 @@ TAGGER_VIEWS = $(ENGINE_LEF) $(ENGINE_LIB_SLOW) $(ENGINE_LIB_FAST)
 TAGGER_ENV = STAGE_DIR=$(TAGGER) ENGINE_LEF=$(ENGINE_LEF) ENGINE_LIB_SLOW=$(ENGINE_LIB_SLOW) \
 	ENGINE_LIB_FAST=$(ENGINE_LIB_FAST)
 
-.PHONY: tagger tagger-synth tagger-floorplan tagger-pdn tagger-place tagger-check tagger-image tagger-ci clean-tagger
+.PHONY: tagger tagger-synth tagger-floorplan tagger-pdn tagger-place tagger-check tagger-image tagger-bumps tagger-ci \
+	clean-tagger
 
 tagger: tagger-place
 tagger-synth: $(TAGGER)/synth.v
@@ -24,6 +25,10 @@ tagger-check: $(TAGGER)/check_floorplan.txt
 tagger-image: runs/tagger_placed.png
 tagger-ci: tagger-place tagger-check
 
+# The feed points are committed for the sign-off configuration; the check holds them to the grid.
+tagger-bumps: $(TAGGER)/pdn.odb
+	cp $(TAGGER)/power_sources.toml flow/tagger/power_sources.toml
+
 $(TAGGER)/synth.stamp: $(TAGGER_RTL) $(TAGGER_CONFIG) flow/tagger/synth.tcl $(ENGINE_LIB_SLOW) $(LIBS) FORCE
 	$(call stamp,$(NUM_THREADS))
 
@@ -31,13 +36,13 @@ $(TAGGER)/synth.v: $(TAGGER)/synth.stamp
 	$(call run_stage,synth,yosys,$(TAGGER_ENV) $(YOSYS) -c flow/tagger/synth.tcl)
 
 $(TAGGER)/floorplan.stamp: $(TAGGER)/synth.v $(TAGGER_SDC) $(TAGGER_LOAD) $(TAGGER_VIEWS) flow/tagger/floorplan.tcl \
-		flow/tagger/pins.tcl flow/tagger/fences.tcl flow/tagger/spine_load.tcl FORCE
+		flow/tagger/pins.tcl flow/tagger/fences.tcl FORCE
 	$(call stamp,$(NUM_THREADS))
 
 $(TAGGER)/floorplan.odb: $(TAGGER)/floorplan.stamp
 	$(call run_stage,floorplan,openroad,$(TAGGER_ENV) $(OPENROAD) flow/tagger/floorplan.tcl)
 
-$(TAGGER)/pdn.stamp: $(TAGGER)/floorplan.odb $(TAGGER_LOAD) flow/tagger/pdn.tcl flow/tagger/bumps.tcl FORCE
+$(TAGGER)/pdn.stamp: $(TAGGER)/floorplan.odb $(TAGGER_LOAD) flow/tagger/pdn.tcl flow/tagger/bumps.tcl flow/tagger/spine_load.tcl FORCE
 	$(call stamp,$(NUM_THREADS))
 
 $(TAGGER)/pdn.odb: $(TAGGER)/pdn.stamp
@@ -56,10 +61,15 @@ $(TAGGER)/check.stamp: $(TAGGER)/placed.odb $(TAGGER_LOAD) flow/tagger/spine_loa
 $(TAGGER)/check_floorplan.txt: $(TAGGER)/check.stamp
 	$(call run_stage,check_floorplan,openroad,$(TAGGER_ENV) $(OPENROAD) scripts/check_tagger_floorplan.tcl)
 
-# The picture needs the GUI, which runs here without a display.
-runs/tagger_placed.png: $(TAGGER)/placed.odb flow/tagger/config.tcl flow/tagger/image.tcl
-	$(TAGGER_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/tagger/image.tcl \
-		> $(TAGGER)/logs/image.log 2>&1
+# The picture is drawn by the common scripts, which render the placed shapes in KLayout.
+$(TAGGER)/image.stamp: $(TAGGER)/placed.odb flow/common/image.tcl flow/common/image.py FORCE
+	$(call stamp,)
+
+$(TAGGER)/placed.png: $(TAGGER)/image.stamp
+	$(call run_stage,image,klayout,$(TAGGER_ENV) $(OPENROAD) flow/common/image.tcl && $(TAGGER_ENV) klayout -zz -r flow/common/image.py)
+
+runs/tagger_placed.png: $(TAGGER)/placed.png
+	cp $< $@
 
 clean-tagger:
 	rm -rf $(TAGGER)

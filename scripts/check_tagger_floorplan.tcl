@@ -118,8 +118,8 @@ foreach bterm [$block getBTerms] {
     dict lappend misplaced [expr {[string match trk* $name] ? "west" : [string match jet_* $name] ? "notch" : "south"}] $name
     continue
   }
-  set box [[lindex [[lindex $pins 0] getBoxes] 0] getBox]
-  set layer [[[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer] getName]
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
   set x0 [to_um [$box xMin]]
   set y0 [to_um [$box yMin]]
   set x1 [to_um [$box xMax]]

@@ -21,7 +21,7 @@ module djt_tagger_tb;
 
   // Both resets pass a two-flop synchronizer before they act, so a port is judged
   // from the fifth edge after its reset pin falls.
-  localparam int SYNC_EDGES = 4;
+  localparam int SYNC_EDGES = 3;
 
   localparam int TAG_HIGH   = 0;
   localparam int TAG_LOW    = 1;

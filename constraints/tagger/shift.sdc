@@ -55,20 +55,24 @@ set_output_delay {*}$register -max 4000 $register_out
 set_output_delay {*}$register -min 0 $register_out
 
 # RESETS
+set resets [get_ports {rst_n reg_rst_n}]
+
 # Both reset pins are asynchronous. Each feeds its synchronizer and also clears the port
 # handshakes directly. A reset is held low for at least 40 ns, so one register-clock period
 # bounds these paths with room to spare, and keeps them timed without a clock.
-# Their hold is not timed, because the pins can change at any time.
-set resets [get_ports {rst_n reg_rst_n}]
 set_max_delay $reg_period -from $resets -ignore_clock_latency
+
+# The reset pins can change at any time, so their hold is not timed.
 set_false_path -hold -from $resets
 
 # CLOCK CROSSINGS
 # The register bridge is the only crossing, and its levels pass through two-flop
 # synchronizers. One period bounds every crossing wire.
 set_max_delay $core_period -from [get_clocks clk] -to [get_clocks reg_clk] -ignore_clock_latency
+# The same bound from the register side to the core side.
 set_max_delay $core_period -from [get_clocks reg_clk] -to [get_clocks clk] -ignore_clock_latency
 
 # Hold between the two clocks has no meaning, since their edges have no fixed relation.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+# The same from the register side to the core side.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

@@ -139,7 +139,5 @@ puts $fh "spine [format %.3f $spine_y0] to [format %.3f $spine_y1]: [format %.3f
 puts $fh "west strip [format %.3f [lindex [dict get $boxes [lindex [lindex [engine_rows $boxes] 0] 2 0]] 0]] um"
 close $fh
 
-source flow/tagger/spine_load.tcl
-spine_load $out/reports/spine_load.txt
 
 write_db $out/floorplan.odb

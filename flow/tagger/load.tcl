@@ -48,7 +48,16 @@ proc set_flow_options {} {
 
 proc report_stage {name} {
   global out
+  set cells 0
+  set area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    incr cells
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
   set fh [open $out/reports/$name.txt w]
+  puts $fh "top cells $cells, [format %.1f [expr {$area / pow([[ord::get_db_block] getDbUnitsPerMicron], 2)}]] um2 (no taps, no engines)"
   puts $fh "setup wns [sta::format_time [sta::worst_slack_cmd max] 1] ps"
   puts $fh "setup tns [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
   puts $fh "hold wns [sta::format_time [sta::worst_slack_cmd min] 1] ps"

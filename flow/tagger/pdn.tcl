@@ -84,6 +84,11 @@ foreach net {VDD VSS} {
 }
 puts "removed $removed shapes of rail stacks inside the spine"
 
+# SPINE LOAD
+# Counted before placement, against the tracks that the grid leaves free.
+source flow/tagger/spine_load.tcl
+spine_load $out/reports/spine_load.txt
+
 # BUMP FEED POINTS
 source flow/tagger/bumps.tcl
 write_bump_sources $out/power_sources.toml

@@ -97,14 +97,23 @@ place_edge_pins $stream1 [lindex $die_box 0] 1 [expr {$spine_middle + 1.0}]
 place_edge_pins [port_names {jet_valid jet_ready jet_data*}] $notch_x0 -1 [expr {$notch_y0 + 2.0}]
 
 # SOUTH EDGE
-# Centred under the hub, clocks and resets in the middle.
+# Centred under the hub, and kept over the engine below it so that every net crosses that
+# engine alone.
 set south [port_names {tag_valid tag_ready tag_data* clk rst_n reg_clk reg_rst_n reg_req reg_we reg_addr* \
   reg_wdata* reg_ack reg_rdata* scan_en scan_in* scan_out*}]
 set hub_west [lindex [dict get $boxes [lindex [dict get $engine_rows upper] end-1]] 2]
 set hub_middle [expr {($hub_west + $notch_x0) / 2}]
+foreach {name orient} [dict get $engine_rows lower] {
+  lassign [dict get $boxes $name] x0 y0 x1
+  if {$hub_middle >= $x0 && $hub_middle <= $x1} {
+    set below [list $x0 $x1]
+  }
+}
 lassign [track_pattern $south_pin_layer x] origin step
 set span [expr {[llength $south] * $south_pin_tracks * $step * 1.15}]
-set slots [south_slots [expr {$hub_middle - $span / 2}] [llength $south]]
+set start [expr {max($hub_middle - $span / 2, [lindex $below 0] + 1.0)}]
+set start [expr {min($start, [lindex $below 1] - 1.0 - $span)}]
+set slots [south_slots $start [llength $south]]
 set width [to_um [[[ord::get_db_tech] findLayer $south_pin_layer] getWidth]]
 foreach name $south x $slots {
   place_pin -pin_name $name -layer $south_pin_layer -location [list $x [expr {[lindex $die_box 1] + 0.12}]] \

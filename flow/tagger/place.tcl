@@ -61,13 +61,16 @@ proc net_length_at {inst x y} {
 proc move_off_engines {} {
   global engine_master engine_halo
   set block [ord::get_db_block]
-  set core [$block getCoreArea]
   set halo [to_dbu $engine_halo]
   set engines {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $engine_master} {
       lappend engines [$inst getBBox]
     }
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    lappend rows [$row getBBox]
   }
   set moved 0
   foreach inst [$block getInsts] {
@@ -84,7 +87,14 @@ proc move_off_engines {} {
       set best {}
       foreach {x y} [list [expr {$x0 - $width}] [$box yMin] $x1 [$box yMin] \
           [$box xMin] [expr {$y0 - $height}] [$box xMin] $y1] {
-        if {$x < [$core xMin] || $x + $width > [$core xMax] || $y < [$core yMin] || $y + $height > [$core yMax]} continue
+        set on_row 0
+        foreach row $rows {
+          if {$x >= [$row xMin] && $x + $width <= [$row xMax] && $y + $height / 2 >= [$row yMin] && $y + $height / 2 <= [$row yMax]} {
+            set on_row 1
+            break
+          }
+        }
+        if {!$on_row} continue
         set cost [net_length_at $inst [expr {$x + $width / 2}] [expr {$y + $height / 2}]]
         if {![llength $best] || $cost < [lindex $best 0]} {
           set best [list $cost $x $y]
@@ -124,7 +134,8 @@ move_off_engines
 join_fences
 
 # LEGALIZATION
-detailed_placement
+# Fenced cells can start up to a fence's length from a free site.
+detailed_placement -max_displacement {100 100}
 check_placement -verbose
 estimate_parasitics -placement
 
@@ -133,7 +144,7 @@ puts "time [clock seconds]"
 repair_timing -setup -skip_pin_swap
 move_off_engines
 join_fences
-detailed_placement
+detailed_placement -max_displacement {100 100}
 check_placement -verbose
 estimate_parasitics -placement
 
@@ -141,5 +152,4 @@ estimate_parasitics -placement
 puts "time [clock seconds]"
 report_stage placed
 spine_load $out/reports/spine_load_placed.txt 1
-report_design_area > $out/reports/placed_area.txt
 write_db $out/placed.odb

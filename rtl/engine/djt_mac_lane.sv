@@ -4,10 +4,10 @@ module djt_mac_lane #(
 ) (
   input  logic                    clk,
   input  logic [7:0]              weight,
-  input  logic [7:0]              operand,     // broadcast input, loaded with the weight
-  input  logic [PASSES-1:0]       own_select,  // layer 3: load the lane's own activation instead
+  input  logic [7:0]              operand,
+  input  logic [PASSES-1:0]       own_select,  // next cycle, layer 3: multiply by the lane's own activation
+  input  logic [PASSES-1:0]       preload,     // load the bias, a cycle before the first product
   input  logic [PASSES-1:0]       accumulate,
-  input  logic                    first,
   input  logic [15:0]             bias,
   input  logic                    activation_load,
   input  logic [3:0]              activation_shift,
@@ -15,25 +15,27 @@ module djt_mac_lane #(
   output logic [PASSES-1:0][7:0]  activation
 );
 
-  // OPERAND
+  // MULTIPLY
 
-  logic [7:0] own_value;
-  logic [7:0] factor;
+  // The select is registered in every lane, so that only a local mux stands in front of the multiplier
+  logic [PASSES-1:0] own;
+  logic [7:0]        own_value;
+  logic [7:0]        factor;
+
+  always_ff @(posedge clk) begin
+    own <= own_select;
+  end
 
   always_comb begin
     own_value = 8'd0;
     for (int q = 0; q < PASSES; q++) begin
-      if (own_select[q]) begin
+      if (own[q]) begin
         own_value = own_value | activation[q];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    factor <= own_select != '0 ? own_value : operand;
-  end
-
-  // MULTIPLY
+  assign factor = own != '0 ? own_value : operand;
 
   always_ff @(posedge clk) begin
     product <= $signed(weight) * $signed({1'b0, factor});
@@ -46,8 +48,10 @@ module djt_mac_lane #(
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < PASSES; q++) begin
-      if (accumulate[q]) begin
-        sum[q] <= (first ? {{6{bias[15]}}, bias} : sum[q]) + {{5{product[16]}}, product};
+      if (preload[q]) begin
+        sum[q] <= {{6{bias[15]}}, bias};
+      end else if (accumulate[q]) begin
+        sum[q] <= sum[q] + {{5{product[16]}}, product};
       end
     end
   end

@@ -287,7 +287,8 @@ module djt_network #(
   // WEIGHT AND OPERAND REGISTERS
 
   logic [LANES*8-1:0] weight_word;
-  logic [7:0]         operand;             // the broadcast input of the row being read
+  logic [7:0]         operand;             // broadcast input of the row in the weight register
+  logic [3:0]         hidden_index;
   logic [15:0][7:0]   hidden;              // activations of the last finished layer
 
   // With 8 lanes only the macro of the pass is read
@@ -307,12 +308,10 @@ module djt_network #(
     assign weight_rdata = weight_word;
   end
 
-  always_comb begin
-    if (data_token_layer == 2'd1) begin
-      operand = input_byte[data_token_index];
-    end else begin
-      operand = hidden[data_token_index[3:0]];
-    end
+  assign hidden_index = data_token_index[3:0];
+
+  always_ff @(posedge clk) begin
+    operand <= data_token_layer == 2'd1 ? input_byte[data_token_index] : hidden[hidden_index];
   end
 
   assign weight_done = weight_token_access;
@@ -341,21 +340,33 @@ module djt_network #(
     activation_shift <= step == 8'(H1_STEP - 1) ? shift[3:0] : shift[7:4];
   end
 
+  // The bias is loaded while the first product of a layer is formed, so the
+  // accumulate stage is a plain add. A preload never meets an add of the same
+  // accumulator, because the layers are at least three steps apart.
   for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic [PASSES-1:0]      preload;
     logic [PASSES-1:0]      accumulate;
     logic [15:0]            bias;
     logic [PASSES-1:0][7:0] activation;
 
     for (genvar q = 0; q < PASSES; q++) begin : g_pass
+      assign preload[q]            = weight_token_mac && weight_token_first && weight_token_layer != 2'd3
+                                     && weight_token_pass == 1'(q);
       assign accumulate[q]         = product_token_mac && product_token_layer != 2'd3 && product_token_pass == 1'(q);
       assign hidden[l + LANES * q] = activation[q];
     end
 
     if (PASSES == 1) begin : g_bias
-      assign bias = product_token_layer == 2'd1 ? bias1[l] : bias2[l];
+      assign bias = weight_token_layer == 2'd1 ? bias1[l] : bias2[l];
     end else begin : g_bias
-      assign bias = product_token_layer == 2'd1 ? bias1[l + 8 * product_token_pass]
-                                                : bias2[l + 8 * product_token_pass];
+      assign bias = weight_token_layer == 2'd1 ? bias1[l + 8 * weight_token_pass]
+                                               : bias2[l + 8 * weight_token_pass];
+    end
+
+    always @(posedge clk) begin
+      if (reset_n) begin
+        assert ((preload & accumulate) == '0);
+      end
     end
 
     djt_mac_lane #(
@@ -365,8 +376,8 @@ module djt_network #(
       .weight           (weight_word[8 * l +: 8]),
       .operand          (operand),
       .own_select       (own_select),
+      .preload          (preload),
       .accumulate       (accumulate),
-      .first            (product_token_first),
       .bias             (bias),
       .activation_load  (activation_load),
       .activation_shift (activation_shift),
@@ -385,7 +396,7 @@ module djt_network #(
   endfunction
 
   logic [GROUPS-1:0][20:0] partial;
-  logic [41:0]             total_vectors;
+  logic [GROUPS:0][41:0]   total_vectors;
   logic [20:0]             output_sum;
   logic [20:0]             output_shifted;
   logic [15:0]             score;
@@ -402,16 +413,15 @@ module djt_network #(
     end
   end
 
-  always_comb begin
-    total_vectors = {tree_token_first ? 21'($signed(bias3)) : output_sum, 21'd0};
-    for (int g = 0; g < GROUPS; g++) begin
-      total_vectors = compress(total_vectors[41:21], total_vectors[20:0], partial[g]);
-    end
+  assign total_vectors[0] = {tree_token_first ? 21'($signed(bias3)) : output_sum, 21'd0};
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_total
+    assign total_vectors[g + 1] = compress(total_vectors[g][41:21], total_vectors[g][20:0], partial[g]);
   end
 
   always_ff @(posedge clk) begin
     if (tree_token_valid) begin
-      output_sum <= total_vectors[41:21] + total_vectors[20:0];
+      output_sum <= total_vectors[GROUPS][41:21] + total_vectors[GROUPS][20:0];
     end
   end
 

@@ -19,7 +19,7 @@ module djt_page_control (
 
   logic [1:0] page_match;
   logic [1:0] page_newer;
-  logic       head_seen;                  // head_event belongs to the current head
+  logic       head_seen;                  // the copy below belongs to the current head
   logic       head_marker_seen;
   logic [7:0] head_event_seen;
   logic       head_ready;                 // the flags below belong to the current head

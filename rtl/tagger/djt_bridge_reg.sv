@@ -2,6 +2,7 @@
 module djt_bridge_reg (
   input  logic        reg_clk,
   input  logic        reg_rst_n,               // reset pin
+  input  logic        rst_n,                   // core reset pin
   input  logic        core_rst_n,              // synchronized core reset, on clk
   input  logic        scan_en,
 
@@ -22,6 +23,7 @@ module djt_bridge_reg (
 );
 
   logic reg_reset_done;
+  logic core_pin_high;
   logic core_running;
   logic half_rst_n;
   logic ack;
@@ -37,6 +39,15 @@ module djt_bridge_reg (
     .q     (reg_reset_done)
   );
 
+  // The core reset pin is also sampled here directly, so that this half stops within three
+  // reg_clk edges of rst_n falling instead of waiting for the core's own synchronizer.
+  djt_sync u_core_pin_sync (
+    .clk   (reg_clk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (core_pin_high)
+  );
+
   djt_sync u_core_reset_sync (
     .clk   (reg_clk),
     .rst_n (1'b1),
@@ -44,7 +55,7 @@ module djt_bridge_reg (
     .q     (core_running)
   );
 
-  assign half_rst_n = reg_reset_done && core_running;
+  assign half_rst_n = reg_reset_done && core_pin_high && core_running;
 
   // HANDSHAKE
   djt_sync u_ack_sync (

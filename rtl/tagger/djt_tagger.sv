@@ -115,10 +115,8 @@ module djt_tagger (
   logic [7:0][31:0]  engine_cfg_rdata;
 
   // PORT OUTPUTS
-  // The core reset reaches the register half only after two synchronizers, so the reset pin
-  // itself clears the acknowledge within the core reset's three synchronizer edges.
-  assign reg_ack   = reg_ack_q && rst_n;
-  assign reg_rdata = reg_rdata_q & {32{rst_n}};
+  assign reg_ack   = reg_ack_q;
+  assign reg_rdata = reg_rdata_q;
   assign scan_out  = 5'b0;
 
   // TRACK INGRESS
@@ -433,6 +431,7 @@ module djt_tagger (
   djt_bridge_reg u_bridge_reg (
     .reg_clk     (reg_clk),
     .reg_rst_n   (reg_rst_n),
+    .rst_n       (rst_n),
     .core_rst_n  (core_rst_n),
     .scan_en     (scan_en),
     .reg_req     (reg_req),
