@@ -168,6 +168,11 @@ Bank write
 ~~~~~~~~~~
 
 An engine takes each track of its sector and of the borders that point at it.
+A page records the low two bits of the event tag of the first beat that opens
+it. A later beat for that page with other low bits belongs to another event
+of the same parity. The event gate prevents this, and such a track is
+dropped and counted in ``TRACK_DROPS``, and such an end-of-event beat is
+ignored.
 It stores up to 64 tracks of each stream in each page; further tracks of that
 stream and event are dropped, counted in ``TRACK_DROPS``, and set ``trunc`` in
 the tagged words of that event's jets in that engine.

@@ -228,10 +228,21 @@ register. It answers every access with one ``cfg_ack``.
 Throughput
 ----------
 
-With 16 lanes the network takes a fixed 88 cycles from its start to the
-result, and the gather and sorter merge of the next jet (at most 32 plus 12
-cycles and the pipeline) overlap it, so a busy engine finishes a jet every 88
-cycles. The testbenches measure the largest interval between two results of
-sector 3 in the workload run, with full pages and a queue that never runs
-empty: 88 cycles at the top and in the engine alone, against the limit of
-253 cycles (two jets for each sector in each 506-cycle event).
+The network takes a fixed 168 cycles from its start to the result with 8
+lanes, and 88 with 16. The gather, sort and merge of the next jet take about
+62 cycles for a full page and overlap the network, so a busy engine finishes
+one jet per network time. The testbenches measure the largest interval
+between two results of sector 3 in the workload run, with full pages and a
+queue that never runs empty: 168 cycles at 8 lanes, at the top and in the
+engine alone, against the limit of 253 cycles (two jets for each sector in
+each 506-cycle event).
+
+Number of lanes
+---------------
+
+The first synthesis gave 48,994 generic cells for the engine with 16 lanes
+and 45,313 with 8 (37,971 and 41,385 after a first mapping to ASAP7 cells,
+before scan). The lanes cost less than expected, because most of the engine
+is the four 12-entry sorter lanes (about 22,000 generic cells) and the 6,200
+flip-flops. We set ``LANES`` to 8, the value nearest the estimate of 27,000
+cells, which still meets the jet interval with 85 cycles to spare.

@@ -41,6 +41,12 @@ set edge_pin_layers {M4 M6}              ;# west and notch edges
 set edge_pin_pitch 0.384                 ;# um from one pin to the next on one layer
 set south_pin_layer M7
 set south_pin_tracks 2                   ;# M7 tracks from one pin to the next
+set south_ports {
+  tag_valid tag_ready tag_data*
+  clk rst_n reg_clk reg_rst_n
+  reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*
+  scan_en scan_in* scan_out*
+}
 
 # Engine rows, west to east, with the orientation that turns the pin edge to its channel
 set engine_rows {

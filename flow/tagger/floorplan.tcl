@@ -53,9 +53,22 @@ set die_width [expr {[lindex $columns end] + $engine_width}]
 set upper_y [snap_down [expr {$engine_height + $channel_limit}] $track_step]
 set die_height [expr {$upper_y + $engine_height}]
 
-# The hub takes the rows east of the upper row's second engine, sized to its own cells.
+# The hub takes the rows east of the upper row's second engine, sized to its own cells,
+# and at least as wide as the band of south pins below it (with room for the M7 straps
+# that the band steps over).
+set south_count 0
+foreach bterm [$block getBTerms] {
+  foreach pattern $south_ports {
+    if {[string match $pattern [$bterm getName]]} {
+      incr south_count
+      break
+    }
+  }
+}
+set m7_pitch [to_um [[[ord::get_db_tech] findLayer $south_pin_layer] getPitch]]
+set south_span [expr {$south_count * $south_pin_tracks * $m7_pitch * 1.2}]
 set hub_x0 [expr {[lindex $columns 1] + $engine_width}]
-set hub_width [snap_up [expr {$hub_area / ($hub_utilization * $engine_height)}] $site_width]
+set hub_width [snap_up [expr {max($hub_area / ($hub_utilization * $engine_height), $south_span)}] $site_width]
 set notch_x [snap_up [expr {$hub_x0 + $engine_halo + $hub_width}] $site_width]
 
 # OUTLINE
@@ -124,7 +137,9 @@ set box_area [expr {($box_x1 - $box_x0) * ($box_y1 - $box_y0)}]
 set die_area [polygon_area $points]
 set fh [open $out/reports/floorplan.txt w]
 puts $fh "engine [format %.3f $engine_width] x [format %.3f $engine_height] um"
-puts $fh "hub cells [format %.1f $hub_area] um2, hub rows [format %.3f $hub_width] um wide"
+puts $fh "hub cells [format %.1f $hub_area] um2, [format %.3f [expr {$hub_area / ($hub_utilization * $engine_height)}]] um of rows at [expr {round(100 * $hub_utilization)}]%"
+puts $fh "south pins $south_count, band [format %.3f $south_span] um"
+puts $fh "hub rows [format %.3f $hub_width] um wide"
 puts $fh "bounding box [format %.3f $box_x1] x [format %.3f $box_y1] um, [format %.0f $box_area] um2"
 puts $fh "die [format %.0f $die_area] um2"
 puts $fh "notch [format %.3f [expr {$notch_x1 - $notch_x0}]] x [format %.3f [expr {$notch_y1 - $notch_y0}]] um, [format %.1f [expr {100.0 * ($box_area - $die_area) / $box_area}]]% of the bounding box"

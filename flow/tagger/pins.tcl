@@ -99,8 +99,7 @@ place_edge_pins [port_names {jet_valid jet_ready jet_data*}] $notch_x0 -1 [expr 
 # SOUTH EDGE
 # Centred under the hub, and kept over the engine below it so that every net crosses that
 # engine alone.
-set south [port_names {tag_valid tag_ready tag_data* clk rst_n reg_clk reg_rst_n reg_req reg_we reg_addr* \
-  reg_wdata* reg_ack reg_rdata* scan_en scan_in* scan_out*}]
+set south [port_names $south_ports]
 set hub_west [lindex [dict get $boxes [lindex [dict get $engine_rows upper] end-1]] 2]
 set hub_middle [expr {($hub_west + $notch_x0) / 2}]
 foreach {name orient} [dict get $engine_rows lower] {
@@ -109,10 +108,8 @@ foreach {name orient} [dict get $engine_rows lower] {
     set below [list $x0 $x1]
   }
 }
-lassign [track_pattern $south_pin_layer x] origin step
-set span [expr {[llength $south] * $south_pin_tracks * $step * 1.15}]
-set start [expr {max($hub_middle - $span / 2, [lindex $below 0] + 1.0)}]
-set start [expr {min($start, [lindex $below 1] - 1.0 - $span)}]
+set start [expr {max($hub_middle - $south_span / 2, [lindex $below 0] + 1.0)}]
+set start [expr {min($start, [lindex $below 1] - 1.0 - $south_span)}]
 set slots [south_slots $start [llength $south]]
 set width [to_um [[[ord::get_db_tech] findLayer $south_pin_layer] getWidth]]
 foreach name $south x $slots {

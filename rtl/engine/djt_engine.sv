@@ -1,6 +1,6 @@
 // Sector engine: bank write, jet queue, gather, sorter and network.
 module djt_engine #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -39,6 +39,7 @@ module djt_engine #(
   logic [1:0]      beat_valid;
   logic [1:0]      beat_eoe;
   logic [1:0]      beat_page;            // event[0]
+  logic [1:0]      beat_event1;          // event[1]
   logic [1:0][4:0] beat_route;           // sector, up, down
   logic [1:0][63:0] beat_word;
   logic            jet_in_valid;
@@ -49,12 +50,12 @@ module djt_engine #(
   logic [9:0]      cfg_in_address;
   logic [31:0]     cfg_in_wdata;
 
-  // Broadcast bit 70 (event[1]) is not needed, so it has no register.
   always_ff @(posedge clk) begin
     reset_n       <= rst_n;
     sector        <= sector_id;
     beat_eoe      <= {bc1_data[71], bc0_data[71]};
     beat_page     <= {bc1_data[69], bc0_data[69]};
+    beat_event1   <= {bc1_data[70], bc0_data[70]};
     beat_route[0] <= bc0_data[68:64];
     beat_route[1] <= bc1_data[68:64];
     beat_word[0]  <= bc0_data[63:0];
@@ -136,6 +137,7 @@ module djt_engine #(
     .beat_valid    (beat_valid),
     .beat_eoe      (beat_eoe),
     .beat_page     (beat_page),
+    .beat_event1   (beat_event1),
     .beat_route    (beat_route),
     .beat_tag      ({beat_word[1][7:0], beat_word[0][7:0]}),
     .page_free     (page_free),

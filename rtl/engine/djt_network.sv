@@ -1,6 +1,6 @@
 // Scoring network with its input register bank and weight memories.
 module djt_network #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   input  logic              clk,
   input  logic              reset_n,
