@@ -25,7 +25,7 @@ tagger-check: $(TAGGER)/check_floorplan.txt
 tagger-image: runs/tagger_placed.png
 tagger-ci: tagger-place tagger-check
 
-# The feed points are committed for the sign-off configuration; the check holds them to the grid.
+# The feed points are committed for the sign-off configuration, and the check holds them to the grid.
 tagger-bumps: $(TAGGER)/pdn.odb
 	cp $(TAGGER)/power_sources.toml flow/tagger/power_sources.toml
 

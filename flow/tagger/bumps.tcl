@@ -1,9 +1,3 @@
-# Bump feed points on the M9 mesh. Each rail has bumps on a square grid, offset from the
-# other rail's by half a pitch in both directions. A pad lands on the two straps of its own
-# rail that it covers, at several points along each. Each pair of back-to-back engines also
-# gets a bump of each rail over its weight macros, in place of the grid bumps that it would
-# overlap.
-
 # Centres and extents of a net's M9 straps: {x y0 y1 half_width}
 proc m9_straps {net_name} {
   set straps {}
@@ -71,6 +65,10 @@ proc feed_points {straps x y} {
   return $points
 }
 
+# Each rail has bumps on a square grid, offset from the other rail's by half a pitch in both
+# directions. A pad lands on the two straps of its own rail that it covers, at several points
+# along each. Each pair of back-to-back engines also gets a bump of each rail over its weight
+# macros, in place of the grid bumps that it would overlap.
 proc write_bump_sources {path} {
   global bump_pitch bump_size engine_master weight_height
   set power [m9_straps VDD]

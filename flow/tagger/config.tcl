@@ -1,7 +1,6 @@
 set design djt_tagger
 set rtl_files [concat [lsort [glob rtl/common/*.sv]] [lsort [glob rtl/tagger/*.sv]]]
 set flow_sdc constraints/tagger/flow.sdc
-set clock_period 889                     ;# ps
 
 # SYNTHESIS
 set vt_order {L R}                       ;# the first gives the flops
@@ -16,7 +15,7 @@ set scan_twins {
   DFFLQNx3 SDFLx3
 }
 set scan_enable scan_en
-set abc_delay_target 600                 ;# ps of logic between registers; wire takes the rest
+set abc_delay_target 600                 ;# ps of logic between registers, the rest of the period left to wire
 set engine_master djt_engine
 
 # Blocks that keep their boundary until mapping, so that every cell carries its block's name
@@ -56,15 +55,15 @@ set engine_rows {
 
 # Fences: region name, then the blocks placed in it
 set fences {
-  strip   {u_ingress_0 u_ingress_1 u_event_gate u_trim_0 u_trim_1 u_realign}
-  spine_a {u_spine_a}
-  mouth_1 {u_spine_b_1}
-  mouth_2 {u_spine_b_2}
-  mouth_3 {u_spine_b_3}
+  strip     {u_ingress_0 u_ingress_1 u_event_gate u_trim_0 u_trim_1 u_realign}
+  spine_a   {u_spine_a}
+  mouth_1   {u_spine_b_1}
+  mouth_2   {u_spine_b_2}
+  mouth_3   {u_spine_b_3}
   channel_1 {u_channel_1}
   channel_2 {u_channel_2}
   channel_3 {u_channel_3}
-  hub     {u_hub u_bridge_reg}
+  hub       {u_hub u_bridge_reg}
 }
 set mouth_width 24.0                     ;# um of spine on each side of a channel for its B stage
 
@@ -77,7 +76,7 @@ set strap_m9 {width 1.6 pitch 8.0 offset 2.0}
 set bump_pitch 40.0                      ;# um between bumps of one rail
 set bump_size 16.0
 set feed_step 4.0                        ;# um between feed points along a strap under a pad
-set weight_height 0.5                    ;# weight macros: middle of the engine's back edge, as a fraction of its height
+set weight_height 0.5                    ;# height of the weight macros on the engine's back edge, over its height
 
 # PLACEMENT
 set place_density 0.60

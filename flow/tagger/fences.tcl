@@ -1,14 +1,13 @@
-# Fences by block: the ingress and trim in the west strip, the spine stages in the spine
-# (stage A at its west end, so that each broadcast bit is one net eastward from there),
-# each channel block in its channel and the mouth of it, and the hub east of engine E1.
-# Cells of a block must stay inside its fence; buffers added later may go anywhere.
-
 set channel_list [channels $boxes]
 set upper_engines [dict get $engine_rows upper]
 set hub_west [lindex [dict get $boxes [lindex $upper_engines end-1]] 2]
 set upper_y0 [lindex [engine_rows $boxes] 1 0]
 lassign $die_box die_x0 die_y0 die_x1 die_y1
 
+# FENCE BOXES
+# Stage A of the spine sits at its west end, so that each broadcast bit is one net eastward
+# from there. Each channel block takes its channel and the channel's mouth in the spine, and
+# its B stage the spine on either side of that mouth.
 set fence_boxes [dict create]
 dict set fence_boxes strip [list [list $die_x0 $die_y0 $spine_x0 $die_y1]]
 dict set fence_boxes spine_a [list [list $spine_x0 $spine_y0 [expr {[lindex $channel_list 0 0] - $mouth_width}] $spine_y1]]
@@ -23,6 +22,8 @@ foreach channel $channel_list {
 }
 dict set fence_boxes hub [list [list $hub_west $upper_y0 $notch_x0 $die_y1]]
 
+# GROUPS
+# A block's cells must stay inside its fence, while buffers added later may also go there.
 set members {}
 foreach inst [$block getInsts] {
   dict lappend members [lindex [split [$inst getName] .] 0] $inst

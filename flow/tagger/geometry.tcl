@@ -1,6 +1,3 @@
-# Floorplan geometry read back from the database, in um. The floorplan, the spine count,
-# the bump feed points and the floorplan check all take their coordinates from here.
-
 proc to_um {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }

@@ -11,7 +11,7 @@ foreach vt $vt_order {
 read_lef $::env(ENGINE_LEF)
 
 # LIBERTY
-# Slow for setup and fast for hold; the engine comes in by its own view at each corner.
+# Slow for setup and fast for hold, with the engine by its own view at each corner
 define_corners slow fast
 foreach {corner tag engine_lib} [list slow SS $::env(ENGINE_LIB_SLOW) fast FF $::env(ENGINE_LIB_FAST)] {
   foreach vt $vt_order {

@@ -6,10 +6,12 @@ set_flow_options
 file mkdir $out/reports
 set block [ord::get_db_block]
 
-# New buffers belong to no block. Each one that lands in a fence joins that fence's group,
-# so that legalization keeps it there instead of pushing it out of the fence.
+# New buffers belong to no block. Each one that lands in a fence, or within a row or two of
+# it (port buffers start on the die edge), joins that fence's group, so that legalization
+# keeps it there instead of pushing it out of the fence.
 proc join_fences {} {
   set block [ord::get_db_block]
+  set margin [to_dbu 1.0]
   set joined 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
@@ -18,7 +20,8 @@ proc join_fences {} {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     foreach region [$block getRegions] {
       foreach boundary [$region getBoundaries] {
-        if {$x >= [$boundary xMin] && $x <= [$boundary xMax] && $y >= [$boundary yMin] && $y <= [$boundary yMax]} {
+        if {$x >= [$boundary xMin] - $margin && $x <= [$boundary xMax] + $margin && \
+            $y >= [$boundary yMin] - $margin && $y <= [$boundary yMax] + $margin} {
           [lindex [$region getGroups] 0] addInst $inst
           incr joined
           break
@@ -121,13 +124,11 @@ foreach blockage [$block getBlockages] {
 }
 
 # GLOBAL PLACEMENT
-# Each block keeps to its fence; the placer weighs the nets of the worst paths.
-puts "time [clock seconds]"
+# Each block keeps to its fence, and the placer weighs the nets of the worst paths.
 global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
 # Every port that switches gets its own buffer, then slew, capacitance and fanout are repaired.
-puts "time [clock seconds]"
 buffer_ports -inputs -outputs
 repair_design
 move_off_engines
@@ -140,7 +141,6 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # SETUP REPAIR
-puts "time [clock seconds]"
 repair_timing -setup -skip_pin_swap
 move_off_engines
 join_fences
@@ -149,7 +149,6 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # REPORTS
-puts "time [clock seconds]"
 report_stage placed
 spine_load $out/reports/spine_load_placed.txt 1
 write_db $out/placed.odb

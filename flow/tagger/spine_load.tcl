@@ -1,26 +1,42 @@
-# Load of the spine, stretch by stretch: the nets that must cross each vertical cut of the
-# spine, against the horizontal tracks that run through the stretch. The spine is the top's
-# only horizontal route, since the engines obstruct M1 to M6 and M7 is vertical.
-#
-# Before placement a fenced cell stands at the middle of its fence, an engine pin or a port
-# where it is, and any other cell at the mean of the cells it connects to. Once placed, every
-# cell stands where it is.
-
+# Block name -> x of the middle of its fence
 proc fence_middles {} {
+  global fences
   set middles {}
-  foreach region [[ord::get_db_block] getRegions] {
+  foreach {fence blocks_in_fence} $fences {
+    set region [[ord::get_db_block] findRegion $fence]
+    if {$region eq "NULL"} continue
     set xs {}
     foreach box [$region getBoundaries] {
       lappend xs [to_um [$box xMin]] [to_um [$box xMax]]
     }
-    set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-    foreach group [$region getGroups] {
-      foreach inst [$group getInsts] {
-        dict set middles [$inst getName] $middle
-      }
+    foreach block_name $blocks_in_fence {
+      dict set middles $block_name [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
     }
   }
   return $middles
+}
+
+proc block_of {inst} {
+  set name [$inst getName]
+  set label [lindex [split $name .] 0]
+  if {[[$inst getMaster] isBlock]} {
+    return $name
+  }
+  return [expr {$label eq $name ? "top" : $label}]
+}
+
+# A buffer or inverter that belongs to no block was added by the flow. Before placement it is
+# looked through, so that the nets on both sides count as the one net of the netlist.
+proc added_buffer {inst} {
+  return [expr {[block_of $inst] eq "top" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]}]
+}
+
+proc find_root {parents_name net} {
+  upvar $parents_name parents
+  while {[dict exists $parents $net] && [dict get $parents $net] ne $net} {
+    set net [dict get $parents $net]
+  }
+  return $net
 }
 
 # Net name -> x of each of its ends. Also fills net_blocks: net name -> the blocks it joins.
@@ -28,58 +44,76 @@ proc net_ends {placed} {
   upvar net_blocks net_blocks
   set net_blocks {}
   set block [ord::get_db_block]
-  set cell_x [expr {$placed ? {} : [fence_middles]}]
+  set middles [expr {$placed ? {} : [fence_middles]}]
+
+  # Nets joined through added buffers, before placement
+  set parents {}
+  if {!$placed} {
+    foreach inst [$block getInsts] {
+      if {![added_buffer $inst]} continue
+      set joined {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend joined [find_root parents [$net getName]]
+        }
+      }
+      foreach other [lrange $joined 1 end] {
+        if {$other ne [lindex $joined 0]} {
+          dict set parents $other [lindex $joined 0]
+        }
+      }
+    }
+  }
+
   set ends {}
   set open {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    set xs {}
-    set unknown {}
-    set labels {}
+    set key [find_root parents [$net getName]]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      set name [$inst getName]
-      set label [lindex [split $name .] 0]
-      lappend labels [expr {$label eq $name && ![[$inst getMaster] isBlock] ? "top" : $label}]
+      if {!$placed && [added_buffer $inst]} continue
+      set label [block_of $inst]
+      dict lappend net_blocks $key $label
       if {[[$inst getMaster] isBlock] || $placed} {
         lassign [$iterm getAvgXY] found x y
         if {!$found} {
           set box [$inst getBBox]
           set x [expr {([$box xMin] + [$box xMax]) / 2}]
         }
-        lappend xs [to_um $x]
-      } elseif {[dict exists $cell_x $name]} {
-        lappend xs [dict get $cell_x $name]
+        dict lappend ends $key [to_um $x]
+      } elseif {[dict exists $middles $label]} {
+        dict lappend ends $key [dict get $middles $label]
       } else {
-        lappend unknown $name
+        dict lappend open $key [$inst getName]
       }
     }
     foreach bterm [$net getBTerms] {
-      lappend labels ports
+      dict lappend net_blocks $key ports
       set box [$bterm getBBox]
-      lappend xs [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      dict lappend ends $key [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
     }
-    dict set ends [$net getName] $xs
-    dict set net_blocks [$net getName] [join [lsort -unique $labels] " "]
-    if {[llength $unknown]} {
-      dict set open [$net getName] $unknown
-    }
+  }
+  dict for {key labels} $net_blocks {
+    dict set net_blocks $key [join [lsort -unique $labels] " "]
   }
 
   # Unfenced cells take the mean of the ends that they share a net with.
   set sums {}
-  dict for {net names} $open {
+  dict for {key names} $open {
+    if {![dict exists $ends $key]} continue
     foreach name $names {
-      foreach x [dict get $ends $net] {
+      foreach x [dict get $ends $key] {
         dict lappend sums $name $x
       }
     }
   }
-  dict for {net names} $open {
+  dict for {key names} $open {
     foreach name $names {
       if {[dict exists $sums $name]} {
         set values [dict get $sums $name]
-        dict lappend ends $net [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        dict lappend ends $key [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
       }
     }
   }
@@ -168,7 +202,13 @@ proc spine_stretches {boxes} {
   return $stretches
 }
 
-# Writes the report and returns {stretch nets capacity cut m2} for each stretch.
+# Load of the spine, stretch by stretch: the nets that must cross each vertical cut of the
+# spine, against the horizontal tracks that run through the stretch. The spine is the top's
+# only horizontal route, since the engines obstruct M1 to M6 and M7 is vertical. Before
+# placement a fenced cell stands at the middle of its fence, an engine pin or a port where it
+# is, and any other cell at the mean of the cells it connects to. Once placed, every cell
+# stands where it is. Writes the report and returns {stretch nets capacity cut m2} for each
+# stretch.
 proc spine_load {path {placed 0}} {
   global engine_master
   set boxes [engine_boxes $engine_master]
