@@ -82,7 +82,7 @@ $(ENGINE)/pdn.stamp: $(ENGINE)/floorplan.odb $(ENGINE_CONFIG) flow/common/load.t
 $(ENGINE)/pdn.odb: $(ENGINE)/pdn.stamp | $(LIBS)
 	$(call run_stage,pdn,openroad,$(ENGINE_ENV) $(OPENROAD) flow/common/pdn.tcl)
 
-$(ENGINE)/place.stamp: $(ENGINE)/pdn.odb $(ENGINE_SDC) $(ENGINE_CONFIG) flow/common/load.tcl flow/common/place.tcl FORCE
+$(ENGINE)/place.stamp: $(ENGINE)/pdn.odb $(ENGINE_SDC) $(ENGINE_CONFIG) flow/common/load.tcl flow/common/place.tcl flow/common/stitch.tcl FORCE
 	$(call stamp,$(NUM_THREADS))
 
 $(ENGINE)/placed.odb: $(ENGINE)/place.stamp | $(LIBS)

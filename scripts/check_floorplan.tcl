@@ -126,6 +126,61 @@ foreach bterm [$block getBTerms] {
 result pin_band [expr {[llength $outside] == 0}] [format "%d of %d signal pins outside %.2f um +- %.2f on the east edge %s" \
   [llength $outside] $ports [expr {$middle / $dbu}] [expr {$half / $dbu}] [lrange $outside 0 4]]
 
+# SCAN CHAINS
+# Each chain runs from scan_in[k] through SI and QN of its flops to scan_out[k], through
+# buffers where the flow put them, and every scan flop is on exactly one chain.
+proc scan_loads {net end} {
+  set loads {}
+  set reached 0
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[$end getNet] eq $net} {
+      set reached 1
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend loads $inst
+      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list $loads $reached]
+}
+
+set on_chain 0
+set broken {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set net [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
+  set end [$block findBTerm "$scan_out_port\[$chain\]"]
+  set length 0
+  while 1 {
+    lassign [scan_loads $net $end] loads reached
+    if {$reached && [llength $loads] == 0} break
+    if {[llength $loads] != 1 || $reached} {
+      lappend broken "chain $chain after $length flops: [llength $loads] SI loads"
+      break
+    }
+    set net [[[lindex $loads 0] findITerm QN] getNet]
+    incr length
+  }
+  incr on_chain $length
+}
+set flops 0
+foreach inst [$block getInsts] {
+  if {[string match $scan_flops [[$inst getMaster] getName]]} {
+    incr flops
+  }
+}
+result scan_chains [expr {[llength $broken] == 0 && $on_chain == $flops}] "$on_chain of $flops scan flops on $scan_chains chains [join $broken {, }]"
+
 # ROUTING LAYERS
 set top [[$tech findLayer $max_layer] getRoutingLevel]
 set allowed [$block getMaxRoutingLayer]

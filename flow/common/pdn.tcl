@@ -7,16 +7,16 @@ pdngen
 
 # SUPPLY CHECKS
 # Every supply pin of every instance must be on its net, and each net must reach its pins.
-set open {}
+set unconnected {}
 foreach inst [[ord::get_db_block] getInsts] {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
     }
   }
 }
-if {[llength $open]} {
-  error "[llength $open] supply pins are not connected: [lrange $open 0 9]"
+if {[llength $unconnected]} {
+  error "[llength $unconnected] supply pins are not connected: [lrange $unconnected 0 9]"
 }
 foreach net {VDD VSS} {
   check_power_grid -net $net

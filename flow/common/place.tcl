@@ -8,6 +8,9 @@ set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# SCAN CHAINS
+source flow/common/stitch.tcl
+
 # PORT BUFFERS AND ELECTRICAL REPAIR
 estimate_parasitics -placement
 buffer_ports

@@ -66,8 +66,8 @@ splitnets
 opt_clean -purge
 
 # SCAN SWAP
-# Each flop becomes its scan twin with SE on the scan enable. SI is tied low until the
-# chains are stitched.
+# Each flop becomes its scan twin with SE on the scan enable. SI is tied low here, and the
+# place stage stitches the chains by location.
 yosys cd $design
 set vt [lindex $vt_order 0]
 foreach {plain scan} $scan_twins {

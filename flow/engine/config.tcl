@@ -48,5 +48,10 @@ set tap_distance 25
 set max_layer M6
 
 # PLACEMENT
+set scan_flops SDF*
+set scan_chains 4
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_row_bin 2.16                    ;# um of height for one pass of a chain
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
 set place_density 0.62
