@@ -18,7 +18,7 @@ all: engine-place
 
 # LIBERTY
 # The kit ships most Liberty gzipped; both corners are unpacked into build/ for the tools.
-LIB_GZ := $(wildcard $(foreach vt,L R SL,$(foreach corner,SS FF,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_$(corner)_nldm_2[12]????.lib.gz)))
+LIB_GZ := $(wildcard $(foreach vt,L R SL,$(foreach corner,SS TT FF,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_$(corner)_nldm_2[12]????.lib.gz)))
 LIBS := $(patsubst $(PLATFORM_DIR)/lib/NLDM/%.gz,$(LIB_DIR)/%,$(LIB_GZ))
 
 $(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
@@ -55,13 +55,38 @@ engine-synth: $(ENGINE)/synth.v
 engine-floorplan: $(ENGINE)/floorplan.odb
 engine-pdn: $(ENGINE)/pdn.odb
 engine-place: $(ENGINE)/placed.odb
-engine-views: $(ENGINE)/djt_engine.lef $(ENGINE)/djt_engine_slow.lib $(ENGINE)/djt_engine_fast.lib
+engine-views: $(ENGINE)/djt_engine.lef $(ENGINE)/djt_engine_slow.lib $(ENGINE)/djt_engine_typical.lib $(ENGINE)/djt_engine_fast.lib
 engine-check: $(ENGINE)/check_floorplan.txt
 engine-image: $(ENGINE)/placed.png
 engine-ci: engine-place engine-check
 
-# Other levels add their own prerequisites to ci.
-ci: engine-ci
+# CONTINUOUS INTEGRATION
+# The function checks and the layout checks run side by side (make -j2 ci).
+SIGNOFF_CORES ?= 4
+SIGNOFF := signoff run -j $(SIGNOFF_CORES)
+
+.PHONY: ci ci-function ci-layout model-check fourstate engine-early tagger-early
+ci:
+	$(MAKE) -j2 ci-function ci-layout
+
+ci-function: model-check fourstate
+	$(SIGNOFF) signoff/engine.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/engine_ci
+	$(SIGNOFF) signoff/tagger.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/tagger_ci
+
+ci-layout: engine-ci engine-views tagger-ci
+	$(MAKE) engine-early tagger-early
+
+model-check:
+	python3 tests/test_model.py
+
+fourstate:
+	FOURSTATE_BUILD=$(BUILD)/fourstate bash scripts/fourstate.sh
+
+engine-early: $(ENGINE)/placed.odb
+	$(SIGNOFF) signoff/engine.toml --early $(ENGINE)/placed.odb
+
+tagger-early: $(BUILD)/tagger/placed.odb
+	$(SIGNOFF) signoff/tagger.toml --early $(BUILD)/tagger/placed.odb
 
 $(ENGINE)/synth.stamp: $(ENGINE_RTL) $(ENGINE_CONFIG) flow/common/synth.tcl $(LIB_GZ) FORCE
 	$(call stamp,$(NUM_THREADS))
@@ -97,6 +122,9 @@ $(ENGINE)/djt_engine_slow.lib $(ENGINE)/djt_engine.lef &: $(ENGINE)/views.stamp 
 
 $(ENGINE)/djt_engine_fast.lib: $(ENGINE)/views.stamp | $(LIBS)
 	$(call run_stage,views_fast,openroad,$(ENGINE_ENV) CORNER=fast $(OPENROAD) flow/common/views.tcl)
+
+$(ENGINE)/djt_engine_typical.lib: $(ENGINE)/views.stamp | $(LIBS)
+	$(call run_stage,views_typical,openroad,$(ENGINE_ENV) CORNER=typical $(OPENROAD) flow/common/views.tcl)
 
 $(ENGINE)/check.stamp: $(ENGINE)/placed.odb $(ENGINE_CONFIG) scripts/check_floorplan.tcl FORCE
 	$(call stamp,)

@@ -246,3 +246,92 @@ before scan). The lanes cost less than expected, because most of the engine
 is the four 12-entry sorter lanes (about 22,000 generic cells) and the 6,200
 flip-flops. We set ``LANES`` to 8, the value nearest the estimate of 27,000
 cells, which still meets the jet interval with 85 cycles to spare.
+
+Floorplan
+---------
+
+Engine
+~~~~~~
+
+Every signal pin of the engine is on its east edge in R0, in a band of about
+35 um in the middle of that edge, on M4 at every second track. The pins are
+ordered from north to south: broadcast stream 0, jets, results, clock,
+configuration, release, scan, reset and sector, broadcast stream 1. Mirrored
+about the vertical axis (MY), the same engine has its pins on its west edge,
+so one pin plan serves both sides of a channel, and the upper and lower rows
+see the same distance from the band to the spine.
+
+The banks of stream 0 stand on the north edge and those of stream 1 on the
+south edge, next to the pin edge, in R0 with their pins facing west into the
+logic. The two weight macros stand on the west edge, mirrored (MY) so that
+their pins face east, towards the MAC lanes. Each macro has a halo of
+2.16 um. The macros are found by their master names and placed by rules in
+``flow/engine/macros.tcl``.
+
+The core area is derived from the synthesized cell area:
+
+::
+
+    core area = (cell area * (1 + 0.02 + 0.02) + macro area) / 0.54
+
+with 2% for repair and 2% for the clock tree (scan flops are already in the
+synthesized area), and 1,658.6 um2 of macros. The height is at least the two
+banks and their halos plus the pin band. For the first placement (44,775
+cells, 6,171 um2) this gives a core of 122.31 x 122.31 um (14,960 um2) and a
+die of 124.47 um square, at 52.6% utilization as placed.
+
+Tagger
+~~~~~~
+
+The die is an L: a bounding box of six engine columns by two rows, with the
+jet finder in the notch at the upper right. The west strip and the channels
+T1, T2 and T3 are 11.988 um wide, the 12 um limit rounded down to the site
+grid. Engines back to back are 1.08 um apart, twice the halo. The spine is
+11.832 um high; the upper row starts on a multiple of 0.192 um, the common
+multiple of the M4 and M6 pitches, so that the engines' pins land on the top's
+tracks. The hub is 25.2 um wide, set by the band of 164 south-edge pins on M7
+rather than by its 945 um2 of cells.
+
+With the engine abstract of the first placement (128.2 x 128.5 um) the
+bounding box is 819.3 x 268.9 um (220,284 um2), and the notch 513.2 x
+128.5 um, 29.9% of the box. We keep the smaller hub rather than a whole engine
+tile, which would make the notch a quarter at about 20% utilization of the
+hub (design review R11).
+
+The spine is the top's only horizontal route. Its load is counted before
+placement by ``flow/tagger/spine_load.tcl``, as nets that cross each vertical
+cut, against the free M4 and M6 tracks of the 11.8 um spine after the global
+router's 25% reserve (304 tracks; M2 adds 199). The first count gave 204, 390,
+451 and 342 nets for the stretches west strip to T1, T1 to hub, hub to T2 and
+T2 to T3. The stretch from the hub to T2 carried the results and read data of
+channel 2 and channel 3 side by side; those are merged at T2 (design review
+R10).
+
+Power
+~~~~~
+
+The engine has M1 rails and M5 and M6 straps over the core and the macros,
+and its power pins on M6. The top has straps on M7, M8 and M9 and drops to the
+engines' M6 pins through M7. Bumps are 16 um pads on a 40 um grid for each
+rail, the two rails offset by half a pitch, each landing on two M9 straps at
+several points, and one bump for each rail over each pair of back-to-back
+weight macros. ``flow/tagger/bumps.tcl`` writes the feed points for the IR
+analysis. The IR budget is 2.5% for the top and 0.5% inside the engine.
+
+Budgets
+-------
+
+Every engine pin is registered on both sides, so each budget covers a
+register in the top's channel, its wire into the pin band and the engine's
+own input buffer. The top takes 60% of the period and the engine 40%: input
+and output delays of the engine are 533 ps, with minimum delays of 0. At the
+first engine placement the worst input path inside the engine took 208 ps
+(``cfg_*`` through their capture enables, 98 ps of slack) and the worst output
+path 262 ps (``scan_out[3]``, 67 ps of slack). The top's side, a channel
+register beside the band and at most 30 um of wire, is estimated at 150 to
+200 ps of its 533 and is measured by the flat timing of the assembled
+tagger.
+
+The top's port budgets are the specification's: tracks 445 ps, jets 315 ps,
+tagged jets 400 ps and the register port 4 ns, against the mean clock arrival
+at the port registers.

@@ -14,6 +14,25 @@ sdc = ["constraints/engine/func.sdc"]
 name = "shift"
 sdc = ["constraints/engine/shift.sdc"]
 
+# Port budgets of the partition: the top's channel register and wire take 60% of the
+# period, the engine's pin register and buffer 40% (Tagger plan, Budgets)
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.533]
+output_ns = [0.0, 0.533]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]

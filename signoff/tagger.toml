@@ -25,9 +25,9 @@ model = ["models/fakeram7_128x64.v"]
 
 [[macro]]
 name = "djt_engine"
-lef = "build/engine/views/djt_engine.lef"
+lef = "build/engine/djt_engine.lef"
 gds = "build/engine/final.gds"
-lib = { slow = "build/engine/views/djt_engine_SS.lib", typical = "build/engine/views/djt_engine_TT.lib", fast = "build/engine/views/djt_engine_FF.lib" }
+lib = { slow = "build/engine/djt_engine_slow.lib", typical = "build/engine/djt_engine_typical.lib", fast = "build/engine/djt_engine_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

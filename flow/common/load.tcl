@@ -16,7 +16,7 @@ foreach master $macro_masters {
 # LIBERTY
 source $platform/liberty_suppressions.tcl
 # Standard cells first: their ps and fF set the units of the SDC.
-set corner_code [dict get {slow SS fast FF} $corner]
+set corner_code [dict get {slow SS typical TT fast FF} $corner]
 foreach vt $vt_order {
   foreach lib [lsort [glob $::env(LIB_DIR)/asap7sc7p5t_*_${vt}VT_${corner_code}_nldm_*.lib]] {
     read_liberty $lib

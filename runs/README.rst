@@ -1,0 +1,67 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the SS corner (0.63 V,
+100 C) with 5% OCV, 27 ps setup uncertainty, scan flops and clock gates, and
+ideal clocks before the tree; hold is at the same corner before the tree.
+Figures that rest on the typical-only SRAM views are estimates. The records
+below give the tools' own lines, the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Utilization
+     - Cells
+   * - E1 (16 lanes)
+     - c4c3856
+     - engine
+     - global placement
+     - -33.2
+     - -519.7
+     - +4.9
+     - not run
+     - not run
+     - 53.0%
+     - 50,330 (48,492 synthesized)
+   * - E2 (8 lanes)
+     - 6677a66
+     - engine
+     - detailed placement
+     - +1.8
+     - 0
+     - +4.9
+     - not run
+     - not run
+     - 52.6%
+     - 45,864 (44,775 synthesized)
+   * - T1
+     - c39cb8b
+     - tagger
+     - detailed placement
+     - -41.7
+     - -94.3
+     - +19.4
+     - not run
+     - not run
+     - n/a
+     - 14,589 own cells, 8 engines
+
+Records:
+
+- ``records/lanes.rst``: cell counts of the first synthesis and the choice of
+  ``LANES``.
+- ``records/engine_placement.rst``: runs E1 and E2.
+- ``records/tagger_placement.rst``: run T1.
+- ``records/function.rst``: the sign-off function checks (design, bench,
+  coverage, mutants) at both levels.
+
+Pictures: ``engine_placed.png`` (E2) and ``tagger_placed.png`` (T1).
