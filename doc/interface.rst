@@ -172,7 +172,9 @@ A page records the low two bits of the event tag of the first beat that opens
 it. A later beat for that page with other low bits belongs to another event
 of the same parity. The event gate prevents this, and such a track is
 dropped and counted in ``TRACK_DROPS``, and such an end-of-event beat is
-ignored.
+ignored. A track for a page that is already closed is also dropped and counted
+without setting ``trunc``, and an end-of-event beat for a closed page is
+ignored. Two tracks dropped in one cycle count two.
 It stores up to 64 tracks of each stream in each page; further tracks of that
 stream and event are dropped, counted in ``TRACK_DROPS``, and set ``trunc`` in
 the tagged words of that event's jets in that engine.
@@ -270,7 +272,7 @@ Local         Name             Type Reset  Meaning
 0x220         ``BIAS3``        RW   0      [15:0] signed
 0x221         ``SHIFT``        RW   0      [3:0] S1, [7:4] S2, [11:8] S3
 0x222         ``CONE_R2``      RW   65536  [20:0] squared cone radius
-0x230         ``TRACK_DROPS``  RO   0      tracks dropped at a full page, saturating at 0xFFFF
+0x230         ``TRACK_DROPS``  RO   0      tracks dropped (Bank write), saturating at 0xFFFF  
 0x231         ``JET_DROPS``    RO   0      jets and markers dropped as too old, saturating at 0xFFFF
 0x232         ``JETS_SCORED``  RO   0      jets scored, modulo 2^16
 ============= ================ ==== ====== ===========================================================

@@ -18,6 +18,7 @@ module djt_engine_tb;
   localparam int  PAGE_TRACKS  = 64;
   localparam int  JET_LIMIT    = 253;
   localparam int  STEADY_LEAD  = 260;    // a jet counts as queued when it was ready this long before
+  localparam int  CREDIT_HOLD  = 700;    // longer than four network runs, so the result queue fills
   localparam int  CFG_TIMEOUT  = 2000;
   localparam int  ERROR_LIMIT  = 20;
 
@@ -125,6 +126,7 @@ module djt_engine_tb;
   int beat_stall = 0;                                   // percent of cycles without a beat
   int jet_stall  = 0;
   int credit_delay_max = 6;
+  int credit_hold_percent = 0;                          // results whose credit is withheld for long
   int credit_due [0:SCORE_DEPTH-1];
   int credit_count = 0;
   int credit_next  = 0;
@@ -138,6 +140,7 @@ module djt_engine_tb;
   int start_event = 1;
   int reset_old_ptr = 0;
   bit cfg_busy = 1'b0;
+  bit cfg_waiting = 1'b0;                               // cfg_valid taken, cfg_ack not yet seen
 
   // UTILITIES
   function automatic int unsigned next_random();
@@ -361,6 +364,8 @@ module djt_engine_tb;
     if (outstanding >= RESULT_CREDITS) error("score_valid without a result credit");
     outstanding++;
     credit_due[credit_count] = cycle + 1 + random_below(credit_delay_max);
+    if (credit_hold_percent > 0 && random_below(100) < credit_hold_percent)
+      credit_due[credit_count] += CREDIT_HOLD + random_below(CREDIT_HOLD);
     credit_count++;
 
     // Results of jets sent before a reset may still appear, in their old order
@@ -394,8 +399,11 @@ module djt_engine_tb;
     if (judging) begin
       if (!cfg_ack && cfg_rdata != 32'h0) error($sformatf("cfg_rdata %h without cfg_ack", cfg_rdata));
       if (cfg_ack && !cfg_busy) error("cfg_ack without an access");
+      if (cfg_ack && !cfg_waiting) error("a second cfg_ack for one access");
       if (cycle - last_progress > 30000) fatal("no progress for 30000 cycles");
     end
+    if (cfg_ack || !rst_n) cfg_waiting = 1'b0;
+    if (cfg_valid) cfg_waiting = 1'b1;
   end
 
   // CONFIGURATION PORT
@@ -635,6 +643,7 @@ module djt_engine_tb;
       beat_stall = 30;
       jet_stall = 50;
       credit_delay_max = 300;
+      credit_hold_percent = 25;
     end
 
     wait_cycles(2 * RESET_CYCLES);

@@ -1117,7 +1117,7 @@ module djt_tagger_tb;
     if (pending_ack < core_rise_time) error("the write pending at rst_n was acknowledged before rst_n rose");
     if (!events_remain(3)) error("fewer than three events after the core reset");
 
-    reg_check(16'h000B, 32'h7FFF, 1'b0);
+    for (int s = 0; s < 8; s++) reg_check(16'h0008 + 16'(s), 32'h7FFF, 1'b0);
     reg_check(16'h8000 | 16'(5 << 11) | 16'h221, 32'h0, 1'b0);
     reg_check(cone_address, cone, 1'b0);
     restore_after_core_reset();

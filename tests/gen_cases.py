@@ -48,6 +48,36 @@ def engine_sectors(phi):
 
 # TRAFFIC
 
+# Ranks of keys in their order of arrival. The last twelve arrivals land on every position of the
+# twelve-entry sorter, most of them while it is full.
+def insertion_ranks(rng, count):
+    late = list(range(model.SELECTED))
+    while True:
+        rng.shuffle(late)
+        if all(position <= step for step, position in enumerate(late, count - model.SELECTED)):
+            break
+
+    # Each arrival names how many earlier keys rank above it
+    above = [rng.randint(0, step) for step in range(count - model.SELECTED)] + late
+    order = []
+    for step, position in enumerate(above):
+        order.insert(position, step)
+    ranks = [0] * count
+    for rank, step in enumerate(order):
+        ranks[step] = rank
+    return ranks
+
+
+def merge_keeping_order(rng, first, second):
+    merged = []
+    first = list(first)
+    second = list(second)
+    while first or second:
+        source = first if first and (not second or rng.random() < 0.5) else second
+        merged.append(source.pop(0))
+    return merged
+
+
 class Event:
     def __init__(self, tag):
         self.tag = tag
@@ -107,10 +137,12 @@ class Traffic:
             if low2 <= dphi * dphi + deta * deta <= high2:
                 return dphi, deta
 
-    def place(self, phi, eta, allowed, outside=False):
+    def place(self, phi, eta, allowed, outside=False, rim=False):
         inner = self.radius * 9 // 10
         for _ in range(1000):
-            if outside:
+            if rim:
+                dphi, deta = self.offset(self.cone_r2 - 2 * self.radius, self.cone_r2 + 2 * self.radius)
+            elif outside:
                 dphi, deta = self.offset(self.cone_r2 + 1, (self.radius * 14 // 10) ** 2)
             else:
                 dphi, deta = self.offset(0, inner * inner)
@@ -128,7 +160,7 @@ class Traffic:
                 return phi, eta
         raise RuntimeError(f"no room for another jet in event {event.tag}")
 
-    def jet(self, event, phi, eta, size, allowed=everywhere, edges=False, outside=None):
+    def jet(self, event, phi, eta, size, allowed=everywhere, edges=False, outside=None, rim=0):
         rng = self.random
         displaced = rng.random() < 0.45
         if outside is None:
@@ -143,6 +175,11 @@ class Traffic:
             for dphi, deta in rng.sample(EDGE_OFFSETS, 2) + rng.sample(OUTSIDE_OFFSETS, 1):
                 if -2048 <= eta + deta <= 2047:
                     event.pool.append(self.track(event, phi + dphi, eta + deta, displaced=displaced))
+
+        # Squared distances within two radii of CONE_R2, inside and outside
+        for _ in range(rim):
+            position = self.place(phi, eta, allowed, rim=True)
+            event.pool.append(self.track(event, *position, displaced=displaced))
         event.jets.append(dict(phi=phi, eta=eta, pt=min(pt + rng.randint(0, 500), 65535),
                                nconst=min(size + rng.randint(0, 12), 255)))
 
@@ -202,10 +239,12 @@ class Case:
             0x8000 | 1 << 11 | model.weight_address(0, 0, 0),
             0x8000 | 1 << 11 | model.weight_address(0, 0, 1),
             0x8400 | 0x222,
+            *(0x8000 | engine << 11 | group | (engine + 4 * step) % 16
+              for engine in range(model.SECTORS) for group in (0x200, 0x210) for step in range(4)),
         ]
 
     def engine_readback(self):
-        return [0x200, 0x21F, 0x220, 0x221, 0x222,
+        return [*range(0x200, 0x220), 0x220, 0x221, 0x222,
                 model.weight_address(0, 0, 0), model.weight_address(0, 0, 1),
                 model.weight_address(1, 76, 0), model.weight_address(1, 76, 1), 0x223, 0x3FF]
 
@@ -329,6 +368,7 @@ class Mixed(Case):
     engine = 5
     cone_r2 = 15625
     OVERFLOW = 9
+    BURSTS = (3, 14, 19)
 
     def build(self):
         traffic = self.traffic
@@ -336,13 +376,22 @@ class Mixed(Case):
             event = self.new_event()
             event.filler = self.random.getrandbits(87)
             budget = [self.random.randint(0, 40), self.random.randint(0, 40)]
+
+            # Both streams of sector 5 run past a full page
             if number == self.OVERFLOW:
                 for _ in range(2):
                     phi, eta = traffic.jet_axis(event, in_sector(5))
                     traffic.jet(event, phi, eta, 8, allowed=in_sector(5))
-                traffic.background(event, 70 - len(event.pool), allowed=in_sector(5))
-                event.split(self.random, first=0)
-                budget[1] = self.random.randint(0, 6)
+                traffic.background(event, 140 - len(event.pool), allowed=in_sector(5))
+                event.split(self.random, first=70)
+                budget = [self.random.randint(0, 6), self.random.randint(0, 6)]
+
+            # Enough jets of sector 5 to fill its result queue while credits are withheld
+            if number in self.BURSTS:
+                for _ in range(6):
+                    phi, eta = traffic.jet_axis(event, in_sector(5))
+                    traffic.jet(event, phi, eta, self.random.randint(3, 6), allowed=in_sector(5), rim=8)
+                event.split(self.random)
             total = sum(budget)
 
             for _ in range(self.random.randint(0, 8)):
@@ -362,6 +411,11 @@ class Mixed(Case):
                      for result in results if result.trunc}
         if not truncated or any(entry != (self.OVERFLOW, 5) for entry in truncated):
             raise AssertionError(f"mixed: truncated pages {sorted(truncated)}")
+        for stream, beats in enumerate((run.bc0, run.bc1)):
+            pages, _ = model.split_events(beats, model.is_beat_end, lambda beat: model.field(beat, 7, 0))
+            count = sum(model.engine_takes(beat, 5) for beat in pages[self.OVERFLOW][1])
+            if count <= model.PAGE_TRACKS:
+                raise AssertionError(f"mixed: stream {stream} holds {count} tracks of sector 5 in the full page")
 
 
 class Weights(Case):
@@ -437,6 +491,7 @@ class Ties(Case):
 
     # Tracks above the tie, in the tie and below it
     SHAPES = ((10, 4, 3), (11, 2, 4), (8, 8, 2), (0, 14, 3), (9, 5, 6), (6, 7, 10))
+    LANE_TRACKS = 20
 
     def raw_track(self, event, phi, eta, sig, pt8, d08, z08, qual):
         rng = self.random
@@ -479,24 +534,81 @@ class Ties(Case):
             event.jets.append(dict(phi=phi, eta=eta, pt=rng.randint(5000, 20000), nconst=len(features) + 4))
             self.tie_jets.append((len(features), above, tie, list(tie_key)))
 
-            far = lambda phi: model.sector_of(phi) in (0, 1, 2, 3)
-            for _ in range(rng.randint(1, 2)):
-                jet_phi, jet_eta = traffic.jet_axis(event, far)
-                traffic.jet(event, jet_phi, jet_eta, rng.randint(5, 9), allowed=far)
-            traffic.background(event, rng.randint(20, 40), allowed=lambda phi: model.sector_of(phi) != 6)
+            self.far_traffic(event)
             event.split(rng)
+
+        # One sorter lane of each engine holds every selected track. Track k of stream s in a page
+        # goes to lane 2s + k[0], so the stream order below is kept for each engine's own tracks.
+        # Every engine sees every lane once with a significance below 128 and once above.
+        self.lane_jets = {}
+        for number in range(8):
+            event = self.new_event()
+            for sector in range(model.SECTORS):
+                lane = (number + sector) % 4
+                own_sector = lambda phi, sector=sector: engine_sectors(phi) == {sector}
+                phi, eta = traffic.jet_axis(event, everywhere, (sector * 512 + 250, sector * 512 + 262))
+                sig = rng.randint(128, 250) if number >= 4 else rng.randint(40, 127)
+                pt8 = rng.randint(20, 200)
+                d08 = rng.randint(0, 31) << 3
+
+                # Near ties that differ only below d08[3], and tracks below them
+                near = set()
+                while len(near) < self.LANE_TRACKS:
+                    near.add((sig, pt8, d08 | rng.randint(0, 7), rng.randint(0, 255), rng.randint(1, 255)))
+                near = sorted(near, reverse=True)
+                leading = [near[rank] for rank in insertion_ranks(rng, self.LANE_TRACKS)]
+                trailing = [(rng.randint(0, sig - 1), rng.randint(0, 255), rng.randint(0, 255), rng.randint(0, 255),
+                             rng.randint(1, 255)) for _ in range(self.LANE_TRACKS + 6)]
+                own = [self.raw_track(event, *traffic.place(phi, eta, own_sector), *values)
+                       for pair in zip(leading, trailing) for values in (pair[::-1] if lane % 2 else pair)]
+                other = [self.raw_track(event, *traffic.place(phi, eta, own_sector), *values)
+                         for values in trailing[self.LANE_TRACKS:]]
+                event.jets.append(dict(phi=phi, eta=eta, pt=rng.randint(5000, 20000), nconst=len(own) + len(other)))
+                self.lane_jets[len(self.events) - 1, sector] = (lane, len(own) + len(other),
+                                                               sorted(leading, reverse=True)[:model.SELECTED])
+
+                stream = lane // 2
+                event.streams[stream] = merge_keeping_order(rng, own, event.streams[stream])
+                event.streams[1 - stream] = merge_keeping_order(rng, other, event.streams[1 - stream])
+
+    def far_traffic(self, event):
+        rng = self.random
+        far = lambda phi: model.sector_of(phi) in (0, 1, 2, 3)
+        for _ in range(rng.randint(1, 2)):
+            jet_phi, jet_eta = self.traffic.jet_axis(event, far)
+            self.traffic.jet(event, jet_phi, jet_eta, rng.randint(5, 9), allowed=far)
+        self.traffic.background(event, rng.randint(20, 40), allowed=lambda phi: 6 not in engine_sectors(phi))
 
     def check(self, run):
         super().check(run)
-        results = run.engine_results[6]
+        results = [result for result in run.engine_results[6] if result.sequence < len(self.SHAPES)]
         if len(results) != len(self.tie_jets):
-            raise AssertionError(f"ties: {len(results)} jets in sector 6")
+            raise AssertionError(f"ties: {len(results)} tie jets in sector 6")
         for result, (count, above, tie, key) in zip(results, self.tie_jets):
             if result.ntrk != count:
                 raise AssertionError(f"ties: cone of event {result.sequence} holds {result.ntrk} tracks, not {count}")
             ranks = [result.inputs[5 * rank:5 * rank + 5] for rank in range(model.SELECTED)]
             if above + tie <= model.SELECTED or ranks[above] != key or ranks[-1] != key:
                 raise AssertionError(f"ties: event {result.sequence} has no tie at rank 12")
+
+        pages = [model.split_events(beats, model.is_beat_end, lambda beat: model.field(beat, 7, 0))[0]
+                 for beats in (run.bc0, run.bc1)]
+        found = 0
+        for sector, results in enumerate(run.engine_results):
+            for result in results:
+                if (result.sequence, sector) not in self.lane_jets:
+                    continue
+                found += 1
+                lane, count, selected = self.lane_jets[result.sequence, sector]
+                ranks = [tuple(result.inputs[5 * rank:5 * rank + 5]) for rank in range(model.SELECTED)]
+                if result.ntrk != count or ranks != selected:
+                    raise AssertionError(f"ties: event {result.sequence}, sector {sector} does not select its lane")
+                stored = [beat for beat in pages[lane // 2][result.sequence][1] if model.engine_takes(beat, sector)]
+                lane_keys = {model.sort_key(beat) for beat in stored[lane % 2::2]}
+                if not {int.from_bytes(bytes(values), "big") for values in selected} <= lane_keys:
+                    raise AssertionError(f"ties: event {result.sequence}, sector {sector}: lane {lane} misses a track")
+        if found != len(self.lane_jets):
+            raise AssertionError(f"ties: {found} of {len(self.lane_jets)} lane jets scored")
 
 
 class MarkerFirst(Case):
