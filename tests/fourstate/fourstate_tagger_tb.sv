@@ -143,8 +143,6 @@ module fourstate_tagger_tb;
       check_control(TRK1_READY, trk1_ready, 1'b1);
       check_control(JET_READY,  jet_ready,  1'b1);
       check_control(TAG_VALID,  tag_valid,  1'b1);
-      check_control(REG_ACK,    reg_ack,    1'b1);
-      check_read_data();
       reset_checks++;
     end
 
@@ -181,7 +179,8 @@ module fourstate_tagger_tb;
 
   always @(posedge reg_clk) begin
     reg_edges++;
-    if (!reg_rst_n && reg_edges > SYNC_EDGES) begin
+    // Either reset clears the register half within the synchronizer's edges of reg_clk
+    if ((!reg_rst_n || !rst_n) && reg_edges > SYNC_EDGES) begin
       check_control(REG_ACK, reg_ack, 1'b1);
       check_read_data();
     end
