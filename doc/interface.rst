@@ -272,7 +272,7 @@ Local         Name             Type Reset  Meaning
 0x220         ``BIAS3``        RW   0      [15:0] signed
 0x221         ``SHIFT``        RW   0      [3:0] S1, [7:4] S2, [11:8] S3
 0x222         ``CONE_R2``      RW   65536  [20:0] squared cone radius
-0x230         ``TRACK_DROPS``  RO   0      tracks dropped (Bank write), saturating at 0xFFFF  
+0x230         ``TRACK_DROPS``  RO   0      tracks dropped (Bank write), saturating at 0xFFFF
 0x231         ``JET_DROPS``    RO   0      jets and markers dropped as too old, saturating at 0xFFFF
 0x232         ``JETS_SCORED``  RO   0      jets scored, modulo 2^16
 ============= ================ ==== ====== ===========================================================

@@ -115,22 +115,42 @@ Merge
 
 Each engine sends a result only in its own slot and only against one of its
 two result credits, so results of two engines never meet, and the channels
-and the spine merge them with OR gates. The hub keeps one FIFO of 16 entries,
-two for each engine's credits, takes at most one result a cycle and therefore
-serves results oldest first. It compares the score with the sector's threshold
-and drives the tagged-jet output register. Each word that leaves returns a
-``score_credit`` to its engine.
+merge them with OR gates. Channel 3 has no spine register of its own. Its
+merged results run on to channel 2 within the cycle (about 270 um) and join
+channel 2's at the input of channel 2's spine register. Every result therefore
+passes the same registers, and only two result buses reach the hub: one from
+channel 1 and one from channels 2 and 3. Channel 3's configuration responses
+take the same way. Channel 2 reports an access as finished once both channels
+have finished it, and ORs their read data.
+
+The hub keeps one FIFO of 16 entries (15 and the head register), takes at most
+one result a cycle and therefore serves results oldest first. It compares the
+score with the sector's threshold and passes the word to a two-entry output
+buffer: the tagged-jet output register and a skid entry beside it. The compare
+register moves on whenever the skid entry is empty, so the FIFO, its clock
+gates and the compare stage never depend on ``tag_ready``, which arrives late
+(400 ps input delay and about 150 um of wire to the hub). ``tag_ready`` loads
+only the output register, the skid entry's valid and the credit return.
+
+Each word that leaves the port returns a ``score_credit`` to its engine. A word
+holds its credit from the engine's output register until it leaves, so at most
+16 words are in the tagger, and the FIFO holds them all even with the compare
+register and both output entries full.
 
 ================================= =====
 Stage                             Edge
 ================================= =====
 engine output register            0
 channel register                  1
-spine register                    2
+spine register (channel 1 or 2)   2
 hub FIFO (bypassed when empty)    3
 threshold compare register        4
 output register (``tag_valid``)   5
 ================================= =====
+
+The skid entry fills only while ``tag_ready`` is low and the output register
+holds a word. With ``tag_ready`` high a score therefore still reaches
+``tag_valid`` on edge 5.
 
 Register bridge
 ~~~~~~~~~~~~~~~

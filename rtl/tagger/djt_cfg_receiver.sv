@@ -13,8 +13,8 @@ module djt_cfg_receiver #(
   output logic [31:0]              cfg_wdata,
   input  logic [ENGINES-1:0]       cfg_ack,
   input  logic [ENGINES-1:0][31:0] cfg_rdata,
-  output logic                     done,
-  output logic [31:0]              rdata
+  output logic                     done,            // access finished here, unregistered
+  output logic [31:0]              rdata            // read data, unregistered
 );
 
   typedef enum logic [2:0] {
@@ -33,13 +33,13 @@ module djt_cfg_receiver #(
   logic [ENGINES-1:0]       pending_next;
   logic [ENGINES-1:0]       ack_q;
   logic [ENGINES-1:0][31:0] rdata_q;
-  logic [31:0]              rdata_merged;
 
   for (genvar k = 0; k < ENGINES; k++) begin : g_select
     assign selected[k] = broadcast || engine == 3'(FIRST_ENGINE + k);
   end
 
   assign pending_next = pending & ~ack_q;
+  assign done         = (state == ISSUE && selected == '0) || (state == WAIT && pending_next == '0);
 
   // BEATS AND ACCESS
   always_ff @(posedge clk) begin
@@ -47,10 +47,8 @@ module djt_cfg_receiver #(
       state     <= IDLE;
       cfg_valid <= '0;
       pending   <= '0;
-      done      <= 1'b0;
     end else begin
       cfg_valid <= '0;
-      done      <= 1'b0;
       case (state)
         IDLE: begin
           if (bus_valid && bus_data[15]) begin
@@ -73,7 +71,6 @@ module djt_cfg_receiver #(
           cfg_valid <= selected;
           pending   <= selected;
           if (selected == '0) begin
-            done  <= 1'b1;
             state <= IDLE;
           end else begin
             state <= WAIT;
@@ -82,7 +79,6 @@ module djt_cfg_receiver #(
         WAIT: begin
           pending <= pending_next;
           if (pending_next == '0) begin
-            done  <= 1'b1;
             state <= IDLE;
           end
         end
@@ -110,9 +106,9 @@ module djt_cfg_receiver #(
   // RESPONSE
   // Engines that are not addressed hold cfg_rdata at 0, so an OR merges the read data.
   always_comb begin
-    rdata_merged = '0;
+    rdata = '0;
     for (int k = 0; k < ENGINES; k++) begin
-      rdata_merged = rdata_merged | rdata_q[k];
+      rdata = rdata | rdata_q[k];
     end
   end
 
@@ -126,7 +122,6 @@ module djt_cfg_receiver #(
 
   always_ff @(posedge clk) begin
     rdata_q <= cfg_rdata;
-    rdata   <= rdata_merged;
   end
 
 endmodule

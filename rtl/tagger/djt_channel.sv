@@ -2,6 +2,8 @@
 module djt_channel #(
   parameter int PAIRS        = 1,
   parameter int FIRST_ENGINE = 0,
+  parameter bit FORWARD      = 1'b0,     // results and responses go unregistered to the next channel in
+  parameter bit JOIN_OUTER   = 1'b0,     // results and responses of the next channel out join here
   localparam int ENGINES     = 2 * PAIRS
 ) (
   input  logic                     clk,
@@ -35,6 +37,9 @@ module djt_channel #(
   output logic                     result_valid,
   output logic [2:0]               result_engine,
   output logic [62:0]              result_data,
+  input  logic                     outer_result_valid,
+  input  logic [2:0]               outer_result_engine,
+  input  logic [62:0]              outer_result_data,
   input  logic [ENGINES-1:0]       score_credit_in,
   output logic [ENGINES-1:0]       engine_score_credit,
 
@@ -48,16 +53,21 @@ module djt_channel #(
   input  logic [ENGINES-1:0]       engine_cfg_ack,
   input  logic [ENGINES-1:0][31:0] engine_cfg_rdata,
   output logic                     cfg_done,
-  output logic [31:0]              cfg_rdata
+  output logic [31:0]              cfg_rdata,
+  input  logic                     outer_cfg_done,
+  input  logic [31:0]              outer_cfg_rdata
 );
 
   logic [ENGINES-1:0]       score_valid_q;
   logic [ENGINES-1:0][62:0] score_data_q;
+  logic                     merged_valid;
   logic [2:0]               merged_engine;
   logic [62:0]              merged_data;
   logic                     cfg_we;
   logic [9:0]               cfg_addr;
   logic [31:0]              cfg_wdata;
+  logic                     cfg_finished;
+  logic [31:0]              cfg_merged_rdata;
 
   // PAIR REGISTERS
   // The two engines of a pair face each other across the channel and share one copy. Each copy
@@ -120,13 +130,7 @@ module djt_channel #(
 
   // RESULT MERGE
   // Engines send only in their own slots, so at most one valid is set and an OR merges them.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      result_valid <= 1'b0;
-    end else begin
-      result_valid <= |score_valid_q;
-    end
-  end
+  assign merged_valid = |score_valid_q;
 
   always_comb begin
     merged_engine = 3'd0;
@@ -137,9 +141,39 @@ module djt_channel #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    result_engine <= merged_engine;
-    result_data   <= merged_data;
+  // A forwarding channel has no spine register of its own. Its merge runs on within the
+  // cycle to the spine register of the next channel in, so that its results pass exactly as
+  // many registers as the others on their way to the hub.
+  if (FORWARD) begin : g_forward_result
+    assign result_valid  = merged_valid;
+    assign result_engine = merged_engine;
+    assign result_data   = merged_data;
+  end else if (JOIN_OUTER) begin : g_joined_result
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        result_valid <= 1'b0;
+      end else begin
+        result_valid <= merged_valid || outer_result_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      result_engine <= merged_engine | outer_result_engine;
+      result_data   <= merged_data | outer_result_data;
+    end
+  end else begin : g_result
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        result_valid <= 1'b0;
+      end else begin
+        result_valid <= merged_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      result_engine <= merged_engine;
+      result_data   <= merged_data;
+    end
   end
 
   // CONFIGURATION
@@ -157,14 +191,66 @@ module djt_channel #(
     .cfg_wdata  (cfg_wdata),
     .cfg_ack    (engine_cfg_ack),
     .cfg_rdata  (engine_cfg_rdata),
-    .done       (cfg_done),
-    .rdata      (cfg_rdata)
+    .done       (cfg_finished),
+    .rdata      (cfg_merged_rdata)
   );
 
   for (genvar k = 0; k < ENGINES; k++) begin : g_cfg
     assign engine_cfg_we[k]    = cfg_we;
     assign engine_cfg_addr[k]  = cfg_addr;
     assign engine_cfg_wdata[k] = cfg_wdata;
+  end
+
+  // CONFIGURATION RESPONSE
+  // Both channels finish every access, but not always in the same cycle, so a joining
+  // channel remembers which has finished and reports once both have.
+  if (FORWARD) begin : g_forward_response
+    assign cfg_done  = cfg_finished;
+    assign cfg_rdata = cfg_merged_rdata;
+  end else if (JOIN_OUTER) begin : g_joined_response
+    logic own_seen;
+    logic outer_seen;
+    logic own_finished;
+    logic outer_finished;
+    logic both_finished;
+
+    assign own_finished   = own_seen || cfg_finished;
+    assign outer_finished = outer_seen || outer_cfg_done;
+    assign both_finished  = own_finished && outer_finished;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        own_seen   <= 1'b0;
+        outer_seen <= 1'b0;
+        cfg_done   <= 1'b0;
+      end else begin
+        own_seen   <= own_finished && !both_finished;
+        outer_seen <= outer_finished && !both_finished;
+        cfg_done   <= both_finished;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      cfg_rdata <= cfg_merged_rdata | outer_cfg_rdata;
+    end
+  end else begin : g_response
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        cfg_done <= 1'b0;
+      end else begin
+        cfg_done <= cfg_finished;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      cfg_rdata <= cfg_merged_rdata;
+    end
+  end
+
+  // CHECKS
+  if (JOIN_OUTER) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(merged_valid && outer_result_valid));
   end
 
 endmodule

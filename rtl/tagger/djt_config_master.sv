@@ -17,8 +17,8 @@ module djt_config_master (
 
   output logic             bus_valid,
   output logic [15:0]      bus_data,
-  input  logic [2:0]       channel_done,
-  input  logic [2:0][31:0] channel_rdata
+  input  logic [1:0]       channel_done,        // channel 1, and channels 2 and 3 merged
+  input  logic [1:0][31:0] channel_rdata
 );
 
   localparam logic [31:0] ID = 32'h444A_5401;
@@ -35,8 +35,8 @@ module djt_config_master (
   logic        engine_mapped;
   logic        threshold_write;
   logic [31:0] hub_rdata;
-  logic [2:0]  done_seen;
-  logic [2:0]  done_next;
+  logic [1:0]  done_seen;
+  logic [1:0]  done_next;
   logic [31:0] rdata_next;
   logic        rdata_clk;
   logic        rdata_load;
@@ -91,13 +91,13 @@ module djt_config_master (
       state     <= IDLE;
       bus_valid <= 1'b0;
       done      <= 1'b0;
-      done_seen <= 3'd0;
+      done_seen <= 2'd0;
     end else begin
       bus_valid <= 1'b0;
       done      <= 1'b0;
       case (state)
         IDLE: begin
-          done_seen <= 3'd0;
+          done_seen <= 2'd0;
           if (start) begin
             if (engine_mapped && we) begin
               bus_valid <= 1'b1;
@@ -120,7 +120,7 @@ module djt_config_master (
         end
         WAIT: begin
           done_seen <= done_next;
-          if (done_next == 3'b111) begin
+          if (done_next == 2'b11) begin
             done  <= 1'b1;
             state <= IDLE;
           end
@@ -147,7 +147,7 @@ module djt_config_master (
     if (we) begin
       rdata_next = 32'd0;
     end else if (state == WAIT) begin
-      rdata_next = rdata | channel_rdata[0] | channel_rdata[1] | channel_rdata[2];
+      rdata_next = rdata | channel_rdata[0] | channel_rdata[1];
     end else if (hub_access) begin
       rdata_next = hub_rdata;
     end else begin

@@ -16,9 +16,9 @@ module djt_hub (
   output logic             credits_done,
 
   // Results
-  input  logic [2:0]       result_valid,
-  input  logic [2:0][2:0]  result_engine,
-  input  logic [2:0][62:0] result_data,
+  input  logic [1:0]       result_valid,
+  input  logic [1:0][2:0]  result_engine,
+  input  logic [1:0][62:0] result_data,
   output logic [7:0]       score_credit,
   output logic             tag_valid,
   input  logic             tag_ready,
@@ -27,8 +27,8 @@ module djt_hub (
   // Configuration bus
   output logic             cfg_bus_valid,
   output logic [15:0]      cfg_bus_data,
-  input  logic [2:0]       cfg_done,
-  input  logic [2:0][31:0] cfg_rdata,
+  input  logic [1:0]       cfg_done,
+  input  logic [1:0][31:0] cfg_rdata,
 
   // Register bridge
   input  logic             bridge_req,

@@ -1,11 +1,11 @@
-// Result FIFO, threshold compare and the tagged-jet output register.
+// Result FIFO, threshold compare and the tagged-jet output buffer.
 module djt_result (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
-  input  logic [2:0]       result_valid,        // one merged bus from each channel
-  input  logic [2:0][2:0]  result_engine,
-  input  logic [2:0][62:0] result_data,
+  input  logic [1:0]       result_valid,        // channel 1, and channels 2 and 3 merged
+  input  logic [1:0][2:0]  result_engine,
+  input  logic [1:0][62:0] result_data,
   input  logic [7:0][15:0] threshold,
   output logic             tag_valid,
   input  logic             tag_ready,
@@ -13,8 +13,9 @@ module djt_result (
   output logic [7:0]       score_credit
 );
 
-  // Sixteen entries, two for each engine's result credits: the head register and the storage
-  // behind it. A result that finds the FIFO empty goes straight to the head register.
+  // A word holds one of its engine's two result credits from the engine's output register until
+  // it leaves the port, so at most 16 words are inside the tagger. The 15 entries and the head
+  // register hold all 16 even with the compare register and both output entries full.
   localparam int DEPTH = 15;
 
   logic              arrive;
@@ -37,17 +38,23 @@ module djt_result (
   logic [2:0]        compare_engine;
   logic [62:0]       compare_data;
   logic              compare_load;
+  logic              push;
+  logic              skid_valid;
+  logic [66:0]       skid_word;                  // engine and tagged-jet word
+  logic              take;
   logic              output_load;
   logic [2:0]        output_engine;
 
   // MERGE
   assign arrive      = |result_valid;
-  assign arrive_word = {result_engine[0] | result_engine[1] | result_engine[2],
-                        result_data[0] | result_data[1] | result_data[2]};
+  assign arrive_word = {result_engine[0] | result_engine[1],
+                        result_data[0] | result_data[1]};
 
   // FIFO
-  assign output_load  = !tag_valid || tag_ready;
-  assign compare_load = !compare_valid || output_load;
+  // The compare register moves on whenever the skid entry is empty, so the FIFO and its clock
+  // gates never wait for tag_ready, which arrives late from its port.
+  assign push         = compare_valid && !skid_valid;
+  assign compare_load = !compare_valid || push;
   assign head_load    = !head_valid || compare_load;
   assign stored       = count != 5'd0;
   assign pop          = head_load && stored;
@@ -104,27 +111,15 @@ module djt_result (
     end
   end
 
-  // COMPARE AND OUTPUT
+  // COMPARE
   assign head_engine = head_word[65:63];
   assign head_score  = head_word[31:16];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       compare_valid <= 1'b0;
-      tag_valid     <= 1'b0;
-      tag_data      <= '0;
-      score_credit  <= '0;
-    end else begin
-      if (compare_load) begin
-        compare_valid <= head_valid;
-      end
-      if (output_load) begin
-        tag_valid <= compare_valid;
-      end
-      if (output_load && compare_valid) begin
-        tag_data <= {compare_tag, compare_data};
-      end
-      score_credit <= (tag_valid && tag_ready) ? 8'(1) << output_engine : 8'd0;
+    end else if (compare_load) begin
+      compare_valid <= head_valid;
     end
   end
 
@@ -134,16 +129,48 @@ module djt_result (
       compare_engine <= head_engine;
       compare_data   <= head_word[62:0];
     end
+  end
+
+  // OUTPUT BUFFER
+  // The skid entry catches the word that moves on while the port holds the output register.
+  assign take        = tag_valid && tag_ready;
+  assign output_load = !tag_valid || tag_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_valid    <= 1'b0;
+      tag_data     <= '0;
+      skid_valid   <= 1'b0;
+      score_credit <= '0;
+    end else begin
+      if (output_load) begin
+        tag_valid <= skid_valid || compare_valid;
+      end
+      if (output_load && (skid_valid || compare_valid)) begin
+        tag_data <= skid_valid ? skid_word[63:0] : {compare_tag, compare_data};
+      end
+      skid_valid   <= tag_valid && !tag_ready && (skid_valid || compare_valid);
+      score_credit <= take ? 8'(1) << output_engine : 8'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_word <= {compare_engine, compare_tag, compare_data};
+    end
     if (output_load) begin
-      output_engine <= compare_engine;
+      output_engine <= skid_valid ? skid_word[66:64] : compare_engine;
     end
   end
 
   // CHECKS
   assert property (@(posedge clk) disable iff (!rst_n)
-    (result_valid & (result_valid - 3'd1)) == 3'd0);
+    (result_valid & (result_valid - 2'd1)) == 2'd0);
 
   assert property (@(posedge clk) disable iff (!rst_n)
     !(write && count == 5'(DEPTH) && !pop));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !skid_valid || tag_valid);
 
 endmodule

@@ -75,13 +75,20 @@ module djt_tagger (
   logic [7:0]        jet_credit;
   logic [7:0][1:0]   page_release;
   logic [7:0]        score_credit;
-  logic [2:0]        result_valid;
-  logic [2:0][2:0]   result_engine;
-  logic [2:0][62:0]  result_data;
+  logic [1:0]        result_valid;          // channel 1, and channels 2 and 3 merged
+  logic [1:0][2:0]   result_engine;
+  logic [1:0][62:0]  result_data;
   logic              cfg_bus_valid;
   logic [15:0]       cfg_bus_data;
-  logic [2:0]        cfg_done;
-  logic [2:0][31:0]  cfg_rdata;
+  logic [1:0]        cfg_done;
+  logic [1:0][31:0]  cfg_rdata;
+
+  // CHANNEL 3 TO CHANNEL 2
+  logic              outer_result_valid;
+  logic [2:0]        outer_result_engine;
+  logic [62:0]       outer_result_data;
+  logic              outer_cfg_done;
+  logic [31:0]       outer_cfg_rdata;
 
   // REGISTER BRIDGE
   logic        bridge_req;
@@ -286,6 +293,9 @@ module djt_tagger (
     .result_valid        (result_valid[0]),
     .result_engine       (result_engine[0]),
     .result_data         (result_data[0]),
+    .outer_result_valid  (1'b0),
+    .outer_result_engine (3'd0),
+    .outer_result_data   (63'd0),
     .score_credit_in     (score_credit[3:0]),
     .engine_score_credit (engine_score_credit[3:0]),
     .cfg_bus_valid       (cfg_bus_valid),
@@ -297,12 +307,15 @@ module djt_tagger (
     .engine_cfg_ack      (engine_cfg_ack[3:0]),
     .engine_cfg_rdata    (engine_cfg_rdata[3:0]),
     .cfg_done            (cfg_done[0]),
-    .cfg_rdata           (cfg_rdata[0])
+    .cfg_rdata           (cfg_rdata[0]),
+    .outer_cfg_done      (1'b0),
+    .outer_cfg_rdata     (32'd0)
   );
 
   djt_channel #(
     .PAIRS        (1),
-    .FIRST_ENGINE (4)
+    .FIRST_ENGINE (4),
+    .JOIN_OUTER   (1'b1)
   ) u_channel_2 (
     .clk                 (clk),
     .rst_n               (core_rst_n),
@@ -329,6 +342,9 @@ module djt_tagger (
     .result_valid        (result_valid[1]),
     .result_engine       (result_engine[1]),
     .result_data         (result_data[1]),
+    .outer_result_valid  (outer_result_valid),
+    .outer_result_engine (outer_result_engine),
+    .outer_result_data   (outer_result_data),
     .score_credit_in     (score_credit[5:4]),
     .engine_score_credit (engine_score_credit[5:4]),
     .cfg_bus_valid       (cfg_bus_valid),
@@ -340,12 +356,17 @@ module djt_tagger (
     .engine_cfg_ack      (engine_cfg_ack[5:4]),
     .engine_cfg_rdata    (engine_cfg_rdata[5:4]),
     .cfg_done            (cfg_done[1]),
-    .cfg_rdata           (cfg_rdata[1])
+    .cfg_rdata           (cfg_rdata[1]),
+    .outer_cfg_done      (outer_cfg_done),
+    .outer_cfg_rdata     (outer_cfg_rdata)
   );
 
+  // Channel 3 sends its results and responses through channel 2, to keep one bus of each on
+  // the spine between channel 2 and the hub.
   djt_channel #(
     .PAIRS        (1),
-    .FIRST_ENGINE (6)
+    .FIRST_ENGINE (6),
+    .FORWARD      (1'b1)
   ) u_channel_3 (
     .clk                 (clk),
     .rst_n               (core_rst_n),
@@ -369,9 +390,12 @@ module djt_tagger (
     .page_release        (page_release[7:6]),
     .engine_score_valid  (engine_score_valid[7:6]),
     .engine_score_data   (engine_score_data[7:6]),
-    .result_valid        (result_valid[2]),
-    .result_engine       (result_engine[2]),
-    .result_data         (result_data[2]),
+    .result_valid        (outer_result_valid),
+    .result_engine       (outer_result_engine),
+    .result_data         (outer_result_data),
+    .outer_result_valid  (1'b0),
+    .outer_result_engine (3'd0),
+    .outer_result_data   (63'd0),
     .score_credit_in     (score_credit[7:6]),
     .engine_score_credit (engine_score_credit[7:6]),
     .cfg_bus_valid       (cfg_bus_valid),
@@ -382,8 +406,10 @@ module djt_tagger (
     .engine_cfg_wdata    (engine_cfg_wdata[7:6]),
     .engine_cfg_ack      (engine_cfg_ack[7:6]),
     .engine_cfg_rdata    (engine_cfg_rdata[7:6]),
-    .cfg_done            (cfg_done[2]),
-    .cfg_rdata           (cfg_rdata[2])
+    .cfg_done            (outer_cfg_done),
+    .cfg_rdata           (outer_cfg_rdata),
+    .outer_cfg_done      (1'b0),
+    .outer_cfg_rdata     (32'd0)
   );
 
   // HUB
