@@ -171,8 +171,12 @@ and the second review's case 4).
 
 The configuration bus runs in the spine as a 16-bit request bus in three
 beats (header with address, low data half, high data half), one receiver in
-each channel turning them back into the engines' parallel ``cfg_*`` pins. Read
-data and acknowledges come back merged by OR, since one access runs at a time.
+each channel turning them back into the engines' parallel ``cfg_*`` pins.
+Every channel answers every access with a one-cycle done, at once when none
+of its engines is addressed. Read data is merged by OR, since one access runs
+at a time and an engine that is not addressed answers 0. Channel 2 also
+collects channel 3's answer and reports once both have finished, so the hub
+waits for two answers.
 
 Engine
 ------

@@ -20,8 +20,8 @@ set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 # The SRAMs have a typical view only, so they take 10 % on top of the 5 %.
 set srams [get_lib_cells {*/fakeregfile_64x64 */fakeram7_128x64}]
-set_timing_derate -early 0.85 -cell_delay -cell_check $srams
-set_timing_derate -late 1.15 -cell_delay -cell_check $srams
+set_timing_derate -early 0.85 -cell_delay $srams
+set_timing_derate -late 1.15 -cell_delay $srams
 
 # PORT BUDGETS
 # Every engine port is registered on both sides. The top's channel register and its wire
