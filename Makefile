@@ -65,11 +65,11 @@ engine-ci: engine-place engine-check
 SIGNOFF_CORES ?= 4
 SIGNOFF := signoff run -j $(SIGNOFF_CORES)
 
-.PHONY: ci ci-function ci-layout model-check fourstate engine-early tagger-early
+.PHONY: ci ci-function ci-layout model-check fourstate latency engine-early tagger-early
 ci:
 	$(MAKE) -j2 ci-function ci-layout
 
-ci-function: model-check fourstate
+ci-function: model-check fourstate latency
 	$(SIGNOFF) signoff/engine.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/engine_ci
 	$(SIGNOFF) signoff/tagger.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/tagger_ci
 
@@ -81,6 +81,9 @@ model-check:
 
 fourstate:
 	FOURSTATE_BUILD=$(BUILD)/fourstate bash scripts/fourstate.sh
+
+latency:
+	LATENCY_BUILD=$(BUILD)/latency bash scripts/latency.sh
 
 engine-early: $(ENGINE)/placed.odb
 	$(SIGNOFF) signoff/engine.toml --early $(ENGINE)/placed.odb
