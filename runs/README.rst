@@ -55,13 +55,36 @@ below give the tools' own lines, the cause and the fix.
      - n/a
      - 14,589 own cells, 8 engines
 
+   * - E3 (8 lanes)
+     - 5e22a28
+     - engine
+     - detailed placement
+     - +5.9
+     - 0
+     - +4.9
+     - not run
+     - not run
+     - 52.6%
+     - 45,857
+   * - T2
+     - 63c5e9c
+     - tagger
+     - detailed placement
+     - +0.7
+     - 0
+     - +19.6
+     - not run
+     - not run
+     - n/a
+     - 14,804 own cells, 8 engines
+
 Records:
 
 - ``records/lanes.rst``: cell counts of the first synthesis and the choice of
   ``LANES``.
-- ``records/engine_placement.rst``: runs E1 and E2.
-- ``records/tagger_placement.rst``: run T1.
+- ``records/engine_placement.rst``: runs E1, E2 and E3.
+- ``records/tagger_placement.rst``: runs T1 and T2.
 - ``records/function.rst``: the sign-off function checks (design, bench,
   coverage, mutants) at both levels.
 
-Pictures: ``engine_placed.png`` (E2) and ``tagger_placed.png`` (T1).
+Pictures: ``engine_placed.png`` (E3) and ``tagger_placed.png`` (T2).

@@ -46,3 +46,24 @@ east band, nothing above M6.
 Not run: clock tree, routing, and the sign-off timing with parasitics. The
 SLVT share fell from 14.6% after synthesis to 7.8% after placement; the cause
 was not traced.
+
+E3: 8 lanes, views for the top
+------------------------------
+
+The same RTL placed again after the typical Liberty corner was added to the
+flow's libraries (which changes the synthesis stamp), and the engine's views
+written at SS, TT and FF, each in its own session::
+
+    wns_ps       5.9
+    tns_ps       0.0
+    hold_wns_ps  4.9
+    utilization  52.6 %
+    cells        45857
+
+``signoff run signoff/engine.toml --early build/engine/placed.odb`` passed
+lock, placement (taps), sdc, constrained and exceptions in both modes. Its
+first attempt failed sdc: the SRAM derate also scaled the cells' setup and
+hold checks (``-cell_check``), which eases the hold check by 15%, and the
+configuration gave no budget for the engine's ports. The derate now applies to
+the SRAMs' delays only, and ``signoff/engine.toml`` holds the port budgets of
+the plan (533 ps in func).

@@ -31,3 +31,40 @@ to merge channel 3's buses into channel 2's before the spine.
 
 Not run: global route (a trial was stopped in its overflow passes after 25
 minutes), clock tree, routing, IR drop.
+
+T2: 8-lane engine, registered output and merged results
+-------------------------------------------------------
+
+Two RTL changes followed T1. ``tag_ready`` now drives only a two-entry output
+buffer, so the FIFO's pop, count and clock-gate enables come from registers.
+Channel 3's results and configuration answers join channel 2's before the
+spine, which takes 100 nets out of the stretch from the hub to T2. Placed on
+the views of E3 (engine 124.5 um square)::
+
+    top cells 14804, 2655.3 um2 (no taps, no engines)
+    setup wns 0.7 ps
+    setup tns 0.0 ps
+    hold wns 19.6 ps
+    bounding box 796.932 x 260.790 um = 207832 um2, die 145814 um2
+    notch share of the bounding box 29.8%
+
+The worst path is now the page-release toggle of engine 7, from the register
+in T3 (``u_channel_3.page_release[2]``) to the event gate in the west strip,
+about 680 um in one cycle. It meets timing, but a spine register on that path
+would be the next fix if the clock tree takes margin.
+
+Spine load, nets against M4 and M6 tracks (304), before and after placement:
+
+================== ========== ========= ========= ===========
+Stretch            T1 before  T2 before T2 placed share (T2)
+================== ========== ========= ========= ===========
+west strip to T1   204        204       205       67%
+T1 to hub          390        390       541       128%
+hub to T2          451        353       422       116%
+T2 to T3           342        341       381       112%
+================== ========== ========= ========= ===========
+
+Three stretches need M2 as well (503 tracks with it); whether the global
+router agrees is still open. ``signoff run --early`` on the placed tagger
+passed lock and placement; its constraint checks need the engine's typical
+view, which E3 added.
