@@ -15,7 +15,34 @@ and `doc/design_review.rst` (review findings and the tests that cover them).
 
 ## Status
 
-FIGURES_TABLE
+The design is **not signed off**. Both levels are placed; neither is routed yet.
+The function checks of `signoff` pass at both levels. The figures below come from
+the runs named in `runs/README.rst`, on commit 63c5e9c (placement) and 11ce9cb
+(function checks); timing is at SS with 5% OCV and 27 ps uncertainty, with ideal
+clocks, and rests on the typical-only SRAM views, so it is an estimate.
+
+| Target | Limit | Engine | Tagger | Run |
+|---|---|---|---|---|
+| Core clock, setup at SS | 889 ps | WNS +5.9 ps, TNS 0 | WNS +0.7 ps, TNS 0 | E3, T2 (placed) |
+| Hold | 0 at SS and FF | +4.9 ps at SS | +19.6 ps at SS | E3, T2; FF after the tree: open |
+| Register clock | 10 ns | - | crossings bounded by `set_max_delay` of one core period; met | T2 |
+| Engine utilization | 54% | 52.6% (core 122.31 um square) | - | E3 |
+| Channels between engines | at most 12 um | - | 11.988 um | T2 |
+| Notch share of the box | about a quarter | - | 29.8% (796.9 x 260.8 um box) | T2 |
+| SLVT share | at most 25% | 8.2% | 0% | `scripts/check_slvt.tcl` on E3, T2 |
+| Cells | 54,000 / 28,000 | 45,857 placed | 14,804 own placed | E3, T2 |
+| Track input to farthest bank write | at most 8 cycles | - | 7 | `scripts/latency.sh` |
+| Engine score to output | at most 6 cycles | - | 5 | `scripts/latency.sh` |
+| Jet interval | at most 253 cycles | 168 | 168 | bench workload, both levels |
+| Static IR drop | 0.5% / 2.5% | not run | not run | open |
+| Testbench, coverage, mutants | pass | 8 runs, pass, 28/30 | 12 runs, pass, 29/30 | `runs/records/function.rst` |
+| Four-state reset | no unknown control output | pass | pass | `scripts/fourstate.sh` |
+
+Open: clock trees, routing, GDS, the full `signoff` runs of both levels, flat
+timing across the levels with extracted parasitics, the scan shift simulation,
+static IR drop, and the flat shift timing of the second review's case 3. Every open
+check stands in `signoff/pending`. The engine is about 1.7 times its estimate of
+27,000 cells (`runs/records/lanes.rst`).
 
 ## Test command
 
