@@ -40,8 +40,9 @@ First review
      - high
      - Each engine starts its network and sends its result only in its own
        slot; the network time is fixed; the path is 5 stages.
-     - tagger ``test=basic,case=all_sectors`` with the latency assertion in
-       ``djt_tagger``; engine ``test=slots``
+     - tagger ``test=basic,case=all_sectors`` and every other run under
+       ``scripts/latency.sh``, which enables the latency assertions in
+       ``djt_tagger`` (5 cycles); engine ``test=slots``
    * - R4
      - Results through a registered ready are lost or repeated.
      - medium
@@ -87,8 +88,9 @@ First review
      - high
      - Output, register, clock and scan pins below the hub; results and read
        data merged before the spine; a 16-bit configuration bus.
-     - spine load per stretch from the floorplan check; global route of the
-       top is still open
+     - spine load per stretch from the tagger's floorplan check (run T2: 204,
+       390, 353 and 341 nets against 304 M4 and M6 tracks, 503 with M2);
+       global route of the top is still open
    * - R11
      - The notch is about 29% of the box, not a quarter.
      - reported high
