@@ -22,12 +22,12 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
-# The engines' SRAMs have only a typical view. They take 10% where the flat netlist brings them in.
+# The engines' SRAMs have only a typical view: 10% on top of the 5% OCV, as in the engine's own SDC, where the flat netlist brings them in.
 foreach master {fakeregfile_64x64 fakeram7_128x64} {
   set cells [get_lib_cells -quiet */$master]
   if {[llength $cells]} {
-    set_timing_derate -early 0.90 -cell_delay $cells
-    set_timing_derate -late 1.10 -cell_delay $cells
+    set_timing_derate -early 0.85 -cell_delay $cells
+    set_timing_derate -late 1.15 -cell_delay $cells
   }
 }
 

@@ -1,0 +1,102 @@
+#!/usr/bin/env bash
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+export PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
+export LIB_DIR=${LIB_DIR:-build/lib}
+export FLAT_DIR=${FLAT_DIR:-build/flat}
+export SDC_DIR=${SDC_DIR:-constraints/tagger}
+export FLAT_VIEWS=$FLAT_DIR/views
+ENGINE_DIR=${ENGINE_DIR:-build/engine}
+TAGGER_DIR=${TAGGER_DIR:-build/tagger}
+NUM_THREADS=${NUM_THREADS:-4}
+
+# SOURCE DATABASES
+if [[ -f $ENGINE_DIR/final.odb && -f $TAGGER_DIR/final.odb ]]; then
+  export FLAT_SOURCE=final
+  parasitics="extracted by OpenRCX from each routed database"
+  clocks="propagated through both levels' trees"
+else
+  export FLAT_SOURCE=placed
+  parasitics="estimated from each level's placement (estimate_parasitics -placement), so the figures are without extracted parasitics"
+  clocks="ideal, since neither level has a clock tree yet"
+fi
+for input in "$ENGINE_DIR/$FLAT_SOURCE.odb" "$TAGGER_DIR/$FLAT_SOURCE.odb" "$SDC_DIR/func.sdc" "$SDC_DIR/shift.sdc"; do
+  if [[ ! -r $input ]]; then
+    echo "flat timing: cannot read $input" >&2
+    exit 1
+  fi
+done
+
+rm -rf "$FLAT_DIR"
+mkdir -p "$FLAT_VIEWS" "$FLAT_DIR/logs"
+
+# Runs sessions in the background, at most one a thread.
+running=0
+failed=0
+start() {
+  local log=$1
+  shift
+  if (( running >= NUM_THREADS )); then
+    wait -n || failed=1
+    running=$((running - 1))
+  fi
+  "$@" > "$FLAT_DIR/logs/$log.log" 2>&1 &
+  running=$((running + 1))
+}
+finish() {
+  while (( running > 0 )); do
+    wait -n || failed=1
+    running=$((running - 1))
+  done
+}
+
+# LEVEL VIEWS
+for level in engine tagger; do
+  directory=${level^^}_DIR
+  FLAT_STEP=views FLAT_LEVEL=$level FLAT_DB=${!directory}/$FLAT_SOURCE.odb \
+    start "views_$level" openroad -no_init -no_splash -exit -threads 1 scripts/flat_timing.tcl
+done
+finish
+if (( failed )); then
+  tail -n 20 "$FLAT_DIR"/logs/views_*.log >&2
+  echo "flat timing: the level views could not be written" >&2
+  exit 1
+fi
+
+# TIMING
+for mode in func shift; do
+  for corner in slow fast; do
+    FLAT_STEP=timing FLAT_MODE=$mode FLAT_CORNER=$corner \
+      start "${mode}_$corner" sta -no_init -exit -threads 1 scripts/flat_timing.tcl
+  done
+done
+finish
+
+# REPORT
+{
+  echo "Flat timing of djt_tagger with eight djt_engine instances"
+  echo "Databases: $FLAT_SOURCE ($ENGINE_DIR/$FLAT_SOURCE.odb, $TAGGER_DIR/$FLAT_SOURCE.odb)"
+  echo "Parasitics: $parasitics"
+  echo "Clocks: $clocks"
+  echo "Tables of each engine port's budget and flat slack: $FLAT_DIR/*/port_budgets.rpt"
+  echo
+  for mode in func shift; do
+    for corner in slow fast; do
+      summary=$FLAT_DIR/${mode}_$corner/summary.txt
+      if [[ -f $summary ]]; then
+        cat "$summary"
+      else
+        log=$FLAT_DIR/logs/${mode}_$corner.log
+        echo "$mode $corner: no result ($(grep -m1 '^Error' "$log" || echo "see $log"))"
+      fi
+    done
+  done
+} | tee "$FLAT_DIR/report.txt"
+
+if (( failed )); then
+  echo "flat timing: FAIL" >&2
+  exit 1
+fi
+echo "flat timing: PASS"
