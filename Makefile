@@ -13,7 +13,7 @@ YOSYS := yosys
 
 export PLATFORM_DIR LIB_DIR NUM_THREADS
 
-.PHONY: all engine engine-synth engine-floorplan engine-pdn engine-place engine-views engine-check engine-image engine-ci ci clean-engine FORCE
+.PHONY: all engine engine-synth engine-floorplan engine-pdn engine-place engine-cts engine-route engine-gds engine-views engine-check engine-image engine-ci ci clean-engine FORCE
 all: engine-place
 
 # LIBERTY
@@ -55,6 +55,9 @@ engine-synth: $(ENGINE)/synth.v
 engine-floorplan: $(ENGINE)/floorplan.odb
 engine-pdn: $(ENGINE)/pdn.odb
 engine-place: $(ENGINE)/placed.odb
+engine-cts: $(ENGINE)/cts.odb
+engine-route: $(ENGINE)/final.odb
+engine-gds: $(ENGINE)/final.gds
 engine-views: $(ENGINE)/djt_engine.lef $(ENGINE)/djt_engine_slow.lib $(ENGINE)/djt_engine_typical.lib $(ENGINE)/djt_engine_fast.lib
 engine-check: $(ENGINE)/check_floorplan.txt
 engine-image: $(ENGINE)/placed.png
@@ -74,7 +77,7 @@ ci-function: model-check fourstate latency
 	$(SIGNOFF) signoff/tagger.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/tagger_ci
 
 ci-layout: engine-ci engine-views tagger-ci
-	$(MAKE) engine-early tagger-early
+	$(MAKE) engine-early tagger-early slvt
 
 model-check:
 	python3 tests/test_model.py
@@ -84,6 +87,14 @@ fourstate:
 
 latency:
 	LATENCY_BUILD=$(BUILD)/latency bash scripts/latency.sh
+
+.PHONY: flat-timing slvt
+flat-timing: engine-place tagger-place | $(LIBS)
+	bash scripts/flat_timing.sh
+
+slvt: engine-place tagger-place
+	DB=$(ENGINE)/placed.odb $(OPENROAD) scripts/check_slvt.tcl
+	DB=$(BUILD)/tagger/placed.odb EXTRA_LEF=$(ENGINE)/djt_engine.lef $(OPENROAD) scripts/check_slvt.tcl
 
 engine-early: $(ENGINE)/placed.odb
 	$(SIGNOFF) signoff/engine.toml --early $(ENGINE)/placed.odb
@@ -116,18 +127,59 @@ $(ENGINE)/place.stamp: $(ENGINE)/pdn.odb $(ENGINE_SDC) $(ENGINE_CONFIG) flow/com
 $(ENGINE)/placed.odb: $(ENGINE)/place.stamp | $(LIBS)
 	$(call run_stage,place,openroad,$(ENGINE_ENV) $(OPENROAD) flow/common/place.tcl)
 
-$(ENGINE)/views.stamp: $(ENGINE)/placed.odb $(ENGINE_SDC) $(ENGINE_CONFIG) flow/common/load.tcl flow/common/views.tcl FORCE
+# CLOCK TREE AND HOLD
+# The tree and setup repair run at the slow corner, hold repair again in a fast-corner session.
+$(ENGINE)/tree.stamp: $(ENGINE)/placed.odb $(ENGINE_SDC) $(ENGINE_CONFIG) flow/common/load.tcl flow/common/cts.tcl \
+		flow/common/figures.tcl FORCE
 	$(call stamp,$(NUM_THREADS))
+
+$(ENGINE)/tree.odb: $(ENGINE)/tree.stamp | $(LIBS)
+	$(call run_stage,cts,openroad,$(ENGINE_ENV) $(OPENROAD) flow/common/cts.tcl)
+
+$(ENGINE)/hold.stamp: $(ENGINE)/tree.odb $(ENGINE_SDC) $(ENGINE_CONFIG) flow/common/load.tcl flow/common/hold.tcl \
+		flow/common/figures.tcl FORCE
+	$(call stamp,$(NUM_THREADS))
+
+$(ENGINE)/cts.odb: $(ENGINE)/hold.stamp | $(LIBS)
+	$(call run_stage,hold,openroad,$(ENGINE_ENV) CORNER=fast $(OPENROAD) flow/common/hold.tcl)
+
+# ROUTING AND FILL
+$(ENGINE)/route.stamp: $(ENGINE)/cts.odb $(ENGINE_SDC) $(ENGINE_CONFIG) flow/common/load.tcl flow/common/route.tcl \
+		flow/common/figures.tcl FORCE
+	$(call stamp,$(NUM_THREADS))
+
+$(ENGINE)/final.odb $(ENGINE)/final.def &: $(ENGINE)/route.stamp | $(LIBS)
+	$(call run_stage,route,openroad,$(ENGINE_ENV) $(OPENROAD) flow/common/route.tcl)
+
+# GDS
+# The kit's cell layouts replace the LEF views; the SRAMs have none and stay empty cells.
+ENGINE_STREAM = DESIGN=djt_engine CELL_VTS="L R SL" EMPTY_CELLS="fakeregfile_64x64 fakeram7_128x64"
+
+$(ENGINE)/gds.stamp: $(ENGINE)/final.def flow/common/gds.py FORCE
+	$(call stamp,$(ENGINE_STREAM))
+
+$(ENGINE)/final.gds: $(ENGINE)/gds.stamp
+	$(call run_stage,gds,klayout,$(ENGINE_ENV) $(ENGINE_STREAM) klayout -zz -r flow/common/gds.py)
+
+# VIEWS
+# From the routed database once it exists, else from the placement (as in CI). Note that make
+# looks for final.odb when it starts: after a route, run engine-views again, or give
+# ENGINE_VIEW_SOURCE=final.
+ENGINE_VIEW_SOURCE ?= $(if $(wildcard $(ENGINE)/final.odb),final,placed)
+
+$(ENGINE)/views.stamp: $(ENGINE)/$(ENGINE_VIEW_SOURCE).odb $(ENGINE_SDC) $(ENGINE_CONFIG) flow/common/load.tcl \
+		flow/common/views.tcl flow/common/figures.tcl FORCE
+	$(call stamp,$(NUM_THREADS) $(ENGINE_VIEW_SOURCE))
 
 # One corner a session: with both loaded, the fast model takes the slow clock-to-output.
 $(ENGINE)/djt_engine_slow.lib $(ENGINE)/djt_engine.lef &: $(ENGINE)/views.stamp | $(LIBS)
-	$(call run_stage,views_slow,openroad,$(ENGINE_ENV) CORNER=slow $(OPENROAD) flow/common/views.tcl)
+	$(call run_stage,views_slow,openroad,$(ENGINE_ENV) VIEW_SOURCE=$(ENGINE_VIEW_SOURCE) CORNER=slow $(OPENROAD) flow/common/views.tcl)
 
 $(ENGINE)/djt_engine_fast.lib: $(ENGINE)/views.stamp | $(LIBS)
-	$(call run_stage,views_fast,openroad,$(ENGINE_ENV) CORNER=fast $(OPENROAD) flow/common/views.tcl)
+	$(call run_stage,views_fast,openroad,$(ENGINE_ENV) VIEW_SOURCE=$(ENGINE_VIEW_SOURCE) CORNER=fast $(OPENROAD) flow/common/views.tcl)
 
 $(ENGINE)/djt_engine_typical.lib: $(ENGINE)/views.stamp | $(LIBS)
-	$(call run_stage,views_typical,openroad,$(ENGINE_ENV) CORNER=typical $(OPENROAD) flow/common/views.tcl)
+	$(call run_stage,views_typical,openroad,$(ENGINE_ENV) VIEW_SOURCE=$(ENGINE_VIEW_SOURCE) CORNER=typical $(OPENROAD) flow/common/views.tcl)
 
 $(ENGINE)/check.stamp: $(ENGINE)/placed.odb $(ENGINE_CONFIG) scripts/check_floorplan.tcl FORCE
 	$(call stamp,)
