@@ -3,7 +3,8 @@ Runs
 
 Each row is a run that decided something. Timing is at the SS corner (0.63 V,
 100 C) with 5% OCV, 27 ps setup uncertainty, scan flops and clock gates, and
-ideal clocks before the tree; hold is at the same corner before the tree.
+ideal clocks before the tree; hold is at the same corner before the tree and
+at FF (0.77 V, 0 C) after it.
 Figures that rest on the typical-only SRAM views are estimates. The records
 below give the tools' own lines, the cause and the fix.
 
@@ -78,6 +79,29 @@ below give the tools' own lines, the cause and the fix.
      - n/a
      - 14,804 own cells, 8 engines
 
+   * - E4
+     - d218f21
+     - engine
+     - clock tree and hold repair
+     - +10.1
+     - 0
+     - +9.9 at FF
+     - not run
+     - not run
+     - 52.6%
+     - 387 clock buffers added
+   * - E5
+     - d218f21
+     - engine
+     - global route and repair
+     - +5.3
+     - 0
+     - +14.0 at SS
+     - 0
+     - not run
+     - 52.6%
+     - 
+
 Records:
 
 - ``records/lanes.rst``: cell counts of the first synthesis and the choice of
@@ -85,6 +109,7 @@ Records:
 - ``records/engine_placement.rst``: runs E1, E2 and E3.
 - ``records/tagger_placement.rst``: runs T1 and T2.
 - ``records/flat_timing.rst``: flat timing of T2 with E3.
+- ``records/engine_cts.rst``: runs E4 and E5.
 - ``records/function.rst``: the sign-off function checks (design, bench,
   coverage, mutants) at both levels.
 
