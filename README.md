@@ -15,16 +15,17 @@ and `doc/design_review.rst` (review findings and the tests that cover them).
 
 ## Status
 
-The design is **not signed off**. Both levels are placed; neither is routed yet.
+The design is **not signed off**. Both levels are placed; the engine also has its
+clock tree and global route (no overflow), and its detailed route is open.
 The function checks of `signoff` pass at both levels. The figures below come from
-the runs named in `runs/README.rst`, on commit 63c5e9c (placement) and 11ce9cb
-(function checks); timing is at SS with 5% OCV and 27 ps uncertainty, with ideal
+the runs named in `runs/README.rst`, on commits 63c5e9c (placement), d218f21 (engine clock tree
+and global route) and 11ce9cb (function checks); timing is at SS with 5% OCV and 27 ps uncertainty, with ideal
 clocks, and rests on the typical-only SRAM views, so it is an estimate.
 
 | Target | Limit | Engine | Tagger | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 889 ps | WNS +5.9 ps, TNS 0 | WNS +0.7 ps, TNS 0 | E3, T2 (placed) |
-| Hold | 0 at SS and FF | +4.9 ps at SS | +19.6 ps at SS | E3, T2; FF after the tree: open |
+| Core clock, setup at SS | 889 ps | WNS +5.3 ps, TNS 0 after global route (+5.9 placed) | WNS +0.7 ps, TNS 0 placed | E5, E3, T2 |
+| Hold | 0 at SS and FF | +9.9 ps at FF after the tree | +19.6 ps at SS placed | E4, T2 |
 | Register clock | 10 ns | - | crossings bounded by `set_max_delay` of one core period; met | T2 |
 | Engine utilization | 54% | 52.6% (core 122.31 um square) | - | E3 |
 | Channels between engines | at most 12 um | - | 11.988 um | T2 |
@@ -38,8 +39,10 @@ clocks, and rests on the typical-only SRAM views, so it is an estimate.
 | Testbench, coverage, mutants | pass | 8 runs, pass, 28/30 | 12 runs, pass, 29/30 | `runs/records/function.rst` |
 | Four-state reset | no unknown control output | pass | pass | `scripts/fourstate.sh` |
 
-Open: clock trees, routing, GDS, the full `signoff` runs of both levels, flat
-timing across the levels with extracted parasitics, the scan shift simulation,
+Open: the engine's detailed route and GDS, the top's clock tree and routing, the
+full `signoff` runs of both levels, flat timing across the levels with extracted
+parasitics (a first flat run on the placed levels is in
+`runs/records/flat_timing.rst`), the scan shift simulation,
 static IR drop, and the flat shift timing of the second review's case 3. Every open
 check stands in `signoff/pending`. The engine is about 1.7 times its estimate of
 27,000 cells (`runs/records/lanes.rst`).
