@@ -51,10 +51,11 @@ check stands in `signoff/pending`. The engine is about 1.7 times its estimate of
 
     make ci
 
-`.ci/run` calls it. It runs the model's unit checks, `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, the four-state reset check, the
-engine flow through global placement with its floorplan check, and `signoff run
---early` on both levels.
+`.ci/run` calls it. It runs the model's unit checks, the four-state reset check,
+the latency check with the RTL's assertions, `signoff run --only
+lock,design,bench,coverage,mutants` at both levels, the flow of both levels through
+placement with their floorplan checks, the SLVT share, and `signoff run --early` on
+both placed levels. A clean checkout took about 20 minutes on 15 cores.
 
 ## Tools
 
