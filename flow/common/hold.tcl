@@ -13,8 +13,40 @@ estimate_parasitics -placement
 
 # HOLD REPAIR
 # Setup is not judged here: the slow corner checks it again at global route.
-set hold_margin 10
+# On the first route, hold slack at this corner came out up to 11 ps lower after extraction
+# than this placement estimate gave, hence the margin of 15 ps. Two kinds of endpoint moved
+# further: the registers behind the input ports, whose hold counts from the reference
+# register's arrival (17 ps, scan_in[0] into a late leaf), and the macros, whose clock pins
+# are the latest. Their clock pins get 10 ps more hold uncertainty for the repair alone.
+set hold_margin 15
+
+# The scan enable reaches every register and is a multicycle path, so it is left out.
+set ports {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] ne $scan_enable} {
+    lappend ports $port
+  }
+}
+set late_clock_pins {}
+foreach path [find_timing_paths -from $ports -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
+  foreach pin [get_pins -of_objects [get_cells -of_objects [get_property $path endpoint]]] {
+    if {[get_property $pin direction] eq "input" && [sta::is_clock $pin]} {
+      lappend late_clock_pins $pin
+    }
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $pin direction] eq "input" && [sta::is_clock $pin]} {
+      lappend late_clock_pins $pin
+    }
+  }
+}
+puts "[llength $late_clock_pins] clock pins with 10 ps more hold uncertainty"
+set_clock_uncertainty -hold 20 $late_clock_pins
 repair_timing -hold -hold_margin $hold_margin
+unset_clock_uncertainty -hold $late_clock_pins
 
 # DETAILED PLACEMENT
 detailed_placement

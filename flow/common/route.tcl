@@ -54,31 +54,42 @@ foreach net [$block getNets] {
 }
 
 # FILL
-# Plain fillers only: decap cells placed after routing can break spacing to the wires.
-set vt [lindex $vt_order 0]
-filler_placement [list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt]
+# Plain fillers only: decap cells placed after routing can break spacing to the wires. Each
+# gap takes fillers of its neighbours' Vt, so every Vt in use needs its own.
+set fillers {}
+foreach vt $vt_order {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
 # DATABASE
-# Written before extraction, which drops the router's patches.
+# Timing after extraction is reported by the views, one corner a session, with the SDC read
+# after the parasitics.
 if {$violations || [llength $unrouted]} {
   error "$violations router violations and [llength $unrouted] unrouted nets ([lrange $unrouted 0 9]), see $reports/route_drc.rpt"
 }
-write_def $stage_dir/final.def.tmp
-write_db $stage_dir/final.odb.tmp
-
-# REPORTS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap fanout input_pin} -digits 1 > $reports/route_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap fanout input_pin} -digits 1 > $reports/route_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.rpt
-report_wire_length -detailed_route -summary > $reports/route_wire_length.rpt
-set lines [stage_figures]
-lappend lines "router_violations $violations"
+regexp {Total wire length = ([0-9.]+) um} [lindex [regexp -all -inline {Total wire length = [0-9.]+ um} $droute_log] end] -> wire_length
+set lines [list "overflow         $overflow" "router_violations $violations" "unrouted_nets    0" "wire_length_um   $wire_length"]
 write_summary $reports/route_summary.txt $lines
 
+# PORT NET NAMES
+# An output register named like its port (score_data\[0\]) makes a SPEF node of the port's
+# net (score_data[0]:8) read as a pin of that register, which leaves the net unannotated. The
+# port nets are renamed (score_data_port[0]) to avoid it.
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$block findInst [string map {[ \\[ ] \\]} $name]] eq "NULL"} continue
+  regsub {^[^\[]+} $name {&_port} port_net
+  $net rename $port_net
+  incr renamed
+}
+puts "$renamed port nets renamed"
+
+write_def $stage_dir/final.def.tmp
+write_db $stage_dir/final.odb.tmp
 file rename -force $stage_dir/final.def.tmp $stage_dir/final.def
 file rename -force $stage_dir/final.odb.tmp $stage_dir/final.odb
