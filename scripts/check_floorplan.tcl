@@ -127,10 +127,12 @@ result pin_band [expr {[llength $outside] == 0}] [format "%d of %d signal pins o
   [llength $outside] $ports [expr {$middle / $dbu}] [expr {$half / $dbu}] [lrange $outside 0 4]]
 
 # SCAN CHAINS
-# Each chain runs from scan_in[k] through SI and QN of its flops to scan_out[k], through
-# buffers where the flow put them, and every scan flop is on exactly one chain.
+# Each chain runs from scan_in[k] through SI and QN of its flops, and then through D and Q of
+# one lockup latch, to scan_out[k], through buffers where the flow put them, and every scan
+# flop is on exactly one chain.
 proc scan_loads {net end} {
   set loads {}
+  set latches {}
   set reached 0
   set nets [list $net]
   while {[llength $nets]} {
@@ -143,6 +145,8 @@ proc scan_loads {net end} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend loads $inst
+      } elseif {[string match DLL* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend latches $inst
       } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -152,7 +156,7 @@ proc scan_loads {net end} {
       }
     }
   }
-  return [list $loads $reached]
+  return [list $loads $latches $reached]
 }
 
 set on_chain 0
@@ -161,15 +165,24 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set net [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
   set end [$block findBTerm "$scan_out_port\[$chain\]"]
   set length 0
+  set lockup 0
   while 1 {
-    lassign [scan_loads $net $end] loads reached
-    if {$reached && [llength $loads] == 0} break
-    if {[llength $loads] != 1 || $reached} {
-      lappend broken "chain $chain after $length flops: [llength $loads] SI loads"
+    lassign [scan_loads $net $end] loads latches reached
+    if {$reached && [llength $loads] == 0 && [llength $latches] == 0} break
+    if {[llength $loads] == 0 && [llength $latches] == 1 && !$reached && !$lockup} {
+      set net [[[lindex $latches 0] findITerm Q] getNet]
+      set lockup 1
+      continue
+    }
+    if {[llength $loads] != 1 || [llength $latches] || $reached || $lockup} {
+      lappend broken "chain $chain after $length flops: [llength $loads] SI loads, [llength $latches] latches"
       break
     }
     set net [[[lindex $loads 0] findITerm QN] getNet]
     incr length
+  }
+  if {!$lockup} {
+    lappend broken "chain $chain ends without a lockup latch"
   }
   incr on_chain $length
 }

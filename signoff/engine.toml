@@ -15,7 +15,13 @@ name = "shift"
 sdc = ["constraints/engine/shift.sdc"]
 
 # Port budgets of the partition: the top's channel register and wire take 60% of the
-# period, the engine's pin register and buffer 40% (Tagger plan, Budgets)
+# period, the engine's pin register and buffer 40% (Tagger plan, Budgets). A scan output
+# leaves through a lockup latch half a period after the clock, and has 250 ps outside.
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.250]
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
@@ -25,8 +31,8 @@ output_ns = [0.0, 0.533]
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 6.0]
-output_ns = [0.0, 6.0]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = ["*"]
@@ -40,6 +46,11 @@ model = ["models/fakeregfile_64x64.v"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.v"]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the ends of the scan chains, open while the clock is low"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,4 +1,4 @@
-include = "signoff/tagger.limits.toml"
+include = ["signoff/tagger.limits.toml", "flow/tagger/power_sources.toml"]
 design = "designs/tagger.json"
 patience = 4
 

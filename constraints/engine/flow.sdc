@@ -52,7 +52,11 @@ set_input_delay -min 0 {*}$outside [get_ports {rst_n sector_id[*]}]
 # scan
 set_input_delay -max $top_share {*}$outside [get_ports {scan_en scan_in[*]}]
 set_input_delay -min 0 {*}$outside [get_ports {scan_en scan_in[*]}]
-set_output_delay -max $top_share {*}$outside [get_ports {scan_out[*]}]
+# The lockup latch at the end of each chain passes the last flop's data half a period after
+# the clock edge, on the falling edge's tree, so a scan output leaves at about 590 ps. Outside,
+# it reaches the next engine's scan input or a scan flop of the top, whose input buffer and
+# setup take about 100 ps, so the outside share of a scan output is 250 ps.
+set_output_delay -max 250 {*}$outside [get_ports {scan_out[*]}]
 set_output_delay -min 0 {*}$outside [get_ports {scan_out[*]}]
 
 # SCAN ENABLE

@@ -24,10 +24,11 @@ set_timing_derate -early 0.85 -cell_delay $srams
 set_timing_derate -late 1.15 -cell_delay $srams
 
 # PORT BUDGETS
-# Every engine port is registered on both sides. The top's channel register and its wire
-# take 60 % of the period and the engine 40 %.
+# In shift every port of the tagger has 4 ns outside, and the engine's ports take the same,
+# which leaves 6 ns inside: the lockup latch at the end of each chain passes its data half a
+# period (5 ns) after the clock edge.
 set outside [at_mean_arrival clk]
-set top_share [expr {round(0.6 * $period)}]
+set top_share [expr {round(0.4 * $period)}]
 
 # broadcast
 set_input_delay -max $top_share {*}$outside [get_ports {bc0_valid bc0_data[*] bc1_valid bc1_data[*]}]

@@ -45,10 +45,36 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       $qn connect $net
     }
   }
+
+  # LOCKUP LATCH
+  # The chain ends in a latch that is open while the clock is low, so the last flop's data
+  # reaches the scan output half a period after the clock edge. A chain of another block that
+  # follows this one, with its own clock arrival, then has half a period of hold margin.
+  # The latch takes the root clock, which runs in shift whatever the clock gates do, and
+  # stands by the scan output pin, since it leaves only half a period for its output path.
+  if {[info exists lockup_master]} {
+    set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_master] "scan_lockup_$chain"]
+    set pin [[$block findBTerm "$scan_out_port\[$chain\]"] getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - [[$latch getMaster] getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - [[$latch getMaster] getHeight])}]
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+    [$latch findITerm D] connect $net
+    [$latch findITerm CLK] connect [[$block findBTerm $scan_clock] getNet]
+    set net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+    [$latch findITerm Q] connect $net
+  }
+  # The tie that held the scan output can also feed registers that synthesis found constant.
+  # Its net keeps the port's name, which a netlist written later would join to the port, so
+  # it is renamed.
   set scan_out [$block findBTerm "$scan_out_port\[$chain\]"]
+  set tie_net [$scan_out getNet]
   $scan_out disconnect
+  if {$tie_net ne "NULL" && [$tie_net getName] eq [$scan_out getName]} {
+    $tie_net rename "${scan_out_port}_tie\[$chain\]"
+  }
   $scan_out connect $net
-  puts "scan chain $chain: [llength $band] flops"
+  puts "scan chain $chain: [llength $band] flops[expr {[info exists lockup_master] ? " and a lockup latch" : ""}]"
 }
 
 # TIES

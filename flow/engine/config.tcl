@@ -53,5 +53,7 @@ set scan_chains 4
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_row_bin 2.16                    ;# um of height for one pass of a chain
+set scan_clock clk
+set lockup_master DLLx1_ASAP7_75t_L      ;# open while the clock is low
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
 set place_density 0.62
