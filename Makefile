@@ -13,7 +13,7 @@ YOSYS := yosys
 
 export PLATFORM_DIR LIB_DIR NUM_THREADS
 
-.PHONY: all engine engine-synth engine-floorplan engine-pdn engine-place engine-cts engine-route engine-gds engine-views engine-check engine-image engine-ci ci clean-engine FORCE
+.PHONY: all engine engine-synth engine-floorplan engine-pdn engine-place engine-cts engine-route engine-eco engine-gds engine-views engine-check engine-image engine-ci ci clean-engine FORCE
 all: engine-place
 
 # LIBERTY
@@ -57,6 +57,7 @@ engine-pdn: $(ENGINE)/pdn.odb
 engine-place: $(ENGINE)/placed.odb
 engine-cts: $(ENGINE)/cts.odb
 engine-route: $(ENGINE)/final.odb
+engine-eco: $(ENGINE)/eco.odb
 engine-gds: $(ENGINE)/final.gds
 engine-views: $(ENGINE)/djt_engine.lef $(ENGINE)/djt_engine_slow.lib $(ENGINE)/djt_engine_typical.lib $(ENGINE)/djt_engine_fast.lib
 engine-check: $(ENGINE)/check_floorplan.txt
@@ -78,6 +79,7 @@ ci-function: model-check fourstate latency
 
 ci-layout: engine-ci engine-views tagger-ci
 	$(MAKE) engine-early tagger-early slvt
+	$(MAKE) scan-shift ENGINE_SCAN_STAGE=placed TAGGER_SCAN_STAGE=placed
 
 model-check:
 	python3 tests/test_model.py
@@ -92,9 +94,43 @@ latency:
 flat-timing: engine-place tagger-place | $(LIBS)
 	bash scripts/flat_timing.sh
 
+# The share of SLVT cells, on the placed levels in CI and on the routed ones at sign-off.
+SLVT_STAGE ?= placed
 slvt: engine-place tagger-place
-	DB=$(ENGINE)/placed.odb $(OPENROAD) scripts/check_slvt.tcl
-	DB=$(BUILD)/tagger/placed.odb EXTRA_LEF=$(ENGINE)/djt_engine.lef $(OPENROAD) scripts/check_slvt.tcl
+	DB=$(ENGINE)/$(SLVT_STAGE).odb $(OPENROAD) scripts/check_slvt.tcl
+	DB=$(BUILD)/tagger/$(SLVT_STAGE).odb EXTRA_LEF=$(ENGINE)/djt_engine.lef $(OPENROAD) scripts/check_slvt.tcl
+
+# SCAN SHIFT
+# A pattern through every chain of each level, on the routed databases at sign-off and on the
+# placed ones in CI. The two runs go one after the other, each with three threads.
+ENGINE_SCAN_STAGE ?= eco
+TAGGER_SCAN_STAGE ?= final
+.PHONY: scan-shift scan-shift-engine scan-shift-tagger
+scan-shift:
+	$(MAKE) scan-shift-engine
+	$(MAKE) scan-shift-tagger
+
+scan-shift-engine: $(ENGINE)/$(ENGINE_SCAN_STAGE).odb
+	SCAN_SHIFT_BUILD=$(BUILD)/scan_shift bash scripts/scan_shift.sh engine $(ENGINE)/$(ENGINE_SCAN_STAGE).odb
+
+scan-shift-tagger: $(BUILD)/tagger/$(TAGGER_SCAN_STAGE).odb $(ENGINE)/$(ENGINE_SCAN_STAGE).odb
+	SCAN_SHIFT_BUILD=$(BUILD)/scan_shift bash scripts/scan_shift.sh tagger $(BUILD)/tagger/$(TAGGER_SCAN_STAGE).odb \
+		$(ENGINE)/$(ENGINE_SCAN_STAGE).odb
+
+# SIGN-OFF
+# Both levels to GDS, the sign-off command at each level (the engine's run first, since the
+# tagger's levels check reads it), then the own scripts on the routed levels. Each step runs
+# whatever the one before it gave, so that one run shows every open item, and the target
+# fails at the end if any step failed.
+.PHONY: signoff
+signoff:
+	status=0; \
+	$(MAKE) engine-gds || status=1; \
+	$(MAKE) engine-views tagger-gds ENGINE_VIEW_SOURCE=eco || status=1; \
+	$(SIGNOFF) signoff/engine.toml || status=1; \
+	$(SIGNOFF) signoff/tagger.toml || status=1; \
+	$(MAKE) -k flat-timing scan-shift fourstate latency slvt SLVT_STAGE=final || status=1; \
+	exit $$status
 
 engine-early: $(ENGINE)/placed.odb
 	$(SIGNOFF) signoff/engine.toml --early $(ENGINE)/placed.odb
@@ -151,21 +187,31 @@ $(ENGINE)/route.stamp: $(ENGINE)/cts.odb $(ENGINE_SDC) $(ENGINE_CONFIG) flow/com
 $(ENGINE)/final.odb $(ENGINE)/final.def &: $(ENGINE)/route.stamp | $(LIBS)
 	$(call run_stage,route,openroad,$(ENGINE_ENV) $(OPENROAD) flow/common/route.tcl)
 
+# HOLD ECO
+# Hold is read again at FF with extracted parasitics, and repaired on the routed database
+# where it is under the margin. Without a miss the database passes unchanged.
+$(ENGINE)/eco.stamp: $(ENGINE)/final.odb $(ENGINE_SDC) $(ENGINE_CONFIG) flow/common/load.tcl flow/common/eco.tcl \
+		flow/common/figures.tcl FORCE
+	$(call stamp,$(NUM_THREADS))
+
+$(ENGINE)/eco.odb $(ENGINE)/eco.def &: $(ENGINE)/eco.stamp | $(LIBS)
+	$(call run_stage,eco,openroad,$(ENGINE_ENV) CORNER=fast $(OPENROAD) flow/common/eco.tcl)
+
 # GDS
 # The kit's cell layouts replace the LEF views; the SRAMs have none and stay empty cells.
-ENGINE_STREAM = DESIGN=djt_engine CELL_VTS="L R SL" EMPTY_CELLS="fakeregfile_64x64 fakeram7_128x64"
+ENGINE_STREAM = DESIGN=djt_engine SOURCE_DEF=eco CELL_VTS="L R SL" EMPTY_CELLS="fakeregfile_64x64 fakeram7_128x64"
 
-$(ENGINE)/gds.stamp: $(ENGINE)/final.def flow/common/gds.py FORCE
+$(ENGINE)/gds.stamp: $(ENGINE)/eco.def flow/common/gds.py FORCE
 	$(call stamp,$(ENGINE_STREAM))
 
 $(ENGINE)/final.gds: $(ENGINE)/gds.stamp
 	$(call run_stage,gds,klayout,$(ENGINE_ENV) $(ENGINE_STREAM) klayout -zz -r flow/common/gds.py)
 
 # VIEWS
-# From the routed database once it exists, else from the placement (as in CI). Note that make
-# looks for final.odb when it starts: after a route, run engine-views again, or give
-# ENGINE_VIEW_SOURCE=final.
-ENGINE_VIEW_SOURCE ?= $(if $(wildcard $(ENGINE)/final.odb),final,placed)
+# From the routed database after the hold ECO once it exists, else from the placement (as in
+# CI). Note that make looks for final.odb when it starts: after a route, run engine-views
+# again, or give ENGINE_VIEW_SOURCE=eco.
+ENGINE_VIEW_SOURCE ?= $(if $(wildcard $(ENGINE)/final.odb),eco,placed)
 
 $(ENGINE)/views.stamp: $(ENGINE)/$(ENGINE_VIEW_SOURCE).odb $(ENGINE_SDC) $(ENGINE_CONFIG) flow/common/load.tcl \
 		flow/common/views.tcl flow/common/figures.tcl FORCE

@@ -59,6 +59,19 @@ Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper
 behind ``djt_sync``, and the SRAMs behind ``djt_bank_ram`` and
 ``djt_weight_ram``.
 
+Scan
+~~~~
+
+Every flip-flop is a scan flop (``SDFH``, which has only ``QN``, so each stage
+inverts). The scan ports stand in the RTL, tied off, and the flow swaps the
+flops after synthesis and stitches the chains after global placement, by
+location. The engine has four chains of about 1,564 flops, each in a band of
+the core from north to south, running through its band in rows of 2.16 um
+alternately west and east. Each chain ends in a lockup latch (``DLLx1``, open
+while ``clk`` is low) placed by its ``scan_out`` pin, so that the chain which
+follows it at the top has half a period of hold margin whatever the skew
+between the levels.
+
 Top level
 ---------
 
@@ -334,8 +347,11 @@ R10).
 Power
 ~~~~~
 
-The engine has M1 rails and M5 and M6 straps over the core and the macros,
-and its power pins on M6. The top has straps on M7, M8 and M9 and drops to the
+The engine has M1 and M2 rails, M5 and M6 straps at 2.7 um over the core and
+the macros, and its power pins on M6. The macros draw most of the engine's
+power (a bank about 13 mA at 0.7 V), on M4 supply bars, so each macro has M5
+straps of its own at 1.08 um that meet every bar several times. With straps at
+5.4 um the first routed engine dropped 2.1% at a bank. The top has straps on M7, M8 and M9 and drops to the
 engines' M6 pins through M7. Bumps are 16 um pads on a 40 um grid for each
 rail, the two rails offset by half a pitch, each landing on two M9 straps at
 several points, and one bump for each rail over each pair of back-to-back
@@ -355,6 +371,12 @@ path 262 ps (``scan_out[3]``, 67 ps of slack). The top's side, a channel
 register beside the band and at most 30 um of wire, is estimated at 150 to
 200 ps of its 533 and is measured by the flat timing of the assembled
 tagger.
+
+The scan outputs are the exception. Each leaves through a lockup latch that
+opens on the falling edge, at about 590 ps at SS, so in ``func`` a scan output
+has 250 ps outside. That covers the wire to the next engine's scan input and
+that engine's input buffer to its first scan flop. In ``shift`` every engine
+port has 4 ns outside, as the top's ports do.
 
 The top's port budgets are the specification's: tracks 445 ps, jets 315 ps,
 tagged jets 400 ps and the register port 4 ns, against the mean clock arrival

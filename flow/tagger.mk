@@ -10,11 +10,12 @@ ENGINE_LEF ?= $(ENGINE)/djt_engine.lef
 ENGINE_LIB_SLOW ?= $(ENGINE)/djt_engine_slow.lib
 ENGINE_LIB_FAST ?= $(ENGINE)/djt_engine_fast.lib
 TAGGER_VIEWS = $(ENGINE_LEF) $(ENGINE_LIB_SLOW) $(ENGINE_LIB_FAST)
+ENGINE_GDS ?= $(ENGINE)/final.gds
 TAGGER_ENV = STAGE_DIR=$(TAGGER) ENGINE_LEF=$(ENGINE_LEF) ENGINE_LIB_SLOW=$(ENGINE_LIB_SLOW) \
 	ENGINE_LIB_FAST=$(ENGINE_LIB_FAST)
 
 .PHONY: tagger tagger-synth tagger-floorplan tagger-pdn tagger-place tagger-check tagger-image tagger-bumps tagger-ci \
-	clean-tagger
+	tagger-cts tagger-route tagger-gds tagger-routed-image clean-tagger
 
 tagger: tagger-place
 tagger-synth: $(TAGGER)/synth.v
@@ -22,6 +23,10 @@ tagger-floorplan: $(TAGGER)/floorplan.odb
 tagger-pdn: $(TAGGER)/pdn.odb
 tagger-place: $(TAGGER)/placed.odb
 tagger-check: $(TAGGER)/check_floorplan.txt
+tagger-cts: $(TAGGER)/cts.odb
+tagger-route: $(TAGGER)/final.odb
+tagger-gds: $(TAGGER)/final.gds
+tagger-routed-image: runs/tagger_routed.png
 tagger-image: runs/tagger_placed.png
 tagger-ci: tagger-place tagger-check
 
@@ -48,14 +53,15 @@ $(TAGGER)/pdn.stamp: $(TAGGER)/floorplan.odb $(TAGGER_LOAD) flow/tagger/pdn.tcl 
 $(TAGGER)/pdn.odb: $(TAGGER)/pdn.stamp
 	$(call run_stage,pdn,openroad,$(TAGGER_ENV) $(OPENROAD) flow/tagger/pdn.tcl)
 
-$(TAGGER)/place.stamp: $(TAGGER)/pdn.odb $(TAGGER_SDC) $(TAGGER_LOAD) flow/tagger/place.tcl flow/tagger/spine_load.tcl FORCE
+$(TAGGER)/place.stamp: $(TAGGER)/pdn.odb $(TAGGER_SDC) $(TAGGER_LOAD) flow/tagger/place.tcl flow/tagger/spine_load.tcl \
+		flow/tagger/legalize.tcl flow/tagger/stitch.tcl flow/tagger/scan.tcl FORCE
 	$(call stamp,$(NUM_THREADS))
 
 $(TAGGER)/placed.odb: $(TAGGER)/place.stamp
 	$(call run_stage,place,openroad,$(TAGGER_ENV) $(OPENROAD) flow/tagger/place.tcl)
 
-$(TAGGER)/check.stamp: $(TAGGER)/placed.odb $(TAGGER_LOAD) flow/tagger/spine_load.tcl flow/tagger/power_sources.toml \
-		scripts/check_tagger_floorplan.tcl FORCE
+$(TAGGER)/check.stamp: $(TAGGER)/placed.odb $(TAGGER_LOAD) flow/tagger/spine_load.tcl flow/tagger/scan.tcl \
+		flow/tagger/power_sources.toml scripts/check_tagger_floorplan.tcl FORCE
 	$(call stamp,)
 
 $(TAGGER)/check_floorplan.txt: $(TAGGER)/check.stamp
@@ -69,6 +75,52 @@ $(TAGGER)/placed.png: $(TAGGER)/image.stamp
 	$(call run_stage,image,klayout,$(TAGGER_ENV) $(OPENROAD) flow/common/image.tcl && $(TAGGER_ENV) klayout -zz -r flow/common/image.py)
 
 runs/tagger_placed.png: $(TAGGER)/placed.png
+	cp $< $@
+
+# CLOCK TREE AND HOLD
+# The tree and setup repair in one session, hold repair in a second one.
+TAGGER_STAGE = $(TAGGER_LOAD) flow/tagger/legalize.tcl flow/tagger/figures.tcl
+
+$(TAGGER)/tree.stamp: $(TAGGER)/placed.odb $(TAGGER_SDC) $(TAGGER_STAGE) $(TAGGER_VIEWS) flow/tagger/cts.tcl FORCE
+	$(call stamp,$(NUM_THREADS))
+
+$(TAGGER)/tree.odb: $(TAGGER)/tree.stamp
+	$(call run_stage,cts,openroad,$(TAGGER_ENV) $(OPENROAD) flow/tagger/cts.tcl)
+
+$(TAGGER)/hold.stamp: $(TAGGER)/tree.odb $(TAGGER_SDC) $(TAGGER_STAGE) $(TAGGER_VIEWS) flow/tagger/hold.tcl FORCE
+	$(call stamp,$(NUM_THREADS))
+
+$(TAGGER)/cts.odb: $(TAGGER)/hold.stamp
+	$(call run_stage,hold,openroad,$(TAGGER_ENV) $(OPENROAD) flow/tagger/hold.tcl)
+
+# ROUTING AND FILL
+$(TAGGER)/route.stamp: $(TAGGER)/cts.odb $(TAGGER_SDC) $(TAGGER_STAGE) $(TAGGER_VIEWS) flow/tagger/spine_load.tcl \
+		flow/tagger/route.tcl FORCE
+	$(call stamp,$(NUM_THREADS))
+
+$(TAGGER)/final.odb $(TAGGER)/final.def &: $(TAGGER)/route.stamp
+	$(call run_stage,route,openroad,$(TAGGER_ENV) $(OPENROAD) flow/tagger/route.tcl)
+
+# GDS
+# The engine's own layout goes in for its abstract; its SRAMs have none and stay empty cells.
+TAGGER_STREAM = DESIGN=djt_tagger ENGINE=djt_engine CELL_VTS="L R" ENGINE_GDS=$(ENGINE_GDS) \
+	EMPTY_CELLS="fakeregfile_64x64 fakeram7_128x64"
+
+$(TAGGER)/gds.stamp: $(TAGGER)/final.def $(ENGINE_LEF) $(ENGINE_GDS) flow/tagger/gds.py FORCE
+	$(call stamp,$(TAGGER_STREAM))
+
+$(TAGGER)/final.gds: $(TAGGER)/gds.stamp
+	$(call run_stage,gds,klayout,$(TAGGER_ENV) $(TAGGER_STREAM) klayout -zz -r flow/tagger/gds.py)
+
+# ROUTED PICTURE
+# Drawn from the streamed layout, with the routing layers of both levels.
+$(TAGGER)/routed_image.stamp: $(TAGGER)/final.gds flow/tagger/image.py FORCE
+	$(call stamp,)
+
+$(TAGGER)/routed.png: $(TAGGER)/routed_image.stamp
+	$(call run_stage,routed_image,klayout,$(TAGGER_ENV) klayout -zz -r flow/tagger/image.py)
+
+runs/tagger_routed.png: $(TAGGER)/routed.png
 	cp $< $@
 
 clean-tagger:

@@ -247,6 +247,97 @@ if {![file exists $committed] || ![file exists $built]} {
   result [expr {$committed_text eq $built_text}] "$committed matches the grid that the flow built"
 }
 
+# SCAN CHAINS
+# Each chain is followed from its scan input through buffers, flops and engines to the port
+# where it leaves.
+source flow/tagger/scan.tcl
+set engine_insts {}
+set top_flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $engine_master} {
+    lappend engine_insts $inst
+  } elseif {[string match $scan_flops $master]} {
+    lappend top_flops $inst
+  }
+}
+set visits [dict create]
+foreach {chain clock} $scan_clocks {
+  set net [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
+  set engines_seen {}
+  set flops 0
+  set foreign {}
+  set last ""
+  set fault ""
+  while {$fault eq ""} {
+    if {$net eq "NULL"} {
+      set fault "open after [expr {$last eq {} ? "$scan_in_port\[$chain\]" : [$last getName]}]"
+      break
+    }
+    set next [scan_successors $net]
+    if {[llength $next] != 1} {
+      set fault "[llength $next] successors on net [$net getName]"
+      break
+    }
+    lassign [lindex $next 0] inst pin
+    if {$inst eq "port"} {
+      if {$pin ne "$scan_out_port\[$chain\]"} {
+        set fault "leaves at $pin"
+      }
+      break
+    }
+    if {[[$inst getMaster] getName] eq $engine_master} {
+      if {$pin ne "$scan_in_port\[$chain\]"} {
+        set fault "enters [$inst getName] at $pin"
+        break
+      }
+      lappend engines_seen [$inst getName]
+      set net [[$inst findITerm "$scan_out_port\[$chain\]"] getNet]
+    } else {
+      dict incr visits [$inst getName]
+      incr flops
+      if {[clock_port_of [$inst findITerm CLK]] ne $clock} {
+        lappend foreign [$inst getName]
+      }
+      set net [[$inst findITerm QN] getNet]
+    }
+    set last $inst
+    if {$flops + [llength $engines_seen] > [llength $top_flops] + [llength $engine_insts]} {
+      set fault "loops"
+      break
+    }
+  }
+  result [expr {$fault eq ""}] "scan chain $chain runs from $scan_in_port\[$chain\] to $scan_out_port\[$chain\][expr {$fault eq {} ? {} : ": $fault"}]"
+  note "chain $chain: [llength $engines_seen] engines, $flops flops on $clock"
+  result [expr {![llength $foreign]}] "scan chain $chain holds only flops on $clock ([llength $foreign] others)"
+
+  set engine_names [lsort [lmap inst $engine_insts {$inst getName}]]
+  if {$chain in $engine_chains} {
+    result [expr {[lsort $engines_seen] eq $engine_names}] "scan chain $chain passes every engine's chain $chain once: $engines_seen"
+  } else {
+    result [expr {![llength $engines_seen]}] "scan chain $chain passes no engine"
+  }
+
+  if {$fault eq "" && $last ne ""} {
+    set is_flop [expr {![[$last getMaster] isBlock]}]
+    set synchronizer [string match $sync_first_stage [$last getName]]
+    lassign [port_center "$scan_out_port\[$chain\]"] port_x port_y
+    set box [$last getBBox]
+    set reach [to_um [expr {abs(([$box xMin] + [$box xMax]) / 2 - $port_x) + abs(([$box yMin] + [$box yMax]) / 2 - $port_y)}]]
+    result [expr {$is_flop && !$synchronizer && $reach <= $scan_end_reach}] \
+      "scan chain $chain ends on [$last getName], a top flop [format %.1f $reach] um from its output (limit $scan_end_reach), no synchronizer's first stage"
+  }
+}
+set unchained {}
+set repeated {}
+foreach inst $top_flops {
+  set count [expr {[dict exists $visits [$inst getName]] ? [dict get $visits [$inst getName]] : 0}]
+  if {$count == 0} { lappend unchained [$inst getName] }
+  if {$count > 1} { lappend repeated [$inst getName] }
+}
+result [expr {![llength $unchained] && ![llength $repeated]}] \
+  "every top scan flop on exactly one chain: [llength $top_flops] flops, [llength $unchained] on none [lrange $unchained 0 2], [llength $repeated] on several"
+
 # REPORT
 set fh [open $out/check_floorplan.txt w]
 puts $fh "floorplan check of $database"

@@ -3,7 +3,7 @@ design = "designs/engine.json"
 
 [files]
 synth = "build/engine/synth.v"
-odb = "build/engine/final.odb"
+odb = "build/engine/eco.odb"
 gds = "build/engine/final.gds"
 
 [[mode]]

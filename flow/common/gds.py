@@ -7,6 +7,7 @@ stage_dir = os.environ["STAGE_DIR"]
 design = os.environ["DESIGN"]
 vts = os.environ["CELL_VTS"].split()
 empty_cells = set(os.environ["EMPTY_CELLS"].split())
+source = os.environ.get("SOURCE_DEF", "final")
 
 # LAYER MAP AND LEF FILES
 # The platform's .lyt gives the layer map; its LEF path counts from the DEF's folder, so the
@@ -24,7 +25,7 @@ lefdef.lef_files = (
 options.lefdef_config = lefdef
 
 layout = db.Layout()
-layout.read(f"{stage_dir}/final.def", options)
+layout.read(f"{stage_dir}/{source}.def", options)
 top = layout.cell(design)
 
 # CELL LAYOUTS

@@ -80,3 +80,14 @@ set weight_height 0.5                    ;# height of the weight macros on the e
 
 # PLACEMENT
 set place_density 0.60
+
+# SCAN
+set scan_flops SDF*
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_clocks {0 clk 1 clk 2 clk 3 clk 4 reg_clk}   ;# chain and the clock of its flops
+set engine_chains {0 1 2 3}              ;# top chains that run through every engine's chain of that number
+set scan_row_bin 2.16                    ;# um along a fence for one pass of a chain
+set scan_regions {channel_3 mouth_3 channel_2 mouth_2 channel_1 mouth_1 spine_a strip hub}
+set scan_end_reach 160.0                 ;# um from the last flop of a chain to its scan output
+set sync_first_stage *_sync.meta         ;# first flop of each djt_sync

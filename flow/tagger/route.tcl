@@ -1,0 +1,174 @@
+source flow/tagger/load.tcl
+source flow/tagger/geometry.tcl
+source flow/tagger/spine_load.tcl
+source flow/tagger/legalize.tcl
+source flow/tagger/figures.tcl
+set ::clock_tree_built 1
+load_design cts.odb
+set_flow_options
+set reports $out/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+# GLOBAL ROUTE
+# The spine is the only horizontal route, and nets between two channels of a row must
+# detour through it. With 25% of its tracks in reserve it holds fewer nets than cross its
+# stretch from T1 to the hub. M4 to M7 keep 5% in reserve and M2 10%, to give the detours
+# room; M3 keeps 25% for pin access.
+set adjustments {M2 0.10 M3 0.25 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
+dict for {layer adjustment} $adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+tee -variable groute_log [list global_route -congestion_report_file $reports/route_congestion.rpt -verbose]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+(\d+) /\s+(\d+) /\s+(\d+)} $groute_log -> overflow_h overflow_v overflow]} {
+  error "the global router reported no overflow total"
+}
+estimate_parasitics -global_routing
+
+# SPINE LOAD
+# Nets whose global routes cross each vertical cut of the spine on its horizontal layers,
+# stretch by stretch, against the router's capacity there (tracks free of supply shapes,
+# less the layer adjustment).
+lassign [spine [engine_boxes $engine_master]] spine_x0 spine_x1 spine_y0 spine_y1
+set horizontal {}
+foreach layer_tracks [spine_tracks $spine_x0 $spine_x1 $spine_y0 $spine_y1] {
+  dict set horizontal [lindex $layer_tracks 0] {}
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  foreach guide [$net getGuides] {
+    set layer [[$guide getLayer] getName]
+    if {![dict exists $horizontal $layer]} continue
+    set box [$guide getBox]
+    set y [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$y < $spine_y0 || $y > $spine_y1} continue
+    dict lappend horizontal $layer [list [to_um [$box xMin]] [to_um [$box xMax]]]
+  }
+}
+set fh [open $reports/spine_load_groute.txt w]
+puts $fh [format "%-22s %7s %7s %s" stretch worst_at nets "layer: routes / capacity"]
+set spine_lines {}
+foreach stretch [spine_stretches [engine_boxes $engine_master]] {
+  lassign $stretch name x0 x1
+  set capacity {}
+  foreach layer_tracks [spine_tracks $x0 $x1 $spine_y0 $spine_y1] {
+    lassign $layer_tracks layer total free
+    dict set capacity $layer [expr {int($free * (1 - [dict get $adjustments $layer]))}]
+  }
+  set worst {0 0 {}}
+  for {set cut [expr {$x0 + 2.0}]} {$cut <= $x1 - 2.0} {set cut [expr {$cut + 1.0}]} {
+    set total 0
+    set by_layer {}
+    dict for {layer intervals} $horizontal {
+      set count 0
+      foreach interval $intervals {
+        if {[lindex $interval 0] < $cut && [lindex $interval 1] > $cut} {
+          incr count
+        }
+      }
+      dict set by_layer $layer $count
+      incr total $count
+    }
+    if {$total > [lindex $worst 1]} {
+      set worst [list $cut $total $by_layer]
+    }
+  }
+  lassign $worst cut total by_layer
+  set parts {}
+  dict for {layer count} $by_layer {
+    lappend parts "$layer $count / [dict get $capacity $layer]"
+  }
+  set line [format "%-22s %7.1f %7d %s" $name $cut $total [join $parts ", "]]
+  puts $fh $line
+  lappend spine_lines "spine $line"
+}
+close $fh
+
+set lines [stage_figures]
+lappend lines [format "%-18s %d (%d horizontal, %d vertical)" overflow $overflow $overflow_h $overflow_v]
+lappend lines {*}$spine_lines
+write_summary $reports/groute_summary.txt $lines
+report_checks -scenes slow -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance input_pin fanout} -digits 1 > $reports/groute_setup.txt
+if {$overflow} {
+  error "global route left $overflow overflow, see $reports/route_congestion.rpt"
+}
+
+# REPAIR AFTER GLOBAL ROUTE
+# Only where the routed estimate breaks setup or hold. The margins cover the change of the
+# global routes that the repair itself causes.
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -hold -setup_margin 5 -hold_margin 5
+  move_off_engines
+  join_fences
+  detailed_placement -max_displacement {100 100}
+  global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  write_summary $reports/groute_repair_summary.txt [stage_figures]
+}
+check_placement -verbose
+write_db $out/groute.odb
+
+# DETAILED ROUTE
+tee -variable droute_log [list detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+write_db $out/routed.odb
+set counts [regexp -all -inline -line {Number of violations = (\d+)} $droute_log]
+if {![llength $counts]} {
+  error "the router reported no violation count"
+}
+set violations [lindex $counts end]
+
+# Every signal net with more than one pin must have wires.
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+
+# FILL
+# Plain fillers only: decap cells placed after routing can break spacing to the wires. Each
+# gap takes fillers of its neighbours' Vt, so every Vt in use needs its own.
+set fillers {}
+foreach vt $vt_order {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+if {$violations || [llength $unrouted]} {
+  error "$violations router violations and [llength $unrouted] unrouted nets ([lrange $unrouted 0 9]), see $reports/route_drc.rpt"
+}
+regexp {Total wire length = ([0-9.]+) um} [lindex [regexp -all -inline {Total wire length = [0-9.]+ um} $droute_log] end] -> wire_length
+set lines [stage_figures]
+lappend lines [format "%-18s %d" overflow $overflow]
+lappend lines [format "%-18s %d" router_violations $violations]
+lappend lines [format "%-18s %d" unrouted_nets 0]
+lappend lines [format "%-18s %s" wire_length_um $wire_length]
+write_summary $reports/route_summary.txt $lines
+report_stage route
+
+# PORT NET NAMES
+# A register named like its port makes a SPEF node of the port's net read as a pin of that
+# register, which leaves the net unannotated. Such port nets are renamed (name_port[0]).
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$block findInst [string map {[ \\[ ] \\]} $name]] eq "NULL"} continue
+  regsub {^[^\[]+} $name {&_port} port_net
+  $net rename $port_net
+  incr renamed
+}
+puts "$renamed port nets renamed"
+
+write_def $out/final.def.tmp
+write_db $out/final.odb.tmp
+file rename -force $out/final.def.tmp $out/final.def
+file rename -force $out/final.odb.tmp $out/final.odb

@@ -1,0 +1,83 @@
+Engine detailed route and first sign-off run
+============================================
+
+E6 routed the engine of E5 in detail and wrote its views (commit 0ca3040). Two
+changes came before it. Hold repair at FF takes a margin of 15 ps, with 10 ps
+more hold uncertainty on the clock pins of the macros and of the registers
+behind the input ports, because the first extraction gave those endpoints up
+to 11 ps less hold slack than the placement estimate. Fillers are placed for
+every Vt in use, since a gap takes the fillers of its neighbours' Vt.
+
+Detailed routing took 60 minutes on 8 threads and ended clean
+(``build/engine/reports/route_summary.txt``)::
+
+    overflow         0
+    router_violations 0
+    unrouted_nets    0
+    wire_length_um   244701
+
+The views were written from the routed database, one corner a session, each
+after extraction (``views_<corner>.txt``):
+
+========= ========= ========== ============== ========= ===============
+Corner    WNS (ps)  Hold (ps)  Latency (ps)   Skew (ps) Clock slew (ps)
+========= ========= ========== ============== ========= ===============
+slow      +12.9     +18.7      212 (200-234)  34.1      49.6
+typical   +112.9    +9.2       164 (155-179)  24.8      35.5
+fast      +158.1    +4.2       136 (128-148)  20.4      28.2
+========= ========= ========== ============== ========= ===============
+
+First sign-off run
+------------------
+
+``signoff run signoff/engine.toml`` on E6 (run SE1, output in
+``build/signoff/engine_full``) passed timing in both modes at every corner,
+the routing, DRC, LVS, antenna, grid, clocks and electrical checks. The
+figures: setup +12.9 ps and hold +18.7 ps at SS, hold +4.2 ps at FF, clock
+skew 29.4 ps, port skew 17.9 ps, clock slew 29.8 ps at TT, 0 router and 0 DRC
+violations, power 65.4 mW. It failed on two things.
+
+Equivalence. The tool's lines::
+
+    fail registers: 8 of 6254 registers' next states differ from the synthesised
+    netlist: u_gather.g_lane[0].u_cone.square_carry[17], ...
+    fail drivers: 1 nets with drivers that can fight ...: scan_out[0]
+
+Synthesis tied the unused scan outputs with one TIELO cell, on a net named
+``scan_out[0]``, and used the same constant for the D pins of eight registers
+that it found constant (bits 17 and 39 of ``square_carry`` in each lane). The
+stitch step moved the port to the chain, but the constant net kept the port's
+name, so the netlist written from the database joined them again: the chain's
+last flop and the tie cell drove one net. The stitch step now renames that
+net (``scan_out_tie[0]``).
+
+IR drop. The tool's lines::
+
+    fail drop/VDD: 2.094 % (at most 0.5), 14.7 mV at g_bank[1].u_bank.u_macro
+    fail drop/VSS: 1.9666 % (at most 0.5), 13.8 mV at g_bank[0].u_bank.u_macro
+
+The macros take 51 of the 65 mW: a bank draws about 9 mW (13 mA) and a weight
+macro 7 mW. A bank is 8.36 um wide, so the M5 straps at 5.4 um met its M4
+supply bars only once or twice, and the via between M5 and M6 next to the bank
+carried 2.65 mA. The worst standard cell dropped 5.5 mV, also over the limit.
+
+IR trial
+--------
+
+Four grids were built on E6's routed database in a scratch session and judged
+with ``signoff run --only ir`` (runs IR-A to IR-E):
+
+===== ========================================================== ========= ===========
+Run   Grid                                                       Drop      Worst
+===== ========================================================== ========= ===========
+IR-A  as built (M5 and M6 at 5.4 um)                             2.09%     bank
+IR-B  M5 at 2.7 um                                               0.93%     bank
+IR-C  M5 at 2.7 um, M5 at 1.08 um over the macros                0.49%     bank
+IR-E  M5 and M6 at 2.7 um, M5 at 1.08 um over the macros         0.39%     bank
+===== ========================================================== ========= ===========
+
+IR-A reproduced the sign-off figure exactly. In IR-B the worst standard cell
+dropped 1.2 mV, so the cells need nothing more. IR-E is in the flow: the M5
+straps take about 12% of the M5 tracks, and M5 carried only 14 mm of the
+245 mm of signal wire in E6. The engine was routed again with this grid, the
+lockup latches and the renamed tie net (run E7).
