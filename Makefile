@@ -191,11 +191,12 @@ $(ENGINE)/final.odb $(ENGINE)/final.def &: $(ENGINE)/route.stamp | $(LIBS)
 # Hold is read again at FF with extracted parasitics, and repaired on the routed database
 # where it is under the margin. Without a miss the database passes unchanged.
 $(ENGINE)/eco.stamp: $(ENGINE)/final.odb $(ENGINE_SDC) $(ENGINE_CONFIG) flow/common/load.tcl flow/common/eco.tcl \
-		flow/common/figures.tcl FORCE
+		flow/common/eco_apply.tcl flow/common/figures.tcl FORCE
 	$(call stamp,$(NUM_THREADS))
 
 $(ENGINE)/eco.odb $(ENGINE)/eco.def &: $(ENGINE)/eco.stamp | $(LIBS)
-	$(call run_stage,eco,openroad,$(ENGINE_ENV) CORNER=fast $(OPENROAD) flow/common/eco.tcl)
+	$(call run_stage,eco,openroad,$(ENGINE_ENV) CORNER=fast $(OPENROAD) flow/common/eco.tcl && \
+		$(ENGINE_ENV) $(OPENROAD) flow/common/eco_apply.tcl)
 
 # GDS
 # The kit's cell layouts replace the LEF views; the SRAMs have none and stay empty cells.

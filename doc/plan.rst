@@ -381,3 +381,44 @@ port has 4 ns outside, as the top's ports do.
 The top's port budgets are the specification's: tracks 445 ps, jets 315 ps,
 tagged jets 400 ps and the register port 4 ns, against the mean clock arrival
 at the port registers.
+
+Outlines and RTL freeze
+-----------------------
+
+The engine's RTL is frozen. Its runs asked for no RTL change: the routed
+engine meets every sign-off check, and the changes that its runs called for
+(lockup latches, the tie net of the scan outputs, the grid over the macros,
+one scan flop in RVT) are all in the flow. The top's RTL is not frozen yet,
+because its global route has not converged, and the fix may need fewer nets in
+the spine (one copy of each broadcast passing from mouth to mouth instead of
+one copy for each mouth).
+
+The outlines for the limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - engine
+     - core, from 54% utilization of the synthesized cells, with 2% for repair
+       and 2% for the clock tree
+     - 122.310
+     - 122.310
+     - 14,959.7
+   * - engine
+     - die, the core and a margin of 1.08 um
+     - 124.470
+     - 124.470
+     - 15,492.8
+   * - tagger
+     - die, an L with channels of 11.988 um; bounding box 207,832 um2, notch
+       29.8%
+     - 796.932
+     - 260.790
+     - 145,814
+
+Later RTL changes need a reason from a report, a review or a failing test.

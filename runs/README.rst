@@ -102,6 +102,67 @@ below give the tools' own lines, the cause and the fix.
      - 52.6%
      - 
 
+   * - E6
+     - 0ca3040
+     - engine
+     - detailed route, views
+     - +12.9 (extracted)
+     - 0
+     - +4.2 at FF
+     - 0
+     - 0 (router)
+     - 52.6%
+     - 47,817 placed
+   * - E7
+     - a77878f
+     - engine
+     - detailed route, views
+     - +8.6 (extracted)
+     - 0
+     - -0.2 at FF
+     - 0
+     - 0 (router)
+     - 52.6%
+     - 47,844 placed
+   * - E7 ECO
+     - a19285d
+     - engine
+     - hold ECO (one Vt swap)
+     - +8.6 (extracted)
+     - 0
+     - +1.7 at FF
+     - 0
+     - 0 (router)
+     - 52.6%
+     - 47,844 placed
+   * - T3
+     - a19285d
+     - tagger
+     - tree, hold; global route stopped
+     - -71.0
+     - -3,155
+     - +6.0 at FF
+     - 136,760 (diagnostic)
+     - not run
+     - n/a
+     - 19,927 own cells, 8 engines
+   * - T4
+     - a19285d
+     - tagger
+     - tree and hold on E7's views
+     - -440.9
+     - -4,210
+     - -2.7 at FF
+     - not run
+     - not run
+     - n/a
+     - 19,473 own cells, 8 engines
+
+Sign-off runs of the engine (``signoff run signoff/engine.toml``): SE1 on E6
+failed equivalence (a tie net joined to a scan output) and IR drop (2.09%);
+SE2 on E7 failed only hold at FF (-1.7 ps, one scan input); SE3 on the ECO
+database is the run of record (``signoff.csv``).
+
 Records:
 
 - ``records/lanes.rst``: cell counts of the first synthesis and the choice of
@@ -112,5 +173,9 @@ Records:
 - ``records/engine_cts.rst``: runs E4 and E5.
 - ``records/function.rst``: the sign-off function checks (design, bench,
   coverage, mutants) at both levels.
+- ``records/engine_route.rst``: runs E6 and E7, the sign-off runs SE1 and SE2,
+  the IR trial and the hold ECO.
+- ``records/tagger_route.rst``: runs T3 and T4, the top's scan, clock tree and
+  first global route.
 
 Pictures: ``engine_placed.png`` (E3) and ``tagger_placed.png`` (T2).

@@ -33,14 +33,11 @@ while {[sta::worst_slack_cmd min] < 0} {
     error "hold miss at [get_full_name $pin] ([format %.1f [sta::time_sta_ui [get_property $path slack]]] ps) has no slower Vt of $master"
   }
   set target $stem[lindex $slower [expr {[lsearch $slower $vt] + 1}]]
+  set db_name [[sta::sta_to_db_inst $cell] getName]
   replace_cell $cell $target
-  lappend swapped "[get_full_name $cell] $master $target"
+  lappend swapped "$db_name $master $target"
   puts "[get_full_name $cell]: $master to $target, hold now [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 }
-
-# DATABASE
-write_def $stage_dir/eco.def.tmp
-write_db $stage_dir/eco.odb.tmp
 
 # REPORT
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
@@ -52,5 +49,12 @@ foreach swap $swapped {
 write_summary $reports/eco_summary.txt [concat $lines [stage_figures]]
 file delete $stage_dir/eco.spef
 
-file rename -force $stage_dir/eco.def.tmp $stage_dir/eco.def
-file rename -force $stage_dir/eco.odb.tmp $stage_dir/eco.odb
+# SWAP LIST
+# Extraction drops the router's patches from the database in memory, so the swaps are applied
+# to the routed database in a session of their own (eco_apply.tcl).
+set fh [open $stage_dir/eco_swaps.txt.tmp w]
+foreach swap $swapped {
+  puts $fh $swap
+}
+close $fh
+file rename -force $stage_dir/eco_swaps.txt.tmp $stage_dir/eco_swaps.txt

@@ -81,3 +81,48 @@ dropped 1.2 mV, so the cells need nothing more. IR-E is in the flow: the M5
 straps take about 12% of the M5 tracks, and M5 carried only 14 mm of the
 245 mm of signal wire in E6. The engine was routed again with this grid, the
 lockup latches and the renamed tie net (run E7).
+
+E7 and the hold ECO
+-------------------
+
+E7 (commit a77878f) routed the engine again with the IR-E grid, the lockup
+latches placed by the scan output pins, and the renamed tie net. Detailed
+routing ended with 0 violations and 246,267 um of wire. Setup after the tree
+was +10.3 ps at SS; it had been -65.7 ps in a first placement that put each
+latch beside its chain's last flop, from where the half-period path to the
+pin took 77 ps of wire and buffers.
+
+The sign-off run SE2 on E7 passed everything but hold at FF, in both modes::
+
+    fail hold/func/FF: -0.001703 ns (at least 0), u_gather.g_lane[0].u_cone.key[7]/QN
+    to u_jet_queue.entry[92]/SI; 1 of 12965 endpoints miss
+
+The path is a scan hop into a register behind the jet queue's clock gate,
+whose clock arrives 22 ps after the launching flop's. An ECO that inserted a
+hold buffer and routed it incrementally stopped in the router's connectivity
+check on about a thousand untouched nets. The ECO stage
+(``flow/common/eco.tcl``) instead swaps a missing register to the next slower
+Vt of the same cell, which keeps the footprint and every wire. Trials at FF
+and SS on the routed database:
+
+====================== ============== ============== =================
+Capture flop           Hold FF (ps)   Hold SS (ps)   Setup WNS SS (ps)
+====================== ============== ============== =================
+SDFHx1 LVT (as built)  -0.2           +7.5           +8.6
+SDFHx1 RVT             +1.7           +11.2          +8.6
+SDFHx1 SLVT            -1.8           +5.2           +8.6
+SDFHx2 LVT             -0.0           +8.7           +8.6
+====================== ============== ============== =================
+
+The first ECO database failed the LVS check's wire comparison (5 wires on M2
+missing from the GDS), because it was written after extraction, which drops
+the router's patches. The swaps are now applied in a session of their own
+(``eco_apply.tcl``) to the routed database as written by the router.
+
+The sign-off run SE3 on the ECO database passed (``SIGNOFF PASS engine: 27
+passed``): setup +8.6 ps at SS, hold +0.16 ps at FF in both modes, clock skew
+28.7 ps, port skew 17.1 ps, clock slew 32.2 ps at TT, IR drop 0.39% (2.76 mV),
+power 65.5 mW, 0 router and 0 DRC violations. Its figures are in
+``runs/signoff.csv``. Hold at FF is the thinnest margin: our own extraction
+gave +1.7 ps on the same database, and flat timing of the tagger may read a
+few ps less inside the engine.

@@ -1,0 +1,113 @@
+Tagger scan, clock tree and first global route
+==============================================
+
+T3 took the top from placement through scan stitching, the clock tree and hold
+repair, and then into global route, on the engine views of E6 (before the
+engine's lockup latches and its new grid). T4 repeated the stages up to hold
+repair on the views of E7.
+
+Scan
+----
+
+The stitch step runs after global placement. Chains 0 to 3 each pass through
+the same chain of all eight engines, in the order E1, E0, E2, E3, E4, E5, E6,
+E7, which keeps the longest hop between engines to 406 um. Then they run
+through about 1,207 of the top's own ``clk`` flops by location and end on a hub
+flop about 146 um from their output pin. Chain 4 holds the 93 ``reg_clk``
+flops. No chain ends on the first stage of a synchronizer. The floorplan check
+traces the chains, and fails on a scratch copy in which ``scan_out[0]`` was
+moved to a synchronizer's first flop (chain 0 open, chain 3 with two
+successors, one flop on no chain).
+
+``scripts/scan_shift.sh`` shifted a pattern through every chain of the placed
+and of the tree database (54,952 flops, 8 lockup latches on each of chains 0
+to 3) with no mismatch.
+
+Clock tree
+----------
+
+The tree builder's own result was not usable here: with the engines' clock
+pins among the sinks it put 25 clock gates on their branch and gave 356 ps of
+skew and 654 ps of slew at the engine pins. The flow now builds its own trunk
+from the clock pin along the spine, with one tap for each fence and row and
+one for each engine pair, hangs leaf trees from the taps, and pads each tap in
+three measured rounds so that the top's registers see the engines' clock pin
+plus their insertion (202 ps at SS, 129 ps at FF, from the views' clock-tree
+path arcs).
+
+============== ======================== ============================= ===========
+Corner         Top registers (ps)       Engine pin + insertion (ps)   Difference
+============== ======================== ============================= ===========
+SS             763 (682 to 834)         705 (681 to 736)              +58
+FF             470 (419 to 505)         466 (462 to 473)              +5
+============== ======================== ============================= ===========
+
+The two levels are balanced at FF, where hold binds, but the padding buffers
+and the wires scale differently, so SS is 58 ps apart. The tree is not good
+enough for sign-off: 152 ps of skew among the top's registers at SS, and
+200 ps of slew at the registers of channel 1, against the 60 ps that ASAP7
+allows at TT. Legalization pushed the taps of T1 to the channel's ends.
+
+From ``build/tagger/reports/*_summary.txt`` (T3):
+
+======================== ============= ========= ================ ===============
+Stage                    SS WNS (ps)   FF WNS    Hold SS/FF (ps)  Top cells
+======================== ============= ========= ================ ===============
+placement, ideal clocks  -26.4         n/a       -22.0            15,044
+tree, before repair      -152.8        +119.1    -94.0 / -95.2    15,942
+setup repair             -78.8         +129.9    -94.0 / -95.2    15,942
+hold repair              -71.0         +119.1    +16.0 / +6.0     19,927
+======================== ============= ========= ================ ===============
+
+The worst setup path starts at the port ``scan_in[1]``, which reaches the
+scan input of E1 over 325 um without a buffer, because the engine's pin has no
+slew limit and repair never buffered it. Hold
+repair added 3,985 cells.
+
+T4, on the views of E7, gave after hold repair (``hold_summary.txt``): the
+top's registers at 775 ps mean at SS against 739 ps for the engines (98 ps of
+skew among the top's registers, 43 ps at FF, where the two levels are 3 ps
+apart), hold +19.9 ps at SS and -2.7 ps at FF, and 189 ps of clock slew at the
+root of ``reg_clk``. Setup is -440.9 ps at SS and -287 ps at FF on one kind of
+path: the scan hop from ``u_engine_7/scan_out[2]`` at the east end to the first
+top flop of chain 2 in the west strip, over the whole die with 470 ps slews.
+The engine's lockup latch now sends its data half a period after the edge,
+and sign-off times scan inputs in ``func`` too, so the top flops that follow
+the last engine of a chain must start beside that engine.
+
+Global route
+------------
+
+Global route did not converge. After 33 of its 50 extra iterations, each
+slower than the last, it was stopped. A diagnostic with one congestion
+iteration at the default 25% reserve gave:
+
+====== ======= ======= ======= ====== ======= ====== ========
+Layer  M2      M3      M4      M5     M6      M7     Total
+====== ======= ======= ======= ====== ======= ====== ========
+Over   26,438  19,228  49,412  6,647  33,414  1,621  136,760
+====== ======= ======= ======= ====== ======= ====== ========
+
+Three causes were read from the congestion map and the nets:
+
+- About 27,600 of the overflow lies over the engines, which block M1 to M6.
+  Nets between two channels of one row are routed straight across the
+  engines first, and come from repair buffers that the placement moves off an
+  engine into the neighbouring channel rather than onto the spine.
+- T1 is overloaded vertically (2,914 below the spine and 1,204 above it). It
+  serves four engines and holds channel 1's registers and its hold buffers.
+- The spine's worst cut, just east of T1, carries 530 nets where placed
+  (``spine_load_placed.txt``) against 304 tracks on M4 and M6 and 199 on M2 at
+  25% reserve: 146 broadcast nets into the mouth of T1, 142 nets to the hub,
+  101 inside the mouth stage, whose cells spread to both sides of the
+  channel, and 81 of channel 1.
+
+Next, in this order: place the buffers that leave an engine on the spine side,
+buffer every engine scan input and clock pin beside the pin, keep the mouth
+stages to one side of each channel or split channel 1's registers, run
+``repair_design`` after the moves, and judge global route again. Whether the
+spine needs fewer nets (one broadcast copy passing from mouth to mouth instead
+of one copy for each mouth) is decided by that global route.
+
+Not run: detailed route, fill, GDS of the routed top, the top's sign-off run
+and the flat timing with extracted parasitics.

@@ -1,0 +1,14 @@
+name,figure,value
+engine,bench_jet_interval_cycles,168
+engine,cell_area_um2,6504.23
+engine,core_area_um2,14959.7
+engine,die_area_um2,15492.8
+engine,excepted_endpoints,0
+engine,exceptions,2
+engine,hold_slack_ns,0.000159
+engine,period_ns,0.889
+engine,power_mw,65.4596
+engine,setup_slack_ns,0.008574
+engine,synth_cells,44775
+engine,timed_endpoints,26138
+engine,wire_length_um,246268
