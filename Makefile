@@ -13,7 +13,7 @@ YOSYS := yosys
 
 export PLATFORM_DIR LIB_DIR NUM_THREADS
 
-.PHONY: all engine engine-synth engine-floorplan engine-pdn engine-place engine-cts engine-route engine-eco engine-gds engine-views engine-check engine-image engine-ci ci clean-engine FORCE
+.PHONY: all engine engine-synth engine-floorplan engine-pdn engine-place engine-cts engine-route engine-eco engine-gds engine-views engine-check engine-image engine-routed-image engine-ci ci clean-engine FORCE
 all: engine-place
 
 # LIBERTY
@@ -239,6 +239,11 @@ $(ENGINE)/image.stamp: $(ENGINE)/placed.odb flow/common/image.tcl flow/common/im
 
 $(ENGINE)/placed.png: $(ENGINE)/image.stamp
 	$(call run_stage,image,klayout,$(ENGINE_ENV) $(OPENROAD) flow/common/image.tcl && $(ENGINE_ENV) klayout -zz -r flow/common/image.py)
+
+# The routed picture is drawn from the GDS.
+engine-routed-image: $(ENGINE)/final.gds
+	$(ENGINE_ENV) klayout -zz -r flow/common/routed_image.py
+	cp $(ENGINE)/routed.png runs/engine_routed.png
 
 clean-engine:
 	rm -rf $(ENGINE)

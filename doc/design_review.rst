@@ -68,8 +68,10 @@ First review
        gates.
      - medium
      - The flow repairs against an SDC with ``scan_en`` free.
-     - open: shift-mode hold at FF in a full sign-off run, and the scan shift
-       simulation, need the routed levels
+     - engine: shift-mode hold at FF +0.16 ps in the sign-off run SE3, and the
+       scan shift simulation passes every chain; tagger: the scan shift
+       simulation passes on the tree database, shift hold at FF is open until
+       the top is routed
    * - R8
      - A jet taken in the first cycle after reset reaches an engine still in
        reset.
@@ -90,7 +92,8 @@ First review
        data merged before the spine; a 16-bit configuration bus.
      - spine load per stretch from the tagger's floorplan check (run T2: 204,
        390, 353 and 341 nets against 304 M4 and M6 tracks, 503 with M2);
-       global route of the top is still open
+       open: the first global route of the top (T3) did not converge, with
+       530 nets at the worst cut where placed (``runs/records/tagger_route.rst``)
    * - R11
      - The notch is about 29% of the box, not a quarter.
      - reported high
@@ -102,7 +105,8 @@ First review
      - medium
      - 2.5% for the top and 0.5% for the engine; 16 um bumps on a 40 um grid
        feeding M9 at several points.
-     - open: static IR with the bumps as sources needs the routed levels
+     - engine: 0.39% in the sign-off run SE3, fed over its M6 pins (the top's
+       M7 straps reach every M6 strap); tagger: open until the top is routed
 
 Second review
 -------------

@@ -15,37 +15,46 @@ and `doc/design_review.rst` (review findings and the tests that cover them).
 
 ## Status
 
-The design is **not signed off**. Both levels are placed; the engine also has its
-clock tree and global route (no overflow), and its detailed route is open.
-The function checks of `signoff` pass at both levels. The figures below come from
-the runs named in `runs/README.rst`, on commits 63c5e9c (placement), d218f21 (engine clock tree
-and global route) and 11ce9cb (function checks); timing is at SS with 5% OCV and 27 ps uncertainty, with ideal
-clocks, and rests on the typical-only SRAM views, so it is an estimate.
+The engine `djt_engine` is **signed off**: `signoff run signoff/engine.toml` says
+`SIGNOFF PASS` (run SE3, commit ee83787, figures in `runs/signoff.csv`). The top
+`djt_tagger` is **not signed off**: it is placed with its scan chains, clock tree and
+hold repair, and its global route does not converge yet, so it has no detailed
+route, GDS or sign-off run. The figures below come from the runs named in
+`runs/README.rst`. Timing is at SS with 5% OCV and 27 ps setup uncertainty, hold at
+FF; paths through the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Limit | Engine | Tagger | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 889 ps | WNS +5.3 ps, TNS 0 after global route (+5.9 placed) | WNS +0.7 ps, TNS 0 placed | E5, E3, T2 |
-| Hold | 0 at SS and FF | +9.9 ps at FF after the tree | +19.6 ps at SS placed | E4, T2 |
-| Register clock | 10 ns | - | crossings bounded by `set_max_delay` of one core period; met | T2 |
-| Engine utilization | 54% | 52.6% (core 122.31 um square) | - | E3 |
-| Channels between engines | at most 12 um | - | 11.988 um | T2 |
-| Notch share of the box | about a quarter | - | 29.8% (796.9 x 260.8 um box) | T2 |
-| SLVT share | at most 25% | 8.2% | 0% | `scripts/check_slvt.tcl` on E3, T2 |
-| Cells | 54,000 / 28,000 | 45,857 placed | 14,804 own placed | E3, T2 |
+| Core clock, setup at SS | 889 ps | +8.6 ps, extracted, routed | -440.9 ps after the tree (scan hop across the die) | SE3; T4 |
+| Hold at FF, both modes | 0 | +0.16 ps, extracted, routed | -2.7 ps after hold repair (flow estimate) | SE3; T4 |
+| Scan shift clock | 10 ns | setup +856 ps, hold +0.16 ps | not routed | SE3 |
+| Register clock | 10 ns | - | crossings bounded by `set_max_delay` of one core period | T2 |
+| Clock slew at TT | 60 ps | 32.2 ps | 189 ps after the tree (flow estimate) | SE3; T4 |
+| Clock skew / port skew | - | 28.7 ps / 17.1 ps | 98.5 ps among top registers at SS | SE3; T4 |
+| Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | not run | SE3 |
+| DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | not routed | SE3 |
+| Engine utilization | 54% | 52.6% (core 122.31 um square) | - | E7 |
+| Channels between engines | at most 12 um | - | 11.988 um | T4 |
+| Notch share of the box | about a quarter | - | 29.8% (796.9 x 260.8 um box) | T4 |
+| SLVT share | at most 25% | 7.9% routed (3,756 of 47,842) | 0% placed | `scripts/check_slvt.tcl` on E7 ECO, T2 |
+| Cells | 54,000 / 28,000 | 47,844 placed | 19,473 own after hold repair | SE3; T4 |
 | Track input to farthest bank write | at most 8 cycles | - | 7 | `scripts/latency.sh` |
 | Engine score to output | at most 6 cycles | - | 5 | `scripts/latency.sh` |
 | Jet interval | at most 253 cycles | 168 | 168 | bench workload, both levels |
-| Static IR drop | 0.5% / 2.5% | not run | not run | open |
-| Testbench, coverage, mutants | pass | 8 runs, pass, 28/30 | 12 runs, pass, 29/30 | `runs/records/function.rst` |
+| Power | - | 65.5 mW (51.1 mW in the SRAMs) | not run | SE3 |
+| Testbench, coverage, mutants | pass | pass | pass (function checks only) | SE3; `runs/records/function.rst` |
+| Scan shift, every chain | pass | pass, 4 chains | pass on the tree database, 5 chains | `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | pass | pass | `scripts/fourstate.sh` |
 
-Open: the engine's detailed route and GDS, the top's clock tree and routing, the
-full `signoff` runs of both levels, flat timing across the levels with extracted
-parasitics (a first flat run on the placed levels is in
-`runs/records/flat_timing.rst`), the scan shift simulation,
-static IR drop, and the flat shift timing of the second review's case 3. Every open
-check stands in `signoff/pending`. The engine is about 1.7 times its estimate of
-27,000 cells (`runs/records/lanes.rst`).
+Open, each in `signoff/pending`: the top's global and detailed route (overflow and
+its causes in `runs/records/tagger_route.rst`), its clock tree (skew and slew), the
+order of its scan chains (the hop after the last engine crosses the die), its GDS
+and sign-off run, flat timing across the levels with extracted parasitics, static
+IR drop at the top with the bumps, and the flat shift timing of the second review's
+case 3. The top's RTL is not frozen; the engine's is (`doc/plan.rst`, Outlines and
+RTL freeze).
+
+![routed engine](runs/engine_routed.png)
 
 ## Test command
 
@@ -55,7 +64,8 @@ check stands in `signoff/pending`. The engine is about 1.7 times its estimate of
 the latency check with the RTL's assertions, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the flow of both levels through
 placement with their floorplan checks, the SLVT share, and `signoff run --early` on
-both placed levels. A clean checkout took about 20 minutes on 15 cores.
+both placed levels, and the scan shift simulation of both placed levels. A clean
+checkout took about 25 minutes on 15 cores.
 
 ## Tools
 
@@ -76,12 +86,18 @@ in place.
 | `tb/` | testbenches of both levels |
 | `constraints/` | SDC by level and mode (`func`, `shift`, and `flow` with `scan_en` free) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage; `common/`, `engine/`, `tagger/` |
-| `scripts/` | own checks: floorplans, four-state reset |
+| `scripts/` | own checks: floorplans, four-state reset, latency, SLVT share, flat timing, scan shift |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations of both levels |
 | `runs/` | run table, run records and layout pictures |
 
 ## Make targets
 
-`make engine-place`, `make engine-views`, `make tagger-place`, `make fourstate`,
-`make ci`. Build outputs go to `build/`. Each stage saves a database and reruns only
-when the content of its inputs changes.
+`make signoff` builds both levels from a clean checkout to GDS, runs `signoff` on
+the engine and then on the tagger, and the own scripts (flat timing, scan shift,
+four-state reset, latency, SLVT share); it fails if any of them fails. Stages one
+at a time: `make engine-place`, `engine-cts`, `engine-route`, `engine-eco` (hold
+ECO by Vt swap on the routed database), `engine-gds`, `engine-views`,
+`engine-routed-image`, `tagger-place`, `tagger-cts`, `tagger-route`, `tagger-gds`,
+`scan-shift`, `flat-timing`, `fourstate`, `ci`. Build outputs go to `build/`. Each
+stage saves a database and reruns only when the content of its inputs changes, and
+the stamps hold `NUM_THREADS`, so one build keeps one thread count.
