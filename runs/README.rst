@@ -169,7 +169,8 @@ Records:
   ``LANES``.
 - ``records/engine_placement.rst``: runs E1, E2 and E3.
 - ``records/tagger_placement.rst``: runs T1 and T2.
-- ``records/flat_timing.rst``: flat timing of T2 with E3.
+- ``records/flat_timing.rst``: flat timing of T2 with E3 (FT1), and of T4 with
+  the routed engine (FT2).
 - ``records/engine_cts.rst``: runs E4 and E5.
 - ``records/function.rst``: the sign-off function checks (design, bench,
   coverage, mutants) at both levels.

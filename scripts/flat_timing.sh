@@ -13,16 +13,40 @@ TAGGER_DIR=${TAGGER_DIR:-build/tagger}
 NUM_THREADS=${NUM_THREADS:-4}
 
 # SOURCE DATABASES
-if [[ -f $ENGINE_DIR/final.odb && -f $TAGGER_DIR/final.odb ]]; then
-  export FLAT_SOURCE=final
-  parasitics="extracted by OpenRCX from each routed database"
-  clocks="propagated through both levels' trees"
+# Each level's latest database: the engine after its hold ECO or its route, the tagger
+# routed or with its clock tree, else both as placed.
+if [[ -f $ENGINE_DIR/eco.odb ]]; then
+  engine_source=eco
+elif [[ -f $ENGINE_DIR/final.odb ]]; then
+  engine_source=final
 else
-  export FLAT_SOURCE=placed
-  parasitics="estimated from each level's placement (estimate_parasitics -placement), so the figures are without extracted parasitics"
-  clocks="ideal, since neither level has a clock tree yet"
+  engine_source=placed
 fi
-for input in "$ENGINE_DIR/$FLAT_SOURCE.odb" "$TAGGER_DIR/$FLAT_SOURCE.odb" "$SDC_DIR/func.sdc" "$SDC_DIR/shift.sdc"; do
+if [[ -f $TAGGER_DIR/final.odb ]]; then
+  tagger_source=final
+elif [[ -f $TAGGER_DIR/cts.odb ]]; then
+  tagger_source=cts
+else
+  tagger_source=placed
+fi
+if [[ $engine_source == placed || $tagger_source == placed ]]; then
+  engine_source=placed
+  tagger_source=placed
+fi
+describe() {
+  case $1 in
+    eco|final) echo "extracted by OpenRCX from the routed database" ;;
+    *) echo "estimated from the placement (estimate_parasitics -placement)" ;;
+  esac
+}
+parasitics="engine $(describe $engine_source), tagger $(describe $tagger_source)"
+if [[ $tagger_source == placed ]]; then
+  clocks="ideal, since neither level has a clock tree yet"
+else
+  clocks="propagated through both levels' trees"
+fi
+export FLAT_SOURCE=$tagger_source
+for input in "$ENGINE_DIR/$engine_source.odb" "$TAGGER_DIR/$tagger_source.odb" "$SDC_DIR/func.sdc" "$SDC_DIR/shift.sdc"; do
   if [[ ! -r $input ]]; then
     echo "flat timing: cannot read $input" >&2
     exit 1
@@ -55,7 +79,8 @@ finish() {
 # LEVEL VIEWS
 for level in engine tagger; do
   directory=${level^^}_DIR
-  FLAT_STEP=views FLAT_LEVEL=$level FLAT_DB=${!directory}/$FLAT_SOURCE.odb \
+  source_name=${level}_source
+  FLAT_STEP=views FLAT_LEVEL=$level FLAT_SOURCE=${!source_name} FLAT_DB=${!directory}/${!source_name}.odb \
     start "views_$level" openroad -no_init -no_splash -exit -threads 1 scripts/flat_timing.tcl
 done
 finish
@@ -77,7 +102,7 @@ finish
 # REPORT
 {
   echo "Flat timing of djt_tagger with eight djt_engine instances"
-  echo "Databases: $FLAT_SOURCE ($ENGINE_DIR/$FLAT_SOURCE.odb, $TAGGER_DIR/$FLAT_SOURCE.odb)"
+  echo "Databases: $ENGINE_DIR/$engine_source.odb, $TAGGER_DIR/$tagger_source.odb"
   echo "Parasitics: $parasitics"
   echo "Clocks: $clocks"
   echo "Tables of each engine port's budget and flat slack: $FLAT_DIR/*/port_budgets.rpt"

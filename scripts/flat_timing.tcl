@@ -74,7 +74,7 @@ if {$step eq "views"} {
   write_verilog -remove_cells $physical $views/$level.v
 
   # PARASITICS
-  if {$source eq "final"} {
+  if {$source in {final eco}} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $views/$level.spef
@@ -102,7 +102,7 @@ read_verilog $views/tagger.v
 if {![link_design -no_black_boxes djt_tagger]} {
   error "djt_tagger did not link"
 }
-set engines [get_cells u_engine_*]
+set engines [get_cells -filter "ref_name == djt_engine" *]
 if {[llength $engines] != 8} {
   error "[llength $engines] engine instances, expected 8"
 }
@@ -128,7 +128,7 @@ report_parasitic_annotation -report_unannotated > $out/annotation.rpt
 
 # CONSTRAINTS
 # Before reading the SDC, so that its port budgets count from the mean arrival of the built tree
-set clock_tree_built [expr {$source eq "final"}]
+set clock_tree_built [expr {$source ne "placed"}]
 set sdc $::env(SDC_DIR)/$mode.sdc
 set sdc_text [run_logged {read_sdc $sdc}]
 set sdc_warnings [regexp -all -line {^Warning} $sdc_text]
@@ -244,11 +244,21 @@ sta::report_path_ends [lrange $crossing 0 19]
 sta::redirect_file_end
 
 # PORT BUDGETS
-# The engine's own SDC gives the top 60% of the period at every port. The top's side is the
-# arrival at the first engine cell for an input, and for an output the delay from the last
-# engine cell to the capturing register with its setup time.
+# The engine's own SDC gives the top 60% of the period at every port in func, but 250 ps after
+# a scan output, which leaves through a lockup latch half a period late, and 40% in shift. The
+# top's side is the arrival at the first engine cell for an input, and for an output the
+# delay from the last engine cell to the capturing register with its setup time.
 set period [get_property [get_clocks clk] period]
-set budget [expr {round(0.6 * $period)}]
+proc port_budget {interface direction} {
+  global mode period
+  if {$mode eq "shift"} {
+    return [expr {round(0.4 * $period)}]
+  }
+  if {$interface eq "scan" && $direction eq "output"} {
+    return 250
+  }
+  return [expr {round(0.6 * $period)}]
+}
 set interfaces {
   bc0     {bc0_valid bc0_data*}
   bc1     {bc1_valid bc1_data*}
@@ -307,12 +317,13 @@ foreach engine $engine_names {
           }
         }
         if {$direction eq "input"} {
-          set share [lindex $inside 0]
+          # From the launching register's clock pin, so that the clock's own latency is left out
+          set share [expr {[lindex $inside 0] - [get_property [lindex $points 0] arrival]}]
         } else {
           set arrival [get_property [lindex $points end] arrival]
           set share [expr {$arrival - [lindex $inside end] + [sta::format_time [$end margin] 3]}]
         }
-        if {$share > $budget} {
+        if {$share > [port_budget $interface $direction]} {
           incr over_budget
         }
         set share [format %.1f $share]
@@ -325,17 +336,16 @@ foreach engine $engine_names {
 
 set fh [open $out/port_budgets.rpt w]
 if {$check eq "max"} {
-  puts $fh "Engine port budgets, $mode mode at SS: the top's side of each path against [format %.0f $budget] ps"
-  set budget_text $budget
+  puts $fh "Engine port budgets, $mode mode at SS: the top's side of each path against its budget"
 } else {
   puts $fh "Engine port budgets, $mode mode at FF: hold slack against a minimum delay of 0 ps"
-  set budget_text 0
 }
 puts $fh "Worst path through each interface of each engine, in ps\n"
 set layout "%-11s %-8s %-7s %5s %7s %8s %9s  %s"
 puts $fh [format $layout instance interface dir pins budget "top side" "slack" "endpoint"]
 foreach row $rows {
   lassign $row engine interface direction count share slack endpoint
+  set budget_text [expr {$check eq "max" ? [port_budget $interface $direction] : 0}]
   puts $fh [format $layout $engine $interface $direction $count $budget_text $share $slack $endpoint]
 }
 close $fh

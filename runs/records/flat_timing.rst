@@ -47,3 +47,60 @@ Causes of the failures:
 - ``scan_en`` reaches the engines 7.1 to 7.4 ns after the edge through about
   25 buffers, over the engine's own shift budget of 6 ns; the flat slack is
   still positive.
+
+Routed engine with the top's clock tree
+---------------------------------------
+
+Run FT2 (``scripts/flat_timing.sh`` on commit ee83787 with the script's
+changes of this run) timed the tagger flat with the routed engine after its
+hold ECO (E7, parasitics extracted by OpenRCX) and the top after its clock
+tree and hold repair (T4, parasitics estimated from the placement), clocks
+propagated through both trees. The script now takes each level's latest
+database, and the port budget of each row is the engine's own: 60% of the
+period outside in ``func``, 250 ps after a scan output, 40% in ``shift``.
+
+============ ========== ============ ================================================
+Mode, corner Check      WNS (ps)     Worst path
+============ ========== ============ ================================================
+func SS      setup      -501.9       ``u_engine_7`` lockup latch to the first top flop
+                                     of chain 2, across the die
+func FF      hold       -26.9        ``trk0_data[73]`` to ``u_ingress_0.spare_q[73]``
+shift SS     setup      +3,217.8     met
+shift FF     hold       -26.0        ``trk0_data[73]`` to ``u_ingress_0.spare_q[73]``
+============ ========== ============ ================================================
+
+Every functional engine port meets its budget in every position. The
+largest top side at SS, over the eight engines:
+
+========== ========= ======== ========= ==============
+Interface  Direction Budget   Top side  Flat slack
+========== ========= ======== ========= ==============
+bc0        input     533      249.3     +144.3
+bc1        input     533      237.8     +165.1
+jet        input     533      237.4     +153.2
+cfg        input     533      234.9     +182.8
+reset      input     533      159.5     +282.7
+credits    input     533      62.3      +410.3
+score      output    533      178.5     +467.2
+release    output    533      192.0     +479.3
+cfg        output    533      171.6     +469.3
+credits    output    533      84.6      +533.7
+scan       input     533      238.6     -111.4
+scan       output    250      663.5     -501.9
+========== ========= ======== ========= ==============
+
+Causes:
+
+- Every setup miss is a scan hop, timed in ``func`` because case analysis on
+  ``scan_en`` does not remove the scan inputs' arcs. A hop leaves a lockup
+  latch half a period late, and several are long: E7 to the west strip, and
+  E3 to E4, whose pin bands face away from each other (-311.5 ps). The top's
+  chain order must keep every hop short, or the scan inputs need an exception
+  in ``func`` with its proof (``scan_en`` is 0 there, so no flop takes SI).
+- The hold misses at FF are the top's own input ports into the ingress skid
+  registers, which the top's hold repair read 24 ps better with its own tree
+  estimate. The engine's internal hold was not the worst anywhere.
+- The three unconstrained endpoints are still the first flops of the reset
+  synchronizers.
+
+Not run: flat timing with both levels routed and extracted.
