@@ -31,6 +31,7 @@ FF; paths through the SRAMs rest on their typical-only views and are estimates.
 | Register clock | 10 ns | - | crossings bounded by `set_max_delay` of one core period | T2 |
 | Clock slew at TT | 60 ps | 32.2 ps | 189 ps after the tree (flow estimate) | SE3; T4 |
 | Clock skew / port skew | - | 28.7 ps / 17.1 ps | 98.5 ps among top registers at SS | SE3; T4 |
+| Flat timing across the levels | met | every functional port within its budget | func setup -501.9 ps at SS (scan hops), hold -26.9 ps at FF (top input ports) | FT2 (top not routed) |
 | Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | not run | SE3 |
 | DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | not routed | SE3 |
 | Engine utilization | 54% | 52.6% (core 122.31 um square) | - | E7 |
