@@ -72,6 +72,15 @@ while ``clk`` is low) placed by its ``scan_out`` pin, so that the chain which
 follows it at the top has half a period of hold margin whatever the skew
 between the levels.
 
+At the top, chains 0 to 3 each run through the same chain of all eight
+engines and about 1,212 of the top's ``clk`` flops, in one tour of the die:
+the hub, the mouth of T1, spine A, the west strip, E0, E1, channel 1 above the
+spine, E3, E2, channel 1 below it, E4, E5, channel 2, the mouth of T2, E6, E7,
+channel 3 and the mouth of T3, and then a flop near the output pin. A repeater
+stands every 80 um of a hop, and the hop after an engine's scan output is at
+most 80 um, because that output leaves half a period late. Chain 4 holds the
+93 ``reg_clk`` flops. No chain ends on the first stage of a synchronizer.
+
 Top level
 ---------
 
@@ -326,8 +335,8 @@ T1, T2 and T3 are 11.988 um wide, the 12 um limit rounded down to the site
 grid. Engines back to back are 1.08 um apart, twice the halo. The spine is
 11.832 um high; the upper row starts on a multiple of 0.192 um, the common
 multiple of the M4 and M6 pitches, so that the engines' pins land on the top's
-tracks. The hub is 25.2 um wide, set by the band of 164 south-edge pins on M7
-rather than by its 945 um2 of cells.
+tracks. The hub is 25.2 um wide rather than sized by its 945 um2 of cells. The 164
+south-edge pins are on M7, three tracks apart, centred under the hub.
 
 With the engine abstract of the first placement (128.2 x 128.5 um) the
 bounding box is 819.3 x 268.9 um (220,284 um2), and the notch 513.2 x

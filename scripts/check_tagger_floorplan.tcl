@@ -262,6 +262,9 @@ foreach inst [$block getInsts] {
   }
 }
 set visits [dict create]
+# An engine's scan output leaves through its lockup latch half a period after the edge, and
+# the budget leaves 250 ps outside for the hop to the next element.
+set scan_engine_hop_reach 80.0
 foreach {chain clock} $scan_clocks {
   set net [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
   set engines_seen {}
@@ -269,6 +272,7 @@ foreach {chain clock} $scan_clocks {
   set foreign {}
   set last ""
   set fault ""
+  set engine_hop {0 {}}
   while {$fault eq ""} {
     if {$net eq "NULL"} {
       set fault "open after [expr {$last eq {} ? "$scan_in_port\[$chain\]" : [$last getName]}]"
@@ -280,6 +284,14 @@ foreach {chain clock} $scan_clocks {
       break
     }
     lassign [lindex $next 0] inst pin
+    if {$last ne "" && [[$last getMaster] isBlock] && $inst ne "port"} {
+      lassign [[$last findITerm "$scan_out_port\[$chain\]"] getAvgXY] found x0 y0
+      lassign [[$inst findITerm $pin] getAvgXY] found x1 y1
+      set hop [to_um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+      if {$hop > [lindex $engine_hop 0]} {
+        set engine_hop [list $hop "[$last getName] to [$inst getName]"]
+      }
+    }
     if {$inst eq "port"} {
       if {$pin ne "$scan_out_port\[$chain\]"} {
         set fault "leaves at $pin"
@@ -314,6 +326,8 @@ foreach {chain clock} $scan_clocks {
   set engine_names [lsort [lmap inst $engine_insts {$inst getName}]]
   if {$chain in $engine_chains} {
     result [expr {[lsort $engines_seen] eq $engine_names}] "scan chain $chain passes every engine's chain $chain once: $engines_seen"
+    result [expr {[lindex $engine_hop 0] <= $scan_engine_hop_reach}] \
+      "scan chain $chain: longest hop from an engine's scan output [format %.1f [lindex $engine_hop 0]] um ([lindex $engine_hop 1]), limit $scan_engine_hop_reach"
   } else {
     result [expr {![llength $engines_seen]}] "scan chain $chain passes no engine"
   }

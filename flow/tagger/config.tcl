@@ -30,6 +30,7 @@ set blocks {
 # FLOORPLAN
 set channel_limit 12.0                   ;# um, every channel between engines and the west strip
 set engine_halo 0.54                     ;# keep-out for rows around each engine
+set engine_edge_reach 3.0               ;# um over an engine's side edge from which a cell goes sideways
 set back_gap 1.08                        ;# between the backs of two engines
 set hub_utilization 0.50                 ;# hub cells over hub rows
 set tap_master TAPCELL_ASAP7_75t_R
@@ -39,7 +40,8 @@ set max_layer M7
 set edge_pin_layers {M4 M6}              ;# west and notch edges
 set edge_pin_pitch 0.384                 ;# um from one pin to the next on one layer
 set south_pin_layer M7
-set south_pin_tracks 2                   ;# M7 tracks from one pin to the next
+set south_pin_tracks 3                   ;# M7 tracks from one pin to the next
+set hub_pin_tracks 2                     ;# M7 tracks a pin in the band that sets the hub's width
 set south_ports {
   tag_valid tag_ready tag_data*
   clk rst_n reg_clk reg_rst_n
@@ -65,7 +67,7 @@ set fences {
   channel_3 {u_channel_3}
   hub       {u_hub u_bridge_reg}
 }
-set mouth_width 24.0                     ;# um of spine on each side of a channel for its B stage
+set mouth_width 48.0                     ;# um of spine beside a channel for its B stage
 
 # POWER
 set strap_m3 {width 0.090 pitch 5.4 offset 1.35}
@@ -88,6 +90,14 @@ set scan_out_port scan_out
 set scan_clocks {0 clk 1 clk 2 clk 3 clk 4 reg_clk}   ;# chain and the clock of its flops
 set engine_chains {0 1 2 3}              ;# top chains that run through every engine's chain of that number
 set scan_row_bin 2.16                    ;# um along a fence for one pass of a chain
-set scan_regions {channel_3 mouth_3 channel_2 mouth_2 channel_1 mouth_1 spine_a strip hub}
+# Stops of every chain from its scan input: fences (a channel's part above or below the
+# spine's middle) and the engines on either side of a channel in one row
+set scan_tour {
+  hub mouth_1 spine_a strip
+  {engines 1 upper} {channel_1 upper} {engines 1 lower} {channel_1 lower}
+  {engines 2 lower} channel_2 mouth_2
+  {engines 3 lower} channel_3 mouth_3
+}
+set scan_hop_step 80.0                   ;# um of route between scan repeaters
 set scan_end_reach 160.0                 ;# um from the last flop of a chain to its scan output
 set sync_first_stage *_sync.meta         ;# first flop of each djt_sync

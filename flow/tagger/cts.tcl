@@ -152,7 +152,20 @@ foreach inst [$block getInsts] {
     lappend tree_nets $net
   }
 }
-lappend tree_nets [[$block findBTerm reg_clk] getNet]
+
+# The register clock's port is on the south edge, an engine's height below the hub's
+# registers. A root buffer in the spine above the port drives its tree, so that the port
+# itself drives only the climb over the engine.
+set reg_port_net [[$block findBTerm reg_clk] getNet]
+set reg_sinks [$reg_port_net getITerms]
+lassign [port_center reg_clk] reg_port_x reg_port_y
+set reg_root [clock_buffer $tap_master reg_clk_root [to_um $reg_port_x] $spine_y $reg_port_net]
+foreach iterm $reg_sinks {
+  $iterm disconnect
+  $iterm connect $reg_root
+}
+legalize_added $before_tree
+lappend tree_nets $reg_root
 set tree_buffers [lmap size {4 8 12} {string cat BUFx${size}_ASAP7_75t_ $vt}]
 set tree_root_buffer BUFx12_ASAP7_75t_$vt
 set tree_cluster_size 20
@@ -241,7 +254,7 @@ write_summary $reports/tree_summary.txt [stage_figures]
 # Hold is repaired in a session of its own (hold.tcl), once the slow corner has been met.
 set setup_margin 10
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-move_off_engines
+repair_off_engines
 join_fences
 detailed_placement -max_displacement {100 100}
 check_placement -verbose

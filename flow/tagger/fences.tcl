@@ -7,19 +7,27 @@ lassign $die_box die_x0 die_y0 die_x1 die_y1
 # FENCE BOXES
 # Stage A of the spine sits at its west end, so that each broadcast bit is one net eastward
 # from there. Each channel block takes its channel and the channel's mouth in the spine, and
-# its B stage the spine on either side of that mouth.
+# its B stage the spine on the side of the mouth away from the hub. The stretches on either
+# side of the hub carry the results and the configuration bus, and a B stage spread over
+# both sides of its channel would add its own nets to them.
 set fence_boxes [dict create]
 dict set fence_boxes strip [list [list $die_x0 $die_y0 $spine_x0 $die_y1]]
-dict set fence_boxes spine_a [list [list $spine_x0 $spine_y0 [expr {[lindex $channel_list 0 0] - $mouth_width}] $spine_y1]]
+set spine_a_x1 [lindex $channel_list 0 0]
 set number 1
 foreach channel $channel_list {
   lassign $channel x0 x1 y0 y1
   dict set fence_boxes channel_$number [list [list $x0 $y0 $x1 [expr {max($y1, $spine_y1)}]]]
-  dict set fence_boxes mouth_$number [list \
-    [list [expr {$x0 - $mouth_width}] $spine_y0 $x0 $spine_y1] \
-    [list $x1 $spine_y0 [expr {min($x1 + $mouth_width, $die_x1)}] $spine_y1]]
+  if {$x1 <= $hub_west} {
+    dict set fence_boxes mouth_$number [list [list [expr {$x0 - $mouth_width}] $spine_y0 $x0 $spine_y1]]
+    if {$number == 1} {
+      set spine_a_x1 [expr {$x0 - $mouth_width}]
+    }
+  } else {
+    dict set fence_boxes mouth_$number [list [list $x1 $spine_y0 [expr {min($x1 + $mouth_width, $die_x1)}] $spine_y1]]
+  }
   incr number
 }
+dict set fence_boxes spine_a [list [list $spine_x0 $spine_y0 $spine_a_x1 $spine_y1]]
 dict set fence_boxes hub [list [list $hub_west $upper_y0 $notch_x0 $die_y1]]
 
 # GROUPS

@@ -66,9 +66,12 @@ foreach bterm [$block getBTerms] {
   }
 }
 set m7_pitch [to_um [[[ord::get_db_tech] findLayer $south_pin_layer] getPitch]]
+# The south pins stand further apart than the hub's band, because over an engine the global
+# router leaves about three free M7 tracks in a column of 0.57 um.
 set south_span [expr {$south_count * $south_pin_tracks * $m7_pitch * 1.2}]
+set hub_band [expr {$south_count * $hub_pin_tracks * $m7_pitch * 1.2}]
 set hub_x0 [expr {[lindex $columns 1] + $engine_width}]
-set hub_width [snap_up [expr {max($hub_area / ($hub_utilization * $engine_height), $south_span)}] $site_width]
+set hub_width [snap_up [expr {max($hub_area / ($hub_utilization * $engine_height), $hub_band)}] $site_width]
 set notch_x [snap_up [expr {$hub_x0 + $engine_halo + $hub_width}] $site_width]
 
 # OUTLINE

@@ -27,8 +27,10 @@ proc join_fences {} {
 
 # Buffers that repair puts on a long net can land over an engine, up to its whole height
 # from the nearest row, which makes the legalizer search for minutes and can take a port
-# buffer far from its net. Each one is moved first to the side of its engine that has rows
-# and adds the least wire to its nets.
+# buffer far from its net. Each one is moved to the spine side of its engine, where every
+# net can leave along the spine. A move sideways into a channel is taken only where the
+# cell is already within engine_edge_reach of that side, because a buffer pushed into the
+# channel beyond the engine's back joins nets that must then cross the engine.
 proc net_length_at {inst x y} {
   set length 0
   foreach iterm [$inst getITerms] {
@@ -54,20 +56,24 @@ proc net_length_at {inst x y} {
 }
 
 proc move_off_engines {} {
-  global engine_master engine_halo
+  global engine_master engine_halo engine_edge_reach
   set block [ord::get_db_block]
   set halo [to_dbu $engine_halo]
+  set reach [to_dbu $engine_edge_reach]
   set engines {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $engine_master} {
       lappend engines [$inst getBBox]
     }
   }
+  lassign [spine [engine_boxes $engine_master]] spine_x0 spine_x1 spine_y0 spine_y1
+  set spine_y [to_dbu [expr {($spine_y0 + $spine_y1) / 2}]]
   set rows {}
   foreach row [$block getRows] {
     lappend rows [$row getBBox]
   }
   set moved 0
+  set sideways 0
   foreach inst [$block getInsts] {
     if {[$inst isFixed] || [[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
     set box [$inst getBBox]
@@ -79,9 +85,16 @@ proc move_off_engines {} {
       set x1 [expr {[$engine xMax] + $halo}]
       set y1 [expr {[$engine yMax] + $halo}]
       if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+      set spine_side [expr {[$engine yMax] < $spine_y ? [list [$box xMin] $y1] : [list [$box xMin] [expr {$y0 - $height}]]}]
+      set candidates [list spine {*}$spine_side]
+      if {[$box xMax] - $x0 <= $reach} {
+        lappend candidates side [expr {$x0 - $width}] [$box yMin]
+      }
+      if {$x1 - [$box xMin] <= $reach} {
+        lappend candidates side $x1 [$box yMin]
+      }
       set best {}
-      foreach {x y} [list [expr {$x0 - $width}] [$box yMin] $x1 [$box yMin] \
-          [$box xMin] [expr {$y0 - $height}] [$box xMin] $y1] {
+      foreach {kind x y} $candidates {
         set on_row 0
         foreach row $rows {
           if {$x >= [$row xMin] && $x + $width <= [$row xMax] && $y + $height / 2 >= [$row yMin] && $y + $height / 2 <= [$row yMax]} {
@@ -92,17 +105,28 @@ proc move_off_engines {} {
         if {!$on_row} continue
         set cost [net_length_at $inst [expr {$x + $width / 2}] [expr {$y + $height / 2}]]
         if {![llength $best] || $cost < [lindex $best 0]} {
-          set best [list $cost $x $y]
+          set best [list $cost $x $y $kind]
         }
       }
       if {[llength $best]} {
         $inst setLocation [lindex $best 1] [lindex $best 2]
         incr moved
+        if {[lindex $best 3] eq "side"} {
+          incr sideways
+        }
       }
       break
     }
   }
-  puts "moved $moved cells off the engines"
+  puts "moved $moved cells off the engines, $sideways of them sideways"
+}
+
+# Repair after the moves, since a moved buffer can leave a long wire behind it. The second
+# round's buffers are moved again.
+proc repair_off_engines {} {
+  move_off_engines
+  repair_design
+  move_off_engines
 }
 
 # Cells of the block, as a set, to tell the cells that a later step adds.

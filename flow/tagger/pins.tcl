@@ -94,8 +94,8 @@ place_edge_pins $stream1 [lindex $die_box 0] 1 [expr {$spine_middle + 1.0}]
 place_edge_pins [port_names {jet_valid jet_ready jet_data*}] $notch_x0 -1 [expr {$notch_y0 + 2.0}]
 
 # SOUTH EDGE
-# Tagged-jet, register, clock, reset and scan pins on M7, centred under the hub and kept over
-# the engine below it, so that their nets cross that engine alone and stay out of the spine.
+# Tagged-jet, register, clock, reset and scan pins on M7, from under the hub eastward and kept
+# over the engine below it, so that their nets cross that engine alone.
 set south [port_names $south_ports]
 set hub_west [lindex [dict get $boxes [lindex [dict get $engine_rows upper] end-1]] 2]
 set hub_middle [expr {($hub_west + $notch_x0) / 2}]

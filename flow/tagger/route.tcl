@@ -19,10 +19,25 @@ set adjustments {M2 0.10 M3 0.25 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
 dict for {layer adjustment} $adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# With M7 as its top layer, the global router leaves no M7 capacity over the engines, whose
+# obstructions reach M6 (506,889 of M7's 1,832,413 resources, against 1,445,660 with M8 in
+# range), so the south ports' nets and every vertical crossing of an engine overflow. M8 is
+# therefore given to the global router with no capacity, and the detailed router is held
+# to M7.
+set_routing_layers -signal $min_layer-M8 -clock M4-M8
+set_global_routing_layer_adjustment M8 1.0
 pin_access
 tee -variable groute_log [list global_route -congestion_report_file $reports/route_congestion.rpt -verbose]
 if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+(\d+) /\s+(\d+) /\s+(\d+)} $groute_log -> overflow_h overflow_v overflow]} {
   error "the global router reported no overflow total"
+}
+foreach guide_net [$block getNets] {
+  foreach guide [$guide_net getGuides] {
+    if {[[$guide getLayer] getName] eq "M8"} {
+      error "net [$guide_net getName] has a global route on M8, above the top's routing layers"
+    }
+  }
 }
 estimate_parasitics -global_routing
 
@@ -86,7 +101,7 @@ foreach stretch [spine_stretches [engine_boxes $engine_master]] {
 close $fh
 
 set lines [stage_figures]
-lappend lines [format "%-18s %d (%d horizontal, %d vertical)" overflow $overflow $overflow_h $overflow_v]
+lappend lines [format "%-18s %d (worst gcell %d horizontal, %d vertical)" overflow $overflow $overflow_h $overflow_v]
 lappend lines {*}$spine_lines
 write_summary $reports/groute_summary.txt $lines
 report_checks -scenes slow -path_delay max -group_path_count 5 -format full_clock_expanded \
@@ -113,7 +128,8 @@ check_placement -verbose
 write_db $out/groute.odb
 
 # DETAILED ROUTE
-tee -variable droute_log [list detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+tee -variable droute_log [list detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+  -bottom_routing_layer $min_layer -top_routing_layer $max_layer]
 write_db $out/routed.odb
 set counts [regexp -all -inline -line {Number of violations = (\d+)} $droute_log]
 if {![llength $counts]} {

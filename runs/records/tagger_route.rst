@@ -111,3 +111,54 @@ of one copy for each mouth) is decided by that global route.
 
 Not run: detailed route, fill, GDS of the routed top, the top's sign-off run
 and the flat timing with extracted parasitics.
+
+Second round
+------------
+
+T5 changed the placement and the route settings after reading the causes
+above, on the views of E7. Global route overflow, all runs with the layer
+reserves of ``route.tcl`` (M2 10%, M3 25%, M4 to M7 5%) and, except R0, one
+congestion iteration:
+
+===== =================================================== ======= ====== ====== ===== ====== ===== ========
+Run   Database and change                                 M2      M3     M4     M5    M6     M7    Total
+===== =================================================== ======= ====== ====== ===== ====== ===== ========
+R0    T3's tree database                                  28,938  11,470 53,552 6,513 26,734 1,347 128,554
+R1    the same, M8 given to the router at zero capacity   28,780  774    51,245 654   28,012 553   110,018
+P1    scan tour, buffers moved to the spine side, mouth   588     505    684    278   2,657  673   5,385
+      stages west of their channels
+P2    P1 and one tie cell for each engine                 109     593    267    255   2,217  479   3,920
+C1    P2 after the tree and hold repair                   87      182    175    554   3,317  368   4,683
+C4    mouth stages on the side away from the hub, south   51      603    129    424   1,943  351   3,501
+      pins three M7 tracks apart, tree and hold repair
+===== =================================================== ======= ====== ====== ===== ====== ===== ========
+
+What each change addressed:
+
+- With M7 as the top layer the global router kept only 506,889 of M7's
+  1,832,413 resources over the engines; with M8 in its range at zero capacity
+  it kept 1,445,660, and the vertical overflow on M3, M5 and M7 fell from
+  about 20,000 to about 2,000. The route stage fails if any net gets an M8
+  guide, and detailed routing stays on M2 to M7.
+- Buffers moved off an engine now go to the spine side, and
+  ``repair_design`` runs after the moves.
+- One tie cell fed ``sector_id`` of every engine along the whole spine (1,317
+  overflow entries over the engines); each engine now has its own.
+- Chains 0 to 3 follow a tour (hub, mouth 1, spine A, strip, E0, E1, channel 1
+  above the spine, E3, E2, channel 1 below, E4, E5, channel 2, mouth 2, E6,
+  E7, channel 3, mouth 3) with a repeater every 80 um, so the longest hop after
+  an engine's scan output is 71.4 um; the floorplan check holds it to 80 um.
+
+After the tree and hold repair (C4): setup -4.1 ps at SS (``trk1_data[15]`` to
+the ingress skid), hold +28.9 ps at SS and +0.9 ps at FF, skew among the top's
+registers 89.9 ps at SS and 42.1 ps at FF, the top 25.9 ps (SS) and -2.8 ps
+(FF) from the engines' pin plus insertion, and a clock slew of 216 ps at the
+root of ``reg_clk`` (the clock ports sit over E4 and drive about 130 um of M7
+before the first buffer). The spine's worst cut at global route carries 606
+nets between T2 and T3, where M4 is just over capacity.
+
+Still open: the remaining overflow (port nets jogging along the south edge,
+about 1,170; T1 below the spine, 1,078), the unexplained use of M7 over the
+engines, the clock slew at both roots, and detailed routing. One placement
+with the same inputs failed legalization (DPL-0036 on four repeaters) after
+the sideways moves; the stage passed on every other run.
