@@ -158,6 +158,18 @@ below give the tools' own lines, the cause and the fix.
      - n/a
      - 19,473 own cells, 8 engines
 
+   * - T5
+     - c253529
+     - tagger
+     - tree, hold; global route, one congestion iteration
+     - -4.1
+     - -6.2
+     - +0.9 at FF
+     - 3,501
+     - not run
+     - n/a
+     - 19,780 own cells, 8 engines
+
 Sign-off runs of the engine (``signoff run signoff/engine.toml``): SE1 on E6
 failed equivalence (a tie net joined to a scan output) and IR drop (2.09%);
 SE2 on E7 failed only hold at FF (-1.7 ps, one scan input); SE3 on the ECO
@@ -176,7 +188,7 @@ Records:
   coverage, mutants) at both levels.
 - ``records/engine_route.rst``: runs E6 and E7, the sign-off runs SE1 and SE2,
   the IR trial and the hold ECO.
-- ``records/tagger_route.rst``: runs T3 and T4, the top's scan, clock tree and
-  first global route.
+- ``records/tagger_route.rst``: runs T3, T4 and T5, the top's scan, clock tree
+  and global route.
 
-Pictures: ``engine_placed.png`` (E3) and ``tagger_placed.png`` (T2).
+Pictures: ``engine_placed.png`` (E3), ``engine_routed.png`` (E7 after the ECO) and ``tagger_placed.png`` (T5).

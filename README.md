@@ -18,27 +18,27 @@ and `doc/design_review.rst` (review findings and the tests that cover them).
 The engine `djt_engine` is **signed off**: `signoff run signoff/engine.toml` says
 `SIGNOFF PASS` (run SE3, commit ee83787, figures in `runs/signoff.csv`). The top
 `djt_tagger` is **not signed off**: it is placed with its scan chains, clock tree and
-hold repair, and its global route does not converge yet, so it has no detailed
-route, GDS or sign-off run. The figures below come from the runs named in
+hold repair, and its global route still overflows (3,501 after one congestion
+iteration, run T5), so it has no detailed route, GDS or sign-off run. The figures below come from the runs named in
 `runs/README.rst`. Timing is at SS with 5% OCV and 27 ps setup uncertainty, hold at
 FF; paths through the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Limit | Engine | Tagger | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 889 ps | +8.6 ps, extracted, routed | -440.9 ps after the tree (scan hop across the die) | SE3; T4 |
-| Hold at FF, both modes | 0 | +0.16 ps, extracted, routed | -2.7 ps after hold repair (flow estimate) | SE3; T4 |
+| Core clock, setup at SS | 889 ps | +8.6 ps, extracted, routed | -4.1 ps after hold repair (flow estimate) | SE3; T5 |
+| Hold at FF, both modes | 0 | +0.16 ps, extracted, routed | +0.9 ps after hold repair (flow estimate) | SE3; T5 |
 | Scan shift clock | 10 ns | setup +856 ps, hold +0.16 ps | not routed | SE3 |
 | Register clock | 10 ns | - | crossings bounded by `set_max_delay` of one core period | T2 |
-| Clock slew at TT | 60 ps | 32.2 ps | 189 ps after the tree (flow estimate) | SE3; T4 |
-| Clock skew / port skew | - | 28.7 ps / 17.1 ps | 98.5 ps among top registers at SS | SE3; T4 |
-| Flat timing across the levels | met | every functional port within its budget | func setup -501.9 ps at SS (scan hops), hold -26.9 ps at FF (top input ports) | FT2 (top not routed) |
+| Clock slew at TT | 60 ps | 32.2 ps | 216 ps at the root of `reg_clk` (SS flow estimate) | SE3; T5 |
+| Clock skew / port skew | - | 28.7 ps / 17.1 ps | 89.9 ps among top registers at SS | SE3; T5 |
+| Flat timing across the levels | met | every functional port within its budget | func setup -501.9 ps at SS (scan hops), hold -26.9 ps at FF (top input ports) | FT2 (T4, before the scan tour; top not routed) |
 | Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | not run | SE3 |
 | DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | not routed | SE3 |
 | Engine utilization | 54% | 52.6% (core 122.31 um square) | - | E7 |
 | Channels between engines | at most 12 um | - | 11.988 um | T4 |
 | Notch share of the box | about a quarter | - | 29.8% (796.9 x 260.8 um box) | T4 |
 | SLVT share | at most 25% | 7.9% routed (3,756 of 47,842) | 0% placed | `scripts/check_slvt.tcl` on E7 ECO, T2 |
-| Cells | 54,000 / 28,000 | 47,844 placed | 19,473 own after hold repair | SE3; T4 |
+| Cells | 54,000 / 28,000 | 47,844 placed | 19,780 own after hold repair | SE3; T5 |
 | Track input to farthest bank write | at most 8 cycles | - | 7 | `scripts/latency.sh` |
 | Engine score to output | at most 6 cycles | - | 5 | `scripts/latency.sh` |
 | Jet interval | at most 253 cycles | 168 | 168 | bench workload, both levels |
@@ -48,8 +48,7 @@ FF; paths through the SRAMs rest on their typical-only views and are estimates.
 | Four-state reset | no unknown control output | pass | pass | `scripts/fourstate.sh` |
 
 Open, each in `signoff/pending`: the top's global and detailed route (overflow and
-its causes in `runs/records/tagger_route.rst`), its clock tree (skew and slew), the
-order of its scan chains (the hop after the last engine crosses the die), its GDS
+its causes in `runs/records/tagger_route.rst`), its clock tree (skew and slew), its GDS
 and sign-off run, flat timing across the levels with extracted parasitics, static
 IR drop at the top with the bumps, and the flat shift timing of the second review's
 case 3. The top's RTL is not frozen; the engine's is (`doc/plan.rst`, Outlines and
