@@ -44,7 +44,7 @@ FF; paths through the SRAMs rest on their typical-only views and are estimates.
 | Jet interval | at most 253 cycles | 168 | 168 | bench workload, both levels |
 | Power | - | 65.5 mW (51.1 mW in the SRAMs) | not run | SE3 |
 | Testbench, coverage, mutants | pass | pass | pass (function checks only) | SE3; `runs/records/function.rst` |
-| Scan shift, every chain | pass | pass, 4 chains | pass on the tree database, 5 chains | `scripts/scan_shift.sh` |
+| Scan shift, every chain | pass | pass, 4 chains, routed | pass, 5 chains, placed (T5, in CI) | `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | pass | pass | `scripts/fourstate.sh` |
 
 Open, each in `signoff/pending`: the top's global and detailed route (overflow and
