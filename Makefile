@@ -121,15 +121,17 @@ scan-shift-tagger: $(BUILD)/tagger/$(TAGGER_SCAN_STAGE).odb $(ENGINE)/$(ENGINE_S
 # Both levels to GDS, the sign-off command at each level (the engine's run first, since the
 # tagger's levels check reads it), then the own scripts on the routed levels. Each step runs
 # whatever the one before it gave, so that one run shows every open item, and the target
-# fails at the end if any step failed.
+# fails at the end if any step failed. Layout stages run with eight threads, since their
+# results depend on the thread count and the recorded runs used eight.
+SIGNOFF_THREADS := 8
 .PHONY: signoff
 signoff:
 	status=0; \
-	$(MAKE) engine-gds || status=1; \
-	$(MAKE) engine-views tagger-gds ENGINE_VIEW_SOURCE=eco || status=1; \
+	$(MAKE) engine-gds NUM_THREADS=$(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) engine-views tagger-gds ENGINE_VIEW_SOURCE=eco NUM_THREADS=$(SIGNOFF_THREADS) || status=1; \
 	$(SIGNOFF) signoff/engine.toml || status=1; \
 	$(SIGNOFF) signoff/tagger.toml || status=1; \
-	$(MAKE) -k flat-timing scan-shift fourstate latency slvt SLVT_STAGE=final || status=1; \
+	$(MAKE) -k flat-timing scan-shift fourstate latency slvt SLVT_STAGE=final NUM_THREADS=$(SIGNOFF_THREADS) || status=1; \
 	exit $$status
 
 engine-early: $(ENGINE)/placed.odb
