@@ -121,8 +121,9 @@ scan-shift-tagger: $(BUILD)/tagger/$(TAGGER_SCAN_STAGE).odb $(ENGINE)/$(ENGINE_S
 # Both levels to GDS, the sign-off command at each level (the engine's run first, since the
 # tagger's levels check reads it), then the own scripts on the routed levels. Each step runs
 # whatever the one before it gave, so that one run shows every open item, and the target
-# fails at the end if any step failed. Layout stages run with eight threads, since their
-# results depend on the thread count and the recorded runs used eight.
+# fails at the end if any step failed. The engine's layout stages run with eight threads, the
+# top's with four and its routing with eight (flow/tagger.mk), since results depend on the
+# thread count and the recorded runs used these.
 SIGNOFF_THREADS := 8
 .PHONY: signoff
 signoff:

@@ -155,3 +155,37 @@ Second review
      - The sort key is the whole 40-bit feature word, so equal keys mean equal
        network inputs.
      - tagger ``test=ties``; engine ``test=ties``
+
+Layout runs
+-----------
+
+Later changes to the pin plan and the clock structure, found in the top's
+layout runs, are kept here in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The clock ports sit on the south edge, and each drives 130 um of M7
+       over E4 before its first buffer: 216 ps of slew at the root of
+       ``reg_clk`` (T5), against the limit of 60 ps.
+     - high
+     - Both clock ports on the notch edge beside the hub, each a few um from
+       its root buffer in the spine.
+     - tagger sign-off ``clocks`` (clock slew at TT); the tree summary of
+       each top run
+   * - L2
+     - The global router halves M7 over an engine. South pins three or five
+       M7 tracks apart fill the columns that it leaves, and their nets jog
+       along the engine's edge (about 1,900 overflow over E4 in T5).
+     - medium
+     - Pins nine tracks apart, one to a column, centred under the hub over
+       E3 and E4, so that their nets spread along the spine on both sides of
+       the hub.
+     - overflow by region at the top's global route

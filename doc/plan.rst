@@ -335,8 +335,23 @@ T1, T2 and T3 are 11.988 um wide, the 12 um limit rounded down to the site
 grid. Engines back to back are 1.08 um apart, twice the halo. The spine is
 11.832 um high; the upper row starts on a multiple of 0.192 um, the common
 multiple of the M4 and M6 pitches, so that the engines' pins land on the top's
-tracks. The hub is 25.2 um wide rather than sized by its 945 um2 of cells. The 164
-south-edge pins are on M7, three tracks apart, centred under the hub.
+tracks. The hub is 25.2 um wide rather than sized by its 945 um2 of cells. The 162
+south-edge pins are on M7, nine tracks (0.576 um) apart, centred under the
+hub over E3 and E4. The global router halves M7 over an engine, since M7 is
+the layer above the engine's obstructions, and at three or five tracks apart
+the pins filled the columns that it left and their nets jogged along the south
+edge. A band running from the hub eastward only loaded the spine towards T2
+instead.
+
+The two clock ports are on the notch's vertical edge, just above the spine,
+below the jet port. Each drives a few um of wire to its root buffer in the
+spine. On the south edge a clock port drove 130 um of M7 over E4 before its
+first buffer, with 216 ps of slew there. The core clock's trunk runs from the
+root along the spine and into each channel, with a BUFx12 repeater every
+60 um, to one tap for each fence and one for each pair of engines facing each
+other in a row. Register taps are padded with buffers so that the top's
+registers see the engines' pin arrival plus the engines' own insertion
+(202 ps at SS, 129 ps at FF).
 
 With the engine abstract of the first placement (128.2 x 128.5 um) the
 bounding box is 819.3 x 268.9 um (220,284 um2), and the notch 513.2 x

@@ -5,6 +5,12 @@ TAGGER_SDC := constraints/tagger/flow.sdc constraints/tagger/func.sdc constraint
 TAGGER_CONFIG := flow/tagger/config.tcl
 TAGGER_LOAD := $(TAGGER_CONFIG) flow/tagger/load.tcl flow/tagger/geometry.tcl
 
+# The top's stages run with four threads and its routing with eight, as its recorded runs did,
+# whatever the engine uses.
+TAGGER_THREADS ?= 4
+TAGGER_ROUTE_THREADS ?= 8
+TAGGER_OPENROAD := openroad -no_init -no_splash -exit -threads $(TAGGER_THREADS)
+
 # The engine comes in by its abstract and its timing views.
 ENGINE_LEF ?= $(ENGINE)/djt_engine.lef
 ENGINE_LIB_SLOW ?= $(ENGINE)/djt_engine_slow.lib
@@ -35,44 +41,44 @@ tagger-bumps: $(TAGGER)/pdn.odb
 	cp $(TAGGER)/power_sources.toml flow/tagger/power_sources.toml
 
 $(TAGGER)/synth.stamp: $(TAGGER_RTL) $(TAGGER_CONFIG) flow/tagger/synth.tcl $(ENGINE_LIB_SLOW) $(LIBS) FORCE
-	$(call stamp,$(NUM_THREADS))
+	$(call stamp,$(TAGGER_THREADS))
 
 $(TAGGER)/synth.v: $(TAGGER)/synth.stamp
 	$(call run_stage,synth,yosys,$(TAGGER_ENV) $(YOSYS) -c flow/tagger/synth.tcl)
 
 $(TAGGER)/floorplan.stamp: $(TAGGER)/synth.v $(TAGGER_SDC) $(TAGGER_LOAD) $(TAGGER_VIEWS) flow/tagger/floorplan.tcl \
 		flow/tagger/pins.tcl flow/tagger/fences.tcl FORCE
-	$(call stamp,$(NUM_THREADS))
+	$(call stamp,$(TAGGER_THREADS))
 
 $(TAGGER)/floorplan.odb: $(TAGGER)/floorplan.stamp
-	$(call run_stage,floorplan,openroad,$(TAGGER_ENV) $(OPENROAD) flow/tagger/floorplan.tcl)
+	$(call run_stage,floorplan,openroad,$(TAGGER_ENV) $(TAGGER_OPENROAD) flow/tagger/floorplan.tcl)
 
 $(TAGGER)/pdn.stamp: $(TAGGER)/floorplan.odb $(TAGGER_LOAD) flow/tagger/pdn.tcl flow/tagger/bumps.tcl flow/tagger/spine_load.tcl FORCE
-	$(call stamp,$(NUM_THREADS))
+	$(call stamp,$(TAGGER_THREADS))
 
 $(TAGGER)/pdn.odb: $(TAGGER)/pdn.stamp
-	$(call run_stage,pdn,openroad,$(TAGGER_ENV) $(OPENROAD) flow/tagger/pdn.tcl)
+	$(call run_stage,pdn,openroad,$(TAGGER_ENV) $(TAGGER_OPENROAD) flow/tagger/pdn.tcl)
 
 $(TAGGER)/place.stamp: $(TAGGER)/pdn.odb $(TAGGER_SDC) $(TAGGER_LOAD) flow/tagger/place.tcl flow/tagger/spine_load.tcl \
 		flow/tagger/legalize.tcl flow/tagger/stitch.tcl flow/tagger/scan.tcl FORCE
-	$(call stamp,$(NUM_THREADS))
+	$(call stamp,$(TAGGER_THREADS))
 
 $(TAGGER)/placed.odb: $(TAGGER)/place.stamp
-	$(call run_stage,place,openroad,$(TAGGER_ENV) $(OPENROAD) flow/tagger/place.tcl)
+	$(call run_stage,place,openroad,$(TAGGER_ENV) $(TAGGER_OPENROAD) flow/tagger/place.tcl)
 
 $(TAGGER)/check.stamp: $(TAGGER)/placed.odb $(TAGGER_LOAD) flow/tagger/spine_load.tcl flow/tagger/scan.tcl \
 		flow/tagger/power_sources.toml scripts/check_tagger_floorplan.tcl FORCE
 	$(call stamp,)
 
 $(TAGGER)/check_floorplan.txt: $(TAGGER)/check.stamp
-	$(call run_stage,check_floorplan,openroad,$(TAGGER_ENV) $(OPENROAD) scripts/check_tagger_floorplan.tcl)
+	$(call run_stage,check_floorplan,openroad,$(TAGGER_ENV) $(TAGGER_OPENROAD) scripts/check_tagger_floorplan.tcl)
 
 # The picture is drawn by the common scripts, which render the placed shapes in KLayout.
 $(TAGGER)/image.stamp: $(TAGGER)/placed.odb flow/common/image.tcl flow/common/image.py FORCE
 	$(call stamp,)
 
 $(TAGGER)/placed.png: $(TAGGER)/image.stamp
-	$(call run_stage,image,klayout,$(TAGGER_ENV) $(OPENROAD) flow/common/image.tcl && $(TAGGER_ENV) klayout -zz -r flow/common/image.py)
+	$(call run_stage,image,klayout,$(TAGGER_ENV) $(TAGGER_OPENROAD) flow/common/image.tcl && $(TAGGER_ENV) klayout -zz -r flow/common/image.py)
 
 runs/tagger_placed.png: $(TAGGER)/placed.png
 	cp $< $@
@@ -82,24 +88,24 @@ runs/tagger_placed.png: $(TAGGER)/placed.png
 TAGGER_STAGE = $(TAGGER_LOAD) flow/tagger/legalize.tcl flow/tagger/figures.tcl
 
 $(TAGGER)/tree.stamp: $(TAGGER)/placed.odb $(TAGGER_SDC) $(TAGGER_STAGE) $(TAGGER_VIEWS) flow/tagger/cts.tcl FORCE
-	$(call stamp,$(NUM_THREADS))
+	$(call stamp,$(TAGGER_THREADS))
 
 $(TAGGER)/tree.odb: $(TAGGER)/tree.stamp
-	$(call run_stage,cts,openroad,$(TAGGER_ENV) $(OPENROAD) flow/tagger/cts.tcl)
+	$(call run_stage,cts,openroad,$(TAGGER_ENV) $(TAGGER_OPENROAD) flow/tagger/cts.tcl)
 
 $(TAGGER)/hold.stamp: $(TAGGER)/tree.odb $(TAGGER_SDC) $(TAGGER_STAGE) $(TAGGER_VIEWS) flow/tagger/hold.tcl FORCE
-	$(call stamp,$(NUM_THREADS))
+	$(call stamp,$(TAGGER_THREADS))
 
 $(TAGGER)/cts.odb: $(TAGGER)/hold.stamp
-	$(call run_stage,hold,openroad,$(TAGGER_ENV) $(OPENROAD) flow/tagger/hold.tcl)
+	$(call run_stage,hold,openroad,$(TAGGER_ENV) $(TAGGER_OPENROAD) flow/tagger/hold.tcl)
 
 # ROUTING AND FILL
 $(TAGGER)/route.stamp: $(TAGGER)/cts.odb $(TAGGER_SDC) $(TAGGER_STAGE) $(TAGGER_VIEWS) flow/tagger/spine_load.tcl \
 		flow/tagger/route.tcl FORCE
-	$(call stamp,$(NUM_THREADS))
+	$(call stamp,$(TAGGER_ROUTE_THREADS))
 
 $(TAGGER)/final.odb $(TAGGER)/final.def &: $(TAGGER)/route.stamp
-	$(call run_stage,route,openroad,$(TAGGER_ENV) $(OPENROAD) flow/tagger/route.tcl)
+	$(call run_stage,route,openroad,$(TAGGER_ENV) openroad -no_init -no_splash -exit -threads $(TAGGER_ROUTE_THREADS) flow/tagger/route.tcl)
 
 # GDS
 # The engine's own layout goes in for its abstract; its SRAMs have none and stay empty cells.

@@ -102,8 +102,8 @@ foreach row $rows {
 
 # PORTS ON THEIR EDGES
 set hub_west [lindex [dict get $boxes [lindex [dict get $engine_rows upper] end-1]] 2]
-set south_engine [lindex [dict get $boxes [lindex [dict get $engine_rows lower] 4]] 0]
-set south_box [dict get $boxes [lindex [dict get $engine_rows lower] 4]]
+set south_box [list [lindex [dict get $boxes [lindex [dict get $engine_rows lower] 2]] 0] 0 \
+  [lindex [dict get $boxes [lindex [dict get $engine_rows lower] 4]] 2]]
 set misplaced [dict create west {} notch {} south {} layer {}]
 set south_xs {}
 foreach bterm [$block getBTerms] {
@@ -111,7 +111,7 @@ foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set pins [$bterm getBPins]
   if {![llength $pins]} {
-    dict lappend misplaced [expr {[string match trk* $name] ? "west" : [string match jet_* $name] ? "notch" : "south"}] $name
+    dict lappend misplaced [expr {[string match trk* $name] ? "west" : [string match jet_* $name] || $name in $notch_clock_ports ? "notch" : "south"}] $name
     continue
   }
   set box [lindex [[lindex $pins 0] getBoxes] 0]
@@ -121,7 +121,7 @@ foreach bterm [$block getBTerms] {
   set x1 [to_um [$box xMax]]
   if {[string match trk* $name]} {
     if {abs($x0 - $box_x0) > 0.001} { dict lappend misplaced west $name }
-  } elseif {[string match jet_* $name]} {
+  } elseif {[string match jet_* $name] || $name in $notch_clock_ports} {
     set on_vertical [expr {abs($x1 - $notch_x0) < 0.001 && $y0 >= $notch_y0}]
     set on_horizontal [expr {abs([to_um [$box yMax]] - $notch_y0) < 0.001 && $x0 >= $notch_x0}]
     if {!$on_vertical && !$on_horizontal} { dict lappend misplaced notch $name }
@@ -134,8 +134,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 result [expr {![llength [dict get $misplaced west]]}] "track ports on the west edge (misplaced: [llength [dict get $misplaced west]])"
-result [expr {![llength [dict get $misplaced notch]]}] "jet ports on the notch's edges (misplaced: [llength [dict get $misplaced notch]])"
-result [expr {![llength [dict get $misplaced south]]}] "tagged-jet, register, clock, reset and scan ports on the south edge over [lindex [dict get $engine_rows lower] 4] (misplaced: [llength [dict get $misplaced south]])"
+result [expr {![llength [dict get $misplaced notch]]}] "jet and clock ports on the notch's edges (misplaced: [llength [dict get $misplaced notch]])"
+result [expr {![llength [dict get $misplaced south]]}] "tagged-jet, register, reset and scan ports on the south edge over [lindex [dict get $engine_rows lower] 2] and [lindex [dict get $engine_rows lower] 4] (misplaced: [llength [dict get $misplaced south]])"
 result [expr {![llength [dict get $misplaced layer]]}] "south ports on $south_pin_layer (others: [llength [dict get $misplaced layer]])"
 if {[llength $south_xs]} {
   set south_middle [expr {[tcl::mathop::+ {*}$south_xs] / [llength $south_xs]}]

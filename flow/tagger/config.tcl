@@ -40,13 +40,14 @@ set max_layer M7
 set edge_pin_layers {M4 M6}              ;# west and notch edges
 set edge_pin_pitch 0.384                 ;# um from one pin to the next on one layer
 set south_pin_layer M7
-set south_pin_tracks 3                   ;# M7 tracks from one pin to the next
+set south_pin_tracks 9                   ;# M7 tracks from one pin to the next
 set hub_pin_tracks 2                     ;# M7 tracks a pin in the band that sets the hub's width
+set notch_clock_ports {clk reg_clk}
 set south_ports {
   tag_valid tag_ready tag_data*
-  clk rst_n reg_clk reg_rst_n
-  reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*
+  rst_n reg_rst_n
   scan_en scan_in* scan_out*
+  reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*
 }
 
 # Engine rows, west to east, with the orientation that turns the pin edge to its channel

@@ -49,8 +49,8 @@ proc pad_clock {inst count} {
 }
 
 # TRUNK
-# The clock enters on the south edge, below the hub, and climbs on M7 to the spine. The trunk
-# root stands there, and one buffered branch runs along the spine, and then up or down its
+# The clock enters on the notch edge just above the spine, and the trunk root stands in the
+# spine below the pin. One buffered branch runs from it along the spine, and then up or down its
 # channel, to each tap: one tap for the registers of each fence and one for the engines on
 # either side of a channel in each row. The leaf trees below the register taps are left to the tree builder.
 set boxes [engine_boxes $engine_master]
@@ -153,9 +153,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The register clock's port is on the south edge, an engine's height below the hub's
-# registers. A root buffer in the spine above the port drives its tree, so that the port
-# itself drives only the climb over the engine.
+# The register clock's port is beside the core clock's. A root buffer in the spine below the
+# port drives its tree, so that the port itself drives only a few um of wire.
 set reg_port_net [[$block findBTerm reg_clk] getNet]
 set reg_sinks [$reg_port_net getITerms]
 lassign [port_center reg_clk] reg_port_x reg_port_y

@@ -66,8 +66,10 @@ foreach bterm [$block getBTerms] {
   }
 }
 set m7_pitch [to_um [[[ord::get_db_tech] findLayer $south_pin_layer] getPitch]]
-# The south pins stand further apart than the hub's band, because over an engine the global
-# router leaves about three free M7 tracks in a column of 0.57 um.
+# The south pins stand further apart than the hub's band. Over an engine the global router
+# halves M7, the layer above the engine's obstructions, and keeps about two free tracks in a
+# column of 0.57 um. At three or five tracks apart the pins filled those columns and their
+# nets jogged along the south edge (T5, T7), so they stand nine apart, one to a column.
 set south_span [expr {$south_count * $south_pin_tracks * $m7_pitch * 1.2}]
 set hub_band [expr {$south_count * $hub_pin_tracks * $m7_pitch * 1.2}]
 set hub_x0 [expr {[lindex $columns 1] + $engine_width}]

@@ -90,23 +90,23 @@ place_edge_pins $stream0 [lindex $die_box 0] 1 [expr {$spine_middle - 1.0 - $ban
 place_edge_pins $stream1 [lindex $die_box 0] 1 [expr {$spine_middle + 1.0}]
 
 # NOTCH EDGE
-# The hub's east edge, just above the notch's inner corner.
-place_edge_pins [port_names {jet_valid jet_ready jet_data*}] $notch_x0 -1 [expr {$notch_y0 + 2.0}]
+# The hub's east edge, just above the notch's inner corner: the clocks first, so that their
+# root buffers in the spine stand a few um from the pins, then the jet port. From the south
+# edge a clock port drove 130 um of M7 over the engine below the hub before its root buffer,
+# with 216 ps of slew there.
+set next [place_edge_pins [port_names $notch_clock_ports] $notch_x0 -1 [expr {$notch_y0 + 0.6}]]
+place_edge_pins [port_names {jet_valid jet_ready jet_data*}] $notch_x0 -1 [expr {max($next + 0.6, $notch_y0 + 2.0)}]
 
 # SOUTH EDGE
-# Tagged-jet, register, clock, reset and scan pins on M7, from under the hub eastward and kept
-# over the engine below it, so that their nets cross that engine alone.
+# Tagged-jet, register, reset and scan pins on M7, centred under the hub over the two engines
+# below it. Their nets leave the hub's registers through the spine, and a band that ran
+# from the hub eastward only (T7) sent them all along the spine towards T2, which then
+# overflowed into jogs along the south edge. The scan pins stand in the middle of the band,
+# under the hub, where the chains end.
 set south [port_names $south_ports]
 set hub_west [lindex [dict get $boxes [lindex [dict get $engine_rows upper] end-1]] 2]
 set hub_middle [expr {($hub_west + $notch_x0) / 2}]
-foreach {name orient} [dict get $engine_rows lower] {
-  lassign [dict get $boxes $name] x0 y0 x1
-  if {$hub_middle >= $x0 && $hub_middle <= $x1} {
-    set below [list $x0 $x1]
-  }
-}
-set start [expr {max($hub_middle - $south_span / 2, [lindex $below 0] + 1.0)}]
-set start [expr {min($start, [lindex $below 1] - 1.0 - $south_span)}]
+set start [expr {$hub_middle - $south_span / 2}]
 set slots [south_slots $start [llength $south]]
 set width [to_um [[[ord::get_db_tech] findLayer $south_pin_layer] getWidth]]
 foreach name $south x $slots {

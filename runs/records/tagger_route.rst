@@ -162,3 +162,76 @@ about 1,170; T1 below the spine, 1,078), the unexplained use of M7 over the
 engines, the clock slew at both roots, and detailed routing. One placement
 with the same inputs failed legalization (DPL-0036 on four repeaters) after
 the sideways moves; the stage passed on every other run.
+
+Third round
+-----------
+
+The runs of this round start from the causes left open by T5: the south
+port nets jogging along the south edge, T1 below the spine, and the clock
+slew at the roots. All of them use the views of E7 and run the top's stages
+with four threads. Global route figures are from one congestion iteration
+with the layer reserves of ``route.tcl`` (M3 at 25% where noted, else 15%).
+
+===== ============================================================ ======== ======== ======== ======= ========
+Run   Database and change                                          Over E4  T1 lower  Other   Total   Setup SS
+                                                                   (horiz.) (vert.)                  / hold FF
+===== ============================================================ ======== ======== ======== ======= ========
+G7    T7a: clock ports on the notch edge, south pins 5 tracks      1,329    1,153    712      3,194   -6.8 /
+      apart, M3 at 25%                                                                               +10.8
+G8    G7 with M2 to M6 closed to the router over the engines      1,254    1,150    711      3,115
+G10   T7b: south pins 9 tracks apart from the hub eastward,      1,202    972      1,196    3,370
+      M3 at 25%                                                                                       
+G11   T7b with M3 at 15%                                           1,003    686      905      2,594
+G12   T7c: the band centred under the hub                          625      869      359      1,853   -42.1 /
+                                                                                                      +14.2
+G13   T8: scan pins in the middle of the band                      700      718      341      1,759   -20.9 /
+                                                                                                      -5.4
+G14   G13 with M2 to M6 closed over the engines and the gaps      608      788      352      1,748
+      between their backs
+===== ============================================================ ======== ======== ======== ======= ========
+
+What the runs showed:
+
+- The global router halves M7 over an engine, because M7 is the layer above
+  the engine's obstructions and its via is wide (OpenROAD's transition-layer
+  rule), and its track count there came out at about two free tracks in a
+  column of 0.57 um. South pins three or five tracks apart filled those
+  columns, and their nets went down the engine's outer 1.08 um or the gap
+  between two engines' backs on M5 and then along the south edge. Nine
+  tracks apart, one pin a column, ``tag_data[40]`` climbs straight on M7.
+- With the band running from the hub eastward (G10, G11), every port net
+  crossed the spine towards T2 first. Centred under the hub (G12) it spreads
+  to both sides; engine overflow fell from 1,003 to 625.
+- In G10 and G11, four gcells in the hub under an M7 strap each reported a
+  usage of about 200 against a capacity of 7 (807 of the total). They did not
+  recur once the band moved.
+- M3's reserve of 25% left T1 below the spine 972 short; 15% left 686. The
+  rest of T1's overflow lies between 100 and 124 um, where the channel's
+  registers gather below the spine and send their nets down to the pin band
+  at 44 to 80 um.
+- The clock ports on the notch edge took the flow's worst clock slew from 216
+  ps at the root of ``reg_clk`` to 101 ps at the input of the first trunk
+  repeater towards mouth 1 (SS, estimated wires).
+
+Tried and dropped:
+
+- T6: the registers at the engine pins placed level with their pins and
+  locked through global placement. Overlapping locked cells made the placer
+  diverge (``[ERROR GPL-0305] RePlAce diverged during gradient descent``).
+  Legalized first, they placed, but the balancing buffers of the spine tap of
+  channel 1 were then split between the spine and the bottom of T1, 118 um
+  apart, and after hold repair setup was -1,073.8 ps and hold -307.7 ps. Why
+  the buffers landed there was not found.
+- T9: a fence of its own for those registers across each channel's pin band.
+  The legalizer stopped with ``[ERROR DPL-0017] cannot place instance``,
+  first with the band inside the channel's fence and then with the channel's
+  fence cut around it. The same run showed that synthesis merges the two
+  pairs' copies of the broadcast registers in channel 1 (211 flops), so that
+  one register drives the engines of both rows across the spine; keeping them
+  apart takes a ``keep`` on the flops of ``djt_pair_stage`` after ``proc``.
+- Trunk repeaters every 60 um instead of 90 stopped the tree's legalization
+  with DPL-0017 on a repair buffer in the spine.
+
+T8 then went to routing with the global route bounded at five congestion
+iterations, the remaining overflow left to the detailed router, and M2 to M6
+closed to the global router over the engines and their back gaps.
