@@ -335,7 +335,7 @@ T1, T2 and T3 are 11.988 um wide, the 12 um limit rounded down to the site
 grid. Engines back to back are 1.08 um apart, twice the halo. The spine is
 11.832 um high; the upper row starts on a multiple of 0.192 um, the common
 multiple of the M4 and M6 pitches, so that the engines' pins land on the top's
-tracks. The hub is 25.2 um wide rather than sized by its 945 um2 of cells. The 162
+tracks. The hub is 24.9 um wide rather than sized by its 986 um2 of cells. The 162
 south-edge pins are on M7, nine tracks (0.576 um) apart, centred under the
 hub over E3 and E4. The global router halves M7 over an engine, since M7 is
 the layer above the engine's obstructions, and at three or five tracks apart
@@ -440,9 +440,9 @@ The outlines for the limits:
      - 15,492.8
    * - tagger
      - die, an L with channels of 11.988 um; bounding box 207,832 um2, notch
-       29.8%
+       29.9%
      - 796.932
      - 260.790
-     - 145,814
+     - 145,773
 
 Later RTL changes need a reason from a report, a review or a failing test.

@@ -169,11 +169,47 @@ below give the tools' own lines, the cause and the fix.
      - not run
      - n/a
      - 19,780 own cells, 8 engines
+   * - T6
+     - none (dropped)
+     - tagger
+     - engine-pin registers locked through placement; tree, hold
+     - -1,073.8
+     - -298,122
+     - -307.7 at FF
+     - not run
+     - not run
+     - n/a
+     - 20,829 own cells, 8 engines
+   * - T7c
+     - none (superseded)
+     - tagger
+     - notch clock ports, south band centred; tree, hold; global route
+     - -42.1
+     - -2,559
+     - +14.2 at FF
+     - 1,853 (one iteration)
+     - not run
+     - n/a
+     - 19,831 own cells, 8 engines
+   * - T8
+     - ce6f95b
+     - tagger
+     - tree, hold; global route, five congestion iterations; detailed route
+       started
+     - -21.1 after hold, -97.0 on the global route
+     - -1,249
+     - +13.7 at FF
+     - 1,738
+     - 14,549 router violations after its first pass
+     - n/a
+     - 20,004 own cells, 8 engines
 
 Sign-off runs of the engine (``signoff run signoff/engine.toml``): SE1 on E6
 failed equivalence (a tie net joined to a scan output) and IR drop (2.09%);
 SE2 on E7 failed only hold at FF (-1.7 ps, one scan input); SE3 on the ECO
-database is the run of record (``signoff.csv``).
+database is the run of record (``signoff.csv``). MS1, ``make signoff`` on a
+clean clone of 2be67c8, rebuilt the engine and passed with the same 204
+figures.
 
 Records:
 
@@ -188,7 +224,8 @@ Records:
   coverage, mutants) at both levels.
 - ``records/engine_route.rst``: runs E6 and E7, the sign-off runs SE1 and SE2,
   the IR trial and the hold ECO.
-- ``records/tagger_route.rst``: runs T3, T4 and T5, the top's scan, clock tree
-  and global route.
+- ``records/tagger_route.rst``: runs T3 to T8, the top's scan, clock tree,
+  pin plan, global route and detailed route.
+- ``records/make_signoff.rst``: run MS1, ``make signoff`` on a clean clone.
 
-Pictures: ``engine_placed.png`` (E3), ``engine_routed.png`` (E7 after the ECO) and ``tagger_placed.png`` (T5).
+Pictures: ``engine_placed.png`` (E3), ``engine_routed.png`` (E7 after the ECO) and ``tagger_placed.png`` (T8).

@@ -135,26 +135,16 @@ if {$overflow} {
   puts "global route left $overflow overflow, see $reports/route_congestion.rpt"
 }
 
-# REPAIR AFTER GLOBAL ROUTE
-# Only where the routed estimate breaks setup or hold. The margins cover the change of the
-# global routes that the repair itself causes. Electrical repair was done at placement; run
-# here on the routed estimate it spent over 15 minutes in its first pass (T8).
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
-  global_route -start_incremental
-  repair_timing -setup -hold -setup_margin 5 -hold_margin 5 -repair_tns 20 -max_passes 50
-  move_off_engines
-  join_fences
-  detailed_placement -max_displacement {100 100}
-  global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt -allow_congestion
-  estimate_parasitics -global_routing
-  write_summary $reports/groute_repair_summary.txt [stage_figures]
-}
+# No repair runs on the routed estimate. Within the incremental global route, electrical
+# repair spent over 15 minutes in its first pass and setup repair over 6 minutes on its
+# first of 419 endpoints (T8), so timing is closed after extraction instead.
 check_placement -verbose
 write_db $out/groute.odb
 
 # DETAILED ROUTE
-tee -variable droute_log [list detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
-  -bottom_routing_layer $min_layer -top_routing_layer $max_layer]
+# M2 to M7 only, whatever the global router was given.
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+tee -variable droute_log [list detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 write_db $out/routed.odb
 set counts [regexp -all -inline -line {Number of violations = (\d+)} $droute_log]
 if {![llength $counts]} {

@@ -235,3 +235,32 @@ Tried and dropped:
 T8 then went to routing with the global route bounded at five congestion
 iterations, the remaining overflow left to the detailed router, and M2 to M6
 closed to the global router over the engines and their back gaps.
+
+T8 routing
+~~~~~~~~~~
+
+T8 is commit ce6f95b. Its global route with five congestion iterations left
+1,738 overflow (``groute_summary.txt``), and the flow's timing on that
+estimate was -97.0 ps at SS and +4.1 ps at FF. Three attempts at the route
+stage stopped before the detailed route:
+
+- The repair after global route, inside the incremental global route, spent
+  over 15 minutes in the first pass of ``repair_design`` and was stopped.
+  Without it, ``repair_timing`` had not finished its first iteration of 419
+  endpoints after 6 minutes and was stopped too. The stage now goes from the
+  global route straight to the detailed route; timing is to be closed after
+  extraction.
+- The detailed router of this OpenROAD refuses its layer options::
+
+      [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
+
+  The stage now sets M2 to M7 with ``set_routing_layers`` before
+  ``detailed_route``.
+
+The detailed route of T8 then ran from the saved ``groute.odb`` with the DR
+part of the corrected ``route.tcl`` (the same commands, sourced after loading
+that database), at eight threads. Its first pass ended with::
+
+    [INFO DRT-0199]   Number of violations = 14549.
+
+The full route stage of the committed script has not been run end to end.
