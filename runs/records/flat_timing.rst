@@ -104,3 +104,52 @@ Causes:
   synchronizers.
 
 Not run: flat timing with both levels routed and extracted.
+
+FT3: the routed engine with the top of T8
+-----------------------------------------
+
+FT3 ran ``scripts/flat_timing.sh`` on the engine's ECO database (extracted by
+OpenRCX) and T8 after its tree and hold repair (parasitics estimated from the
+placement), clocks propagated through both levels' trees:
+
+.. code-block:: text
+
+    func  SS setup WNS   -65.2 ps  TNS  -8305.4 ps  unclocked scan flops 0  unconstrained endpoints 3  engine ports over budget 1
+    func  FF hold  WNS   -11.6 ps  TNS   -467.9 ps  unclocked scan flops 0  unconstrained endpoints 3
+    shift SS setup WNS  2905.0 ps  TNS      0.0 ps  unclocked scan flops 0  untimed scan inputs 0  engine ports over budget 0
+    shift FF hold  WNS   -12.2 ps  TNS   -533.4 ps  unclocked scan flops 0  untimed scan inputs 0
+
+The worst position of each engine interface in ``func`` at SS:
+
+========== ========= ======== ========= ==============
+Interface  Direction Budget   Top side  Flat slack
+========== ========= ======== ========= ==============
+bc0        input     533      237.2     +160.9
+bc1        input     533      238.1     +173.7
+jet        input     533      235.2     +184.2
+cfg        input     533      238.6     +205.5
+reset      input     533      155.6     +297.2
+credits    input     533      53.8      +405.1
+score      output    533      217.3     +467.7
+release    output    533      67.7      +555.9
+cfg        output    533      172.8     +469.1
+credits    output    533      79.5      +539.3
+scan       input     533      87.6      -26.5
+scan       output    250      253.5     -26.5
+========== ========= ======== ========= ==============
+
+What changed from FT2:
+
+- The scan hops follow T5's tour now: the worst is -26.5 ps, from E6's scan
+  output to E7's scan input across T3 (253.5 ps of the 250 ps budget), against
+  -501.9 ps in FT2. One more hop, E0 to E1 across T1, reads -5.2 ps within
+  its budget.
+- The worst setup path is inside the top: from ``u_realign.target_event[7]``
+  in the west strip to the jet ingress in the hub (-65.2 ps), one cycle
+  across about 280 um of spine.
+- Hold at FF is still the track inputs into the ingress skid
+  (``trk1_data[42]`` to ``u_ingress_1.spare_q[42]``, -11.6 ps, from -26.9).
+- The three unconstrained endpoints are the reset synchronizers' first
+  flops, as before.
+
+Not run: flat timing with both levels routed and extracted.

@@ -35,7 +35,7 @@ the SRAMs rest on their typical-only views and are estimates.
 | Register clock | 10 ns | - | crossings bounded by `set_max_delay` of one core period | T2 |
 | Clock slew at TT | 60 ps | 32.2 ps | 101.3 ps at a trunk repeater (SS flow estimate; 216 ps at the root of `reg_clk` in T5) | SE3; T8 |
 | Clock skew / port skew | - | 28.7 ps / 17.1 ps | 91.4 ps among top registers at SS, 40.3 ps at FF | SE3; T8 |
-| Flat timing across the levels | met | every functional port within its budget | func setup -501.9 ps at SS (scan hops), hold -26.9 ps at FF (top input ports) | FT2 (T4, before the scan tour; top not routed) |
+| Flat timing across the levels | met | every functional port within its budget; worst scan hop -26.5 ps | func setup -65.2 ps at SS (west strip to the hub), hold -11.6 ps at FF (track inputs) | FT3 (T8 after its tree, estimated; engine extracted) |
 | Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | not run | SE3 |
 | DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | global route 1,738 overflow; detailed route not finished | SE3; T8 |
 | Engine utilization | 54% | 52.6% (core 122.31 um square) | - | E7 |
