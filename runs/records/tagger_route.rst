@@ -239,7 +239,12 @@ closed to the global router over the engines and their back gaps.
 T8 routing
 ~~~~~~~~~~
 
-T8 is commit ce6f95b. Its global route with five congestion iterations left
+T8 is commit ce6f95b. G13 and G14 ran on a first build of it whose
+configuration still held an unused variable; the build of record, made after
+that line was removed, came out slightly different (20,004 top cells against
+19,997, hold +13.7 ps at FF against -5.4 ps, setup -21.1 ps against -20.9 ps
+at SS). Why an unused variable changed the placement was not found. Its
+global route with five congestion iterations left
 1,738 overflow (``groute_summary.txt``), and the flow's timing on that
 estimate was -97.0 ps at SS and +4.1 ps at FF. Three attempts at the route
 stage stopped before the detailed route:
