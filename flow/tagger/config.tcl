@@ -26,6 +26,7 @@ set blocks {
   u_channel_1 u_channel_2 u_channel_3
   u_hub u_bridge_reg
 }
+set unmerged_modules {djt_pair_stage}   ;# modules whose copies keep their own registers
 
 # FLOORPLAN
 set channel_limit 12.0                   ;# um, every channel between engines and the west strip

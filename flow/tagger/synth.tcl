@@ -47,6 +47,15 @@ foreach block $blocks {
   setattr -mod -set keep_hierarchy 1 $module
 }
 
+# PAIR REGISTERS
+# Each pair of engines has its own copy of the broadcast registers beside its pins. Equal
+# copies are otherwise merged, and in channel 1 one register then drove the engines of both
+# rows across the spine. Their flops are kept from merging.
+yosys proc
+foreach module $unmerged_modules {
+  setattr -set keep 1 "${module}*/t:*dff*"
+}
+
 # GENERIC SYNTHESIS
 synth -top $design -flatten -run :fine
 opt -purge

@@ -227,8 +227,7 @@ Tried and dropped:
   first with the band inside the channel's fence and then with the channel's
   fence cut around it. The same run showed that synthesis merges the two
   pairs' copies of the broadcast registers in channel 1 (211 flops), so that
-  one register drives the engines of both rows across the spine; keeping them
-  apart takes a ``keep`` on the flops of ``djt_pair_stage`` after ``proc``.
+  one register drives the engines of both rows across the spine.
 - Trunk repeaters every 60 um instead of 90 stopped the tree's legalization
   with DPL-0017 on a repair buffer in the spine.
 
@@ -269,3 +268,30 @@ that database), at eight threads. Its first pass ended with::
     [INFO DRT-0199]   Number of violations = 14549.
 
 The full route stage of the committed script has not been run end to end.
+
+T10: the pairs' registers kept apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis merged the two copies of the broadcast registers that the RTL
+gives channel 1, one for each pair of engines, into one set (211 flops), which
+then drove the pins of E0 to E3 in both rows from below the spine. T10 keeps
+the flops of ``djt_pair_stage`` from merging (a ``keep`` set after ``proc`` in
+``flow/tagger/synth.tcl``): 5,131 top flops instead of 4,920, and every other
+input as in T8.
+
+====== ======== ======== ======== ====== ===================
+Run    Over E4  T1 lower Other    Total  Setup SS / hold FF
+       (horiz.) (vert.)                  after hold repair
+====== ======== ======== ======== ====== ===================
+G14    608      788      352      1,748  -21.1 / +13.7 (T8)
+G16    248      14       109      371    -25.2 / +15.0 (T10)
+====== ======== ======== ======== ====== ===================
+
+G16 is T10's tree database with the settings of ``route.tcl`` and one
+congestion iteration. T1 below the spine, the largest class of overflow since
+T5, is gone; what remains are single tracks over the engines' edges (248) and
+the south edge. The floorplan check passes on T10 (every chain traced, 5,131
+flops). The route stage of T10, the committed script run end to end, started
+at once; the detailed route of T8 was stopped after its third pass
+(14,549, 4,778 and 4,390 violations), since it had stopped converging and T10
+replaces it.
