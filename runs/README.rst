@@ -195,14 +195,26 @@ below give the tools' own lines, the cause and the fix.
      - ce6f95b
      - tagger
      - tree, hold; global route, five congestion iterations; detailed route
-       started
+       stopped after three passes
      - -21.1 after hold, -97.0 on the global route
      - -1,249
      - +13.7 at FF
      - 1,738
-     - 14,549 router violations after its first pass
+     - 4,390 router violations after the third pass
      - n/a
      - 20,004 own cells, 8 engines
+   * - T10
+     - a3e597a
+     - tagger
+     - pair registers kept apart; tree, hold; global route, five congestion
+       iterations; detailed route started
+     - -25.2 after hold, -113.1 on the global route
+     - -1,156
+     - +15.0 at FF
+     - 874 (371 with one iteration)
+     - not finished
+     - n/a
+     - 20,007 own cells, 8 engines
 
 Sign-off runs of the engine (``signoff run signoff/engine.toml``): SE1 on E6
 failed equivalence (a tie net joined to a scan output) and IR drop (2.09%);
@@ -224,7 +236,7 @@ Records:
   coverage, mutants) at both levels.
 - ``records/engine_route.rst``: runs E6 and E7, the sign-off runs SE1 and SE2,
   the IR trial and the hold ECO.
-- ``records/tagger_route.rst``: runs T3 to T8, the top's scan, clock tree,
+- ``records/tagger_route.rst``: runs T3 to T10, the top's scan, clock tree,
   pin plan, global route and detailed route.
 - ``records/make_signoff.rst``: run MS1, ``make signoff`` on a clean clone.
 

@@ -295,3 +295,10 @@ flops). The route stage of T10, the committed script run end to end, started
 at once; the detailed route of T8 was stopped after its third pass
 (14,549, 4,778 and 4,390 violations), since it had stopped converging and T10
 replaces it.
+
+The route stage of T10 ran the committed ``route.tcl``. Its global route with
+five congestion iterations ended at 874 overflow, more than G16's 371 after
+one: all of it horizontal, over E3 and E4 near the south edge, on the port
+nets (``tag_data``, ``reg_addr``, ``reg_rdata``), which step sideways where
+M7 columns over the engines are full. Timing on that estimate was -113.1 ps
+at SS and +2.9 ps at FF. The detailed route followed at eight threads.

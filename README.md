@@ -18,31 +18,31 @@ and `doc/design_review.rst` (review findings and the tests that cover them).
 The engine `djt_engine` is **signed off**: `signoff run signoff/engine.toml` says
 `SIGNOFF PASS` (run SE3, commit ee83787, figures in `runs/signoff.csv`), and
 `make signoff` on a clean clone of commit 2be67c8 rebuilt it and passed again with
-the same figures (run MS1). The top `djt_tagger` is **not signed off**. In run T8
-(commit ce6f95b, with the detailed-route fix of the commit after it) it is placed
-with its scan chains, clock tree and hold repair, its global route leaves 1,738
-overflow after five congestion iterations, and its detailed route had not finished
-when these figures were written (`runs/records/tagger_route.rst`), so it has no GDS
-or sign-off run. The figures below come from the runs named in `runs/README.rst`.
-Timing is at SS with 5% OCV and 27 ps setup uncertainty, hold at FF; paths through
-the SRAMs rest on their typical-only views and are estimates.
+the same figures (run MS1). The top `djt_tagger` is **not signed off**. In run T10
+(commit a3e597a) it is placed with its scan chains, clock tree and hold repair; its
+global route leaves 874 overflow after five congestion iterations, all of it port
+nets stepping along the south edge over E3 and E4, and its detailed route had not
+finished when these figures were written (`runs/records/tagger_route.rst`), so it
+has no GDS or sign-off run. The figures below come from the runs named in
+`runs/README.rst`. Timing is at SS with 5% OCV and 27 ps setup uncertainty, hold at
+FF; paths through the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Limit | Engine | Tagger | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 889 ps | +8.6 ps, extracted, routed | -21.1 ps after hold repair, -97.0 ps on the global route (flow estimates) | SE3; T8 |
-| Hold at FF, both modes | 0 | +0.16 ps, extracted, routed | +13.7 ps after hold repair, +4.1 ps on the global route (flow estimates) | SE3; T8 |
+| Core clock, setup at SS | 889 ps | +8.6 ps, extracted, routed | -25.2 ps after hold repair, -113.1 ps on the global route (flow estimates) | SE3; T10 |
+| Hold at FF, both modes | 0 | +0.16 ps, extracted, routed | +15.0 ps after hold repair, +2.9 ps on the global route (flow estimates) | SE3; T10 |
 | Scan shift clock | 10 ns | setup +856 ps, hold +0.16 ps | not routed | SE3 |
 | Register clock | 10 ns | - | crossings bounded by `set_max_delay` of one core period | T2 |
-| Clock slew at TT | 60 ps | 32.2 ps | 101.3 ps at a trunk repeater (SS flow estimate; 216 ps at the root of `reg_clk` in T5) | SE3; T8 |
-| Clock skew / port skew | - | 28.7 ps / 17.1 ps | 91.4 ps among top registers at SS, 40.3 ps at FF | SE3; T8 |
+| Clock slew at TT | 60 ps | 32.2 ps | 101.6 ps at a trunk repeater (SS flow estimate; 216 ps at the root of `reg_clk` in T5) | SE3; T10 |
+| Clock skew / port skew | - | 28.7 ps / 17.1 ps | 74.9 ps among top registers at SS, 40.7 ps at FF | SE3; T10 |
 | Flat timing across the levels | met | every functional port within its budget; worst scan hop -26.5 ps | func setup -65.2 ps at SS (west strip to the hub), hold -11.6 ps at FF (track inputs) | FT3 (T8 after its tree, estimated; engine extracted) |
 | Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | not run | SE3 |
-| DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | global route 1,738 overflow; detailed route not finished | SE3; T8 |
+| DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | global route 874 overflow; detailed route not finished | SE3; T10 |
 | Engine utilization | 54% | 52.6% (core 122.31 um square) | - | E7 |
-| Channels between engines | at most 12 um | - | 11.988 um | T8 |
-| Notch share of the box | about a quarter | - | 29.9% (796.9 x 260.8 um box) | T8 |
+| Channels between engines | at most 12 um | - | 11.988 um | T10 |
+| Notch share of the box | about a quarter | - | 29.9% (796.9 x 260.8 um box) | T10 |
 | SLVT share | at most 25% | 7.9% routed (3,756 of 47,842) | 0% placed | `scripts/check_slvt.tcl` on E7 ECO, T2 |
-| Cells | 54,000 / 28,000 | 47,844 placed | 20,004 own after hold repair | SE3; T8 |
+| Cells | 54,000 / 28,000 | 47,844 placed | 20,007 own after hold repair | SE3; T10 |
 | Track input to farthest bank write | at most 8 cycles | - | 7 | `scripts/latency.sh` |
 | Engine score to output | at most 6 cycles | - | 5 | `scripts/latency.sh` |
 | Jet interval | at most 253 cycles | 168 | 168 | bench workload, both levels |
@@ -51,14 +51,13 @@ the SRAMs rest on their typical-only views and are estimates.
 | Scan shift, every chain | pass | pass, 4 chains, routed | pass, 5 chains, placed (in CI on ce6f95b) | `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | pass | pass | `scripts/fourstate.sh` |
 
-Open, each in `signoff/pending`: the top's global route (1,738 overflow, mostly in
-T1 below the spine and single tracks over the engines' edges) and detailed route,
-its clock slew and skew, its GDS and sign-off run, the top's gate simulation from
-random starts (engine checks armed before the top's reset reaches the engines,
-`runs/records/make_signoff.rst`), flat timing across the levels with extracted
-parasitics, static IR drop at the top with the bumps, and the flat shift timing of
-the second review's case 3. The top's RTL is not frozen; the engine's is
-(`doc/plan.rst`, Outlines and RTL freeze).
+Open, each in `signoff/pending`: the top's global route (874 overflow, port nets
+stepping along the south edge) and detailed route, its clock slew and skew, its GDS
+and sign-off run, the top's gate simulation from random starts (engine checks armed
+before the top's reset reaches the engines, `runs/records/make_signoff.rst`), flat
+timing across the levels with extracted parasitics, static IR drop at the top with
+the bumps, and the flat shift timing of the second review's case 3. The top's RTL
+is not frozen; the engine's is (`doc/plan.rst`, Outlines and RTL freeze).
 
 ![routed engine](runs/engine_routed.png)
 
