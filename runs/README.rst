@@ -212,7 +212,7 @@ below give the tools' own lines, the cause and the fix.
      - -1,156
      - +15.0 at FF
      - 874 (371 with one iteration)
-     - not finished
+     - 11,097 router violations after the first pass; not finished
      - n/a
      - 20,007 own cells, 8 engines
 

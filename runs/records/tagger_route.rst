@@ -302,3 +302,9 @@ one: all of it horizontal, over E3 and E4 near the south edge, on the port
 nets (``tag_data``, ``reg_addr``, ``reg_rdata``), which step sideways where
 M7 columns over the engines are full. Timing on that estimate was -113.1 ps
 at SS and +2.9 ps at FF. The detailed route followed at eight threads.
+Its first pass ended with::
+
+    [INFO DRT-0199]   Number of violations = 11097.
+
+against 14,549 after T8's first pass. The second pass was running when this
+record was written; its outcome is not known here.

@@ -21,9 +21,9 @@ The engine `djt_engine` is **signed off**: `signoff run signoff/engine.toml` say
 the same figures (run MS1). The top `djt_tagger` is **not signed off**. In run T10
 (commit a3e597a) it is placed with its scan chains, clock tree and hold repair; its
 global route leaves 874 overflow after five congestion iterations, all of it port
-nets stepping along the south edge over E3 and E4, and its detailed route had not
-finished when these figures were written (`runs/records/tagger_route.rst`), so it
-has no GDS or sign-off run. The figures below come from the runs named in
+nets stepping along the south edge over E3 and E4, and its detailed route had
+11,097 violations after its first pass and had not finished when these figures were
+written (`runs/records/tagger_route.rst`), so it has no GDS or sign-off run. The figures below come from the runs named in
 `runs/README.rst`. Timing is at SS with 5% OCV and 27 ps setup uncertainty, hold at
 FF; paths through the SRAMs rest on their typical-only views and are estimates.
 
@@ -37,7 +37,7 @@ FF; paths through the SRAMs rest on their typical-only views and are estimates.
 | Clock skew / port skew | - | 28.7 ps / 17.1 ps | 74.9 ps among top registers at SS, 40.7 ps at FF | SE3; T10 |
 | Flat timing across the levels | met | every functional port within its budget; worst scan hop -26.5 ps | func setup -65.2 ps at SS (west strip to the hub), hold -11.6 ps at FF (track inputs) | FT3 (T8 after its tree, estimated; engine extracted) |
 | Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | not run | SE3 |
-| DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | global route 874 overflow; detailed route not finished | SE3; T10 |
+| DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | global route 874 overflow; 11,097 router violations after the first pass, not finished | SE3; T10 |
 | Engine utilization | 54% | 52.6% (core 122.31 um square) | - | E7 |
 | Channels between engines | at most 12 um | - | 11.988 um | T10 |
 | Notch share of the box | about a quarter | - | 29.9% (796.9 x 260.8 um box) | T10 |
