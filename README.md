@@ -70,7 +70,7 @@ the latency check with the RTL's assertions, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the flow of both levels through
 placement with their floorplan checks, the SLVT share, and `signoff run --early` on
 both placed levels, and the scan shift simulation of both placed levels. A clean
-checkout took about 25 minutes on 15 cores.
+checkout of a3e597a took about 30 minutes on 15 cores.
 
 ## Tools
 
@@ -105,4 +105,5 @@ ECO by Vt swap on the routed database), `engine-gds`, `engine-views`,
 `engine-routed-image`, `tagger-place`, `tagger-cts`, `tagger-route`, `tagger-gds`,
 `scan-shift`, `flat-timing`, `fourstate`, `ci`. Build outputs go to `build/`. Each
 stage saves a database and reruns only when the content of its inputs changes, and
-the stamps hold `NUM_THREADS`, so one build keeps one thread count.
+the stamps hold the thread count: `NUM_THREADS` for the engine (eight in `make
+signoff`), `TAGGER_THREADS` (four) and `TAGGER_ROUTE_THREADS` (eight) for the top.
