@@ -230,6 +230,9 @@ Tried and dropped:
   one register drives the engines of both rows across the spine.
 - Trunk repeaters every 60 um instead of 90 stopped the tree's legalization
   with DPL-0017 on a repair buffer in the spine.
+- G15: the global router's CUGR mode (``global_route -use_cugr``) on T8's tree
+  database took 27 s against about 7 minutes, but reported a total wire
+  overflow of 12,047 on 7,532 nets.
 
 T8 then went to routing with the global route bounded at five congestion
 iterations, the remaining overflow left to the detailed router, and M2 to M6
