@@ -309,5 +309,5 @@ Its first pass ended with::
 
     [INFO DRT-0199]   Number of violations = 11097.
 
-against 14,549 after T8's first pass. The second pass was running when this
-record was written; its outcome is not known here.
+against 14,549 after T8's first pass. The second pass was stopped unfinished
+when the work was landed, so its outcome is not known.
