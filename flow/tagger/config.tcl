@@ -82,8 +82,19 @@ set bump_size 16.0
 set feed_step 4.0                        ;# um between feed points along a strap under a pad
 set weight_height 0.5                    ;# height of the weight macros on the engine's back edge, over its height
 
+# CLOCK WIRES
+# Per um, in kohm and fF, horizontal then vertical. Fitted to T12's extracted arrivals at
+# 5,046 clock sinks: M5's values left the farthest taps 78 ps later than estimated (20.9 ps
+# deviation), these 26 ps at most (9.2 ps). The trunks run side by side along the spine on M4,
+# so their horizontal wires carry about twice M4's capacitance in coupling.
+set clock_wire_rc {0.020 0.32 0.019 0.17}
+
 # PLACEMENT
 set place_density 0.60
+# Extracted slews came out up to a third above the placement estimate (T12: 0.426 ns against
+# the 0.32 ns limit at SS), so electrical repair aims below the limit.
+set repair_slew_margin 30                ;# percent
+set repair_cap_margin 20                 ;# percent
 
 # SCAN
 set scan_flops SDF*

@@ -11,9 +11,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # CLOCK WIRES
-# Clock nets route on M4 to M7 and are estimated with M5's 19 ohm/um rather than the
-# platform's 51 ohm/um for clock wires.
-set_wire_rc -clock -layer M5
+lassign $clock_wire_rc h_resistance h_capacitance v_resistance v_capacitance
+set_wire_rc -clock -h_resistance $h_resistance -h_capacitance $h_capacitance \
+  -v_resistance $v_resistance -v_capacitance $v_capacitance
 estimate_parasitics -placement
 
 set vt [lindex $vt_order 0]

@@ -7,7 +7,9 @@ load_design tree.odb
 set_flow_options
 set reports $out/reports
 set block [ord::get_db_block]
-set_wire_rc -clock -layer M5
+lassign $clock_wire_rc h_resistance h_capacitance v_resistance v_capacitance
+set_wire_rc -clock -h_resistance $h_resistance -h_capacitance $h_capacitance \
+  -v_resistance $v_resistance -v_capacitance $v_capacitance
 estimate_parasitics -placement
 
 # HOLD REPAIR
@@ -15,7 +17,7 @@ estimate_parasitics -placement
 # chains) are repaired together with the functional ones. Hold binds at the fast corner; the
 # slow corner stays loaded so that no repair takes setup below its margin. The margin covers
 # the change from this placement estimate to extracted parasitics.
-set hold_margin 15
+set hold_margin 20
 set setup_margin 5
 
 # The track inputs need about 40 ps each at this corner (their minimum input delay is 0

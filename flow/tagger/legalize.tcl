@@ -125,7 +125,7 @@ proc move_off_engines {} {
 # round's buffers are moved again.
 proc repair_off_engines {} {
   move_off_engines
-  repair_design
+  repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
   move_off_engines
 }
 

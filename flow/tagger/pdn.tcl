@@ -50,7 +50,9 @@ foreach net {VDD VSS} y [list [expr {$spine_y0 + $band_inset}] [expr {$spine_y1 
     -offset [expr {$y - $core_y0}]
 }
 add_pdn_connect -grid top -layers {M3 M4}
-add_pdn_connect -grid top -layers {M4 M7} -cut_pitch {0.34 0.08}
+# Three rows of V6 at 80 nm made the band's M6 landing 192 nm tall, an even multiple of M6's
+# width, which the rules forbid (M6.W.3, 75 markers in T12). At 84 nm it is 200 nm.
+add_pdn_connect -grid top -layers {M4 M7} -cut_pitch {0.34 0.084}
 
 # ENGINES
 # Each engine has its supply pins on M6. The top's M7 straps cross them and drop onto them.

@@ -57,7 +57,10 @@ foreach module $unmerged_modules {
 }
 
 # GENERIC SYNTHESIS
-synth -top $design -flatten -run :fine
+# State machines keep their RTL encoding. Recoded by the fsm pass, the ingress and hub state
+# registers had no partner in the RTL, and the ready registers that they feed could not be
+# proved equal to it.
+synth -top $design -flatten -nofsm -run :fine
 opt -purge
 synth -top $design -run fine:check -noabc
 chformal -remove

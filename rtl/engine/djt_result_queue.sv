@@ -67,13 +67,28 @@ module djt_result_queue (
     end
   end
 
+`ifdef SYNTHESIS
   // CHECKS
-
   always @(posedge clk) begin
     if (reset_n) begin
       assert (!(push && remaining == 2'd2));
       assert (!(score_credit && credits == 2'd2 && !send));
     end
   end
+`else
+  // The counters hold power-up values until the first reset, so in simulation the checks are
+  // armed by it. Synthesis reads the block above, which gives the same netlist as before.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+    if (reset_n && checks_armed) begin
+      assert (!(push && remaining == 2'd2));
+      assert (!(score_credit && credits == 2'd2 && !send));
+    end
+  end
+`endif
 
 endmodule
