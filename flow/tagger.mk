@@ -109,15 +109,16 @@ $(TAGGER)/final.odb $(TAGGER)/final.def &: $(TAGGER)/route.stamp
 	$(call run_stage,route,openroad,$(TAGGER_ENV) openroad -no_init -no_splash -exit -threads $(TAGGER_ROUTE_THREADS) flow/tagger/route.tcl)
 
 # TIMING ECO
-# Vt swaps on the routed database, chosen from extracted timing in one session and applied
-# to the database in a second one.
+# Vt swaps and hold buffers on the routed database, chosen from extracted timing in one
+# session, the swaps applied in a second one, and the buffers inserted and routed in a third.
 $(TAGGER)/eco.stamp: $(TAGGER)/final.odb $(TAGGER_SDC) $(TAGGER_STAGE) $(TAGGER_VIEWS) flow/tagger/eco.tcl \
-		flow/tagger/eco_apply.tcl FORCE
-	$(call stamp,$(TAGGER_THREADS))
+		flow/tagger/eco_apply.tcl flow/tagger/eco_route.tcl FORCE
+	$(call stamp,$(TAGGER_ROUTE_THREADS))
 
 $(TAGGER)/eco.odb $(TAGGER)/eco.def &: $(TAGGER)/eco.stamp
 	$(call run_stage,eco,openroad,$(TAGGER_ENV) $(TAGGER_OPENROAD) flow/tagger/eco.tcl && \
-		$(TAGGER_ENV) $(TAGGER_OPENROAD) flow/tagger/eco_apply.tcl)
+		$(TAGGER_ENV) $(TAGGER_OPENROAD) flow/tagger/eco_apply.tcl && \
+		$(TAGGER_ENV) openroad -no_init -no_splash -exit -threads $(TAGGER_ROUTE_THREADS) flow/tagger/eco_route.tcl)
 
 # GDS
 # The engine's own layout goes in for its abstract; its SRAMs have none and stay empty cells.

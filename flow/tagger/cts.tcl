@@ -267,8 +267,10 @@ write_summary $reports/tree_summary.txt [stage_figures]
 
 # SETUP REPAIR
 # Hold is repaired in a session of its own (hold.tcl), once the slow corner has been met.
+# The buffers that placement put in for slew stay: removed for setup (274 in T13), their nets
+# came back over the limit and took 610 new buffers.
 set setup_margin 10
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
 repair_off_engines
 join_fences
 detailed_placement -max_displacement {100 100}

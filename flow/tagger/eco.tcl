@@ -1,4 +1,5 @@
 source flow/tagger/load.tcl
+source flow/tagger/geometry.tcl
 source flow/tagger/figures.tcl
 set ::clock_tree_built 1
 load_design final.odb
@@ -185,13 +186,84 @@ for {set round 1} {$round <= 200} {incr round} {
   if {!$count} break
 }
 
+# HOLD BUFFERS
+# Registers fed straight by a register of another tap have no cell to slow down. Each
+# endpoint still under hold_target at FF gets a delay cell in front of its pin, the next
+# larger one each round while setup at SS keeps setup_keep at that endpoint; a cell that
+# takes setup below it goes back one size and stays. The cells are inserted here only to
+# time them, and the list is applied to the routed database with incremental routing
+# (eco_route.tcl). The new nets are a few um long and carry no parasitics here.
+set hold_target 3.0
+set setup_keep 5.0
+set delay_cells [lmap size {1 2 3 4} {string cat HB${size}xp67_ASAP7_75t_[lindex $vt_order 0]}]
+unset_dont_use [get_lib_cells */HB*xp67*]
+set inserted {}
+set settled {}
+for {set round 1} {$round <= 8} {incr round} {
+  set changed 0
+  set paths [find_timing_paths -scenes fast -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+    -slack_max $hold_target]
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    set pin_name [get_full_name $pin]
+    if {[dict exists $settled $pin_name] || [get_property $pin direction] ne "input"} continue
+    if {![dict exists $inserted $pin_name]} {
+      set name eco_hold_[expr {[dict size $inserted] + 1}]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set location [list [to_um [[$inst getBBox] xMin]] [to_um [[$inst getBBox] yMin]]]
+      insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pin -location $location \
+        -buffer_name $name -net_name ${name}_net
+      # The tool may append a number to the name, so the cell is found as the pin's driver.
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      set name [get_full_name [get_cells -of_objects $driver]]
+      dict set inserted $pin_name [list $name 0 $location]
+      incr changed
+      continue
+    }
+    lassign [dict get $inserted $pin_name] name size location
+    if {$size + 1 >= [llength $delay_cells]} {
+      dict set settled $pin_name 1
+      continue
+    }
+    incr size
+    replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $delay_cells $size]] 0]
+    dict set inserted $pin_name [list $name $size $location]
+    incr changed
+  }
+  sta::delays_invalid
+
+  # Back one size where setup at SS fell under setup_keep
+  dict for {pin_name entry} $inserted {
+    lassign $entry name size location
+    set slack [get_property [sta::find_pin $pin_name] slack_max]
+    if {$slack < $setup_keep && $size > 0} {
+      incr size -1
+      replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $delay_cells $size]] 0]
+      dict set inserted $pin_name [list $name $size $location]
+      dict set settled $pin_name 1
+    }
+  }
+  sta::delays_invalid
+  puts [format "hold buffer round %d: %d changes, %d cells, hold now %.1f ps, setup %.1f ps" $round $changed \
+    [dict size $inserted] [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $slow max]]]
+  if {!$changed} break
+}
+set fh [open $out/eco_hold.txt.tmp w]
+dict for {pin_name entry} $inserted {
+  lassign $entry name size location
+  puts $fh "$name [lindex $delay_cells $size] $pin_name $location"
+}
+close $fh
+file rename -force $out/eco_hold.txt.tmp $out/eco_hold.txt
+
 # REPORT
 report_checks -scenes slow -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout input_pin} -digits 1 > $reports/eco_setup_slow.rpt
 report_checks -scenes fast -path_delay min -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout input_pin} -digits 1 > $reports/eco_hold_fast.rpt
 set lines [list [format "setup_before_ps    %.1f" $before_setup] [format "hold_before_ps     %.1f" $before_hold] \
-  [format "swapped_cells      %d" [dict size $swaps]]]
+  [format "swapped_cells      %d" [dict size $swaps]] [format "hold_cells         %d" [dict size $inserted]]]
 write_summary $reports/eco_summary.txt [concat $lines [stage_figures]]
 file delete $out/eco.spef
 

@@ -30,7 +30,5 @@ close $fh
 puts "$count cells swapped"
 
 # DATABASE
-write_def $out/eco.def.tmp
-write_db $out/eco.odb.tmp
-file rename -force $out/eco.def.tmp $out/eco.def
-file rename -force $out/eco.odb.tmp $out/eco.odb
+write_db $out/swapped.odb.tmp
+file rename -force $out/swapped.odb.tmp $out/swapped.odb

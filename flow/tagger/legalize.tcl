@@ -122,10 +122,12 @@ proc move_off_engines {} {
 }
 
 # Repair after the moves, since a moved buffer can leave a long wire behind it. The second
-# round's buffers are moved again.
-proc repair_off_engines {} {
+# round's buffers are moved again. Margins are for placement only: after the tree, 30% took
+# 610 buffers, and their legalization moved cells by 62 mm in all and broke the tree's
+# balance (T13, 90 ps of skew at FF).
+proc repair_off_engines {{slew_margin 0} {cap_margin 0}} {
   move_off_engines
-  repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   move_off_engines
 }
 

@@ -83,7 +83,7 @@ puts "$tie_count tie cells beside the engines' pins"
 # Every port that switches gets its own buffer, then slew, capacitance and fanout are repaired.
 buffer_ports -inputs -outputs
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_off_engines
+repair_off_engines $repair_slew_margin $repair_cap_margin
 join_fences
 
 # LEGALIZATION

@@ -122,8 +122,10 @@ puts "[llength $lifted] south port nets given a straight $south_pin_layer guide"
 
 # The detailed router takes the pins' access points from pin_access, so they are found
 # again at the restored pins. With those of the lifted pins, T12 routed every south port
-# net to its lifted place and left all 162 open at the edge.
-pin_access -bottom_routing_layer $min_layer -top_routing_layer $max_layer
+# net to its lifted place and left all 162 open at the edge. The routing layers are set to
+# the top's own first: T12 ran pin access with M8 still in range, and 78 nets got wires on M8.
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+pin_access
 foreach guide_net [$block getNets] {
   foreach guide [$guide_net getGuides] {
     if {[[$guide getLayer] getName] eq "M8"} {
@@ -208,11 +210,8 @@ check_placement -verbose
 write_db $out/groute.odb
 
 # DETAILED ROUTE
-# M2 to M7 only, whatever the global router was given. The router takes its layer range from
-# its own options, not from set_routing_layers: without them T12 put 78 nets on M8.
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-tee -variable droute_log [list detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
-  -bottom_routing_layer $min_layer -top_routing_layer $max_layer]
+# M2 to M7 only, whatever the global router was given.
+tee -variable droute_log [list detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 write_db $out/routed.odb
 set counts [regexp -all -inline -line {Number of violations = (\d+)} $droute_log]
 if {![llength $counts]} {
