@@ -126,3 +126,26 @@ power 65.5 mW, 0 router and 0 DRC violations. Its figures are in
 ``runs/signoff.csv``. Hold at FF is the thinnest margin: our own extraction
 gave +1.7 ps on the same database, and flat timing of the tagger may read a
 few ps less inside the engine.
+
+Result-queue checks and SE4
+---------------------------
+
+The tagger's gate simulation (ST1) failed from random starts on the two
+checks of ``djt_result_queue``: the engine's reset register powers up
+deasserted, so for the few cycles before the top's reset reaches the engine
+the checks read the counters' power-up values::
+
+  %Error: djt_result_queue.sv:75: Assertion failed in
+  djt_tagger_tb.dut.u_u_engine_3.u_result_queue: 'assert' failed.
+
+In simulation the checks are now armed by the first reset. A first version
+that declared the arming flag for synthesis too changed the synthesized
+netlist (44,781 to 44,854 cells: ABC's result moves with any change of its
+input), so synthesis now reads the unchanged block behind ``ifdef
+SYNTHESIS``, and the netlist is byte for byte the one of the signed-off
+layout (compared with ``cmp`` against E7's ``synth.v``). The layout was not
+rebuilt.
+
+SE4 (``signoff run signoff/engine.toml`` on the same ECO database, with the
+changed RTL) passed: ``SIGNOFF PASS engine: 28 passed``, with every figure of
+``runs/signoff.csv`` unchanged (the ``record`` check compares them).
