@@ -15,6 +15,24 @@ foreach {corner tag} {slow SS fast FF} {
   read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_SLVT_${tag}_nldm_220123.lib
 }
 
+proc write_eco {} {
+  global out
+  write_def $out/eco.def.tmp
+  write_db $out/eco.odb.tmp
+  file rename -force $out/eco.def.tmp $out/eco.def
+  file rename -force $out/eco.odb.tmp $out/eco.odb
+}
+
+# With no hold buffer to add, the swapped database is the result.
+set fh [open $out/eco_hold.txt]
+set hold_list [split [string trim [read $fh]] "\n"]
+close $fh
+if {![llength $hold_list]} {
+  puts "no hold buffers to add"
+  write_eco
+  return
+}
+
 # GLOBAL ROUTE OF THE ROUTED DESIGN
 # The incremental global route starts from a route of every net. Only the nets changed
 # below get new guides; the others keep their wires.
@@ -29,9 +47,8 @@ foreach inst [$block getInsts] {
   dict set before $inst [$inst getPlacementStatus]
 }
 set changed_nets {}
-set fh [open $out/eco_hold.txt]
 set count 0
-while {[gets $fh line] >= 0} {
+foreach line $hold_list {
   lassign $line name cell pin_name x y
   set pin [sta::find_pin $pin_name]
   set old_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
@@ -40,7 +57,6 @@ while {[gets $fh line] >= 0} {
   lappend changed_nets $old_net
   incr count
 }
-close $fh
 puts "$count hold buffers inserted"
 
 # Only the new cells move in legalization.
@@ -88,7 +104,4 @@ if {$violations} {
   error "$violations router violations after the hold buffers, see $reports/eco_route_drc.rpt"
 }
 
-write_def $out/eco.def.tmp
-write_db $out/eco.odb.tmp
-file rename -force $out/eco.def.tmp $out/eco.def
-file rename -force $out/eco.odb.tmp $out/eco.odb
+write_eco
