@@ -146,11 +146,60 @@ for {set round 1} {$round <= 20} {incr round} {
   if {!$count} break
 }
 
+# LAUNCHING REGISTERS
+# Where a register of one tap feeds one of another tap straight, no cell lies between them,
+# and the launching register takes the next slower Vt instead, for a longer clock-to-output.
+# It must keep launch_guard of setup at its outputs (SS) and of hold at its own data and scan
+# inputs (FF), since its hold time grows too.
+set launch_guard 15.0
+set slower [list $fast_vt {*}$vt_order]
+for {set round 1} {$round <= 4} {incr round} {
+  set paths [find_timing_paths -scenes fast -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+    -slack_max 0]
+  if {![llength $paths]} break
+  # The paths are read out first: a slack query on a pin frees the path objects.
+  set starts {}
+  foreach path $paths {
+    set start [get_property $path startpoint]
+    if {![get_property $start is_port]} {
+      lappend starts [get_cells -quiet -of_objects $start]
+    }
+  }
+  set chosen {}
+  foreach cell $starts {
+    if {$cell eq "" || $cell in $chosen} continue
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} continue
+    set index [lsearch $slower [cell_vt $cell]]
+    if {$index < 0 || $index == [llength $slower] - 1} continue
+    if {[cell_slack $cell slack_max] < $launch_guard} continue
+    set input_hold 1e9
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin is_register_clock]} continue
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack < $input_hold} {
+        set input_hold $slack
+      }
+    }
+    if {$input_hold < $launch_guard} continue
+    lappend chosen $cell
+  }
+  set count 0
+  foreach cell $chosen {
+    set index [lsearch $slower [cell_vt $cell]]
+    incr count [swap_vt $cell [lindex $slower [expr {$index + 1}]]]
+  }
+  sta::delays_invalid
+  puts [format "launch round %d: %d paths, %d registers slower, hold now %.1f ps, setup %.1f ps" $round \
+    [llength $paths] $count [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $slow max]]]
+  if {!$count} break
+}
+
 # HOLD
 # A path that misses hold at FF takes the next slower Vt on one combinational cell at a time,
 # the one with the most setup slack at SS, as long as that leaves it 10 ps. A register in
 # a slower Vt has a longer hold time, which took hold at FF from -23 to -80 ps in a trial.
-set slower [list $fast_vt {*}$vt_order]
 for {set round 1} {$round <= 200} {incr round} {
   set paths [find_timing_paths -scenes fast -path_delay min -group_path_count 200 -endpoint_path_count 1 \
     -slack_max 0]
