@@ -412,13 +412,20 @@ at the port registers.
 Outlines and RTL freeze
 -----------------------
 
-The engine's RTL is frozen. Its runs asked for no RTL change: the routed
-engine meets every sign-off check, and the changes that its runs called for
-(lockup latches, the tie net of the scan outputs, the grid over the macros,
-one scan flop in RVT) are all in the flow. The top's RTL is not frozen yet,
-because its global route has not converged, and the fix may need fewer nets in
-the spine (one copy of each broadcast passing from mouth to mouth instead of
-one copy for each mouth).
+The RTL of both levels is frozen. The engine's runs called for no change to
+its logic: the routed engine meets every sign-off check, and what its runs
+asked for (lockup latches, the tie net of the scan outputs, the grid over the
+macros, one scan flop in RVT) is in the flow. One change came after the
+engine's freeze, for a failing test: the tagger's gate simulation from random
+starts failed on the result queue's two checks before the first reset, so in
+simulation they are now armed by it. Synthesis reads the unchanged block, and
+the engine's netlist is the same byte for byte.
+
+The top's global route converged with the broadcast as it is (one copy of each
+broadcast for each mouth), and its detailed route completed without router
+violations (run T12), so its RTL is frozen as well. Its runs called for changes in the
+flow only: synthesis keeps the state machines' encoding, so that the sign-off
+can match the ingress and hub state registers to the RTL.
 
 The outlines for the limits:
 

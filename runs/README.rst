@@ -240,6 +240,20 @@ below give the tools' own lines, the cause and the fix.
      - 0 router violations
      - n/a
      - 20,034 own cells (1,588 SLVT), 8 engines
+   * - T13
+     - f6be91c, bc71348
+     - tagger
+     - from synthesis: fitted clock wire estimate, slew margins at
+       placement, 20 ps hold margin, pin access redone at the south pins;
+       detailed route stopped by the out-of-memory killer after 16 passes
+       (60 violations left)
+     - -16.7 after the tree, -26.8 after hold, -110.9 at global route
+     - -1,060.9 after hold
+     - +10.1 at FF after hold (900 hold buffers)
+     - 33
+     - 60 router violations when stopped
+     - n/a
+     - 21,591 own cells after hold, 8 engines
 
 Sign-off runs of the engine (``signoff run signoff/engine.toml``): SE1 on E6
 failed equivalence (a tie net joined to a scan output) and IR drop (2.09%);

@@ -397,3 +397,68 @@ applied by the corrected script. The extracted clock slew was 92.7 ps at SS
 at ``clk_trunk_channel_3_lower_4/A``, with 99.6 ps of skew among the top's
 registers at SS and 95.3 ps at FF, against 74.9 and 40.7 ps estimated after
 the tree.
+
+T13
+~~~
+
+T13 (commit f6be91c and the flow fixes up to bc71348, built from synthesis
+in ``/var/cache`` with the engine views of SE3) takes up ST1's findings:
+
+- The second ``pin_access`` runs after the south pins are back on the edge,
+  with the routing layers already set to M2 to M7. The router's own
+  ``-bottom_routing_layer`` and ``-top_routing_layer`` options stop the run
+  (``DRT-0511 ... is deprecated. Use set_routing_layers command instead``),
+  which ended T13's first start.
+- The M4 bands along the spine reach M7 through V6 cuts at 84 nm, which gives
+  a 116 nm M6 landing in place of the 192 nm one that broke M6.W.3 (checked
+  on the grid's vias in a trial of the pdn stage).
+- Synthesis keeps the state machines' encoding (``synth -nofsm``), for the
+  three ready registers that ST1's ``rtl`` check could not match.
+- Clock wires are estimated at 0.020 kohm/um and 0.32 fF/um horizontally and
+  0.019 kohm/um and 0.17 fF/um vertically, fitted to T12's extracted clock
+  arrivals at 5,046 sinks (FF, signoff's SPEF): with M5's values the
+  extracted arrival exceeded the estimate by 18.3 ps on average, with 20.9 ps
+  deviation and up to 78 ps at the farthest taps; with these, -1.6 ps and
+  9.2 ps, up to 26 ps. The west strip's registers still come about 20 ps
+  earlier than estimated and the east end's engines about 25 ps later.
+  The horizontal trunks run side by side on M4 along the spine, and half of a
+  trunk net's capacitance is coupling to its neighbours (``clk_trunk_spine_a_2_out``:
+  21.0 fF for 77 um, 8.1 fF of it to one other net).
+- Electrical repair at placement aims 30% below the slew limit and 20% below
+  the capacitance limit (T12's extracted slews reached 0.426 ns against
+  0.32 ns). Hold repair has a 20 ps margin (15 before).
+
+Its first tree stage also repaired slew with those margins after the tree:
+the setup repair removed 274 of placement's buffers, 610 new ones went in, and
+their legalization moved cells by 62 mm in all, which left 90 ps of skew at FF
+and -246 ps at SS. That run was stopped; the tree stage now keeps placement's
+buffers (``repair_timing -skip_buffer_removal``) and repairs without margins.
+
+============================ ======== ========
+Figure (flow's estimate)      T12      T13
+============================ ======== ========
+setup at SS after the tree    -29.3    -16.7
+hold buffers                  32       900
+setup at SS after hold        -30.6    -26.8
+hold at FF after hold         +5.9     +10.1
+global route overflow         38       33
+setup at SS, global route     -105.2   -110.9
+============================ ======== ========
+
+The detailed route went (violations after each pass)::
+
+    12237 3908 3017 833 481 298 226 223 209 182 123 104 95 72 60 60
+
+and the remaining markers sat where T12's last ones did, in T2 at x = 400 to
+450 um, at y = 60 to 80 um and just below the spine (``route_drc.rpt-5.rpt``).
+In its 16th stubborn-tile pass, 3 h 20 min into the stage, the kernel ended
+the router for lack of memory::
+
+    Out of memory: Killed process 10592 (openroad.bin) total-vm:27096528kB,
+    anon-rss:26198772kB
+
+The router had grown to 26 GB (T12's peak was 19 GB), and two flat timing
+runs had been started beside it (about 20 GB in four ``sta`` processes). No
+routed database was written. On this machine the top's detailed route must
+run alone, or beside jobs of a few GB only.
+
