@@ -16,15 +16,22 @@ and `doc/design_review.rst` (review findings and the tests that cover them).
 ## Status
 
 The engine `djt_engine` is **signed off**: `signoff run signoff/engine.toml` says
-`SIGNOFF PASS` (run SE3, commit ee83787, figures in `runs/signoff.csv`), and
-`make signoff` on a clean clone of commit 2be67c8 rebuilt it and passed again with
-the same figures (run MS1). The top `djt_tagger` is **not signed off**. Run T12 (commit 853d1ce, with the
-ECO fix of the following commits) took it through scan, clock tree, hold repair,
-global and detailed route (0 router violations after 31 passes), a timing ECO by
-Vt swaps and GDS, and `signoff run signoff/tagger.toml` then ran on it (run ST1).
-In ST1 setup passes at every corner (+2.1 ps at SS), and hold misses at FF by
-18.4 ps; the other open items are listed in `signoff/pending`
-(`runs/records/tagger_route.rst`, `runs/records/tagger_signoff.rst`). The figures below come from the runs named in
+`SIGNOFF PASS` (run SE3, commit ee83787, figures in `runs/signoff.csv`), `make
+signoff` on a clean clone of commit 2be67c8 rebuilt it and passed again with the same
+figures (run MS1), and run SE4 (commit daa4874) passed once more after the result
+queue's checks were armed by the first reset in simulation, with the synthesized
+netlist unchanged. The top `djt_tagger` is **not signed off**. Its last sign-off
+run is ST1, on run T12 (commit 853d1ce, with the ECO fix of the following commits):
+scan, clock tree, hold repair, global and detailed route (0 router violations after
+31 passes), a timing ECO by Vt swaps and GDS. In ST1 setup passes at every corner
+(+2.1 ps at SS) and hold misses at FF by 18.4 ps. The flow now carries fixes for
+ST1's findings (pin access at the south pins, the router's layers, the M6 landings
+of the spine's bands, state machines kept in synthesis, a clock wire estimate
+fitted to T12's extraction, slew margins, and hold fixes in the ECO). Run T13 took
+them through global route (overflow 33), but its detailed route was ended by the
+out-of-memory killer after 16 passes with 60 violations left, so none of them has
+been through sign-off yet (`runs/records/tagger_route.rst`,
+`runs/records/tagger_signoff.rst`). The figures below come from the runs named in
 `runs/README.rst`. Timing is at SS with 5% OCV and 27 ps setup uncertainty, hold at
 FF; paths through the SRAMs rest on their typical-only views and are estimates.
 
@@ -48,23 +55,28 @@ FF; paths through the SRAMs rest on their typical-only views and are estimates.
 | Engine score to output | at most 6 cycles | - | 5 | `scripts/latency.sh` |
 | Jet interval | at most 253 cycles | 168 | 168 | bench workload, both levels |
 | Power | - | 65.5 mW (51.1 mW in the SRAMs) | 534.3 mW at the workload, the eight engines included | SE3; ST1 |
-| Testbench, coverage, mutants | pass | pass | bench and coverage pass in ST1, mutants in CI | SE3; ST1; CI on a1dad2f |
+| Testbench, coverage, mutants | pass | pass | bench and coverage pass in ST1, mutants in CI | SE4; ST1; CI on daa4874 |
 | Scan shift, every chain | pass | pass, 4 chains, routed | pass, 5 chains, routed (T12 after its ECO) | `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | pass | pass | `scripts/fourstate.sh` |
 
-Open, each in `signoff/pending` with its figure: the top's 162 south port nets,
-which T12 left open at the edge (the detailed router used the access points of the
-pins lifted for the global route; the fix is committed and has not been run), 78
-nets that the detailed router put on M8, hold at FF (-18.4 ps), port skew
-(59.4 ps against 44.5 ps), slew on 125 pins at SS, the top's gate simulation from
-random starts (engine checks armed before the top's reset reaches the engines),
-three port-ready registers that the RTL comparison flags, the engines' scan inputs
-in the equivalence checks, LVS (the same opens, and n-wells without a tap reported
-inside the engines), and DRC (75 M6 width markers along the spine's lower edge, and
-markers at the port stubs and the M8 wires). Flat timing with both levels
-extracted (FT4) misses by 16.4 ps in setup at the E6 to E7 scan hop and by 18.4 ps
-and 34.0 ps in hold. The top's RTL
-is not frozen; the engine's is (`doc/plan.rst`, Outlines and RTL freeze).
+Open, each in `signoff/pending` with its figure: at the top, the 162 south port nets
+that T12 left open at the edge, the 78 nets that it put on M8, hold at FF (-18.4 ps),
+port skew (59.4 ps against 44.5 ps), slew on 125 pins at SS, three port-ready
+registers that the RTL comparison flags, LVS (the same opens) and DRC (75 M6 width
+markers along the spine's edges, and markers at the port stubs and the M8 wires).
+Each has a fix in the flow that has not yet reached a routed database. Two items are
+the sign-off command's and stand as `tool:` rows: the engines' scan inputs, which the
+top's scan stitching rewires and which `[[inserted]]` cannot name, fail `equiv` and
+`rtl` (the scan shift simulation traces every chain through every engine instead),
+and LVS reports 2,584 n-wells inside the engines without a tap, because at the top it
+reads the engine's wells but not its taps (the engine's own run passes on the same
+GDS). The gate simulation from random starts failed in ST1 on the engine's
+result-queue checks; the checks are now armed by the first reset. Flat timing with
+both levels extracted (FT4) misses by 16.4 ps in setup at the E6 to E7 scan hop and
+by 18.4 ps and 34.0 ps in hold, and its three reset synchronizer inputs stay
+unconstrained for OpenSTA, which times no `set_max_delay` bound from an input
+without an input delay. The RTL of both levels is frozen (`doc/plan.rst`, Outlines
+and RTL freeze).
 
 ![routed engine](runs/engine_routed.png)
 
@@ -77,7 +89,8 @@ the latency check with the RTL's assertions, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the flow of both levels through
 placement with their floorplan checks, the SLVT share, and `signoff run --early` on
 both placed levels, and the scan shift simulation of both placed levels. A clean
-checkout of c6be34f took about 28 minutes on 15 cores, beside a sign-off run.
+checkout of c6be34f took about 28 minutes on 15 cores, beside a sign-off run, and one of
+daa4874 about 52 minutes at low priority beside the top's detailed route.
 
 ## Tools
 
@@ -110,7 +123,8 @@ four-state reset, latency, SLVT share); it fails if any of them fails. Stages on
 at a time: `make engine-place`, `engine-cts`, `engine-route`, `engine-eco` (hold
 ECO by Vt swap on the routed database), `engine-gds`, `engine-views`,
 `engine-routed-image`, `tagger-place`, `tagger-cts`, `tagger-route`, `tagger-eco`
-(setup and hold ECO by Vt swap on the routed top), `tagger-gds`,
+(Vt swaps for setup and hold, slower launching registers and hold delay cells
+routed incrementally, on the routed top), `tagger-gds`,
 `scan-shift`, `flat-timing`, `fourstate`, `ci`. Build outputs go to `build/`. Each
 stage saves a database and reruns only when the content of its inputs changes, and
 the stamps hold the thread count: `NUM_THREADS` for the engine (eight in `make
