@@ -110,3 +110,35 @@ which is not in the top's own timing. The 162 open port nets leave the port
 paths of FT4 without their south wires, so its port figures for those nets
 are not final. The scan shift simulation passed every chain of the routed
 top (5 chains, netlist only) and of the engine.
+
+Checks after ST1
+----------------
+
+Each of these ran as ``signoff run ... --only`` with an output folder of its
+own; none is a full sign-off run.
+
+- ``equiv`` and ``rtl``, engine scan inputs. With ``u_engine_*/scan_in*``
+  added to ``[[inserted]] ports`` in a trial configuration, the check stopped
+  with ``error run: [[inserted]] ports: u_engine_*/scan_in* matches no port of
+  the final netlist``. The key takes only the design's ports, so the 32
+  engine scan inputs that the top's stitching rewires cannot be named, and
+  the pending rows mark this as the command's. The scan shift simulation
+  traces every chain through every engine.
+- ``rtl`` and ``equiv`` on T13's tree database (not routed; a trial
+  configuration with T13's netlists): with the state machines' encoding
+  kept, the three ready registers of ST1 now match the RTL. One register,
+  ``u_event_gate.busy_event[0]``, is left undecided ``with differences
+  elsewhere``, the 32 engine scan inputs being the differences. equiv fails
+  only on those 32 pins.
+- ``gatesim`` on T12 with the result-queue checks armed by the first reset:
+  the synthesized netlist passed all 12 runs, the final netlist failed from
+  seed1 in all 12 (``djt_result_queue.sv:89: Assertion failed in
+  ...u_u_engine_6.u_result_queue``). From that start the engine's reset came
+  low for a few cycles out of the reset pipeline's own power-up state, which
+  armed the checks while the top's credits were still random. The checks are
+  now armed by a reset seen for 8 cycles: the reset passes six registers from
+  the pin to the queue, and the shortest reset that the engine takes (its
+  bench's) is 8 cycles. The engine's netlist is again unchanged.
+  With that change ``gatesim`` passed all 24 runs on T12's synthesized and
+  final netlists (``SIGNOFF`` item count 24 of 25, the 25th being the pending
+  row under which nothing failed any more; the row is removed).
