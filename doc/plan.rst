@@ -418,7 +418,7 @@ asked for (lockup latches, the tie net of the scan outputs, the grid over the
 macros, one scan flop in RVT) is in the flow. One change came after the
 engine's freeze, for a failing test: the tagger's gate simulation from random
 starts failed on the result queue's two checks before the first reset, so in
-simulation they are now armed by it. Synthesis reads the unchanged block, and
+simulation they are now armed by a reset seen for 8 cycles. Synthesis reads the unchanged block, and
 the engine's netlist is the same byte for byte.
 
 The top's global route converged with the broadcast as it is (one copy of each

@@ -260,9 +260,9 @@ failed equivalence (a tie net joined to a scan output) and IR drop (2.09%);
 SE2 on E7 failed only hold at FF (-1.7 ps, one scan input); SE3 on the ECO
 database is the run of record (``signoff.csv``). MS1, ``make signoff`` on a
 clean clone of 2be67c8, rebuilt the engine and passed with the same 204
-figures. SE4 on the same database, after the result-queue checks were armed
-by the first reset in simulation (synthesized netlist unchanged), passed with
-the same figures (``records/engine_route.rst``).
+figures. SE4 and SE5 on the same database, after the result-queue checks were
+armed by a reset in simulation (synthesized netlist unchanged), passed with the
+same figures (``records/engine_route.rst``).
 
 Records:
 

@@ -149,3 +149,11 @@ rebuilt.
 SE4 (``signoff run signoff/engine.toml`` on the same ECO database, with the
 changed RTL) passed: ``SIGNOFF PASS engine: 28 passed``, with every figure of
 ``runs/signoff.csv`` unchanged (the ``record`` check compares them).
+
+Armed by any low reset, the checks still failed in the tagger's gate
+simulation from one random start: a pulse out of the reset pipeline's own
+power-up state armed them while the top's credits were still random. They are
+now armed by a reset seen for 8 cycles, longer than any such pulse (six
+registers from the pin) and as long as the engine bench's shortest reset. The
+netlist is again unchanged, and SE5 (commit 22e8b45) passed with the same
+figures: ``SIGNOFF PASS engine: 28 passed``.

@@ -18,8 +18,8 @@ and `doc/design_review.rst` (review findings and the tests that cover them).
 The engine `djt_engine` is **signed off**: `signoff run signoff/engine.toml` says
 `SIGNOFF PASS` (run SE3, commit ee83787, figures in `runs/signoff.csv`), `make
 signoff` on a clean clone of commit 2be67c8 rebuilt it and passed again with the same
-figures (run MS1), and run SE4 (commit daa4874) passed once more after the result
-queue's checks were armed by the first reset in simulation, with the synthesized
+figures (run MS1), and runs SE4 and SE5 (commit 22e8b45) passed again after the
+result queue's checks were armed by a reset in simulation, with the synthesized
 netlist unchanged. The top `djt_tagger` is **not signed off**. Its last sign-off
 run is ST1, on run T12 (commit 853d1ce, with the ECO fix of the following commits):
 scan, clock tree, hold repair, global and detailed route (0 router violations after
@@ -55,7 +55,7 @@ FF; paths through the SRAMs rest on their typical-only views and are estimates.
 | Engine score to output | at most 6 cycles | - | 5 | `scripts/latency.sh` |
 | Jet interval | at most 253 cycles | 168 | 168 | bench workload, both levels |
 | Power | - | 65.5 mW (51.1 mW in the SRAMs) | 534.3 mW at the workload, the eight engines included | SE3; ST1 |
-| Testbench, coverage, mutants | pass | pass | bench and coverage pass in ST1, mutants in CI | SE4; ST1; CI on daa4874 |
+| Testbench, coverage, mutants | pass | pass | bench and coverage pass in ST1, mutants in CI | SE5; ST1; CI on daa4874 |
 | Scan shift, every chain | pass | pass, 4 chains, routed | pass, 5 chains, routed (T12 after its ECO) | `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | pass | pass | `scripts/fourstate.sh` |
 
@@ -71,7 +71,8 @@ top's scan stitching rewires and which `[[inserted]]` cannot name, fail `equiv` 
 and LVS reports 2,584 n-wells inside the engines without a tap, because at the top it
 reads the engine's wells but not its taps (the engine's own run passes on the same
 GDS). The gate simulation from random starts failed in ST1 on the engine's
-result-queue checks; the checks are now armed by the first reset. Flat timing with
+result-queue checks; armed now by a reset seen for 8 cycles, it passes all 24 runs on
+T12's netlists. Flat timing with
 both levels extracted (FT4) misses by 16.4 ps in setup at the E6 to E7 scan hop and
 by 18.4 ps and 34.0 ps in hold, and its three reset synchronizer inputs stay
 unconstrained for OpenSTA, which times no `set_max_delay` bound from an input
