@@ -55,7 +55,7 @@ FF; paths through the SRAMs rest on their typical-only views and are estimates.
 | Engine score to output | at most 6 cycles | - | 5 | `scripts/latency.sh` |
 | Jet interval | at most 253 cycles | 168 | 168 | bench workload, both levels |
 | Power | - | 65.5 mW (51.1 mW in the SRAMs) | 534.3 mW at the workload, the eight engines included | SE3; ST1 |
-| Testbench, coverage, mutants | pass | pass | bench and coverage pass in ST1, mutants in CI | SE5; ST1; CI on daa4874 |
+| Testbench, coverage, mutants | pass | pass | bench and coverage pass in ST1, mutants in CI | SE5; ST1; CI on 22e8b45 |
 | Scan shift, every chain | pass | pass, 4 chains, routed | pass, 5 chains, routed (T12 after its ECO) | `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | pass | pass | `scripts/fourstate.sh` |
 
@@ -90,8 +90,8 @@ the latency check with the RTL's assertions, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the flow of both levels through
 placement with their floorplan checks, the SLVT share, and `signoff run --early` on
 both placed levels, and the scan shift simulation of both placed levels. A clean
-checkout of c6be34f took about 28 minutes on 15 cores, beside a sign-off run, and one of
-daa4874 about 52 minutes at low priority beside the top's detailed route.
+checkout of 22e8b45 passed in about 32 minutes on 15 cores, beside a sign-off run of
+the engine and an ECO route.
 
 ## Tools
 
