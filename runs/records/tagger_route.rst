@@ -462,3 +462,25 @@ runs had been started beside it (about 20 GB in four ``sta`` processes). No
 routed database was written. On this machine the top's detailed route must
 run alone, or beside jobs of a few GB only.
 
+
+ECO route trial on T12
+~~~~~~~~~~~~~~~~~~~~~~
+
+The new steps of the timing ECO were tried on T12's routed database (the same
+``final.odb`` as ST1's). ``eco.tcl`` gave SLVT to 1,588 cells for setup
+(+2.1 ps at SS, as before), then the next slower Vt to 21 registers that
+launch straight into another tap's registers (hold at FF -18.4 to -12.1 ps),
+4 combinational cells (-9.5 ps), and chose 121 delay cells, which the
+estimate put at +3.1 ps with setup unchanged (the new nets carry no
+parasitics there). Two faults were found on the way: ``insert_buffer`` may
+rename the cell, which is now found as the pin's driver, and a slack query
+on a pin frees the timer's path objects, which gave a segmentation fault
+until the paths were read out first.
+
+``eco_route.tcl`` inserted the 121 cells, legalized them alone (largest move
+1.8 um), destroyed the wires of the nets that lost a pin and routed
+incrementally. The detailed router still sweeps the whole die in its first
+passes: 655 violations after the first pass (40 min at four threads beside
+the T13 route), 629 after a second start at eight threads. It had not
+converged when it was stopped, so the delay-cell step is not yet usable at
+this die's size within a run of a few hours; the Vt steps need no routing.
