@@ -480,7 +480,12 @@ until the paths were read out first.
 ``eco_route.tcl`` inserted the 121 cells, legalized them alone (largest move
 1.8 um), destroyed the wires of the nets that lost a pin and routed
 incrementally. The detailed router still sweeps the whole die in its first
-passes: 655 violations after the first pass (40 min at four threads beside
-the T13 route), 629 after a second start at eight threads. It had not
-converged when it was stopped, so the delay-cell step is not yet usable at
-this die's size within a run of a few hours; the Vt steps need no routing.
+passes: 655 violations after the first pass in a first start (40 min at
+four threads beside the T13 route, stopped), then in a second start at eight
+threads::
+
+    629 313 315 7 1 0
+
+in 56.6 min for the detailed route (peak 11.8 GB), with fillers placed again
+and the database written as ``eco.odb``. The whole stage then takes about an
+hour more than the swaps alone.
