@@ -488,4 +488,7 @@ threads::
 
 in 56.6 min for the detailed route (peak 11.8 GB), with fillers placed again
 and the database written as ``eco.odb``. The whole stage then takes about an
-hour more than the swaps alone.
+hour more than the swaps alone. Extracted again by OpenRCX in the flow (not
+by sign-off), that database has +1.0 ps of setup at SS and -1.4 ps of hold at
+FF at one endpoint, against -18.4 ps at 106 endpoints before the ECO's hold
+steps. No sign-off run has been made on it.
