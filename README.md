@@ -30,7 +30,9 @@ of the spine's bands, state machines kept in synthesis, a clock wire estimate
 fitted to T12's extraction, slew margins, and hold fixes in the ECO). Run T13 took
 them through global route (overflow 33), but its detailed route was ended by the
 out-of-memory killer after 16 passes with 60 violations left, so none of them has
-been through sign-off yet (`runs/records/tagger_route.rst`,
+been through sign-off yet. A trial of the ECO's new hold steps on T12 routed 121 delay
+cells to 0 router violations and left -1.4 ps of hold at FF in the flow's own
+extraction (`runs/records/tagger_route.rst`,
 `runs/records/tagger_signoff.rst`). The figures below come from the runs named in
 `runs/README.rst`. Timing is at SS with 5% OCV and 27 ps setup uncertainty, hold at
 FF; paths through the SRAMs rest on their typical-only views and are estimates.
