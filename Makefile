@@ -122,7 +122,7 @@ scan-shift-tagger: $(BUILD)/tagger/$(TAGGER_SCAN_STAGE).odb $(ENGINE)/$(ENGINE_S
 # tagger's levels check reads it), then the own scripts on the routed levels. Each step runs
 # whatever the one before it gave, so that one run shows every open item, and the target
 # fails at the end if any step failed. The engine's layout stages run with eight threads, the
-# top's with four and its routing with eight (flow/tagger.mk), since results depend on the
+# top's with four and its routing with twelve (flow/tagger.mk), since results depend on the
 # thread count and the recorded runs used these.
 SIGNOFF_THREADS := 8
 .PHONY: signoff

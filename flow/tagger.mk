@@ -5,10 +5,11 @@ TAGGER_SDC := constraints/tagger/flow.sdc constraints/tagger/func.sdc constraint
 TAGGER_CONFIG := flow/tagger/config.tcl
 TAGGER_LOAD := $(TAGGER_CONFIG) flow/tagger/load.tcl flow/tagger/geometry.tcl
 
-# The top's stages run with four threads and its routing with eight, as its recorded runs did,
-# whatever the engine uses.
+# The top's stages run with four threads and its routing with twelve, as its recorded runs did
+# (T14 on; T12 and T13 routed with eight), whatever the engine uses. The top's detailed route
+# peaks at 19 to 26 GB and runs alone on this machine, so it takes the cores that are free.
 TAGGER_THREADS ?= 4
-TAGGER_ROUTE_THREADS ?= 8
+TAGGER_ROUTE_THREADS ?= 12
 TAGGER_OPENROAD := openroad -no_init -no_splash -exit -threads $(TAGGER_THREADS)
 
 # The engine comes in by its abstract and its timing views.

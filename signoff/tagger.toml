@@ -30,10 +30,10 @@ gds = "build/engine/final.gds"
 lib = { slow = "build/engine/djt_engine_slow.lib", typical = "build/engine/djt_engine_typical.lib", fast = "build/engine/djt_engine_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_engine_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chained by the flow; the RTL ties the scan ports"
+reason = "scan flops are swapped in and chained by the flow; the RTL ties the scan ports. The engines' scan inputs are driven by the top's chains only in the layout, and with scan_en at 0 an engine ignores them"
 
 [[crossing]]
 scheme = "synchroniser"

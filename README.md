@@ -131,4 +131,4 @@ routed incrementally, on the routed top), `tagger-gds`,
 `scan-shift`, `flat-timing`, `fourstate`, `ci`. Build outputs go to `build/`. Each
 stage saves a database and reruns only when the content of its inputs changes, and
 the stamps hold the thread count: `NUM_THREADS` for the engine (eight in `make
-signoff`), `TAGGER_THREADS` (four) and `TAGGER_ROUTE_THREADS` (eight) for the top.
+signoff`), `TAGGER_THREADS` (four) and `TAGGER_ROUTE_THREADS` (twelve, from T14 on) for the top.
