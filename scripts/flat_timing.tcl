@@ -139,6 +139,21 @@ if {$clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# RESET INPUTS
+# Both resets are asynchronous, and the SDC bounds them by set_max_delay from the ports.
+# OpenSTA times that bound only from a port that has an arrival, so each reset gets one at 0
+# on the clock of the domain that it resets first.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
+
+# SCAN INPUTS IN FUNCTIONAL MODE
+# With scan_en held at 0 no flop selects its SI input, but the cells' Liberty puts no
+# condition on the SI checks, so OpenSTA times the chains' hops between engines as one-cycle
+# paths (a lockup latch's half cycle). The checks are disabled here and timed in shift mode.
+if {$mode eq "func"} {
+  set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+}
+
 # The chains are timed with the scan enable free. Held at 1, it lets only the falling edge
 # through a clock gate in OpenSTA, and the flops behind the gates are not timed at all.
 if {$mode eq "shift"} {
