@@ -314,7 +314,6 @@ report_checks -scenes fast -path_delay min -group_path_count 10 -format full_clo
 set lines [list [format "setup_before_ps    %.1f" $before_setup] [format "hold_before_ps     %.1f" $before_hold] \
   [format "swapped_cells      %d" [dict size $swaps]] [format "hold_cells         %d" [dict size $inserted]]]
 write_summary $reports/eco_summary.txt [concat $lines [stage_figures]]
-file delete $out/eco.spef
 
 # SWAP LIST
 # Extraction drops the router's patches from the database in memory, so the swaps are applied

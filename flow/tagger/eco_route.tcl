@@ -1,6 +1,7 @@
 source flow/tagger/load.tcl
 source flow/tagger/geometry.tcl
 source flow/tagger/figures.tcl
+source flow/tagger/legalize.tcl
 set ::clock_tree_built 1
 load_design swapped.odb
 set_flow_options
@@ -15,6 +16,17 @@ foreach {corner tag} {slow SS fast FF} {
   read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_SLVT_${tag}_nldm_220123.lib
 }
 
+proc fill_rows {} {
+  global vt_order
+  set fillers {}
+  foreach vt [concat $vt_order SL] {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+}
+
 proc write_eco {} {
   global out
   write_def $out/eco.def.tmp
@@ -23,15 +35,9 @@ proc write_eco {} {
   file rename -force $out/eco.odb.tmp $out/eco.odb
 }
 
-# With no hold buffer to add, the swapped database is the result.
 set fh [open $out/eco_hold.txt]
 set hold_list [split [string trim [read $fh]] "\n"]
 close $fh
-if {![llength $hold_list]} {
-  puts "no hold buffers to add"
-  write_eco
-  return
-}
 
 # GLOBAL ROUTE OF THE ROUTED DESIGN
 # The incremental global route starts from a route of every net. Only the nets changed
@@ -40,46 +46,109 @@ set_routing_layers -signal $min_layer-M8 -clock M4-M8
 set_global_routing_layer_adjustment M8 1.0
 global_route -start_incremental -allow_congestion
 
-# HOLD BUFFERS
+# PINS AND MASTERS BEFORE THE CHANGES
+# A net whose pins change below is routed again whole, and only new or resized cells move.
 remove_fillers
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before $inst [$inst getPlacementStatus]
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
 }
-set changed_nets {}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  dict set nets_before [$net getName] [net_pins $net]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
+}
+
+# ELECTRICAL REPAIR
+# Nets that the global route sends round the spine's crowded stretches miss the slew limit
+# once extracted (T14's global route: 56 pins at SS, up to 407 ps against 320). The extraction
+# of eco.tcl is read back, and repair_design buffers and sizes against it with a margin.
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/eco.spef
+}
+set eco_slew_margin 10
+set eco_cap_margin 10
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+
+# HOLD BUFFERS
 set count 0
 foreach line $hold_list {
   lassign $line name cell pin_name x y
   set pin [sta::find_pin $pin_name]
-  set old_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
   insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins $pin -location [list $x $y] \
     -buffer_name $name -net_name ${name}_net
-  lappend changed_nets $old_net
   incr count
 }
 puts "$count hold buffers inserted"
 
-# Only the new cells move in legalization.
-foreach inst [dict keys $before] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+# LEGALIZATION
+# Old cells are locked, so that only new and resized ones move.
+set added 0
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $cells_before $name] status master
+  if {$master ne [[$inst getMaster] getName]} {
+    lappend resized $inst
+  } elseif {$status eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
+puts "$added cells added and [llength $resized] resized by the ECO"
+if {!$added && ![llength $resized]} {
+  fill_rows
+  write_eco
+  return
+}
+move_off_engines
+join_fences
 detailed_placement -max_displacement {20 20}
-dict for {inst status} $before {
-  if {$status eq "PLACED"} {
+dict for {name entry} $cells_before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [lindex $entry 0] eq "PLACED"} {
     $inst setPlacementStatus PLACED
   }
 }
 check_placement -verbose
 
-# The nets that lost a pin are routed again whole.
-foreach net [lsort -unique $changed_nets] {
+# Nets that lost or gained a pin, and those of resized cells, are routed again whole.
+set rerouted {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $nets_before $name]} continue
+  if {[dict get $nets_before $name] ne [net_pins $net]} {
+    dict set rerouted $name $net
+  }
+}
+foreach inst $resized {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+dict for {name net} $rerouted {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
+puts "[dict size $rerouted] nets routed again"
 global_route -end_incremental -allow_congestion
 
 # DETAILED ROUTE
@@ -91,14 +160,7 @@ if {![llength $counts]} {
 }
 set violations [lindex $counts end]
 
-# FILL
-set fillers {}
-foreach vt [concat $vt_order SL] {
-  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
+fill_rows
 if {$violations} {
   write_db $out/eco_failed.odb
   error "$violations router violations after the hold buffers, see $reports/eco_route_drc.rpt"

@@ -142,3 +142,40 @@ own; none is a full sign-off run.
   With that change ``gatesim`` passed all 24 runs on T12's synthesized and
   final netlists (``SIGNOFF`` item count 24 of 25, the 25th being the pending
   row under which nothing failed any more; the row is removed).
+- ``equiv`` on T12 and ``rtl`` on T13's tree database, with the engines' scan
+  inputs held at 0 (``hold = { scan_en = 0, "u_engine_*/scan_in*" = 0 }``
+  under ``[[inserted]]``, which takes instance pins where ``ports`` takes only
+  the design's ports). equiv passed 6 of 6 items on T12 (55 s) and rtl 7 of 7
+  on T13 (66 s), the latter with ``u_event_gate.busy_event[0]`` resting on
+  20,000 random cycles. In functional mode an engine ignores its scan inputs,
+  so holding them is the comparison that the functional netlist calls for;
+  the chains themselves are traced by the scan shift simulation. The
+  ``tool:`` reason of the equiv row was therefore a misreading of the key, and
+  the row is removed.
+
+Flat timing script after FT4
+----------------------------
+
+Two of FT4's findings were the script's own:
+
+- The three unconstrained endpoints were the first flops of the reset
+  synchronizers. The SDC bounds the resets by ``set_max_delay`` from the
+  ports, which OpenSTA times only from a port with an arrival, so the script
+  now gives ``rst_n`` an input delay of 0 on ``clk`` and ``reg_rst_n`` one on
+  ``reg_clk``.
+- The worst functional setup path (-16.4 ps) was the scan hop from E6's
+  lockup latch to E7's first flop. With ``scan_en`` held at 0 no flop selects
+  its SI input, but the scan flop's Liberty puts no condition on the SI
+  checks, so OpenSTA timed the hop as a half-cycle functional path. The SI
+  checks are disabled in functional mode (``set_disable_timing -from CLK -to
+  SI`` on the scan flops) and stay timed in shift mode, where the same hop
+  has about 2.7 ns of slack (FT4).
+
+Rerun of the functional SS session alone on FT4's views (T12 and E7)::
+
+    func  SS setup WNS     2.1 ps  TNS      0.0 ps  unclocked scan flops 0  unconstrained endpoints 0  engine ports over budget 0  PASS
+
+The worst path is then inside the top, from ``u_channel_3.u_cfg_receiver.rdata_q[5]``
+to ``u_channel_2.cfg_rdata[5]`` through three placement buffers, the same
++2.1 ps as the top's own sign-off timing in ST1.
+

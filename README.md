@@ -66,13 +66,12 @@ that T12 left open at the edge, the 78 nets that it put on M8, hold at FF (-18.4
 port skew (59.4 ps against 44.5 ps), slew on 125 pins at SS, three port-ready
 registers that the RTL comparison flags, LVS (the same opens) and DRC (75 M6 width
 markers along the spine's edges, and markers at the port stubs and the M8 wires).
-Each has a fix in the flow that has not yet reached a routed database. Two items are
-the sign-off command's and stand as `tool:` rows: the engines' scan inputs, which the
-top's scan stitching rewires and which `[[inserted]]` cannot name, fail `equiv` and
-`rtl` (the scan shift simulation traces every chain through every engine instead),
-and LVS reports 2,584 n-wells inside the engines without a tap, because at the top it
-reads the engine's wells but not its taps (the engine's own run passes on the same
-GDS). The gate simulation from random starts failed in ST1 on the engine's
+Each has a fix in the flow that has not yet reached a routed database. LVS also
+reports 2,584 n-wells inside the engines without a tap, which stands as a `tool:`
+row, because at the top it reads the engine's wells but not its taps (the engine's
+own run passes on the same GDS). The engines' scan inputs, which the top's scan
+stitching rewires, are now held at 0 for `equiv` and `rtl` (`[[inserted]] hold`),
+and both pass in runs of those checks alone (T12 and T13). The gate simulation from random starts failed in ST1 on the engine's
 result-queue checks; armed now by a reset seen for 8 cycles, it passes all 24 runs on
 T12's netlists. Flat timing with
 both levels extracted (FT4) misses by 16.4 ps in setup at the E6 to E7 scan hop and
