@@ -104,16 +104,95 @@ proc cell_slack {cell property} {
   return $worst
 }
 
+# PORT REGISTERS
+# Each register that takes an input port or drives an output port on clk must see its clock
+# within the port skew limit of the mean over all of clk's registers, since the ports'
+# budgets count from that mean. Where the tree left such registers early (T12 extracted: the
+# hub's port registers 59 ps before the mean at SS, against 44.5 ps), a clock buffer goes in
+# front of their clock pins on each leaf net, one more each round, until every one is within
+# port_skew_target. scan_en reaches every register and is held in both sign-off modes, so it
+# is left out. Only early registers are moved, so the registers of one leaf net stay
+# together where all of them are port registers.
+set port_skew_target 25.0
+set clock_delay_cell BUFx4_ASAP7_75t_[lindex $vt_order 0]
+set clock_ports [get_ports {clk reg_clk rst_n reg_rst_n reg_* scan_en}]
+set port_pins {}
+foreach port [get_ports *] {
+  if {$port in $clock_ports} continue
+  if {[get_property $port direction] eq "input"} {
+    foreach pin [sta::get_fanout -from $port -endpoints_only -flat] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell ne ""} {
+        dict set port_pins [get_full_name $cell]/CLK 1
+      }
+    }
+  } else {
+    foreach pin [sta::get_fanin -to $port -startpoints_only -flat] {
+      if {[get_property $pin direction] eq "input"} {
+        dict set port_pins [get_full_name $pin] 1
+      }
+    }
+  }
+}
+lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+set port_registers {}
+dict for {pin corners} $clock_pins {
+  if {[dict exists $port_pins [sta::get_full_name $pin]]} {
+    lappend port_registers [sta::get_full_name $pin]
+  }
+}
+puts "[llength $port_registers] port registers on clk of [dict size $clock_pins] registers"
+set clock_buffers {}
+for {set round 1} {$round <= 4} {incr round} {
+  lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+  set mean [sta::time_sta_ui [dict get $clock_means slow]]
+  set arrivals {}
+  dict for {pin corners} $clock_pins {
+    dict set arrivals [sta::get_full_name $pin] [sta::time_sta_ui [dict get $corners slow]]
+  }
+  set groups {}
+  set earliest 0.0
+  foreach name $port_registers {
+    set offset [expr {[dict get $arrivals $name] - $mean}]
+    set earliest [expr {min($earliest, $offset)}]
+    if {$offset >= -$port_skew_target} continue
+    dict lappend groups [get_full_name [get_nets -of_objects [sta::find_pin $name]]] $name
+  }
+  puts [format "port round %d: mean %.1f ps at SS, earliest port register %.1f ps, %d leaf nets to delay" \
+    $round $mean $earliest [dict size $groups]]
+  if {![dict size $groups]} break
+  dict for {net names} $groups {
+    set xs {}
+    set ys {}
+    foreach name $names {
+      set box [[sta::sta_to_db_inst [get_cells -of_objects [sta::find_pin $name]]] getBBox]
+      lappend xs [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      lappend ys [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set name eco_clock_[expr {[llength $clock_buffers] + 1}]
+    insert_buffer -buffer_cell $clock_delay_cell -load_pins [lmap pin_name $names {sta::find_pin $pin_name}] -location $location \
+      -buffer_name $name -net_name ${name}_net
+    set driver [get_pins -of_objects [get_nets -of_objects [sta::find_pin [lindex $names 0]]] -filter "direction == output"]
+    lappend clock_buffers [list [get_full_name [get_cells -of_objects $driver]] $clock_delay_cell {*}$location {*}$names]
+  }
+  sta::delays_invalid
+}
+set fh [open $out/eco_clock.txt.tmp w]
+foreach entry $clock_buffers {
+  puts $fh $entry
+}
+close $fh
+file rename -force $out/eco_clock.txt.tmp $out/eco_clock.txt
+
 # SETUP
 # Every combinational cell on a path that misses setup at SS takes SLVT. Registers keep
 # their Vt, since a faster clock-to-output would also shorten their hold paths, and so does a
 # cell whose hold slack at FF is under hold_guard, since its short paths end at registers
 # whose clocks come late (the taps of two fences). The footprint and the pins stay,
-# so the routing is kept as it is. Buffers inserted into the routed database broke the
-# router's connectivity check on the engine, which is why the ECO adds no cells. Each round
-# chooses its cells before it swaps any, and slack is read again from a full update after
-# it, since the incremental update after replace_cell left worst slacks of -1,000 ps in one
-# trial whose paths had met.
+# so these swaps need no new routing. Each round chooses its cells before it swaps any, and
+# slack is read again from a full update after it, since the incremental update after
+# replace_cell left worst slacks of -1,000 ps in one trial whose paths had met.
 set swaps {}
 set setup_margin 2.0
 set hold_guard 15.0
@@ -149,9 +228,11 @@ for {set round 1} {$round <= 20} {incr round} {
 # LAUNCHING REGISTERS
 # Where a register of one tap feeds one of another tap straight, no cell lies between them,
 # and the launching register takes the next slower Vt instead, for a longer clock-to-output.
-# It must keep launch_guard of setup at its outputs (SS) and of hold at its own data and scan
-# inputs (FF), since its hold time grows too.
+# It must keep launch_guard of setup at its outputs (SS), and of setup (SS) and hold (FF) at its
+# own data and scan inputs, since its setup and hold times grow too.
 set launch_guard 15.0
+set launch_keep 2.0
+set launch_refused {}
 set slower [list $fast_vt {*}$vt_order]
 for {set round 1} {$round <= 4} {incr round} {
   set paths [find_timing_paths -scenes fast -path_delay min -group_path_count 500 -endpoint_path_count 1 \
@@ -167,33 +248,64 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   set chosen {}
   foreach cell $starts {
-    if {$cell eq "" || $cell in $chosen} continue
+    if {$cell eq "" || $cell in $chosen || [dict exists $launch_refused [get_full_name $cell]]} continue
     set inst [sta::sta_to_db_inst $cell]
     if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} continue
     set index [lsearch $slower [cell_vt $cell]]
     if {$index < 0 || $index == [llength $slower] - 1} continue
     if {[cell_slack $cell slack_max] < $launch_guard} continue
     set input_hold 1e9
+    set input_setup 1e9
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
       if {[get_property $pin is_register_clock]} continue
       set slack [get_property $pin slack_min]
       if {$slack ne "" && $slack < $input_hold} {
         set input_hold $slack
       }
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack < $input_setup} {
+        set input_setup $slack
+      }
     }
-    if {$input_hold < $launch_guard} continue
+    if {$input_hold < $launch_guard || $input_setup < $launch_guard} continue
     lappend chosen $cell
   }
   set count 0
+  set previous {}
   foreach cell $chosen {
     set index [lsearch $slower [cell_vt $cell]]
+    lappend previous [list $cell [lindex $slower $index]]
     incr count [swap_vt $cell [lindex $slower [expr {$index + 1}]]]
   }
   sta::delays_invalid
-  puts [format "launch round %d: %d paths, %d registers slower, hold now %.1f ps, setup %.1f ps" $round \
-    [llength $paths] $count [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
+
+  # A slower register's clock-to-output can grow by more than the guard at SS (a trial on T12
+  # went from +2.1 to -21.8 ps of setup with 55 registers), so each one whose setup now falls
+  # under launch_keep, at its output or at its own inputs, goes back and is not tried again.
+  set reverted 0
+  foreach entry $previous {
+    lassign $entry cell vt
+    set setup [cell_slack $cell slack_max]
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin is_register_clock]} continue
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack < $setup} {
+        set setup $slack
+      }
+    }
+    if {$setup < $launch_keep} {
+      swap_vt $cell $vt
+      dict set launch_refused [get_full_name $cell] 1
+      incr reverted
+    }
+  }
+  if {$reverted} {
+    sta::delays_invalid
+  }
+  puts [format "launch round %d: %d paths, %d registers slower, %d of them back, hold now %.1f ps, setup %.1f ps" \
+    $round [llength $paths] $count $reverted [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
     [sta::time_sta_ui [sta::worst_slack_scene $slow max]]]
-  if {!$count} break
+  if {$count == $reverted} break
 }
 
 # HOLD
@@ -312,7 +424,8 @@ report_checks -scenes slow -path_delay max -group_path_count 10 -format full_clo
 report_checks -scenes fast -path_delay min -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout input_pin} -digits 1 > $reports/eco_hold_fast.rpt
 set lines [list [format "setup_before_ps    %.1f" $before_setup] [format "hold_before_ps     %.1f" $before_hold] \
-  [format "swapped_cells      %d" [dict size $swaps]] [format "hold_cells         %d" [dict size $inserted]]]
+  [format "swapped_cells      %d" [dict size $swaps]] [format "hold_cells         %d" [dict size $inserted]] \
+  [format "clock_cells        %d" [llength $clock_buffers]]]
 write_summary $reports/eco_summary.txt [concat $lines [stage_figures]]
 
 # SWAP LIST

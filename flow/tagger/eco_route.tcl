@@ -80,6 +80,19 @@ set eco_slew_margin 10
 set eco_cap_margin 10
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
+# CLOCK BUFFERS
+# In the order that eco.tcl chose them, so that a second buffer on the same clock pins goes
+# between the first one and the registers.
+set fh [open $out/eco_clock.txt]
+set clock_list [split [string trim [read $fh]] "\n"]
+close $fh
+foreach line $clock_list {
+  set pin_names [lassign $line name cell x y]
+  insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins [lmap pin_name $pin_names {sta::find_pin $pin_name}] \
+    -location [list $x $y] -buffer_name $name -net_name ${name}_net
+}
+puts "[llength $clock_list] clock buffers inserted"
+
 # HOLD BUFFERS
 set count 0
 foreach line $hold_list {
