@@ -427,6 +427,7 @@ set lines [list [format "setup_before_ps    %.1f" $before_setup] [format "hold_b
   [format "swapped_cells      %d" [dict size $swaps]] [format "hold_cells         %d" [dict size $inserted]] \
   [format "clock_cells        %d" [llength $clock_buffers]]]
 write_summary $reports/eco_summary.txt [concat $lines [stage_figures]]
+file delete $out/eco.spef
 
 # SWAP LIST
 # Extraction drops the router's patches from the database in memory, so the swaps are applied

@@ -46,8 +46,8 @@ set_routing_layers -signal $min_layer-M8 -clock M4-M8
 set_global_routing_layer_adjustment M8 1.0
 global_route -start_incremental -allow_congestion
 
-# PINS AND MASTERS BEFORE THE CHANGES
-# A net whose pins change below is routed again whole, and only new or resized cells move.
+# PINS BEFORE THE CHANGES
+# A net whose pins change below is routed again whole, and only new cells move.
 remove_fillers
 proc net_pins {net} {
   set pins {}
@@ -66,19 +66,8 @@ foreach net [$block getNets] {
 }
 set cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
+  dict set cells_before [$inst getName] [$inst getPlacementStatus]
 }
-
-# ELECTRICAL REPAIR
-# Nets that the global route sends round the spine's crowded stretches miss the slew limit
-# once extracted (T14's global route: 56 pins at SS, up to 407 ps against 320). The extraction
-# of eco.tcl is read back, and repair_design buffers and sizes against it with a margin.
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/eco.spef
-}
-set eco_slew_margin 10
-set eco_cap_margin 10
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
 # CLOCK BUFFERS
 # In the order that eco.tcl chose them, so that a second buffer on the same clock pins goes
@@ -105,24 +94,18 @@ foreach line $hold_list {
 puts "$count hold buffers inserted"
 
 # LEGALIZATION
-# Old cells are locked, so that only new and resized ones move.
+# Old cells are locked, so that only new ones move.
 set added 0
-set resized {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name]} {
     incr added
-    continue
-  }
-  lassign [dict get $cells_before $name] status master
-  if {$master ne [[$inst getMaster] getName]} {
-    lappend resized $inst
-  } elseif {$status eq "PLACED"} {
+  } elseif {[dict get $cells_before $name] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
-puts "$added cells added and [llength $resized] resized by the ECO"
-if {!$added && ![llength $resized]} {
+puts "$added cells added by the ECO"
+if {!$added} {
   fill_rows
   write_eco
   return
@@ -130,38 +113,26 @@ if {!$added && ![llength $resized]} {
 move_off_engines
 join_fences
 detailed_placement -max_displacement {20 20}
-dict for {name entry} $cells_before {
+dict for {name status} $cells_before {
   set inst [$block findInst $name]
-  if {$inst ne "NULL" && [lindex $entry 0] eq "PLACED"} {
+  if {$inst ne "NULL" && $status eq "PLACED"} {
     $inst setPlacementStatus PLACED
   }
 }
 check_placement -verbose
 
-# Nets that lost or gained a pin, and those of resized cells, are routed again whole.
-set rerouted {}
+# Nets that lost or gained a pin are routed again whole.
+set rerouted 0
 foreach net [$block getNets] {
   set name [$net getName]
-  if {![dict exists $nets_before $name]} continue
-  if {[dict get $nets_before $name] ne [net_pins $net]} {
-    dict set rerouted $name $net
-  }
-}
-foreach inst $resized {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set rerouted [$net getName] $net
-    }
-  }
-}
-dict for {name net} $rerouted {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] eq [net_pins $net]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  incr rerouted
 }
-puts "[dict size $rerouted] nets routed again"
+puts "$rerouted nets routed again"
 global_route -end_incremental -allow_congestion
 
 # DETAILED ROUTE
