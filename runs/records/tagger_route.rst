@@ -492,3 +492,49 @@ hour more than the swaps alone. Extracted again by OpenRCX in the flow (not
 by sign-off), that database has +1.0 ps of setup at SS and -1.4 ps of hold at
 FF at one endpoint, against -18.4 ps at 106 endpoints before the ECO's hold
 steps. No sign-off run has been made on it.
+
+ECO trials on T12 for port skew, launching registers and slew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ST1 failed port skew because the hub's own registers came early: at SS the
+jet and tagged-jet registers (``u_hub.jet_head_data``, ``u_hub.tag_data``,
+``u_hub.dispatch_*``) were clocked at 608 to 615 ps, against a mean of
+668.8 ps over all 5,038 registers on ``clk`` (signoff's ``sta.tsv``). The
+port skew check measures each port register against that mean, with a limit
+of 44.5 ps. ``eco.tcl`` now finds the port registers from the ports' fan-in
+and fan-out (586, the count that sign-off gives; ``scan_en`` is left out,
+since it reaches every register), and puts a clock buffer (BUFx4) in front of
+the early ones on each leaf net, one more each round. On T12's extraction::
+
+    586 port registers on clk of 5038 registers
+    port round 1: mean 668.8 ps at SS, earliest port register -59.4 ps, 24 leaf nets to delay
+    port round 2: mean 670.1 ps at SS, earliest port register -33.9 ps, 26 leaf nets to delay
+    port round 3: mean 671.3 ps at SS, earliest port register -29.0 ps, 4 leaf nets to delay
+    port round 4: mean 671.6 ps at SS, earliest port register -24.5 ps, 0 leaf nets to delay
+
+In the same trial the launching-register step swapped 55 registers to RVT
+and setup at SS fell from +2.1 to -21.8 ps: the clock-to-output of
+``u_hub.dispatch_data[59]`` grew by more than the 15 ps guard that had been
+checked before the swap. The step now reads setup again after each round and
+puts back every register that falls under 2 ps at its output or its own
+inputs::
+
+    launch round 1: 145 paths, 55 registers slower, 6 of them back, hold now -16.0 ps, setup 2.1 ps
+    hold buffer round 3: 1 changes, 177 cells, hold now 3.0 ps, setup 2.1 ps
+
+These are the flow's figures, with the new cells' nets unextracted.
+
+An electrical repair was also tried in ``eco_route.tcl``: the extraction of
+``eco.tcl`` read back and ``repair_design`` with 10% margins, which found
+102 slew misses and inserted 71 buffers and resized 24 cells. Its
+incremental detailed route (four threads, beside T14) stopped in the second
+pass::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net engine_jet_data\[383:256\]\[297\] in worker of routeBox ( 406980 67830 ) ( 410970 71820 ).
+
+at x = 407 um, y = 68 um, in T2 where the top's own detailed route has its
+last markers. The repair was taken out of the ECO again, so the slew misses
+stay open until placement gives those nets their buffers (the estimate after
+T14's global route has 56 pins over 320 ps at SS, up to 407 ps, almost all
+of them nets of ``u_channel_3`` with 100 to 200 um of wire).
+
