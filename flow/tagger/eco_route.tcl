@@ -69,6 +69,60 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [$inst getPlacementStatus]
 }
 
+# BROKEN ROUTES
+# A wire above the top's routing layers, or a port net whose wire never comes within
+# port_reach of its pin, is routed again: T12 has 78 nets on M8, and its 162 south port nets
+# end where their pins stood lifted for the global route.
+set port_reach [to_dbu 1.0]
+set top_level [[[ord::get_db_tech] findLayer $max_layer] getRoutingLevel]
+proc wire_broken {net} {
+  global port_reach top_level
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set boxes {}
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [expr {[$box xMin] - $port_reach}] [expr {[$box yMin] - $port_reach}] \
+          [expr {[$box xMax] + $port_reach}] [expr {[$box yMax] + $port_reach}]]
+      }
+    }
+  }
+  set reached [expr {![llength $boxes]}]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      if {[[$decoder getLayer] getRoutingLevel] > $top_level} {
+        return 1
+      }
+    }
+    if {!$reached && $opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      lassign [$decoder getPoint] x y
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          set reached 1
+          break
+        }
+      }
+    }
+  }
+  return [expr {!$reached}]
+}
+set broken {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[wire_broken $net]} {
+    dict set broken [$net getName] 1
+  }
+}
+puts "[dict size $broken] nets with broken routes"
+
 # CLOCK BUFFERS
 # In the order that eco.tcl chose them, so that a second buffer on the same clock pins goes
 # between the first one and the registers.
@@ -105,7 +159,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "$added cells added by the ECO"
-if {!$added} {
+if {!$added && ![dict size $broken]} {
   fill_rows
   write_eco
   return
@@ -121,11 +175,11 @@ dict for {name status} $cells_before {
 }
 check_placement -verbose
 
-# Nets that lost or gained a pin are routed again whole.
+# Those and the nets that lost or gained a pin are routed again whole.
 set rerouted 0
 foreach net [$block getNets] {
   set name [$net getName]
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] eq [net_pins $net]} continue
+  if {![dict exists $broken $name] && (![dict exists $nets_before $name] || [dict get $nets_before $name] eq [net_pins $net])} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
