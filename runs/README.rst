@@ -254,6 +254,19 @@ below give the tools' own lines, the cause and the fix.
      - 60 router violations when stopped
      - n/a
      - 21,591 own cells after hold, 8 engines
+   * - T14
+     - 0d77917
+     - tagger
+     - T13's tree database routed again at twelve threads; detailed route
+       stopped after 30 passes, stuck at 47 to 76 violations (via stacks
+       into the engines' edges at their M4 pins, mostly in T2)
+     - -110.9 at global route
+     - -12,149.5 at global route
+     - -50.1 at FF, global route estimate
+     - 33
+     - 47 router violations when stopped
+     - n/a
+     - 21,591 own cells, 8 engines
 
 Sign-off runs of the engine (``signoff run signoff/engine.toml``): SE1 on E6
 failed equivalence (a tie net joined to a scan output) and IR drop (2.09%);

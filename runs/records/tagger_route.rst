@@ -538,3 +538,38 @@ stay open until placement gives those nets their buffers (the estimate after
 T14's global route has 56 pins over 320 ps at SS, up to 407 ps, almost all
 of them nets of ``u_channel_3`` with 100 to 200 um of wire).
 
+T14
+~~~
+
+T14 is T13's tree database routed again (commit 0d77917, the same route
+stage), with the top's routing at twelve threads (``TAGGER_ROUTE_THREADS``),
+beside ECO trials at four threads and one CI run. The global route repeated
+T13's figures exactly (overflow 33, -110.9 ps at SS, 56 pins over the slew
+limit at SS on its estimate), and so did the first 16 passes of the detailed
+route, in 2 h 10 min instead of 3 h 20 min::
+
+    12237 3908 3017 833 481 298 226 223 209 182 123 104 95 72 60 60
+    53 76 55 55 55 48 48 48 48 50 50 47 47 47
+
+The last 14 passes stayed between 47 and 76 violations, at 3 to 7 minutes a
+pass, with the router at up to 40 GB. ``route_drc.rpt-25.rpt`` lists 50: 43
+shorts, 5 metal spacing, one cut spacing and one end-of-line keep-out. Most
+lie in T2 at x = 390 to 420 um and y = 40 to 100 um, where E4's and E5's pin
+columns face each other across the 12 um channel, and the rest at engine
+edges near x = 149 and 230 um. The recurring ones are the same few nets each
+pass: via stacks from M3 to M6 next to an engine's M4 pins whose enclosures
+reach into the engine (``srcs: inst:u_engine_5 net:net6206``, ``inst:u_engine_3
+net:net6789``, ``inst:u_engine_4 net:net6216``), and port nets such as
+``tag_data[6]`` and ``scan_in[3]`` against the supply straps. The engine's
+pins stand 96 nm apart on M4 (741 of them), so at a crowded edge each pin
+has about one free track to leave by.
+
+With 34 passes left before the router's limit of 64, at that rate past the
+end of the session, the run was stopped at pass 30 (08:37). No routed
+database was written. T12 had reached 0 with the same engine pins, but with
+32 hold buffers after the tree against T14's 900 (the 20 ps hold margin of
+T13) and without placement's 30% slew margin, both of which add cells in
+the same channels. The next route should go back to a smaller hold margin
+at the tree, since the ECO now repairs hold on extracted timing, and keep
+the slew margin out of T2.
+
