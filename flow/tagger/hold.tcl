@@ -15,9 +15,11 @@ estimate_parasitics -placement
 # HOLD REPAIR
 # The flow SDC leaves the scan enable free, so the shift paths (SI pins and the hops between
 # chains) are repaired together with the functional ones. Hold binds at the fast corner; the
-# slow corner stays loaded so that no repair takes setup below its margin. The margin covers
-# the change from this placement estimate to extracted parasitics.
-set hold_margin 20
+# slow corner stays loaded so that no repair takes setup below its margin. The margin is kept
+# small, since the ECO repairs hold on extracted timing: at 20 ps the stage added about 3,100
+# cells (T14), most of them in the channels where the detailed route then stalled at the
+# engines' pins, and at 5 ps the spine's worst stretch carries 636 nets against 726 (T15).
+set hold_margin 5
 set setup_margin 5
 
 # The track inputs need about 40 ps each at this corner (their minimum input delay is 0

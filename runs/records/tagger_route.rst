@@ -573,3 +573,24 @@ the same channels. The next route should go back to a smaller hold margin
 at the tree, since the ECO now repairs hold on extracted timing, and keep
 the slew margin out of T2.
 
+T15 (global route only)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+T15 is T14's tree database with hold repaired at a 5 ps margin instead of
+20 ps, taken to global route and stopped there (four threads, beside ECO2):
+
+============================== ========= =========
+Figure (flow's estimate)        T14       T15
+============================== ========= =========
+top cells after hold            21,591    18,481
+setup at SS after hold          -26.8     -16.7
+hold at FF after hold           +10.1     +5.0
+global route overflow           33        29
+spine T2 to T3, nets at worst   726       636
+setup at SS, global route       -110.9    -124.6
+============================== ========= =========
+
+The stretch from T2 to T3 is still over its M2 and M4 capacity (249 of 237
+and 245 of 221), but by 90 nets less. Whether the detailed route converges
+with it was not run. The flow now uses the 5 ps margin.
+
