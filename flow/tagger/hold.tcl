@@ -16,9 +16,9 @@ estimate_parasitics -placement
 # The flow SDC leaves the scan enable free, so the shift paths (SI pins and the hops between
 # chains) are repaired together with the functional ones. Hold binds at the fast corner; the
 # slow corner stays loaded so that no repair takes setup below its margin. The margin is kept
-# small, since the ECO repairs hold on extracted timing: at 20 ps the stage added about 3,100
-# cells (T14), most of them in the channels where the detailed route then stalled at the
-# engines' pins, and at 5 ps the spine's worst stretch carries 636 nets against 726 (T15).
+# small, since the ECO repairs hold on extracted timing. At 20 ps the stage added about 3,100
+# more cells (T14, whose detailed route then stalled at the engines' pins in the channels),
+# and at 5 ps the spine's worst stretch carries 636 nets against 726 (T15).
 set hold_margin 5
 set setup_margin 5
 
