@@ -179,3 +179,46 @@ The worst path is then inside the top, from ``u_channel_3.u_cfg_receiver.rdata_q
 to ``u_channel_2.cfg_rdata[5]`` through three placement buffers, the same
 +2.1 ps as the top's own sign-off timing in ST1.
 
+ST2a: T12 after the hold ECO
+----------------------------
+
+T14's detailed route did not finish (``tagger_route.rst``), so the second
+full sign-off run is on T12's database after the ECO trial: 1,588 SLVT swaps,
+21 slower launching registers and 121 hold delay cells routed incrementally
+to 0 router violations, streamed again with the engine's GDS. It ran at
+commit 9a32c42's configuration (the engines' scan inputs held at 0 under
+``[[inserted]]``) in a separate tree. ``SIGNOFF FAIL``, 20 checks passed::
+
+    FAIL  rtl          7 of 8 items passed
+    OPEN  routing      4 of 6 items passed
+    OPEN  lvs          5 of 7 items passed
+    OPEN  parasitics   0 of 3 items passed
+    OPEN  electrical   7 of 13 items passed
+    OPEN  slack        28 of 30 items passed
+    OPEN  clocks       13 of 16 items passed
+    OPEN  drc, record
+
+============================ ======================== ==========================
+Item                          ST1                      ST2a
+============================ ======================== ==========================
+equiv                         engine scan inputs fail  pass (6 of 6)
+rtl                           3 ready registers        pass; the pending row
+                                                       failed as empty
+setup at SS                   +2.1 ps                  +1.0 ps
+hold at FF (func and shift)   -18.4 ps, 80 endpoints   -1.4 ps, 1 endpoint
+hold at TT                    -8.0 ps                  +13.0 ps
+port skew at SS               59.4 ps                  59.5 ps
+slew over 0.32 ns at SS       125 pins                 125 pins
+open nets                     162                      162
+nets on M8                    78                       72
+DRC                           75 M6.W.3, 2 M7.S.1,     75 M6.W.3, 9 M8.S.5
+                              9 M8.S.5
+gatesim                       fail (result queue)      pass (24 of 24)
+============================ ======================== ==========================
+
+The remaining hold miss is ``u_spine_b_3.bc1_data[45]`` to
+``u_channel_3.g_pair[0].bc1_data_q[45]`` by 1.4 ps. The ``rtl`` check failed
+only because its pending row had nothing left under it; the row is removed.
+Port skew, the open south port nets, the M8 wires and the M6 landings are
+T12's own and are addressed by the ECO's new steps (ECO2) and by the grid.
+
