@@ -20,34 +20,36 @@ The engine `djt_engine` is **signed off**: `signoff run signoff/engine.toml` say
 signoff` on a clean clone of commit 2be67c8 rebuilt it and passed again with the same
 figures (run MS1), and runs SE4 and SE5 (commit 22e8b45) passed again after the
 result queue's checks were armed by a reset in simulation, with the synthesized
-netlist unchanged. The top `djt_tagger` is **not signed off**. Its last sign-off
-run is ST1, on run T12 (commit 853d1ce, with the ECO fix of the following commits):
-scan, clock tree, hold repair, global and detailed route (0 router violations after
-31 passes), a timing ECO by Vt swaps and GDS. In ST1 setup passes at every corner
-(+2.1 ps at SS) and hold misses at FF by 18.4 ps. The flow now carries fixes for
-ST1's findings (pin access at the south pins, the router's layers, the M6 landings
-of the spine's bands, state machines kept in synthesis, a clock wire estimate
-fitted to T12's extraction, slew margins, and hold fixes in the ECO). Run T13 took
-them through global route (overflow 33), but its detailed route was ended by the
-out-of-memory killer after 16 passes with 60 violations left, so none of them has
-been through sign-off yet. A trial of the ECO's new hold steps on T12 routed 121 delay
-cells to 0 router violations and left -1.4 ps of hold at FF in the flow's own
-extraction (`runs/records/tagger_route.rst`,
+netlist unchanged. The top `djt_tagger` is **not signed off**. Its latest sign-off
+run is ST2a, on run T12 (commit 853d1ce) after the timing ECO of commit 9a32c42's
+flow (Vt swaps, slower launching registers and 121 hold delay cells routed
+incrementally): setup passes at every corner (+1.0 ps at SS), hold misses at FF by
+1.4 ps at one endpoint (-18.4 ps in ST1), and `equiv`, `rtl` and the gate simulation
+pass. T12's own faults remain in it: 162 south port nets open at the edge, 72 nets
+on M8, port skew of 59.5 ps against 44.5 ps, slew over the limit on 125 pins at SS,
+and 75 M6 width markers at the spine's grid. The flow has fixes for all but the
+slew: the route stage redoes pin access at the restored pins, the grid lands at
+116 nm, and the ECO now buffers the clocks of early port registers and reroutes
+nets whose wires miss their port or run on M8. A new top route (T14) stalled in its
+detailed route at 47 violations at the engines' pin edges and was stopped after 30
+passes; the tree stage now repairs hold with a 5 ps margin, which leaves 3,110 fewer
+cells (T15, global route only). ECO2, T12 with the new ECO steps, was
+still being routed when these figures were written (`runs/records/tagger_route.rst`,
 `runs/records/tagger_signoff.rst`). The figures below come from the runs named in
 `runs/README.rst`. Timing is at SS with 5% OCV and 27 ps setup uncertainty, hold at
 FF; paths through the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Limit | Engine | Tagger | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 889 ps | +8.6 ps, extracted, routed | +2.1 ps after the ECO (-238.5 ps before it); flat -16.4 ps at the scan hop E6 to E7 | SE3; ST1; FT4 |
-| Hold at FF, both modes | 0 | +0.16 ps, extracted, routed | -18.4 ps (80 endpoints, func and shift); flat -18.4 ps func, -34.0 ps shift | SE3; ST1; FT4 |
-| Scan shift clock | 10 ns | setup +856 ps, hold +0.16 ps | setup +4,564 ps, hold -18.4 ps | SE3; ST1 |
+| Core clock, setup at SS | 889 ps | +8.6 ps, extracted, routed | +1.0 ps after the ECO (-238.5 ps before it) | SE3; ST2a |
+| Hold at FF, both modes | 0 | +0.16 ps, extracted, routed | -1.4 ps (1 endpoint, func and shift; -18.4 ps at 80 in ST1) | SE3; ST2a |
+| Scan shift clock | 10 ns | setup +856 ps, hold +0.16 ps | setup +4,564 ps, hold -1.4 ps | SE3; ST2a |
 | Register clock | 10 ns | - | crossings bounded by `set_max_delay` of one core period | T2 |
 | Clock slew at TT | 60 ps | 32.2 ps | passes (the slew items of `clocks`); 92.7 ps at SS at a trunk repeater in the flow's extraction | SE3; ST1; T12 |
-| Clock skew / port skew | - | 28.7 ps / 17.1 ps | port skew 59.4 ps at SS (limit 44.5 ps, 208 of 586 port registers over) | SE3; ST1 |
+| Clock skew / port skew | - | 28.7 ps / 17.1 ps | port skew 59.5 ps at SS (limit 44.5 ps, 208 of 586 port registers over) | SE3; ST2a |
 | Flat timing across the levels | met | every functional port within its budget | both levels extracted: func setup -16.4 ps, hold -18.4 ps; shift setup +2,711 ps, hold -34.0 ps; no engine port over its budget | FT4 (T12 and E7, each after its ECO) |
-| Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | 2.25% on VDD (15.8 mV), 2.17% on VSS, fed at the bumps | SE3; ST1 |
-| DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | 0 router violations in the flow; sign-off DRC, LVS and routing in `signoff/pending` | SE3; T12; ST1 |
+| Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | 2.25% (15.8 mV), fed at the bumps | SE3; ST2a |
+| DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | 0 router violations in the flow; 162 open port nets, 72 nets on M8, 75 M6.W.3 and 9 M8.S.5 markers | SE3; ST2a |
 | Engine utilization | 54% | 52.6% (core 122.31 um square) | - | E7 |
 | Channels between engines | at most 12 um | - | 11.988 um | T12 |
 | Notch share of the box | about a quarter | - | 29.9% (796.9 x 260.8 um box) | T12 |
@@ -56,29 +58,22 @@ FF; paths through the SRAMs rest on their typical-only views and are estimates.
 | Track input to farthest bank write | at most 8 cycles | - | 7 | `scripts/latency.sh` |
 | Engine score to output | at most 6 cycles | - | 5 | `scripts/latency.sh` |
 | Jet interval | at most 253 cycles | 168 | 168 | bench workload, both levels |
-| Power | - | 65.5 mW (51.1 mW in the SRAMs) | 534.3 mW at the workload, the eight engines included | SE3; ST1 |
-| Testbench, coverage, mutants | pass | pass | bench and coverage pass in ST1, mutants in CI | SE5; ST1; CI on 22e8b45 |
+| Power | - | 65.5 mW (51.1 mW in the SRAMs) | 534.3 mW at the workload, the eight engines included | SE3; ST2a |
+| Testbench, coverage, mutants | pass | pass | bench, coverage (98.7% lines, 97.2% branches), mutants and gate simulation pass | SE5; ST2a |
 | Scan shift, every chain | pass | pass, 4 chains, routed | pass, 5 chains, routed (T12 after its ECO) | `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | pass | pass | `scripts/fourstate.sh` |
 
 Open, each in `signoff/pending` with its figure: at the top, the 162 south port nets
-that T12 left open at the edge, the 78 nets that it put on M8, hold at FF (-18.4 ps),
-port skew (59.4 ps against 44.5 ps), slew on 125 pins at SS, three port-ready
-registers that the RTL comparison flags, LVS (the same opens) and DRC (75 M6 width
-markers along the spine's edges, and markers at the port stubs and the M8 wires).
-Each has a fix in the flow that has not yet reached a routed database. LVS also
-reports 2,584 n-wells inside the engines without a tap, which stands as a `tool:`
-row, because at the top it reads the engine's wells but not its taps (the engine's
-own run passes on the same GDS). The engines' scan inputs, which the top's scan
-stitching rewires, are now held at 0 for `equiv` and `rtl` (`[[inserted]] hold`),
-and both pass in runs of those checks alone (T12 and T13). The gate simulation from random starts failed in ST1 on the engine's
-result-queue checks; armed now by a reset seen for 8 cycles, it passes all 24 runs on
-T12's netlists. Flat timing with
-both levels extracted (FT4) misses by 16.4 ps in setup at the E6 to E7 scan hop and
-by 18.4 ps and 34.0 ps in hold, and its three reset synchronizer inputs stay
-unconstrained for OpenSTA, which times no `set_max_delay` bound from an input
-without an input delay. The RTL of both levels is frozen (`doc/plan.rst`, Outlines
-and RTL freeze).
+that T12 left open at the edge and the 72 nets that it put on M8 (routing,
+parasitics, LVS), hold at FF (-1.4 ps), port skew (59.5 ps against 44.5 ps), slew on
+125 pins at SS, and DRC (75 M6 width markers along the spine's edges, 9 at the M8
+wires). LVS also reports 2,584 n-wells inside the engines without a tap, which stands
+as a `tool:` row, because at the top it reads the engine's wells but not its taps (the
+engine's own run passes on the same GDS). The engines' scan inputs, which the top's
+scan stitching rewires, are held at 0 for `equiv` and `rtl` (`[[inserted]] hold`), and
+both pass. The flat timing script's own faults in FT4 (SI checks timed in functional
+mode, reset inputs without an arrival) are fixed; the RTL of both levels is frozen
+(`doc/plan.rst`, Outlines and RTL freeze).
 
 ![routed engine](runs/engine_routed.png)
 
