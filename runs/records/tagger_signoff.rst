@@ -222,3 +222,25 @@ only because its pending row had nothing left under it; the row is removed.
 Port skew, the open south port nets, the M8 wires and the M6 landings are
 T12's own and are addressed by the ECO's new steps (ECO2) and by the grid.
 
+FT5: flat timing on ST2a's database
+-----------------------------------
+
+``scripts/flat_timing.sh`` (with the two fixes above) on ST2a's database and
+the engine's ECO database of E7, both extracted by OpenRCX::
+
+    func  SS setup WNS     1.0 ps  TNS      0.0 ps  unclocked scan flops 0  unconstrained endpoints 0  engine ports over budget 0  PASS
+    func  FF hold  WNS    -1.4 ps  TNS     -1.4 ps  unclocked scan flops 0  unconstrained endpoints 0  FAIL: negative hold slack
+    shift SS setup WNS  2710.6 ps  TNS      0.0 ps  unclocked scan flops 0  untimed scan inputs 0  engine ports over budget 0  PASS
+    shift FF hold  WNS   -19.9 ps  TNS   -743.9 ps  unclocked scan flops 0  untimed scan inputs 0  FAIL: negative hold slack
+
+Functional setup and hold agree with ST2a's own timing (+1.0 and -1.4 ps),
+and no engine port is over its budget in any position (the scan ports show
+no functional path, as intended). In shift mode the worst hold paths are the
+register port's inputs: ``reg_wdata[5]`` to ``u_bridge_reg.bridge_wdata[5]``
+misses by 19.9 ps, because the input delay counts from a reference register
+on ``reg_clk`` at 69.9 ps while this register's clock arrives at 109.1 ps.
+Sign-off put the same reference 20 ps or so later and passed these paths
+(ST2a: shift hold -1.4 ps, on a core path), and the ECO's extraction had
+given them one delay cell each. The difference between OpenRCX and
+sign-off's extraction on the ``reg_clk`` tree was not looked into further.
+

@@ -47,7 +47,7 @@ FF; paths through the SRAMs rest on their typical-only views and are estimates.
 | Register clock | 10 ns | - | crossings bounded by `set_max_delay` of one core period | T2 |
 | Clock slew at TT | 60 ps | 32.2 ps | passes (the slew items of `clocks`); 92.7 ps at SS at a trunk repeater in the flow's extraction | SE3; ST1; T12 |
 | Clock skew / port skew | - | 28.7 ps / 17.1 ps | port skew 59.5 ps at SS (limit 44.5 ps, 208 of 586 port registers over) | SE3; ST2a |
-| Flat timing across the levels | met | every functional port within its budget | both levels extracted: func setup -16.4 ps, hold -18.4 ps; shift setup +2,711 ps, hold -34.0 ps; no engine port over its budget | FT4 (T12 and E7, each after its ECO) |
+| Flat timing across the levels | met | every functional port within its budget | both levels extracted: func setup +1.0 ps, hold -1.4 ps; shift setup +2,711 ps, hold -19.9 ps (register port inputs); no engine port over its budget | FT5 (ST2a's database and E7) |
 | Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | 2.25% (15.8 mV), fed at the bumps | SE3; ST2a |
 | DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | 0 router violations in the flow; 162 open port nets, 72 nets on M8, 75 M6.W.3 and 9 M8.S.5 markers | SE3; ST2a |
 | Engine utilization | 54% | 52.6% (core 122.31 um square) | - | E7 |
