@@ -239,8 +239,8 @@ no functional path, as intended). In shift mode the worst hold paths are the
 register port's inputs: ``reg_wdata[5]`` to ``u_bridge_reg.bridge_wdata[5]``
 misses by 19.9 ps, because the input delay counts from a reference register
 on ``reg_clk`` at 69.9 ps while this register's clock arrives at 109.1 ps.
-Sign-off put the same reference 20 ps or so later and passed these paths
-(ST2a: shift hold -1.4 ps, on a core path), and the ECO's extraction had
-given them one delay cell each. The difference between OpenRCX and
+In sign-off the mean arrival of ``reg_clk``'s registers at FF was 89 ps (ST1)
+and these paths passed (ST2a: shift hold -1.4 ps, on a core path); the ECO's
+own extraction had given them one delay cell each. The difference between OpenRCX and
 sign-off's extraction on the ``reg_clk`` tree was not looked into further.
 
