@@ -277,6 +277,12 @@ figures. SE4 and SE5 on the same database, after the result-queue checks were
 armed by a reset in simulation (synthesized netlist unchanged), passed with the
 same figures (``records/engine_route.rst``).
 
+Sign-off runs of the top (``signoff run signoff/tagger.toml``): ST1 on T12
+after its Vt-swap ECO, and ST2a on T12 after the ECO with hold delay cells
+(hold at FF -18.4 to -1.4 ps); both fail on T12's open south port nets, its M8
+wires, port skew, slew and the spine's M6 landings
+(``records/tagger_signoff.rst``).
+
 Records:
 
 - ``records/lanes.rst``: cell counts of the first synthesis and the choice of
@@ -290,11 +296,12 @@ Records:
   coverage, mutants) at both levels.
 - ``records/engine_route.rst``: runs E6 and E7, the sign-off runs SE1 and SE2,
   the IR trial and the hold ECO.
-- ``records/tagger_route.rst``: runs T3 to T12, the top's scan, clock tree,
-  pin plan, global route, detailed route and timing ECO.
+- ``records/tagger_route.rst``: runs T3 to T15, the top's scan, clock tree,
+  pin plan, global route, detailed route and timing ECO, with the ECO trials on
+  T12.
 - ``records/make_signoff.rst``: run MS1, ``make signoff`` on a clean clone.
-- ``records/tagger_signoff.rst``: ST1, the first sign-off run of the routed top
-  (T12), and FT4, flat timing with both levels extracted.
+- ``records/tagger_signoff.rst``: ST1 and ST2a, the sign-off runs of the
+  routed top (T12), and FT4 and FT5, flat timing with both levels extracted.
 
 Pictures: ``engine_placed.png`` (E3), ``engine_routed.png`` (E7 after the ECO),
 ``tagger_placed.png`` (T8) and ``tagger_routed.png`` (T12 after the ECO, from its GDS).
