@@ -267,6 +267,18 @@ below give the tools' own lines, the cause and the fix.
      - 47 router violations when stopped
      - n/a
      - 21,591 own cells, 8 engines
+   * - T15
+     - b529f66
+     - tagger
+     - T14's tree database with hold repaired at a 5 ps margin; global route
+       only
+     - -16.7 after hold, -124.6 at global route
+     - -292.0 after hold
+     - +5.0 at FF after hold
+     - 29
+     - not routed
+     - n/a
+     - 18,481 own cells after hold, 8 engines
 
 Sign-off runs of the engine (``signoff run signoff/engine.toml``): SE1 on E6
 failed equivalence (a tie net joined to a scan output) and IR drop (2.09%);
