@@ -22,7 +22,7 @@ TAGGER_ENV = STAGE_DIR=$(TAGGER) ENGINE_LEF=$(ENGINE_LEF) ENGINE_LIB_SLOW=$(ENGI
 	ENGINE_LIB_FAST=$(ENGINE_LIB_FAST)
 
 .PHONY: tagger tagger-synth tagger-floorplan tagger-pdn tagger-place tagger-check tagger-image tagger-bumps tagger-ci \
-	tagger-cts tagger-route tagger-eco tagger-gds tagger-routed-image clean-tagger
+	tagger-cts tagger-groute tagger-route tagger-eco tagger-gds tagger-routed-image clean-tagger
 
 tagger: tagger-place
 tagger-synth: $(TAGGER)/synth.v
@@ -31,6 +31,7 @@ tagger-pdn: $(TAGGER)/pdn.odb
 tagger-place: $(TAGGER)/placed.odb
 tagger-check: $(TAGGER)/check_floorplan.txt
 tagger-cts: $(TAGGER)/cts.odb
+tagger-groute: $(TAGGER)/groute.odb
 tagger-route: $(TAGGER)/final.odb
 tagger-eco: $(TAGGER)/eco.odb
 tagger-gds: $(TAGGER)/final.gds
@@ -102,14 +103,19 @@ $(TAGGER)/cts.odb: $(TAGGER)/hold.stamp
 	$(call run_stage,hold,openroad,$(TAGGER_ENV) $(TAGGER_OPENROAD) flow/tagger/hold.tcl)
 
 # ROUTING AND FILL
-$(TAGGER)/route.stamp: $(TAGGER)/cts.odb $(TAGGER_SDC) $(TAGGER_STAGE) $(TAGGER_VIEWS) flow/tagger/spine_load.tcl \
-		flow/tagger/route.tcl FORCE
+$(TAGGER)/groute.stamp: $(TAGGER)/cts.odb $(TAGGER_SDC) $(TAGGER_STAGE) $(TAGGER_VIEWS) flow/tagger/spine_load.tcl \
+		flow/tagger/groute.tcl FORCE
+	$(call stamp,$(TAGGER_THREADS))
+
+$(TAGGER)/groute.odb: $(TAGGER)/groute.stamp
+	$(call run_stage,groute,openroad,$(TAGGER_ENV) $(TAGGER_OPENROAD) flow/tagger/groute.tcl)
+
+$(TAGGER)/route.stamp: $(TAGGER)/groute.odb $(TAGGER_SDC) $(TAGGER_STAGE) $(TAGGER_VIEWS) flow/tagger/route.tcl FORCE
 	$(call stamp,$(TAGGER_ROUTE_THREADS))
 
 $(TAGGER)/final.odb $(TAGGER)/final.def &: $(TAGGER)/route.stamp
 	$(call run_stage,route,openroad,$(TAGGER_ENV) openroad -no_init -no_splash -exit -threads $(TAGGER_ROUTE_THREADS) flow/tagger/route.tcl)
 
-# TIMING ECO
 # Vt swaps and hold buffers on the routed database, chosen from extracted timing in one
 # session, the swaps applied in a second one, and the buffers inserted and routed in a third.
 $(TAGGER)/eco.stamp: $(TAGGER)/final.odb $(TAGGER_SDC) $(TAGGER_STAGE) $(TAGGER_VIEWS) flow/tagger/eco.tcl \

@@ -119,7 +119,7 @@ the engine and then on the tagger, and the own scripts (flat timing, scan shift,
 four-state reset, latency, SLVT share); it fails if any of them fails. Stages one
 at a time: `make engine-place`, `engine-cts`, `engine-route`, `engine-eco` (hold
 ECO by Vt swap on the routed database), `engine-gds`, `engine-views`,
-`engine-routed-image`, `tagger-place`, `tagger-cts`, `tagger-route`, `tagger-eco`
+`engine-routed-image`, `tagger-place`, `tagger-cts`, `tagger-groute`, `tagger-route`, `tagger-eco`
 (clock buffers for early port registers, Vt swaps for setup and hold, slower
 launching registers and hold delay cells, and nets with broken routes, routed
 incrementally on the routed top), `tagger-gds`,
