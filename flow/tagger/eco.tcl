@@ -152,14 +152,16 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   set groups {}
   set earliest 0.0
+  set latest 0.0
   foreach name $port_registers {
     set offset [expr {[dict get $arrivals $name] - $mean}]
     set earliest [expr {min($earliest, $offset)}]
+    set latest [expr {max($latest, $offset)}]
     if {$offset >= -$port_skew_target} continue
     dict lappend groups [get_full_name [get_nets -of_objects [sta::find_pin $name]]] $name
   }
-  puts [format "port round %d: mean %.1f ps at SS, earliest port register %.1f ps, %d leaf nets to delay" \
-    $round $mean $earliest [dict size $groups]]
+  puts [format "port round %d: mean %.1f ps at SS, port registers from %.1f to %.1f ps, %d leaf nets to delay" \
+    $round $mean $earliest $latest [dict size $groups]]
   if {![dict size $groups]} break
   dict for {net names} $groups {
     set xs {}
@@ -347,6 +349,74 @@ for {set round 1} {$round <= 200} {incr round} {
   if {!$count} break
 }
 
+# SLEW
+# Nets that the router ran along the spine on M2 or M3 reach about 0.43 ns of slew at SS at
+# their far loads, and 0.40 ns at FF, so most of it is the wire's (ST2a: 125 pins over the
+# Liberty's 0.32 ns at SS). A faster driver does not help there. Each such net gets one buffer
+# for its loads over slew_target, half way from the driver to them, which leaves two wires of
+# half the length. The buffers are listed for eco_route.tcl, which inserts and legalizes them
+# with the hold cells, and are chosen here before those cells take the register pins.
+set slew_target 305.0
+set slew_buffer BUFx4_ASAP7_75t_[lindex $vt_order 0]
+set slow_loads {}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input" || [sta::is_clock $pin]} continue
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $slew_target} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  dict lappend slow_loads [get_full_name $net] [list [get_full_name $pin] $slew]
+}
+proc pin_location {pin_name} {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    set term [[ord::get_db_block] findBTerm $pin_name]
+    set box [$term getBBox]
+  } else {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      return [list [to_um $x] [to_um $y]]
+    }
+    set box [[$iterm getInst] getBBox]
+  }
+  return [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+set slew_buffers {}
+set worst_slew 0.0
+dict for {net_name loads} $slow_loads {
+  set drivers [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == output"]
+  if {[llength $drivers] == 1} {
+    set driver_location [pin_location [get_full_name $drivers]]
+  } else {
+    set driver_location [pin_location [get_full_name [get_ports -of_objects [get_nets $net_name]]]]
+  }
+  set xs {}
+  set ys {}
+  set names {}
+  foreach load $loads {
+    lassign $load name slew
+    set worst_slew [expr {max($worst_slew, $slew)}]
+    lassign [pin_location $name] x y
+    lappend xs $x
+    lappend ys $y
+    lappend names $name
+  }
+  set x [expr {([lindex $driver_location 0] + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2}]
+  set y [expr {([lindex $driver_location 1] + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2}]
+  set name eco_slew_[expr {[llength $slew_buffers] + 1}]
+  lappend slew_buffers [list $name $slew_buffer [format %.3f $x] [format %.3f $y] {*}$names]
+}
+puts [format "slew: %d loads over %.0f ps on %d nets at SS, worst %.1f ps; %d buffers" \
+  [tcl::mathop::+ 0 {*}[lmap {net loads} $slow_loads {llength $loads}]] $slew_target [dict size $slow_loads] \
+  $worst_slew [llength $slew_buffers]]
+set fh [open $out/eco_slew.txt.tmp w]
+foreach entry $slew_buffers {
+  puts $fh $entry
+}
+close $fh
+file rename -force $out/eco_slew.txt.tmp $out/eco_slew.txt
+
 # HOLD BUFFERS
 # Registers fed straight by a register of another tap have no cell to slow down. Each
 # endpoint still under hold_target at FF gets a delay cell in front of its pin, the next
@@ -425,7 +495,7 @@ report_checks -scenes fast -path_delay min -group_path_count 10 -format full_clo
   -fields {slew cap fanout input_pin} -digits 1 > $reports/eco_hold_fast.rpt
 set lines [list [format "setup_before_ps    %.1f" $before_setup] [format "hold_before_ps     %.1f" $before_hold] \
   [format "swapped_cells      %d" [dict size $swaps]] [format "hold_cells         %d" [dict size $inserted]] \
-  [format "clock_cells        %d" [llength $clock_buffers]]]
+  [format "clock_cells        %d" [llength $clock_buffers]] [format "slew_cells         %d" [llength $slew_buffers]]]
 write_summary $reports/eco_summary.txt [concat $lines [stage_figures]]
 file delete $out/eco.spef
 

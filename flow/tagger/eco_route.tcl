@@ -123,18 +123,20 @@ foreach net [$block getNets] {
 }
 puts "[dict size $broken] nets with broken routes"
 
-# CLOCK BUFFERS
+# CLOCK AND SLEW BUFFERS
 # In the order that eco.tcl chose them, so that a second buffer on the same clock pins goes
 # between the first one and the registers.
-set fh [open $out/eco_clock.txt]
-set clock_list [split [string trim [read $fh]] "\n"]
-close $fh
-foreach line $clock_list {
-  set pin_names [lassign $line name cell x y]
-  insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins [lmap pin_name $pin_names {sta::find_pin $pin_name}] \
-    -location [list $x $y] -buffer_name $name -net_name ${name}_net
+foreach kind {clock slew} {
+  set fh [open $out/eco_$kind.txt]
+  set buffer_list [split [string trim [read $fh]] "\n"]
+  close $fh
+  foreach line $buffer_list {
+    set pin_names [lassign $line name cell x y]
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins [lmap pin_name $pin_names {sta::find_pin $pin_name}] \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+  }
+  puts "[llength $buffer_list] $kind buffers inserted"
 }
-puts "[llength $clock_list] clock buffers inserted"
 
 # HOLD BUFFERS
 set count 0
