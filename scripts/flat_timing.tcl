@@ -130,7 +130,24 @@ report_parasitic_annotation -report_unannotated > $out/annotation.rpt
 # Before reading the SDC, so that its port budgets count from the mean arrival of the built tree
 set clock_tree_built [expr {$source ne "placed"}]
 set sdc $::env(SDC_DIR)/$mode.sdc
+
+# The shift SDC holds scan_en at 1 before it takes the clocks' mean arrival. OpenSTA passes no
+# rising edge through a clock gate whose enable is held at 1, so that mean left out every gated
+# register (FT5: reg_clk's reference register 39 ps before the bridge's gated registers, and
+# -19.9 ps of hold at their port inputs). scan_en stays free while the SDC is read, as it is
+# for the rest of this session.
+if {$mode eq "shift"} {
+  rename set_case_analysis sdc_set_case_analysis
+  proc set_case_analysis {value objects} {
+    if {[get_full_name $objects] eq "scan_en"} return
+    sdc_set_case_analysis $value $objects
+  }
+}
 set sdc_text [run_logged {read_sdc $sdc}]
+if {$mode eq "shift"} {
+  rename set_case_analysis {}
+  rename sdc_set_case_analysis set_case_analysis
+}
 set sdc_warnings [regexp -all -line {^Warning} $sdc_text]
 if {$sdc_warnings} {
   error "$sdc: warnings while reading constraints: $sdc_warnings"
@@ -154,11 +171,8 @@ if {$mode eq "func"} {
   set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
 }
 
-# The chains are timed with the scan enable free. Held at 1, it lets only the falling edge
-# through a clock gate in OpenSTA, and the flops behind the gates are not timed at all.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
+# The chains are timed with the scan enable free (see above). Held at 1, it lets only the
+# falling edge through a clock gate in OpenSTA, and the flops behind the gates are not timed at all.
 
 # CONSTRAINT CHECK
 check_setup -verbose > $out/check_setup.rpt
