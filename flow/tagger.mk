@@ -113,8 +113,15 @@ $(TAGGER)/groute.odb: $(TAGGER)/groute.stamp
 $(TAGGER)/route.stamp: $(TAGGER)/groute.odb $(TAGGER_SDC) $(TAGGER_STAGE) $(TAGGER_VIEWS) flow/tagger/route.tcl FORCE
 	$(call stamp,$(TAGGER_ROUTE_THREADS))
 
-$(TAGGER)/final.odb $(TAGGER)/final.def &: $(TAGGER)/route.stamp
+$(TAGGER)/routed.odb: $(TAGGER)/route.stamp
 	$(call run_stage,route,openroad,$(TAGGER_ENV) openroad -no_init -no_splash -exit -threads $(TAGGER_ROUTE_THREADS) flow/tagger/route.tcl)
+
+# Fill, and the figures of the routed top
+$(TAGGER)/fill.stamp: $(TAGGER)/routed.odb $(TAGGER_SDC) $(TAGGER_STAGE) $(TAGGER_VIEWS) flow/tagger/fill.tcl FORCE
+	$(call stamp,$(TAGGER_THREADS))
+
+$(TAGGER)/final.odb $(TAGGER)/final.def &: $(TAGGER)/fill.stamp
+	$(call run_stage,fill,openroad,$(TAGGER_ENV) $(TAGGER_OPENROAD) flow/tagger/fill.tcl)
 
 # Vt swaps and hold buffers on the routed database, chosen from extracted timing in one
 # session, the swaps applied in a second one, and the buffers inserted and routed in a third.

@@ -123,6 +123,25 @@ foreach net [$block getNets] {
 }
 puts "[dict size $broken] nets with broken routes"
 
+# Nets that the route stage's last pass still names in a violation are routed again too.
+set fh [open $reports/route_drc.rpt]
+set drc_text [read $fh]
+close $fh
+set drc_nets 0
+foreach {match name} [regexp -all -inline {net:(\S+)} $drc_text] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ ""} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "route_drc.rpt names net $name, which is not in the database"
+  }
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $broken [$net getName]]} continue
+  dict set broken [$net getName] 1
+  incr drc_nets
+}
+puts "$drc_nets nets with the route stage's violations"
+
 # CLOCK AND SLEW BUFFERS
 # In the order that eco.tcl chose them, so that a second buffer on the same clock pins goes
 # between the first one and the registers.
