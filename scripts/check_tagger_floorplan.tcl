@@ -142,6 +142,40 @@ if {[llength $south_xs]} {
   result [expr {$south_middle >= $hub_west && $south_middle <= $notch_x0}] "south ports centred under the hub: [format %.1f $south_middle] um, hub [format %.1f $hub_west] to [format %.1f $notch_x0] um"
 }
 
+# Each south port's net climbs straight up on M7 from its pin, so its column must keep
+# clear of the M7 supply straps.
+set strap_layer [[ord::get_db_tech] findLayer $south_pin_layer]
+set strap_gap [expr {2 * [to_um [$strap_layer getPitch]] - [to_um [$strap_layer getWidth]] / 2}]
+set straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $strap_layer} {
+        lappend straps [list [to_um [$box xMin]] [to_um [$box xMax]]]
+      }
+    }
+  }
+}
+set blocked {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] ne $strap_layer} continue
+      set x0 [to_um [$box xMin]]
+      set x1 [to_um [$box xMax]]
+      foreach strap $straps {
+        lassign $strap strap_x0 strap_x1
+        if {$x1 > $strap_x0 - $strap_gap && $x0 < $strap_x1 + $strap_gap} {
+          lappend blocked [$bterm getName]
+          break
+        }
+      }
+    }
+  }
+}
+result [expr {[llength $straps] && ![llength $blocked]}] "south ports at least [format %.3f $strap_gap] um from the [llength $straps] $south_pin_layer supply straps (too close: [llength $blocked] [lrange $blocked 0 5])"
+
 # FENCES AND KEEP-OUTS
 set outside 0
 set grouped 0

@@ -63,10 +63,13 @@ proc south_slots {x0 count} {
   lassign [track_pattern $south_pin_layer x] origin step
   set half_pitch [expr {[dict get $strap_m7 pitch] / 2}]
   set clearance [expr {[dict get $strap_m7 width] / 2 + 2 * $step}]
+  # The grid's offset places a strap's west edge, not its centre. Taken as the centre, it let
+  # six pins stand under a strap and two within 22 nm of one (T16), whose nets could not climb.
+  set centre [expr {[dict get $strap_m7 offset] + [dict get $strap_m7 width] / 2}]
   set x [on_track $x0 [list $origin $step]]
   set slots {}
   while {[llength $slots] < $count} {
-    set from_strap [expr {fmod($x - [dict get $strap_m7 offset] + 100 * $half_pitch, $half_pitch)}]
+    set from_strap [expr {fmod($x - $centre + 100 * $half_pitch, $half_pitch)}]
     if {$from_strap > $clearance && $from_strap < $half_pitch - $clearance} {
       lappend slots $x
     }
