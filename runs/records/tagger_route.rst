@@ -594,3 +594,66 @@ The stretch from T2 to T3 is still over its M2 and M4 capacity (249 of 237
 and 245 of 221), but by 90 nets less. Whether the detailed route converges
 with it was not run. The flow now uses the 5 ps margin.
 
+
+T16
+~~~
+
+T16 is T15's global route taken through the detailed route at twelve
+threads (commit be721a8, which splits the route stage so that the detailed
+route starts from the saved ``groute.odb``). It ran alone::
+
+    10863 3375 2347 367 136 102 96 54 54 41 40 40 40 40 40 42 36 35 35 35
+    35 35 35 35
+
+against T14's 12237 3908 3017 833 481 298 226 over the same first passes. From
+the 18th pass on it stayed at 35 violations, at 2 to 6 minutes a pass, and it
+was stopped in its 25th pass, 2 h 23 min into the stage, once the causes were
+known. ``route_drc.rpt-20.rpt`` lists them:
+
+- 25 are via stacks from M2 to M6 that top nets of the channels put in an
+  engine's pin-edge strip, the outer 1.08 um that the engine's abstract leaves
+  open, with enclosures that reach the engine's obstruction::
+
+      Short srcs: inst:u_engine_5 net:net6120 bbox = (410.4540, 87.9660) - (411.5030, 87.9840) on Layer M2
+      Short srcs: inst:u_engine_5 net:net6120 bbox = (411.5040, 87.9730) - (411.5280, 88.0570) on Layer M5
+
+  ``net6120`` joins three cells of channel 2 (x = 407 to 410 um) to a buffer
+  in the spine; none of its pins is an engine's. The same nets came back in
+  every pass (``net6120``, ``net6216``, ``net6221`` in T2, ``net6263`` in T1).
+- 7 belong to three south port nets, ``tag_data[6]``, ``scan_in[3]`` and
+  ``reg_rdata[30]``, whose M7 columns run into supply straps::
+
+      Metal Spacing srcs: net:scan_in[3] net:VDD bbox = (278.6420, 1.8330) - (278.6560, 123.5630) on Layer M7
+
+  The pins stand where ``pins.tcl`` takes the grid's offset for a strap's
+  centre, while pdngen places the strap's west edge there: 6 pins lie under a
+  strap and 5 within 94 nm of one. Over an engine a port net has only M7 to
+  climb on, so these cannot be routed as placed.
+- 3 are wires at the engines' east edge in T1 (``page_release[4]``,
+  ``engine_cfg_wdata[102]``, ``spine_b_bc0_data[66]``).
+
+Fixes, for the next route (T17): the slots of ``pins.tcl`` measure from the
+straps' centres, and the floorplan check now holds every south pin 0.112 um
+clear of the M7 straps (it fails on T16's database with 11 pins); the global
+route stage blocks each pin-edge strip on M2, M3, M5 and M6 for the top's
+routing, so that an engine pin is reached along its M4 track from the channel.
+The route stage now writes ``routed.odb`` whatever the router leaves, and the
+ECO routes again the nets that ``route_drc.rpt`` names; the ECO's own route
+must end clean.
+
+Slew step of the ECO (trial on T12)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ST2a's worst slew pins sit at the far end of long nets that the router ran
+along the spine on M2: ``place6253/A`` (0.426 ns at SS and 0.404 ns at FF) is
+the end of ``net6255``, 152 um of M2 at y = 135 um from a BUFx6f in SLVT. With
+0.406 ns at FF too, most of it is the wire's, so a faster driver does not
+help. The ECO now lists one buffer for each net whose loads exceed 305 ps at
+SS, half way from the driver to the centroid of those loads; ``eco_route.tcl``
+inserts them after the clock buffers and legalizes them with the hold cells.
+On T12's extraction, at 290 ps, ``eco.tcl`` chose::
+
+    slew: 298 loads over 290 ps on 152 nets at SS, worst 426.2 ps; 152 buffers
+
+(the same worst pin and figure as ST2a). These buffers have not been routed
+and signed off yet.
