@@ -279,6 +279,19 @@ below give the tools' own lines, the cause and the fix.
      - not routed
      - n/a
      - 18,481 own cells after hold, 8 engines
+   * - T16
+     - be721a8
+     - tagger
+     - T15's global route, detailed route at twelve threads; stopped in its
+       25th pass at 35 violations (via stacks in the engines' pin-edge strips,
+       three south pins under M7 straps)
+     - -124.6 at global route
+     - -7,980.5 at global route
+     - +5.0 at FF after hold
+     - 29
+     - 35 router violations when stopped
+     - n/a
+     - 18,481 own cells, 8 engines
 
 Sign-off runs of the engine (``signoff run signoff/engine.toml``): SE1 on E6
 failed equivalence (a tie net joined to a scan output) and IR drop (2.09%);
@@ -308,7 +321,7 @@ Records:
   coverage, mutants) at both levels.
 - ``records/engine_route.rst``: runs E6 and E7, the sign-off runs SE1 and SE2,
   the IR trial and the hold ECO.
-- ``records/tagger_route.rst``: runs T3 to T15, the top's scan, clock tree,
+- ``records/tagger_route.rst``: runs T3 to T17, the top's scan, clock tree,
   pin plan, global route, detailed route and timing ECO, with the ECO trials on
   T12.
 - ``records/make_signoff.rst``: run MS1, ``make signoff`` on a clean clone.

@@ -124,9 +124,15 @@ foreach net [$block getNets] {
 puts "[dict size $broken] nets with broken routes"
 
 # Nets that the route stage's last pass still names in a violation are routed again too.
-set fh [open $reports/route_drc.rpt]
-set drc_text [read $fh]
+set fh [open $reports/droute_summary.txt]
+regexp -line {^router_violations\s+(\d+)} [read $fh] -> route_violations
 close $fh
+set drc_text ""
+if {$route_violations} {
+  set fh [open $reports/route_drc.rpt]
+  set drc_text [read $fh]
+  close $fh
+}
 set drc_nets 0
 foreach {match name} [regexp -all -inline {net:(\S+)} $drc_text] {
   set net [$block findNet $name]
