@@ -244,3 +244,20 @@ and these paths passed (ST2a: shift hold -1.4 ps, on a core path); the ECO's
 own extraction had given them one delay cell each. The difference between OpenRCX and
 sign-off's extraction on the ``reg_clk`` tree was not looked into further.
 
+
+FT5b: shift hold with the gated registers in the mean
+-----------------------------------------------------
+
+The cause of FT5's shift figure was the flat script, not the extraction. The
+shift SDC sets ``scan_en`` to 1 before it takes the clocks' mean arrival, and
+OpenSTA passes no rising edge through a clock gate whose enable is held at 1,
+so the mean of ``reg_clk`` left out every gated register, the bridge's write
+data among them. The script now leaves ``scan_en`` free while the SDC is read,
+as it already did for the rest of the session. FT5b is the shift FF session
+alone on FT5's views::
+
+    shift FF hold  WNS    -1.4 ps  TNS     -1.4 ps  unclocked scan flops 0  untimed scan inputs 0  FAIL: negative hold slack
+
+The one failing path is now the functional one (``u_spine_b_3.bc1_data[45]``
+to ``u_channel_3.g_pair[0].bc1_data_q[45]``), as in ST2a. The other three
+sessions were not run again.
