@@ -27,14 +27,19 @@ incrementally): setup passes at every corner (+1.0 ps at SS), hold misses at FF 
 1.4 ps at one endpoint (-18.4 ps in ST1), and `equiv`, `rtl` and the gate simulation
 pass. T12's own faults remain in it: 162 south port nets open at the edge, 72 nets
 on M8, port skew of 59.5 ps against 44.5 ps, slew over the limit on 125 pins at SS,
-and 75 M6 width markers at the spine's grid. The flow has fixes for all but the
-slew: the route stage redoes pin access at the restored pins, the grid lands at
-116 nm, and the ECO now buffers the clocks of early port registers and reroutes
-nets whose wires miss their port or run on M8. A new top route (T14) stalled in its
-detailed route at 47 violations at the engines' pin edges and was stopped after 30
-passes; the tree stage now repairs hold with a 5 ps margin, which leaves 3,110 fewer
-cells (T15, global route only). ECO2, T12 with the new ECO steps, was
-still being routed when these figures were written (`runs/records/tagger_route.rst`,
+and 75 M6 width markers at the spine's grid. The flow has fixes for all of them,
+none yet through a sign-off run: the route stage redoes pin access at the restored pins, the grid lands at 116 nm, and the ECO
+buffers the clocks of early port registers, buffers long nets whose far loads miss
+the slew limit, and reroutes nets whose wires miss their port, run on M8 or carry
+the router's last violations. Two newer top routes did not finish. T16 (T15's
+global route) stopped at 35 router violations: via stacks in the engines' pin-edge
+strips, and three south pins whose M7 columns ran into supply straps, because the
+pin slots took the grid's offset for a strap's centre. Both causes are fixed in
+the flow (the strips are blocked on M2, M3, M5 and M6 for the top's routing, and
+the floorplan check holds the south pins clear of the straps), and T17, rebuilt
+from the floorplan with both fixes, reached global route with 29 overflow and
+-113.5 ps at SS on the estimate; its detailed route was still running when these
+figures were written (`runs/records/tagger_route.rst`,
 `runs/records/tagger_signoff.rst`). The figures below come from the runs named in
 `runs/README.rst`. Timing is at SS with 5% OCV and 27 ps setup uncertainty, hold at
 FF; paths through the SRAMs rest on their typical-only views and are estimates.
@@ -47,7 +52,7 @@ FF; paths through the SRAMs rest on their typical-only views and are estimates.
 | Register clock | 10 ns | - | crossings bounded by `set_max_delay` of one core period | T2 |
 | Clock slew at TT | 60 ps | 32.2 ps | passes (the slew items of `clocks`); 92.7 ps at SS at a trunk repeater in the flow's extraction | SE3; ST1; T12 |
 | Clock skew / port skew | - | 28.7 ps / 17.1 ps | port skew 59.5 ps at SS (limit 44.5 ps, 208 of 586 port registers over) | SE3; ST2a |
-| Flat timing across the levels | met | every functional port within its budget | both levels extracted: func setup +1.0 ps, hold -1.4 ps; shift setup +2,711 ps, hold -19.9 ps (register port inputs); no engine port over its budget | FT5 (ST2a's database and E7) |
+| Flat timing across the levels | met | every functional port within its budget | both levels extracted: func setup +1.0 ps, hold -1.4 ps; shift setup +2,711 ps, hold -1.4 ps (the same functional path); no engine port over its budget | FT5, FT5b (ST2a's database and E7) |
 | Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | 2.25% (15.8 mV), fed at the bumps | SE3; ST2a |
 | DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | 0 router violations in the flow; 162 open port nets, 72 nets on M8, 75 M6.W.3 and 9 M8.S.5 markers | SE3; ST2a |
 | Engine utilization | 54% | 52.6% (core 122.31 um square) | - | E7 |
@@ -65,14 +70,16 @@ FF; paths through the SRAMs rest on their typical-only views and are estimates.
 
 Open, each in `signoff/pending` with its figure: at the top, the 162 south port nets
 that T12 left open at the edge and the 72 nets that it put on M8 (routing,
-parasitics, LVS), hold at FF (-1.4 ps), port skew (59.5 ps against 44.5 ps), slew on
-125 pins at SS, and DRC (75 M6 width markers along the spine's edges, 9 at the M8
-wires). LVS also reports 2,584 n-wells inside the engines without a tap, which stands
-as a `tool:` row, because at the top it reads the engine's wells but not its taps (the
-engine's own run passes on the same GDS). The engines' scan inputs, which the top's
-scan stitching rewires, are held at 0 for `equiv` and `rtl` (`[[inserted]] hold`), and
-both pass. The flat timing script's own faults in FT4 (SI checks timed in functional
-mode, reset inputs without an arrival) are fixed; the RTL of both levels is frozen
+parasitics, LVS), hold at FF (-1.4 ps, in sign-off and in both modes of the flat
+timing), port skew (59.5 ps against 44.5 ps), slew on 125 pins at SS, and DRC (75 M6
+width markers along the spine's edges, 9 at the M8 wires). LVS also reports 2,584
+n-wells inside the engines without a tap, which stands as a `tool:` row, because at
+the top it reads the engine's wells but not its taps (the engine's own run passes on
+the same GDS). The engines' scan inputs, which the top's scan stitching rewires, are
+held at 0 for `equiv` and `rtl` (`[[inserted]] hold`), and both pass. The flat
+timing script's own faults (SI checks timed in functional mode and reset inputs
+without an arrival in FT4, and in FT5 a shift-mode mean arrival of `reg_clk` that
+left out the gated registers) are fixed; the RTL of both levels is frozen
 (`doc/plan.rst`, Outlines and RTL freeze).
 
 ![routed engine](runs/engine_routed.png)
