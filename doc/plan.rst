@@ -337,7 +337,9 @@ grid. Engines back to back are 1.08 um apart, twice the halo. The spine is
 multiple of the M4 and M6 pitches, so that the engines' pins land on the top's
 tracks. The hub is 24.9 um wide rather than sized by its 986 um2 of cells. The 162
 south-edge pins are on M7, nine tracks (0.576 um) apart, centred under the
-hub over E3 and E4. The global router halves M7 over an engine, since M7 is
+hub over E3 and E4, with a slot skipped wherever a pin would come within two
+tracks of an M7 supply strap, since over an engine a port net has only M7 to
+climb on. The global router halves M7 over an engine, since M7 is
 the layer above the engine's obstructions, and at three or five tracks apart
 the pins filled the columns that it left and their nets jogged along the south
 edge. A band running from the hub eastward only loaded the spine towards T2
