@@ -48,26 +48,6 @@ dict for {name box} [engine_boxes $engine_master] {
   }
 }
 
-# PIN EDGES
-# In an engine's outer 1.08 um at its pin edge only M4 carries the engine's pins, yet the
-# detailed router stacked vias there from M2 to M6 whose enclosures reached the engine's
-# obstruction (T16: 25 of the 35 violations that stayed from its 19th pass on, in T1 and T2).
-# That strip is blocked on every other layer, so that each pin is reached along its own M4
-# track from the channel.
-set tech [ord::get_db_tech]
-set strip [expr {2 * $engine_halo}]
-dict for {name box} [engine_boxes $engine_master] {
-  lassign $box x0 y0 x1 y1 orient
-  if {[pin_side $orient] eq "east"} {
-    set x0 [expr {$x1 - $strip}]
-  } else {
-    set x1 [expr {$x0 + $strip}]
-  }
-  foreach layer {M2 M3 M5 M6} {
-    odb::dbObstruction_create $block [$tech findLayer $layer] [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
-  }
-}
-
 # The global router counts about a third of M7's tracks over an engine, and the south ports'
 # nets stepped sideways at the south edge to find them (T10: 874 overflow, 262 of 382 after
 # one iteration). Each of those nets climbs straight up on M7 from its pin to its port

@@ -657,3 +657,43 @@ On T12's extraction, at 290 ps, ``eco.tcl`` chose::
 
 (the same worst pin and figure as ST2a). These buffers have not been routed
 and signed off yet.
+
+T17
+~~~
+
+T17 is the flow of commit 77687f8, with both of T16's fixes, built
+with ``make`` from the floorplan (synthesis as T15's, same digest) at four
+threads, the detailed route at twelve. The floorplan check passes with the new
+south pin slots (``south ports at least 0.112 um from the 147 M7 supply
+straps (too close: 0)``). Figures on the flow's estimates:
+
+============================== ========= =========
+Figure (flow's estimate)        T15/T16   T17
+============================== ========= =========
+top cells after hold            18,481    18,442
+setup at SS after hold          -16.7     -22.9
+hold at FF after hold           +5.0      +5.0
+global route overflow           29        29
+spine T2 to T3, nets at worst   636       646
+setup at SS, global route       -124.6    -113.5
+============================== ========= =========
+
+Pin access found every pin with the strips blocked. The detailed route went::
+
+    9732 2835 2583 435 278 205 199 194 190 188 176 171 150
+
+against T16's 10863 3375 2347 367 136 102 96 54 54 41 40 40 40. The router
+does not keep out of the new obstructions: of the 176 violations in
+``route_drc.rpt-10.rpt``, 87 involve an engine and most of the others are
+shorts with the strip's obstructions, at the same places as T16's stacks::
+
+    Short srcs: obstruction: ... net:net6181 bbox = (410.9760, 80.4400) - (410.9940, 80.4770) on Layer M3
+    Short srcs: obstruction: ... net:engine_score_data\[188:126\]\[162\] bbox = (136.3680, 63.0610) - (136.3920, 63.1470) on Layer M5
+
+The strip blockage is therefore taken out of the global route stage again;
+the south pin slots stay. None of the south port nets is among T17's
+violations. The remaining cause, the crowding of the channels at the engines'
+pin edges in T1 and T2, needs room there in the placement (a wider keep-out
+along the pin edges) rather than blockages for the router; this has not been
+tried. T17's route was still running at landing (see the run table for the
+last count).
