@@ -292,6 +292,19 @@ below give the tools' own lines, the cause and the fix.
      - 35 router violations when stopped
      - n/a
      - 18,481 own cells, 8 engines
+   * - T17
+     - 77687f8
+     - tagger
+     - from the floorplan: south pins clear of the M7 straps, pin-edge strips
+       blocked for the top's router; tree, hold, global route; detailed route
+       running at landing
+     - -22.9 after hold, -113.5 at global route
+     - -12,886.8 at global route
+     - +5.0 at FF after hold
+     - 29
+     - 150 router violations after 13 passes (T16: 40)
+     - n/a
+     - 18,442 own cells after hold, 8 engines
 
 Sign-off runs of the engine (``signoff run signoff/engine.toml``): SE1 on E6
 failed equivalence (a tie net joined to a scan output) and IR drop (2.09%);

@@ -34,12 +34,13 @@ the slew limit, and reroutes nets whose wires miss their port, run on M8 or carr
 the router's last violations. Two newer top routes did not finish. T16 (T15's
 global route) stopped at 35 router violations: via stacks in the engines' pin-edge
 strips, and three south pins whose M7 columns ran into supply straps, because the
-pin slots took the grid's offset for a strap's centre. Both causes are fixed in
-the flow (the strips are blocked on M2, M3, M5 and M6 for the top's routing, and
-the floorplan check holds the south pins clear of the straps), and T17, rebuilt
-from the floorplan with both fixes, reached global route with 29 overflow and
--113.5 ps at SS on the estimate; its detailed route was still running when these
-figures were written (`runs/records/tagger_route.rst`,
+pin slots took the grid's offset for a strap's centre. The pin slots are fixed,
+and the floorplan check now holds the south pins clear of the straps. T17, rebuilt
+from the floorplan with the new slots and with the strips blocked for the top's
+router, reached global route with 29 overflow and -113.5 ps at SS on the estimate,
+but its detailed route did worse (150 violations after 13 passes against T16's 40),
+because the router shorts into those blockages, so they are taken out again. Room
+for the router at the engines' pin edges is the open problem of the top's route (`runs/records/tagger_route.rst`,
 `runs/records/tagger_signoff.rst`). The figures below come from the runs named in
 `runs/README.rst`. Timing is at SS with 5% OCV and 27 ps setup uncertainty, hold at
 FF; paths through the SRAMs rest on their typical-only views and are estimates.
