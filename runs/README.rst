@@ -297,7 +297,7 @@ below give the tools' own lines, the cause and the fix.
      - tagger
      - from the floorplan: south pins clear of the M7 straps, pin-edge strips
        blocked for the top's router; tree, hold, global route; detailed route
-       running at landing
+       stopped in its 14th pass
      - -22.9 after hold, -113.5 at global route
      - -12,886.8 at global route
      - +5.0 at FF after hold

@@ -695,5 +695,5 @@ the south pin slots stay. None of the south port nets is among T17's
 violations. The remaining cause, the crowding of the channels at the engines'
 pin edges in T1 and T2, needs room there in the placement (a wider keep-out
 along the pin edges) rather than blockages for the router; this has not been
-tried. T17's route was still running at landing (see the run table for the
-last count).
+tried. T17's route was stopped in its 14th pass, and its tree database was
+routed again by the flow without the blockage (T18).
