@@ -261,3 +261,18 @@ alone on FT5's views::
 The one failing path is now the functional one (``u_spine_b_3.bc1_data[45]``
 to ``u_channel_3.g_pair[0].bc1_data_q[45]``), as in ST2a. The other three
 sessions were not run again.
+
+LV1: the LVS check alone, again
+-------------------------------
+
+``signoff run signoff/tagger.toml --only lvs`` with signoff 1.6d on ST2a's
+layout, to try the ``tool:`` row of the wells item again::
+
+    OPEN  lvs          5 of 7 items passed, 796 s
+            fail wells: 2584 n-wells reach no tap (fill every row): 210.681,168.45 um, 225.531,237.57 um, ...
+            fail opens: 162 of 21124 nets open: scan_en (wire2354/A on M1 at 275.751 125.145 um does not reach port scan_en), ...
+            note: traced to their pins, and not checked inside: djt_engine
+
+The first point lies inside E1 (x 148.4 to 272.9 um, y 136.3 to 260.8 um), as
+before. The pending file now keeps the two items apart, the wells item under
+its ``tool:`` reason.
