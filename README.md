@@ -94,8 +94,8 @@ the latency check with the RTL's assertions, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the flow of both levels through
 placement with their floorplan checks, the SLVT share, and `signoff run --early` on
 both placed levels, and the scan shift simulation of both placed levels. A clean
-checkout of 5488ab8 passed in about 30 minutes on 15 cores, beside an ECO's
-incremental route.
+checkout of 13b2a89 passed in about 37 minutes on 15 cores (empty HOME), at low
+priority beside a top detailed route at twelve threads.
 
 ## Tools
 
