@@ -77,7 +77,7 @@ foreach entry $lifted {
 pin_access
 
 # The congestion iterations are bounded, since each takes minutes on this die. What overflow
-# remains is reported and left to the detailed router, whose violations fail the stage. With
+# remains is reported and left to the detailed router, and the ECO's route must end clean. With
 # the south pins lifted, three iterations left 29 (G18) and five took T10 from 382 to 874.
 set groute_iterations 3
 tee -variable groute_log [list global_route -congestion_report_file $reports/route_congestion.rpt -verbose \
