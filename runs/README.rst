@@ -305,6 +305,18 @@ below give the tools' own lines, the cause and the fix.
      - 150 router violations after 13 passes (T16: 40)
      - n/a
      - 18,442 own cells after hold, 8 engines
+   * - T18
+     - b2305de
+     - tagger
+     - T17's tree database, global route without the strip blockage; detailed
+       route stopped in its third pass at landing
+     - -98.4 at global route
+     - -12,644.1 at global route
+     - +5.0 at FF after hold
+     - 28
+     - 9,266 and 2,851 after the first two passes
+     - n/a
+     - 18,442 own cells after hold, 8 engines
 
 Sign-off runs of the engine (``signoff run signoff/engine.toml``): SE1 on E6
 failed equivalence (a tie net joined to a scan output) and IR drop (2.09%);

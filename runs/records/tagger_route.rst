@@ -697,3 +697,13 @@ pin edges in T1 and T2, needs room there in the placement (a wider keep-out
 along the pin edges) rather than blockages for the router; this has not been
 tried. T17's route was stopped in its 14th pass, and its tree database was
 routed again by the flow without the blockage (T18).
+
+T18
+~~~
+
+T18 is T17's tree database through the flow of commit b2305de, which has the
+new south pin slots and no strip blockage. Its global route left 28 overflow
+and -98.4 ps at SS on the estimate (T17: 29 and -113.5). The detailed route
+went 9266 2851 in its first two passes (T16: 10863 3375, T17: 9732 2835) and
+was stopped in its third pass when the work was landed, so whether the south
+pins' violations are gone and where it settles is not known.

@@ -39,8 +39,10 @@ and the floorplan check now holds the south pins clear of the straps. T17, rebui
 from the floorplan with the new slots and with the strips blocked for the top's
 router, reached global route with 29 overflow and -113.5 ps at SS on the estimate,
 but its detailed route did worse (150 violations after 13 passes against T16's 40),
-because the router shorts into those blockages, so they are taken out again. Room
-for the router at the engines' pin edges is the open problem of the top's route (`runs/records/tagger_route.rst`,
+because the router shorts into those blockages, so they are taken out again. T18, the
+same tree database without the blockage, left 28 overflow and -98.4 ps at global
+route and was in the third pass of its detailed route at landing. Room for the
+router at the engines' pin edges is the open problem of the top's route (`runs/records/tagger_route.rst`,
 `runs/records/tagger_signoff.rst`). The figures below come from the runs named in
 `runs/README.rst`. Timing is at SS with 5% OCV and 27 ps setup uncertainty, hold at
 FF; paths through the SRAMs rest on their typical-only views and are estimates.
