@@ -354,4 +354,4 @@ Records:
   routed top (T12), and FT4 and FT5, flat timing with both levels extracted.
 
 Pictures: ``engine_placed.png`` (E3), ``engine_routed.png`` (E7 after the ECO),
-``tagger_placed.png`` (T8) and ``tagger_routed.png`` (T12 after the ECO, from its GDS).
+``tagger_placed.png`` (T17) and ``tagger_routed.png`` (T12 after the ECO, from its GDS).
