@@ -42,8 +42,26 @@ close $fh
 # GLOBAL ROUTE OF THE ROUTED DESIGN
 # The incremental global route starts from a route of every net. Only the nets changed
 # below get new guides; the others keep their wires.
+# The same layer and engine adjustments as the global route stage, so that the nets routed
+# again here stay out of the engines' edges, where the route stage's overflow lay (T18).
 set_routing_layers -signal $min_layer-M8 -clock M4-M8
-set_global_routing_layer_adjustment M8 1.0
+dict for {layer adjustment} {M2 0.10 M3 0.15 M4 0.05 M5 0.05 M6 0.05 M7 0.05 M8 1.0} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+lassign [bounding_box [die_points]] die_x0 die_y0 die_x1 die_y1
+dict for {name box} [engine_boxes $engine_master] {
+  lassign $box x0 y0 x1 y1 orient
+  if {[pin_side $orient] eq "east"} {
+    set x0 [expr {max($die_x0, $x0 - $engine_halo)}]
+    set x1 [expr {$x1 - 2 * $engine_halo}]
+  } else {
+    set x0 [expr {$x0 + 2 * $engine_halo}]
+    set x1 [expr {min($die_x1, $x1 + $engine_halo)}]
+  }
+  foreach layer {M2 M3 M4 M5 M6} {
+    set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment 1.0
+  }
+}
 global_route -start_incremental -allow_congestion
 
 # PINS BEFORE THE CHANGES
@@ -218,17 +236,19 @@ global_route -end_incremental -allow_congestion
 
 # DETAILED ROUTE
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-tee -variable droute_log [list detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1]
+# The router stops after 30 passes. What it leaves is written to the summary and stands
+# as a DRC failure at sign-off, rather than stopping the flow without a layout.
+tee -variable droute_log [list detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 30 -verbose 1]
 set counts [regexp -all -inline -line {Number of violations = (\d+)} $droute_log]
 if {![llength $counts]} {
   error "the router reported no violation count"
 }
 set violations [lindex $counts end]
-
-fill_rows
+write_summary $reports/eco_route_summary.txt [list [format "%-18s %d" router_violations $violations] \
+  [format "%-18s %d" nets_routed_again $rerouted] [format "%-18s %d" cells_added $added]]
 if {$violations} {
-  write_db $out/eco_failed.odb
-  error "$violations router violations after the hold buffers, see $reports/eco_route_drc.rpt"
+  puts "ECO route left $violations violations, see $reports/eco_route_drc.rpt"
 }
 
+fill_rows
 write_eco

@@ -76,10 +76,11 @@ foreach entry $lifted {
 }
 pin_access
 
-# The congestion iterations are bounded, since each takes minutes on this die. What overflow
-# remains is reported and left to the detailed router, and the ECO's route must end clean. With
-# the south pins lifted, three iterations left 29 (G18) and five took T10 from 382 to 874.
-set groute_iterations 3
+# The congestion iterations are bounded. What overflow remains is reported and left to the
+# detailed router, and the ECO routes again the nets that it leaves in violation. With the
+# south pins lifted, three iterations left 29 (G18) and five took T10 from 382 to 874. On
+# T18's tree database three left 28, ten left 10 and 25 left 5, at about 20 s an iteration.
+set groute_iterations [expr {[info exists ::env(TAGGER_GROUTE_ITERATIONS)] ? $::env(TAGGER_GROUTE_ITERATIONS) : 3}]
 tee -variable groute_log [list global_route -congestion_report_file $reports/route_congestion.rpt -verbose \
   -congestion_iterations $groute_iterations -allow_congestion]
 if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+(\d+) /\s+(\d+) /\s+(\d+)} $groute_log -> overflow_h overflow_v overflow]} {

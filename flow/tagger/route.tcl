@@ -9,8 +9,11 @@ set block [ord::get_db_block]
 # DETAILED ROUTE
 # M2 to M7 only, whatever the global router was given. Violations that the router leaves are
 # listed in route_drc.rpt, and the ECO routes their nets again (eco_route.tcl), whose own
-# route must end with none.
-tee -variable droute_log [list detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+# route must end with none. The router stops after 20 passes: T16 reached its last count
+# (35) in its 18th pass and held it to its 25th, at 2 to 6 minutes a pass.
+set end_iter [expr {[info exists ::env(TAGGER_DROUTE_END_ITER)] ? $::env(TAGGER_DROUTE_END_ITER) : 20}]
+tee -variable droute_log [list detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 \
+  -droute_end_iter $end_iter -verbose 1]
 set counts [regexp -all -inline -line {Number of violations = (\d+)} $droute_log]
 if {![llength $counts]} {
   error "the router reported no violation count"
