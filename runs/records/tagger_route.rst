@@ -707,3 +707,39 @@ and -98.4 ps at SS on the estimate (T17: 29 and -113.5). The detailed route
 went 9266 2851 in its first two passes (T16: 10863 3375, T17: 9732 2835) and
 was stopped in its third pass when the work was landed, so whether the south
 pins' violations are gone and where it settles is not known.
+
+T19 and T20, global route iterations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T18's 28 overflow are all gcells of capacity 0 with one route through them,
+in the first gcells inside an engine at its pin edge::
+
+    violation type: Horizontal congestion
+        srcs: net:net6233
+        comment: capacity:0 usage:1 overflow:1
+        bbox = (410.9700, 76.3800) - (410.9700, 76.9500) on Layer -
+
+They belong to seven nets that leave channel 2 (between E4 and E5) or channel
+1 (between E2 and E3) for the spine. The global router takes them on M6
+into the engine's edge, up on M7 over the engine and back down in the spine,
+since the channel's own vertical tracks are full there. These are the same
+places as T16's leftover via stacks, which shows that those violations come
+from the global route, not from the detailed router. T19 and T20 are T18's
+tree database through the global route stage alone, with more congestion
+iterations (commit 1608923 makes the count settable, three by default):
+
+============================ ======== ======== ========
+Figure (estimate, SS)        T18 (3)  T19 (10) T20 (25)
+============================ ======== ======== ========
+overflow                     28       10       5
+nets through engine edges    7        5        3
+WNS (ps)                     -98.4    -105.5   -292.6
+TNS (ps)                     -12,644  -13,392  -14,160
+============================ ======== ======== ========
+
+T20's last five are three nets in channel 1 at y = 105 to 117 um. Its worst
+path, ``u_hub.cfg_bus_data[12]`` to ``u_channel_3``, runs through ``net6233``,
+one of the nets that the extra iterations moved out of channel 2, and lost
+190 ps on the detour. More iterations therefore trade overflow for timing, and
+neither count reached zero, so T18 went on with three. Neither T19 nor T20 was
+routed in detail.
