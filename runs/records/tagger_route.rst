@@ -717,7 +717,7 @@ in the first gcells inside an engine at its pin edge::
     violation type: Horizontal congestion
         srcs: net:net6233
         comment: capacity:0 usage:1 overflow:1
-        bbox = (410.9700, 76.3800) - (410.9700, 76.9500) on Layer -
+        bbox = (410.9700, 76.3800) - (411.5400, 76.9500) on Layer -
 
 They belong to seven nets that leave channel 2 (between E4 and E5) or channel
 1 (between E2 and E3) for the spine. The global router takes them on M6
