@@ -235,10 +235,45 @@ puts "$rerouted nets routed again"
 global_route -end_incremental -allow_congestion
 
 # DETAILED ROUTE
+# The database before the router, to restart from by hand.
+write_db $out/eco_unrouted.odb
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+
 # The router stops after 30 passes. What it leaves is written to the summary and stands
-# as a DRC failure at sign-off, rather than stopping the flow without a layout.
-tee -variable droute_log [list detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 30 -verbose 1]
+# as a DRC failure at sign-off, rather than stopping the flow without a layout. A pin that
+# the new cells leave without an access point stops it (DRT-1231, T18, on a scan enable
+# pin of an untouched register): that pin's net loses its wires and gets a new global
+# route, and the router starts again, at most four times.
+for {set attempt 1} {1} {incr attempt} {
+  set droute_file $reports/eco_droute_$attempt.log
+  if {![catch {tee -file $droute_file [list detailed_route -output_drc $reports/eco_route_drc.rpt \
+      -droute_end_iter 30 -verbose 1]} message]} {
+    break
+  }
+  set fh [open $droute_file]
+  set droute_log [read $fh]
+  close $fh
+  if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $droute_log -> pin_name]} {
+    error $message
+  }
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm [string map {\\ ""} $pin_name]]
+  }
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "DRT-1231 names pin $pin_name, which has no net in the database"
+  }
+  set net [$iterm getNet]
+  puts "router attempt $attempt stopped at $pin_name: net [$net getName] routed again"
+  global_route -start_incremental -allow_congestion
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental -allow_congestion
+}
+set fh [open $droute_file]
+set droute_log [read $fh]
+close $fh
 set counts [regexp -all -inline -line {Number of violations = (\d+)} $droute_log]
 if {![llength $counts]} {
   error "the router reported no violation count"
