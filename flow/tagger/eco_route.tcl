@@ -239,15 +239,16 @@ global_route -end_incremental -allow_congestion
 write_db $out/eco_unrouted.odb
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
-# The router stops after 30 passes. What it leaves is written to the summary and stands
+# The router stops after 30 passes by default. What it leaves is written to the summary and stands
 # as a DRC failure at sign-off, rather than stopping the flow without a layout. A pin that
 # the new cells leave without an access point stops it (DRT-1231, T18, on a scan enable
 # pin of an untouched register): that pin's net loses its wires and gets a new global
 # route, and the router starts again, at most four times.
+set end_iter [expr {[info exists ::env(TAGGER_ECO_DROUTE_END_ITER)] ? $::env(TAGGER_ECO_DROUTE_END_ITER) : 30}]
 for {set attempt 1} {1} {incr attempt} {
   set droute_file $reports/eco_droute_$attempt.log
   if {![catch {tee -file $droute_file [list detailed_route -output_drc $reports/eco_route_drc.rpt \
-      -droute_end_iter 30 -verbose 1]} message]} {
+      -droute_end_iter $end_iter -verbose 1]} message]} {
     break
   }
   set fh [open $droute_file]
