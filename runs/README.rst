@@ -306,15 +306,40 @@ below give the tools' own lines, the cause and the fix.
      - n/a
      - 18,442 own cells after hold, 8 engines
    * - T18
-     - b2305de
+     - b2305de, 1608923 (route), bcf79f5 (ECO)
      - tagger
      - T17's tree database, global route without the strip blockage; detailed
-       route stopped in its third pass at landing
-     - -98.4 at global route
-     - -12,644.1 at global route
-     - +5.0 at FF after hold
+       route of 20 passes; timing ECO (2,024 Vt swaps, 57 clock, 91 slew and
+       310 hold cells) and its route of 10 passes; GDS
+     - -98.4 at global route, -157.3 extracted, -13.0 after the ECO (flow's
+       extraction)
+     - -12,644.1 at global route, -51.0 after the ECO
+     - +5.0 at FF after hold; -28.2 extracted, +0.6 after the ECO
      - 28
-     - 9,266 and 2,851 after the first two passes
+     - 51 router violations after the route (42 on six nets through engine
+       edges); see ST3 for the ECO's
+     - n/a
+     - 18,809 own cells after the ECO, 8 engines
+   * - T19
+     - 1608923
+     - tagger
+     - T18's tree database, global route with 10 congestion iterations
+     - -105.5 at global route
+     - -13,392.2 at global route
+     - +5.0 at FF after hold
+     - 10
+     - not routed
+     - n/a
+     - 18,442 own cells after hold, 8 engines
+   * - T20
+     - 1608923
+     - tagger
+     - T18's tree database, global route with 25 congestion iterations
+     - -292.6 at global route (a detoured configuration net)
+     - -14,160.0 at global route
+     - +5.0 at FF after hold
+     - 5
+     - not routed
      - n/a
      - 18,442 own cells after hold, 8 engines
 
@@ -354,4 +379,4 @@ Records:
   routed top (T12), and FT4 and FT5, flat timing with both levels extracted.
 
 Pictures: ``engine_placed.png`` (E3), ``engine_routed.png`` (E7 after the ECO),
-``tagger_placed.png`` (T17) and ``tagger_routed.png`` (T12 after the ECO, from its GDS).
+``tagger_placed.png`` (T17) and ``tagger_routed.png`` (T18 after the ECO, from its GDS).

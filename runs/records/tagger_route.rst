@@ -705,8 +705,52 @@ T18 is T17's tree database through the flow of commit b2305de, which has the
 new south pin slots and no strip blockage. Its global route left 28 overflow
 and -98.4 ps at SS on the estimate (T17: 29 and -113.5). The detailed route
 went 9266 2851 in its first two passes (T16: 10863 3375, T17: 9732 2835) and
-was stopped in its third pass when the work was landed, so whether the south
-pins' violations are gone and where it settles is not known.
+was stopped in its third pass when the work was landed. It was started again
+from the same ``groute.odb`` with the pass limit of commit 1608923 (20 passes,
+12 threads, 2 h 19 min)::
+
+    9266 2851 2331 404 152 115 111 109 104 102 96 59 49 49 47 47 47 83 52 51 51
+
+None of the 51 is at a south pin, so the new pin slots hold. 42 of them involve
+six of the seven nets that the global route had sent through the engines' edges
+(next section): ``net6238``, ``engine_cfg_wdata[0]``, ``net6233``, ``net6227``,
+``spine_b_bc1_data[46]`` and ``clk_trunk_channel_1_lower_2_out``. The other nine
+are spacing markers and two small shorts of single nets at an engine's pin edge
+(x = 136.458, 410.454 and 660.474 um).
+
+The ECO (``eco.tcl`` on the extraction of ``final.odb``) found setup -157.3 ps
+at SS and hold -28.2 ps at FF, and chose 2,024 SLVT swaps, 57 clock buffers
+for early port registers, 91 slew buffers and 310 hold cells, for -13.0 ps of
+setup and +0.6 ps of hold on its own extraction. The port registers then span
+-26.6 to +52.6 ps about the mean of clk's registers: the clock buffers pull in
+the early ones, but those over +44.5 ps are late and need a faster branch, which
+the ECO does not make. Its route stopped ten minutes in::
+
+    [ERROR DRT-1231] Pin u_spine_b_3.bc1_data\[62\]/SE does not have access point
+
+on an untouched register beside the new cells. ``eco_route.tcl`` now routes
+that pin's net (``net6816``) again and restarts the router (commit bcf79f5).
+Run again on the same ``swapped.odb``, it stopped at the same pin, routed the
+net again and passed that point in its second attempt, whose first pass left
+12,633 violations. At two to three minutes a pass after the first few, 30
+passes would not have left time for a sign-off run in the session, so that
+attempt was stopped and started again from ``eco_unrouted.odb`` (saved by the
+stage before its router) with the same step, ``net6816`` routed again, and
+``TAGGER_ECO_DROUTE_END_ITER=10`` (commit aa234a8)::
+
+    4567 681 583 116 105 100 90 90 84 84 74
+
+    ECO route left 74 violations, see build/tagger/reports/eco_route_drc.rpt
+
+Of the 74, 61 are shorts, 12 spacing markers and one cut spacing. Most involve
+the same nets through the engines' edges as the route stage's 51
+(``net6238``, ``net6233``, ``net6227``, ``engine_cfg_wdata[0]``,
+``clk_trunk_channel_1_lower_2_out``, ``spine_b_bc1_data[46]``), with
+``engine_cfg_wdata[125]`` and ``spine_b_bc1_data[63]`` and ``[60]`` in channel 1
+as well, and two of the new slew buffers' nets. Rerouting a net whose global
+route has no room does not mend it: the channels' vertical capacity at T1's
+and T2's engine edges has to grow, or those nets have to leave the channel
+sooner.
 
 T19 and T20, global route iterations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -96,8 +96,8 @@ the latency check with the RTL's assertions, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the flow of both levels through
 placement with their floorplan checks, the SLVT share, and `signoff run --early` on
 both placed levels, and the scan shift simulation of both placed levels. A clean
-checkout of 13b2a89 passed in about 37 minutes on 15 cores (empty HOME), at low
-priority beside a top detailed route at twelve threads.
+checkout of 70b0204 passed in 32 minutes on 15 cores (empty HOME), at low priority
+beside a top detailed route at twelve threads.
 
 ## Tools
 
@@ -137,3 +137,6 @@ incrementally on the routed top), `tagger-gds`,
 stage saves a database and reruns only when the content of its inputs changes, and
 the stamps hold the thread count: `NUM_THREADS` for the engine (eight in `make
 signoff`), `TAGGER_THREADS` (four) and `TAGGER_ROUTE_THREADS` (twelve, from T14 on) for the top.
+The top's global route takes `TAGGER_GROUTE_ITERATIONS` congestion iterations (three),
+its detailed route `TAGGER_DROUTE_END_ITER` passes (20) and the ECO's route
+`TAGGER_ECO_DROUTE_END_ITER` passes (30; T18's ECO used 10).
