@@ -276,3 +276,65 @@ layout, to try the ``tool:`` row of the wells item again::
 The first point lies inside E1 (x 148.4 to 272.9 um, y 136.3 to 260.8 um), as
 before. The pending file now keeps the two items apart, the wells item under
 its ``tool:`` reason.
+
+ST3: T18 after its ECO
+----------------------
+
+ST3 is the sign-off of T18 after its ECO (commit aa234a8's flow, the ECO's route
+held to ten passes; ``tagger_route.rst``), with the engine's views and GDS of
+SE3. To get the rest of the checks before ``drc`` ends, it ran as two
+invocations side by side from a copy of the checkout whose ``build`` held
+T18: ``--only drc`` with its own output folder, and ``--only`` with every
+other check, ``-j 8``. Neither is a sign-off by itself, and ``lock`` was not
+applicable there (no locked folder beside the copy); the limits files were
+compared with the locked ones by ``cmp`` in the same session and are equal.
+
+Passed: size, structure, design, equiv, placement, crossings, grid, bench,
+parasitics (every loaded net annotated, against 162 missing in ST2a), corners,
+macros, coverage, gatesim (24 of 24), rtl, power, constrained, exceptions, sdc
+and ir (2.25% on VDD, 2.17% on VSS). The south port nets are routed to their
+pins and no wire runs above M7: the ``opens`` and ``top_layer`` items of
+``routing`` pass. What failed::
+
+    fail setup/func/SS: -0.01305 ns (at least 0), u_engine_4/scan_out[2] to u_engine_5/scan_in[2]; 10 of 12334 endpoints miss, by 0.06474 ns in all
+    fail hold/func/FF: -0.001412 ns (at least 0), u_engine_1/cfg_rdata[26] to u_channel_1.u_cfg_receiver.rdata_q[58]/D; 5 of 12281 endpoints miss, by 0.002628 ns in all
+    fail slew/func/SS: 6 pins over; worst eco_hold_28895639654/A 0.9508 ns (at most 0.32), place4772/A 0.3538 ns (at most 0.32)
+    fail port_skew/func/SS/clk: 0.051636 ns (at most 0.04445), u_hub.u_result.g_entry[2].word[59]/CLK at 0.8018, mean 0.7502; 1 of 586 port registers over
+    fail shorts: 6 shorts: VDD to engine_cfg_wdata[127:0][0] on V6 at 149.968 93.776 um, VSS to clk_trunk_channel_1_lower_2_out on V6 at 149.648 115.088 um, ...
+    fail wells: 2584 n-wells reach no tap (fill every row): 210.681,168.45 um, ...
+    fail shorts: 1 shorts: VDD to VSS to clk_trunk_channel_1_lower_2_out to engine_bc0_data[431:288][313]
+
+with the same in shift mode, and 1 slew pin at TT and at FF. ``routing`` has
+77 rule markers (64 shorts, 12 spacing, 1 cut spacing) besides its 6 supply
+shorts, all at the engines' pin edges in T1, T2 and at E6's edge (x = 660.5 um),
+on the nets of the ECO route's 74 violations. The pending row of
+``parasitics`` no longer has anything under it and was removed.
+
+Against ST2a: the open port nets, the M8 wires, 119 of the 125 slew pins, 207 of
+the 208 port registers over the skew limit, and the skew misses at TT and FF
+are gone; setup now misses by 13.1 ps (ST2a: +1.0) on scan paths between
+engines, where the ECO's Vt swaps stopped at -13.0 ps, and hold by 1.4 ps as
+before. The shorts, and the worst slew pin, are the route's. The
+``wells`` item is the ``tool:`` row, unchanged in signoff 1.6d.
+
+FT6: flat timing of ST3's database
+-----------------------------------
+
+``scripts/flat_timing.sh`` on T18's ECO database and E7, both extracted::
+
+    func  SS setup WNS  -156.9 ps  TNS   -321.9 ps  unclocked scan flops 0  unconstrained endpoints 0  engine ports over budget 0  FAIL: negative setup slack
+    func  FF hold  WNS    -8.1 ps  TNS   -107.9 ps  unclocked scan flops 0  unconstrained endpoints 0  FAIL: negative hold slack
+    shift SS setup WNS  1916.5 ps  TNS      0.0 ps  unclocked scan flops 0  untimed scan inputs 0  engine ports over budget 0  PASS
+    shift FF hold  WNS    -8.1 ps  TNS   -107.9 ps  unclocked scan flops 0  untimed scan inputs 0  FAIL: negative hold slack
+
+The four setup misses run from ``u_channel_1.engine_cfg_wdata[2]`` through the
+ECO's slew buffer ``eco_slew_369311`` (64.9 fF) into ``u_engine_0`` and
+``u_engine_1``, whose first cell behind the port takes 462 ps from the slow
+edge at the port. Sign-off, which sees the engine through its Liberty view,
+passes these paths: the port's slew is not held to a limit there, so the
+engine's view hides it. The net is one of those near the route's faults in
+channel 1 and is to be checked with them. The hold misses are engine-to-top
+paths into the channels' receivers, 6.7 ps worse than sign-off's on the same
+endpoint (the margin that a block loses when timed flat). The scan shift
+simulation of both chains of the top passed on the same database
+(``scripts/scan_shift.sh``).
