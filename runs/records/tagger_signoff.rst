@@ -331,10 +331,12 @@ The four setup misses run from ``u_channel_1.engine_cfg_wdata[2]`` through the
 ECO's slew buffer ``eco_slew_369311`` (64.9 fF) into ``u_engine_0`` and
 ``u_engine_1``, whose first cell behind the port takes 462 ps from the slow
 edge at the port. Sign-off, which sees the engine through its Liberty view,
-passes these paths: the port's slew is not held to a limit there, so the
-engine's view hides it. The net is one of those near the route's faults in
-channel 1 and is to be checked with them. The hold misses are engine-to-top
+does not report these paths. The slow edge at the engine's port is the likely
+reason, since the view's input arcs do not grow with it the way the cells
+behind the port do, but this has not been checked. The net lies among the
+route's faults in channel 1. The hold misses are engine-to-top
 paths into the channels' receivers, 6.7 ps worse than sign-off's on the same
-endpoint (the margin that a block loses when timed flat). The scan shift
-simulation of both chains of the top passed on the same database
-(``scripts/scan_shift.sh``).
+endpoint (the margin that a block loses when timed flat). On the same database the scan shift
+simulation passed through all five chains of the top (``scripts/scan_shift.sh``,
+14,027 bits checked on each, no mismatch), and ``scripts/check_slvt.tcl`` counts
+1,850 SLVT cells of 18,885 (9.8%).
