@@ -355,8 +355,13 @@ same figures (``records/engine_route.rst``).
 Sign-off runs of the top (``signoff run signoff/tagger.toml``): ST1 on T12
 after its Vt-swap ECO, and ST2a on T12 after the ECO with hold delay cells
 (hold at FF -18.4 to -1.4 ps); both fail on T12's open south port nets, its M8
-wires, port skew, slew and the spine's M6 landings
-(``records/tagger_signoff.rst``).
+wires, port skew, slew and the spine's M6 landings. ST3, on T18 after its ECO
+(run as ``--only drc`` beside ``--only`` with every other check), has no open
+net and no M8 wire and fails on the route's shorts at the engines' pin edges
+(77 rule markers, 6 supply shorts, 1 LVS short), setup at SS (-13.1 ps), hold
+at FF (-1.4 ps), port skew at SS (51.6 ps, one register), slew on 6 pins and
+the LVS wells item (``records/tagger_signoff.rst``). FT6 is flat timing of
+ST3's database.
 
 Records:
 
@@ -371,12 +376,12 @@ Records:
   coverage, mutants) at both levels.
 - ``records/engine_route.rst``: runs E6 and E7, the sign-off runs SE1 and SE2,
   the IR trial and the hold ECO.
-- ``records/tagger_route.rst``: runs T3 to T17, the top's scan, clock tree,
+- ``records/tagger_route.rst``: runs T3 to T20, the top's scan, clock tree,
   pin plan, global route, detailed route and timing ECO, with the ECO trials on
   T12.
 - ``records/make_signoff.rst``: run MS1, ``make signoff`` on a clean clone.
-- ``records/tagger_signoff.rst``: ST1 and ST2a, the sign-off runs of the
-  routed top (T12), and FT4 and FT5, flat timing with both levels extracted.
+- ``records/tagger_signoff.rst``: ST1 and ST2a, the sign-off runs of T12, ST3
+  on T18, and FT4, FT5 and FT6, flat timing with both levels extracted.
 
 Pictures: ``engine_placed.png`` (E3), ``engine_routed.png`` (E7 after the ECO),
 ``tagger_placed.png`` (T17) and ``tagger_routed.png`` (T18 after the ECO, from its GDS).

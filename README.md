@@ -18,72 +18,67 @@ and `doc/design_review.rst` (review findings and the tests that cover them).
 The engine `djt_engine` is **signed off**: `signoff run signoff/engine.toml` says
 `SIGNOFF PASS` (run SE3, commit ee83787, figures in `runs/signoff.csv`), `make
 signoff` on a clean clone of commit 2be67c8 rebuilt it and passed again with the same
-figures (run MS1), and runs SE4 and SE5 (commit 22e8b45) passed again after the
-result queue's checks were armed by a reset in simulation, with the synthesized
-netlist unchanged. The top `djt_tagger` is **not signed off**. Its latest sign-off
-run is ST2a, on run T12 (commit 853d1ce) after the timing ECO of commit 9a32c42's
-flow (Vt swaps, slower launching registers and 121 hold delay cells routed
-incrementally): setup passes at every corner (+1.0 ps at SS), hold misses at FF by
-1.4 ps at one endpoint (-18.4 ps in ST1), and `equiv`, `rtl` and the gate simulation
-pass. T12's own faults remain in it: 162 south port nets open at the edge, 72 nets
-on M8, port skew of 59.5 ps against 44.5 ps, slew over the limit on 125 pins at SS,
-and 75 M6 width markers at the spine's grid. The flow has fixes for all of them,
-none yet through a sign-off run: the route stage redoes pin access at the restored pins, the grid lands at 116 nm, and the ECO
-buffers the clocks of early port registers, buffers long nets whose far loads miss
-the slew limit, and reroutes nets whose wires miss their port, run on M8 or carry
-the router's last violations. Two newer top routes did not finish. T16 (T15's
-global route) stopped at 35 router violations: via stacks in the engines' pin-edge
-strips, and three south pins whose M7 columns ran into supply straps, because the
-pin slots took the grid's offset for a strap's centre. The pin slots are fixed,
-and the floorplan check now holds the south pins clear of the straps. T17, rebuilt
-from the floorplan with the new slots and with the strips blocked for the top's
-router, reached global route with 29 overflow and -113.5 ps at SS on the estimate,
-but its detailed route did worse (150 violations after 13 passes against T16's 40),
-because the router shorts into those blockages, so they are taken out again. T18, the
-same tree database without the blockage, left 28 overflow and -98.4 ps at global
-route and was in the third pass of its detailed route at landing. Room for the
-router at the engines' pin edges is the open problem of the top's route (`runs/records/tagger_route.rst`,
-`runs/records/tagger_signoff.rst`). The figures below come from the runs named in
-`runs/README.rst`. Timing is at SS with 5% OCV and 27 ps setup uncertainty, hold at
-FF; paths through the SRAMs rest on their typical-only views and are estimates.
+figures (run MS1), and runs SE4 and SE5 (commit 22e8b45) passed again with the
+synthesized netlist unchanged.
+
+The top `djt_tagger` is **not signed off**. Its latest sign-off run is ST3, on run
+T18 after its timing ECO (commit aa234a8's flow; records in
+`runs/records/tagger_route.rst` and `runs/records/tagger_signoff.rst`). T18's
+detailed route ended at 51 violations, and its ECO (2,024 Vt swaps, 57 clock
+buffers for early port registers, 91 slew buffers, 310 hold cells) at 74, with its
+route held to ten passes to leave time for sign-off. Against ST2a (T12), every net
+now reaches its pin and none runs above M7, every net has parasitics, 119 of the
+125 slew misses and 207 of the 208 port skew misses are gone, and IR drop stays at
+2.25%. What ST3 still fails:
+
+- Routing and LVS: 77 rule markers and 6 supply shorts at the engines' pin edges in
+  channels T1 and T2, on about ten nets that the global route sends through an
+  engine's edge because the channel has no vertical room left there (T18's 28
+  overflow). More congestion iterations cut the overflow to 5 but cost 190 ps on a
+  detoured net (T19, T20). The channels need more vertical room at those edges.
+- Setup at SS -13.1 ps on scan paths between engines (10 endpoints), hold at FF
+  -1.4 ps (5 endpoints), in both modes.
+- Port skew 51.6 ps at SS against 44.5 ps, one late port register in the hub.
+- Slew on 6 pins at SS, the worst (0.95 ns) on a hold cell's net among the shorts.
+- LVS wells: a `tool:` row (the command reads the engine's n-wells but not its taps
+  at the top; the engine's own run passes wells on the same GDS).
+- DRC: ST3's `drc` check, run on its own, had not ended when this was written; ST2a's
+  markers (75 M6 width, 9 at M8 wires) stand in `signoff/pending`.
+
+Flat timing of ST3's database (FT6) misses setup by 156.9 ps on four paths into
+two engines behind one of the ECO's slew buffers and hold by 8.1 ps. The figures
+below come from the runs named in `runs/README.rst`. Timing is at SS with 5% OCV
+and 27 ps setup uncertainty, hold at FF; paths through the SRAMs rest on their
+typical-only views and are estimates.
 
 | Target | Limit | Engine | Tagger | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 889 ps | +8.6 ps, extracted, routed | +1.0 ps after the ECO (-238.5 ps before it) | SE3; ST2a |
-| Hold at FF, both modes | 0 | +0.16 ps, extracted, routed | -1.4 ps (1 endpoint, func and shift; -18.4 ps at 80 in ST1) | SE3; ST2a |
-| Scan shift clock | 10 ns | setup +856 ps, hold +0.16 ps | setup +4,564 ps, hold -1.4 ps | SE3; ST2a |
+| Core clock, setup at SS | 889 ps | +8.6 ps, extracted, routed | -13.1 ps (10 endpoints) after the ECO (-157.3 ps before it, flow's extraction) | SE3; ST3 |
+| Hold at FF, both modes | 0 | +0.16 ps, extracted, routed | -1.4 ps (5 endpoints) | SE3; ST3 |
+| Scan shift clock | 10 ns | setup +856 ps, hold +0.16 ps | hold -1.4 ps (the functional paths) | SE3; ST3 |
 | Register clock | 10 ns | - | crossings bounded by `set_max_delay` of one core period | T2 |
-| Clock slew at TT | 60 ps | 32.2 ps | passes (the slew items of `clocks`); 92.7 ps at SS at a trunk repeater in the flow's extraction | SE3; ST1; T12 |
-| Clock skew / port skew | - | 28.7 ps / 17.1 ps | port skew 59.5 ps at SS (limit 44.5 ps, 208 of 586 port registers over) | SE3; ST2a |
-| Flat timing across the levels | met | every functional port within its budget | both levels extracted: func setup +1.0 ps, hold -1.4 ps; shift setup +2,711 ps, hold -1.4 ps (the same functional path); no engine port over its budget | FT5, FT5b (ST2a's database and E7) |
-| Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | 2.25% (15.8 mV), fed at the bumps | SE3; ST2a |
-| DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | 0 router violations in the flow; 162 open port nets, 72 nets on M8, 75 M6.W.3 and 9 M8.S.5 markers | SE3; ST2a |
+| Clock slew at TT | 60 ps | 32.2 ps | passes | SE3; ST3 |
+| Clock skew / port skew | - / 44.5 ps | 28.7 ps / 17.1 ps | port skew 51.6 ps at SS (1 of 586 port registers over), passes at TT and FF | SE3; ST3 |
+| Flat timing across the levels | met | every functional port within its budget | func setup -156.9 ps, hold -8.1 ps; shift setup +1,916.5 ps, hold -8.1 ps; no engine port over its budget | FT6 (ST3's database and E7) |
+| Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | 2.25% on VDD, 2.17% on VSS, fed at the bumps | SE3; ST3 |
+| DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | 74 router violations; 77 rule markers, 6 supply shorts, 1 LVS short; no open net | SE3; ST3 |
 | Engine utilization | 54% | 52.6% (core 122.31 um square) | - | E7 |
 | Channels between engines | at most 12 um | - | 11.988 um | T12 |
 | Notch share of the box | about a quarter | - | 29.9% (796.9 x 260.8 um box) | T12 |
-| SLVT share | at most 25% | 7.9% routed (3,756 of 47,842) | 7.9% routed (1,588 of 20,019) | `scripts/check_slvt.tcl` on the ECO databases of E7 and T12 |
-| Cells | 54,000 / 28,000 | 47,844 placed | 20,034 own, routed | SE3; T12 |
+| SLVT share | at most 25% | 7.9% routed (3,756 of 47,842) | 9.8% routed (1,850 of 18,885) | `scripts/check_slvt.tcl` on the ECO databases of E7 and T18 |
+| Cells | 54,000 / 28,000 | 47,844 placed | 18,809 own after the ECO | SE3; T18 |
 | Track input to farthest bank write | at most 8 cycles | - | 7 | `scripts/latency.sh` |
 | Engine score to output | at most 6 cycles | - | 5 | `scripts/latency.sh` |
 | Jet interval | at most 253 cycles | 168 | 168 | bench workload, both levels |
-| Power | - | 65.5 mW (51.1 mW in the SRAMs) | 534.3 mW at the workload, the eight engines included | SE3; ST2a |
-| Testbench, coverage, mutants | pass | pass | bench, coverage (98.7% lines, 97.2% branches), mutants and gate simulation pass | SE5; ST2a |
-| Scan shift, every chain | pass | pass, 4 chains, routed | pass, 5 chains, routed (T12 after its ECO) | `scripts/scan_shift.sh` |
+| Testbench, coverage, mutants | pass | pass | bench, coverage, gatesim (24 of 24) pass in ST3; coverage 98.7% lines, 97.2% branches and mutants in ST2a | SE5; ST3; ST2a |
+| Scan shift, every chain | pass | pass, 4 chains, routed | pass, 5 chains, routed (T18 after its ECO) | `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | pass | pass | `scripts/fourstate.sh` |
 
-Open, each in `signoff/pending` with its figure: at the top, the 162 south port nets
-that T12 left open at the edge and the 72 nets that it put on M8 (routing,
-parasitics, LVS), hold at FF (-1.4 ps, in sign-off and in both modes of the flat
-timing), port skew (59.5 ps against 44.5 ps), slew on 125 pins at SS, and DRC (75 M6
-width markers along the spine's edges, 9 at the M8 wires). LVS also reports 2,584
-n-wells inside the engines without a tap, which stands as a `tool:` row, because at
-the top it reads the engine's wells but not its taps (the engine's own run passes on
-the same GDS). The engines' scan inputs, which the top's scan stitching rewires, are
-held at 0 for `equiv` and `rtl` (`[[inserted]] hold`), and both pass. The flat
-timing script's own faults (SI checks timed in functional mode and reset inputs
-without an arrival in FT4, and in FT5 a shift-mode mean arrival of `reg_clk` that
-left out the gated registers) are fixed; the RTL of both levels is frozen
-(`doc/plan.rst`, Outlines and RTL freeze).
+Each miss stands in `signoff/pending` with its figure. `make signoff` has not been
+run on a clean clone since MS1. The engines' scan inputs, which the top's scan
+stitching rewires, are held at 0 for `equiv` and `rtl` (`[[inserted]] hold`), and
+both pass. The RTL of both levels is frozen (`doc/plan.rst`, Outlines and RTL
+freeze).
 
 ![routed engine](runs/engine_routed.png)
 
