@@ -70,7 +70,8 @@ typical-only views and are estimates.
 | Track input to farthest bank write | at most 8 cycles | - | 7 | `scripts/latency.sh` |
 | Engine score to output | at most 6 cycles | - | 5 | `scripts/latency.sh` |
 | Jet interval | at most 253 cycles | 168 | 168 | bench workload, both levels |
-| Testbench, coverage, mutants | pass | pass | bench, coverage, gatesim (24 of 24) pass in ST3; coverage 98.7% lines, 97.2% branches and mutants in ST2a | SE5; ST3; ST2a |
+| Power | - | 65.5 mW (51.1 mW in the SRAMs) | 534.5 mW at the workload, the eight engines included | SE3; ST3 |
+| Testbench, coverage, mutants | pass | pass | bench, coverage (98.7% lines, 97.2% branches in ST2a), mutants and gate simulation (24 of 24) pass | SE5; ST3 |
 | Scan shift, every chain | pass | pass, 4 chains, routed | pass, 5 chains, routed (T18 after its ECO) | `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | pass | pass | `scripts/fourstate.sh` |
 
