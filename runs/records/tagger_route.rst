@@ -715,8 +715,8 @@ None of the 51 is at a south pin, so the new pin slots hold. 42 of them involve
 six of the seven nets that the global route had sent through the engines' edges
 (next section): ``net6238``, ``engine_cfg_wdata[0]``, ``net6233``, ``net6227``,
 ``spine_b_bc1_data[46]`` and ``clk_trunk_channel_1_lower_2_out``. The other nine
-are spacing markers and two small shorts of single nets at an engine's pin edge
-(x = 136.458, 410.454 and 660.474 um).
+are seven spacing markers and two small shorts of single nets at an engine's
+pin edge (x = 136.458, 410.454 and 660.474 um).
 
 The ECO (``eco.tcl`` on the extraction of ``final.odb``) found setup -157.3 ps
 at SS and hold -28.2 ps at FF, and chose 2,024 SLVT swaps, 57 clock buffers
