@@ -80,7 +80,10 @@ pin_access
 # detailed router, and the ECO routes again the nets that it leaves in violation. With the
 # south pins lifted, three iterations left 29 (G18) and five took T10 from 382 to 874. On
 # T18's tree database three left 28, ten left 10 and 25 left 5, at about 20 s an iteration.
-set groute_iterations [expr {[info exists ::env(TAGGER_GROUTE_ITERATIONS)] ? $::env(TAGGER_GROUTE_ITERATIONS) : 3}]
+# Ten are used: T18's detailed route failed on the nets that ran 7 um into an engine, and
+# with ten the overflow keeps to a gcell or two at a pin edge for 7 ps of setup (T19).
+# Twenty-five detoured a configuration net by 190 ps (T20).
+set groute_iterations [expr {[info exists ::env(TAGGER_GROUTE_ITERATIONS)] ? $::env(TAGGER_GROUTE_ITERATIONS) : 10}]
 tee -variable groute_log [list global_route -congestion_report_file $reports/route_congestion.rpt -verbose \
   -congestion_iterations $groute_iterations -allow_congestion]
 if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+(\d+) /\s+(\d+) /\s+(\d+)} $groute_log -> overflow_h overflow_v overflow]} {

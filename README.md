@@ -133,6 +133,6 @@ incrementally on the routed top), `tagger-gds`,
 stage saves a database and reruns only when the content of its inputs changes, and
 the stamps hold the thread count: `NUM_THREADS` for the engine (eight in `make
 signoff`), `TAGGER_THREADS` (four) and `TAGGER_ROUTE_THREADS` (twelve, from T14 on) for the top.
-The top's global route takes `TAGGER_GROUTE_ITERATIONS` congestion iterations (three),
+The top's global route takes `TAGGER_GROUTE_ITERATIONS` congestion iterations (ten),
 its detailed route `TAGGER_DROUTE_END_ITER` passes (20) and the ECO's route
 `TAGGER_ECO_DROUTE_END_ITER` passes (30; T18's ECO used 10).
