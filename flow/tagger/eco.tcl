@@ -180,6 +180,119 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   sta::delays_invalid
 }
+# A late port register cannot be pulled in by a buffer. It moves to another net of its own
+# clock: a sibling leaf net, driven by another buffer on the same parent net, whose registers
+# come at least move_gain earlier, or else the parent net itself, one buffer nearer the root
+# (T18: every register behind one hub gate came 47 to 52 ps late). A move stands if it
+# brings the register at least move_gain nearer the mean. The register keeps its clock
+# gate, so its function does not change.
+set move_gain 5.0
+set clock_moves {}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc clock_offsets {} {
+  lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+  set mean [sta::time_sta_ui [dict get $clock_means slow]]
+  set offsets {}
+  dict for {pin corners} $clock_pins {
+    dict set offsets [sta::get_full_name $pin] [expr {[sta::time_sta_ui [dict get $corners slow]] - $mean}]
+  }
+  return $offsets
+}
+proc leaf_offset {net offsets} {
+  set values {}
+  foreach iterm [$net getITerms] {
+    set name [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    if {[dict exists $offsets $name]} {
+      lappend values [dict get $offsets $name]
+    }
+  }
+  if {![llength $values]} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+set offsets [clock_offsets]
+foreach name $port_registers {
+  set offset [dict get $offsets $name]
+  if {$offset <= $port_skew_target} continue
+  set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+  set leaf [$iterm getNet]
+  set driver [net_driver $leaf]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set parent ""
+  foreach input [[$driver getInst] getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      set parent [$input getNet]
+    }
+  }
+  if {$parent eq ""} continue
+  set candidates {}
+  foreach sibling [$parent getITerms] {
+    set inst [$sibling getInst]
+    if {![$sibling isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL" || [$output getNet] eq $leaf} continue
+      set sibling_offset [leaf_offset [$output getNet] $offsets]
+      if {$sibling_offset ne "" && $sibling_offset <= $offset - $move_gain} {
+        lappend candidates [list [$output getNet] $sibling_offset]
+      }
+    }
+  }
+  set candidates [lsort -real -index 1 -decreasing $candidates]
+  lappend candidates [list $parent ""]
+  set moved 0
+  foreach candidate $candidates {
+    set target [lindex $candidate 0]
+    $iterm disconnect
+    $iterm connect $target
+    sta::delays_invalid
+    set offsets [clock_offsets]
+    set new_offset [dict get $offsets $name]
+    if {abs($new_offset) <= abs($offset) - $move_gain} {
+      lappend clock_moves [list $name [$target getName]]
+      puts [format "late port register %s moves from %s to %s: %.1f to %.1f ps" $name [$leaf getName] \
+        [$target getName] $offset $new_offset]
+      set moved 1
+      break
+    }
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  if {!$moved} {
+    sta::delays_invalid
+    set offsets [clock_offsets]
+    puts [format "late port register %s at %.1f ps: no net of its clock brings it nearer" $name $offset]
+  }
+}
+sta::delays_invalid
+lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+set mean [sta::time_sta_ui [dict get $clock_means slow]]
+set arrivals {}
+dict for {pin corners} $clock_pins {
+  dict set arrivals [sta::get_full_name $pin] [sta::time_sta_ui [dict get $corners slow]]
+}
+set latest -1e9
+set earliest 1e9
+foreach name $port_registers {
+  set offset [expr {[dict get $arrivals $name] - $mean}]
+  set latest [expr {max($latest, $offset)}]
+  set earliest [expr {min($earliest, $offset)}]
+}
+puts [format "port registers after the ECO's clock changes: %.1f to %.1f ps about the mean at SS" $earliest $latest]
+set fh [open $out/eco_moves.txt.tmp w]
+foreach entry $clock_moves {
+  puts $fh $entry
+}
+close $fh
+file rename -force $out/eco_moves.txt.tmp $out/eco_moves.txt
+
 set fh [open $out/eco_clock.txt.tmp w]
 foreach entry $clock_buffers {
   puts $fh $entry
@@ -226,6 +339,42 @@ for {set round 1} {$round <= 20} {incr round} {
     $fast_vt [sta::time_sta_ui [sta::worst_slack_scene $slow max]]]
   if {!$count} break
 }
+
+# SCAN HOPS
+# Between two engines that face each other across a channel, a scan hop has the first
+# engine's output buffer and the second one's input buffer in the 12 um between them. The
+# hop is launched by the lockup latch on the falling edge, whose latency through the tap's
+# pad buffers is about 80 ps longer than the rising edge's, and the two buffers do not fit
+# in what is left at SS (T18: -13 ps). Where such a hop misses setup, the input buffer is
+# removed and the output buffer drives the pin. Hold on the hop keeps half a cycle.
+set hop_removals {}
+foreach path [find_timing_paths -scenes slow -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max 0] {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  if {![regexp {^(u_engine_\d+)/scan_in\[(\d+)\]$} $endpoint -> engine chain]} continue
+  set pin_iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+  set pin_net [$pin_iterm getNet]
+  set input_buffer [$block findInst ${engine}_scan_input$chain]
+  if {$input_buffer eq "NULL" || [[$input_buffer findITerm Y] getNet] ne $pin_net} continue
+  set hop_net [[$input_buffer findITerm A] getNet]
+  set driver [net_driver $hop_net]
+  if {$driver eq "" || ![string match *_scan_buffer* [[$driver getInst] getName]]} continue
+  $pin_iterm disconnect
+  [$input_buffer findITerm A] disconnect
+  odb::dbInst_destroy $input_buffer
+  odb::dbNet_destroy $pin_net
+  $pin_iterm connect $hop_net
+  lappend hop_removals [list ${engine}_scan_input$chain $endpoint]
+}
+sta::delays_invalid
+puts [format "%d scan hop input buffers removed, setup now %.1f ps" [llength $hop_removals] \
+  [sta::time_sta_ui [sta::worst_slack_scene $slow max]]]
+set fh [open $out/eco_hops.txt.tmp w]
+foreach entry $hop_removals {
+  puts $fh $entry
+}
+close $fh
+file rename -force $out/eco_hops.txt.tmp $out/eco_hops.txt
 
 # LAUNCHING REGISTERS
 # Where a register of one tap feeds one of another tap straight, no cell lies between them,
@@ -423,8 +572,10 @@ file rename -force $out/eco_slew.txt.tmp $out/eco_slew.txt
 # larger one each round while setup at SS keeps setup_keep at that endpoint; a cell that
 # takes setup below it goes back one size and stays. The cells are inserted here only to
 # time them, and the list is applied to the routed database with incremental routing
-# (eco_route.tcl). The new nets are a few um long and carry no parasitics here.
-set hold_target 3.0
+# (eco_route.tcl). The new nets are a few um long and carry no parasitics here. The
+# target covers what the route of the changed nets then moves: T18's ECO left 3 ps or more at
+# u_channel_1.u_cfg_receiver.rdata_q[58], where sign-off read -1.4 ps.
+set hold_target 8.0
 set setup_keep 5.0
 set delay_cells [lmap size {1 2 3 4} {string cat HB${size}xp67_ASAP7_75t_[lindex $vt_order 0]}]
 unset_dont_use [get_lib_cells */HB*xp67*]
@@ -495,7 +646,8 @@ report_checks -scenes fast -path_delay min -group_path_count 10 -format full_clo
   -fields {slew cap fanout input_pin} -digits 1 > $reports/eco_hold_fast.rpt
 set lines [list [format "setup_before_ps    %.1f" $before_setup] [format "hold_before_ps     %.1f" $before_hold] \
   [format "swapped_cells      %d" [dict size $swaps]] [format "hold_cells         %d" [dict size $inserted]] \
-  [format "clock_cells        %d" [llength $clock_buffers]] [format "slew_cells         %d" [llength $slew_buffers]]]
+  [format "clock_cells        %d" [llength $clock_buffers]] [format "slew_cells         %d" [llength $slew_buffers]] \
+  [format "clock_moves        %d" [llength $clock_moves]] [format "hop_buffers_removed %d" [llength $hop_removals]]]
 write_summary $reports/eco_summary.txt [concat $lines [stage_figures]]
 file delete $out/eco.spef
 

@@ -166,6 +166,46 @@ foreach {match name} [regexp -all -inline {net:(\S+)} $drc_text] {
 }
 puts "$drc_nets nets with the route stage's violations"
 
+# SCAN HOP INPUT BUFFERS
+set fh [open $out/eco_hops.txt]
+set hop_list [split [string trim [read $fh]] "\n"]
+close $fh
+foreach line $hop_list {
+  lassign $line buffer_name pin_name
+  set buffer [$block findInst $buffer_name]
+  set pin_iterm [$block findITerm $pin_name]
+  if {$buffer eq "NULL" || $pin_iterm eq "NULL"} {
+    error "eco_hops.txt: $buffer_name or $pin_name is not in the database"
+  }
+  set pin_net [$pin_iterm getNet]
+  set hop_net [[$buffer findITerm A] getNet]
+  $pin_iterm disconnect
+  [$buffer findITerm A] disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $pin_net
+  $pin_iterm connect $hop_net
+}
+puts "[llength $hop_list] scan hop input buffers removed"
+
+# LATE PORT REGISTERS
+set fh [open $out/eco_moves.txt]
+set move_list [split [string trim [read $fh]] "\n"]
+close $fh
+foreach line $move_list {
+  lassign $line pin_name net_name
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm [string map {\\ ""} $pin_name]]
+  }
+  set net [$block findNet $net_name]
+  if {$iterm eq "NULL" || $net eq "NULL"} {
+    error "eco_moves.txt: $pin_name or $net_name is not in the database"
+  }
+  $iterm disconnect
+  $iterm connect $net
+}
+puts "[llength $move_list] port registers moved to another leaf net"
+
 # CLOCK AND SLEW BUFFERS
 # In the order that eco.tcl chose them, so that a second buffer on the same clock pins goes
 # between the first one and the registers.
