@@ -193,14 +193,12 @@ set move_list [split [string trim [read $fh]] "\n"]
 close $fh
 foreach line $move_list {
   lassign $line pin_name net_name
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL"} {
-    set iterm [$block findITerm [string map {\\ ""} $pin_name]]
-  }
+  set pin [sta::find_pin $pin_name]
   set net [$block findNet $net_name]
-  if {$iterm eq "NULL" || $net eq "NULL"} {
+  if {$pin in {"" NULL} || $net eq "NULL"} {
     error "eco_moves.txt: $pin_name or $net_name is not in the database"
   }
+  set iterm [sta::sta_to_db_pin $pin]
   $iterm disconnect
   $iterm connect $net
 }
