@@ -126,9 +126,10 @@ four-state reset, latency, SLVT share); it fails if any of them fails. Stages on
 at a time: `make engine-place`, `engine-cts`, `engine-route`, `engine-eco` (hold
 ECO by Vt swap on the routed database), `engine-gds`, `engine-views`,
 `engine-routed-image`, `tagger-place`, `tagger-cts`, `tagger-groute`, `tagger-route`, `tagger-eco`
-(clock buffers for early port registers, Vt swaps for setup and hold, slower
-launching registers and hold delay cells, and nets with broken routes, routed
-incrementally on the routed top), `tagger-gds`,
+(clock buffers for early port registers, late port registers moved to an
+earlier net of their clock, Vt swaps for setup and hold, the input buffer of
+scan hops between facing engines removed, slower launching registers and hold
+delay cells, and nets with broken routes, routed incrementally on the routed top), `tagger-gds`,
 `scan-shift`, `flat-timing`, `fourstate`, `ci`. Build outputs go to `build/`. Each
 stage saves a database and reruns only when the content of its inputs changes, and
 the stamps hold the thread count: `NUM_THREADS` for the engine (eight in `make
