@@ -317,6 +317,25 @@ engines, where the ECO's Vt swaps stopped at -13.0 ps, and hold by 1.4 ps as
 before. The shorts, and the worst slew pin, are the route's. The
 ``wells`` item is the ``tool:`` row, unchanged in signoff 1.6d.
 
+ST3b: DRC and LVS of ST3's layout
+---------------------------------
+
+ST3's ``drc`` had not ended when its record was written. ST3b ran ``--only drc``
+(``-j 6``, 74 minutes for 432 windows) and ``--only lvs`` again on the same
+layout, each with its own output folder, beside T21's detailed route::
+
+    fail rule/M5.AUX.3: 2 of 'M5 may not bend' at (411.52, 77.14) in djt_tagger, (411.52, 77.23) in djt_tagger
+    fail rule/M5.S.1: 2 of 'Min. horizontal spacing between M5 : 24nm' at (411.53, 52.88) in djt_tagger, (411.54, 52.88) in djt_tagger
+    fail rule/M6.AUX.3: 4 of 'M6 may not bend' at (411.53, 77.18) in djt_tagger, (411.53, 77.22) in djt_tagger, (411.53, 52.86) in djt_tagger and 1 more
+
+All eight markers lie 1.1 um inside E5's west edge, at the two places where
+``net6238`` (y = 52.9 um) and ``net6233`` (y = 77.2 um) leave channel T2 for
+the engine's edge, the global route's overflow of T18. ST2a's 75 M6.W.3 at the
+spine's edges and its 9 M8.S.5 are gone, so the grid's 116 nm M6 landings and
+the M7 limit of the route hold. ``lvs`` gave the same two items as ST3: the
+short through ``clk_trunk_channel_1_lower_2_out`` and the ``tool:`` row of
+``wells`` (2,584 n-wells inside the engines' outlines), unchanged.
+
 FT6: flat timing of ST3's database
 -----------------------------------
 
