@@ -570,59 +570,78 @@ file rename -force $out/eco_slew.txt.tmp $out/eco_slew.txt
 # Registers fed straight by a register of another tap have no cell to slow down. Each
 # endpoint still under hold_target at FF gets a delay cell in front of its pin, the next
 # larger one each round while setup at SS keeps setup_keep at that endpoint; a cell that
-# takes setup below it goes back one size and stays. The cells are inserted here only to
-# time them, and the list is applied to the routed database with incremental routing
-# (eco_route.tcl). The new nets are a few um long and carry no parasitics here. The
-# target covers what the route of the changed nets then moves: T18's ECO left 3 ps or more at
-# u_channel_1.u_cfg_receiver.rdata_q[58], where sign-off read -1.4 ps.
-set hold_target 8.0
+# takes setup below it goes back one size and stays. Where the largest cell is not enough
+# (T21: the trim registers into spine A, -5.4 ps behind HB4), a second cell goes in front of
+# the first. The cells are inserted here only to time them, and the list is applied to the
+# routed database with incremental routing (eco_route.tcl). The new nets are a few um long
+# and carry no parasitics here. The target covers what the route of the changed nets then
+# moves: T18's ECO left 3 ps or more at u_channel_1.u_cfg_receiver.rdata_q[58], where
+# sign-off read -1.4 ps.
+set hold_target 5.0
 set setup_keep 5.0
 set delay_cells [lmap size {1 2 3 4} {string cat HB${size}xp67_ASAP7_75t_[lindex $vt_order 0]}]
 unset_dont_use [get_lib_cells */HB*xp67*]
 set inserted {}
 set settled {}
+set front {}
+set owner {}
+proc insert_delay {pin_name location} {
+  global delay_cells inserted
+  set pin [sta::find_pin $pin_name]
+  set name eco_hold_[expr {[dict size $inserted] + 1}]
+  insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pin -location $location \
+    -buffer_name $name -net_name ${name}_net
+  # The tool may append a number to the name, so the cell is found as the pin's driver.
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set name [get_full_name [get_cells -of_objects $driver]]
+  dict set inserted $pin_name [list $name 0 $location]
+  return $name
+}
 for {set round 1} {$round <= 8} {incr round} {
   set changed 0
-  set paths [find_timing_paths -scenes fast -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+  set paths [find_timing_paths -scenes fast -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $hold_target]
   foreach path $paths {
     set pin [get_property $path endpoint]
     set pin_name [get_full_name $pin]
     if {[dict exists $settled $pin_name] || [get_property $pin direction] ne "input"} continue
-    if {![dict exists $inserted $pin_name]} {
-      set name eco_hold_[expr {[dict size $inserted] + 1}]
+    set key [expr {[dict exists $front $pin_name] ? [dict get $front $pin_name] : $pin_name}]
+    if {![dict exists $inserted $key]} {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      set location [list [to_um [[$inst getBBox] xMin]] [to_um [[$inst getBBox] yMin]]]
-      insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pin -location $location \
-        -buffer_name $name -net_name ${name}_net
-      # The tool may append a number to the name, so the cell is found as the pin's driver.
-      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-      set name [get_full_name [get_cells -of_objects $driver]]
-      dict set inserted $pin_name [list $name 0 $location]
+      insert_delay $key [list [to_um [[$inst getBBox] xMin]] [to_um [[$inst getBBox] yMin]]]
+      dict set owner $key $pin_name
       incr changed
       continue
     }
-    lassign [dict get $inserted $pin_name] name size location
+    lassign [dict get $inserted $key] name size location
     if {$size + 1 >= [llength $delay_cells]} {
-      dict set settled $pin_name 1
+      if {[dict exists $front $pin_name]} {
+        dict set settled $pin_name 1
+        continue
+      }
+      set outer $name/A
+      insert_delay $outer $location
+      dict set front $pin_name $outer
+      dict set owner $outer $pin_name
+      incr changed
       continue
     }
     incr size
     replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $delay_cells $size]] 0]
-    dict set inserted $pin_name [list $name $size $location]
+    dict set inserted $key [list $name $size $location]
     incr changed
   }
   sta::delays_invalid
 
   # Back one size where setup at SS fell under setup_keep
-  dict for {pin_name entry} $inserted {
+  dict for {key entry} $inserted {
     lassign $entry name size location
-    set slack [get_property [sta::find_pin $pin_name] slack_max]
+    set slack [get_property [sta::find_pin $key] slack_max]
     if {$slack < $setup_keep && $size > 0} {
       incr size -1
       replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $delay_cells $size]] 0]
-      dict set inserted $pin_name [list $name $size $location]
-      dict set settled $pin_name 1
+      dict set inserted $key [list $name $size $location]
+      dict set settled [dict get $owner $key] 1
     }
   }
   sta::delays_invalid

@@ -220,12 +220,20 @@ foreach kind {clock slew} {
 }
 
 # HOLD BUFFERS
+# A second cell in front of a first one names the first one's input, which may get another
+# name here, so the names given are mapped to the cells made.
 set count 0
+set made {}
 foreach line $hold_list {
   lassign $line name cell pin_name x y
+  if {[regexp {^(.*)/A$} $pin_name -> inner] && [dict exists $made $inner]} {
+    set pin_name [dict get $made $inner]/A
+  }
   set pin [sta::find_pin $pin_name]
   insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins $pin -location [list $x $y] \
     -buffer_name $name -net_name ${name}_net
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  dict set made $name [get_full_name [get_cells -of_objects $driver]]
   incr count
 }
 puts "$count hold buffers inserted"
