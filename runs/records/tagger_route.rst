@@ -787,3 +787,63 @@ one of the nets that the extra iterations moved out of channel 2, and lost
 190 ps on the detour. More iterations therefore trade overflow for timing, and
 neither count reached zero, so T18 went on with three. Neither T19 nor T20 was
 routed in detail.
+
+T21: ten congestion iterations, routed, and an ECO for the last timing misses
+-----------------------------------------------------------------------------
+
+T21 is T18's tree database (same placement and clock tree) through the global
+route with ten congestion iterations, now the default (commit 03080a8). The
+global route repeated T19 exactly: overflow 10, WNS -105.5 ps, and the same
+five nets at the engines' pin edges (``net6233`` at E5's edge, and
+``engine_cfg_wdata[0]``, ``clk_trunk_channel_1_lower_2_out``,
+``spine_b_bc1_data[22]`` and ``[46]`` at E2's and E3's edges in channel 1 below
+the spine). The detailed route took 20 passes at 12 threads (2 h 45 min, with
+a DRC run and CI beside it)::
+
+    10364 3013 2529 545 198 123 94 80 73 71 69 69 50 50 47 47 45 56 37 36 36
+
+Of the 36, 27 are on those five nets (five markers each, a via stack into the
+engine's obstruction); the other nine are single spacing markers and shorts at
+pin edges. T18 left 51, 42 of them on seven nets, and its two nets at E5's edge
+at y = 52.9 um (``net6238``) and y = 77.2 um (``net6233``) were where ST3b's
+DRC markers lay; ``net6238`` is now clean.
+
+ECO changes
+~~~~~~~~~~~
+
+ST3 left three timing items that the ECO could not reach, and each got a step
+of its own (commits 3e135b9, 86d187e and 14243e3). They were first run on
+T18's routed database in a scratch folder, up to the ECO route's router:
+
+- Late port registers. All registers behind four of the hub's result gates
+  came 41 to 52 ps after the mean of clk at SS (``g_entry[2]``: 47.1 to 51.8
+  ps on every leaf, in sign-off's extraction of ST3), so no sibling leaf is
+  earlier. The ECO now moves a late port register to a sibling leaf net whose
+  registers come at least 5 ps earlier, or else to the parent net of its leaf,
+  one buffer nearer the gate, and keeps the move if the register comes at
+  least 5 ps nearer the mean. On T18 the four ``word[59]`` registers moved to
+  the parent net, from +44.6, +52.5, +44.5 and +43.2 ps to +10.3, +14.6,
+  +9.2 and +7.8 ps.
+- Scan hops between facing engines. A hop from one engine's scan output
+  across a channel is launched by the lockup latch on the falling edge, and
+  the falling edge passes the engine tap's 13 pad buffers about 80 ps later
+  than the rising edge (BUFx4 at SS: 31 ps falling, 23 ps rising, each). What
+  remains does not cover the two BUFx6f (36 ps) that the stitch puts in the
+  12 um between the pins. The ECO removes the input buffer of each such hop that
+  misses setup, and the output buffer drives the pin. On T18 that removed six
+  and took setup from -13.0 to +2.1 ps. Hold on the hop keeps half a cycle.
+- Hold. Sign-off read -1.4 ps at ``u_channel_1.u_cfg_receiver.rdata_q[58]``,
+  where the ECO had left 4.0 ps on its own timing, since the routes of the
+  changed nets move the clocks a little. A target of 8 ps took 923 delay cells
+  on T21 and left the trim registers into spine A at -5.4 ps behind the largest
+  cell (HB4xp67), so that run was stopped before its route ended. The ECO now
+  puts a second cell in front of the first where the largest one is not
+  enough, and aims at 5 ps.
+
+On T21 the ECO found setup -127.9 ps at SS and hold -38.1 ps at FF, and chose
+2,026 SLVT swaps, 54 clock buffers for early port registers, 4 moves of late
+ones (+49.6 ps at worst, to +11.7), 6 hop buffers removed, 94 slew buffers and
+485 hold cells (17 of them second cells), for +2.1 ps of setup and +5.0 ps of
+hold on its own extraction, and port registers from -20.5 to +11.7 ps about
+the mean. 615 nets were routed again, with ten passes of the router
+(``TAGGER_ECO_DROUTE_END_ITER=10``) to leave time for sign-off.
