@@ -342,6 +342,21 @@ below give the tools' own lines, the cause and the fix.
      - not routed
      - n/a
      - 18,442 own cells after hold, 8 engines
+   * - T21
+     - 03080a8 (route), 14243e3 (ECO)
+     - tagger
+     - T18's tree database, global route with 10 congestion iterations (now
+       the default); detailed route of 20 passes; timing ECO (2,026 Vt swaps,
+       54 clock buffers, 4 late port registers moved, 6 scan hop buffers
+       removed, 94 slew and 485 hold cells) and its route of 10 passes
+     - -105.5 at global route, -127.9 extracted, +2.1 after the ECO (flow's
+       extraction)
+     - -13,392.2 at global route, 0 after the ECO
+     - -38.1 extracted, +5.0 at FF after the ECO
+     - 10
+     - 36 router violations after the route (27 on the five overflow nets)
+     - n/a
+     - 18,975 own cells after the ECO, 8 engines
 
 Sign-off runs of the engine (``signoff run signoff/engine.toml``): SE1 on E6
 failed equivalence (a tie net joined to a scan output) and IR drop (2.09%);
@@ -376,7 +391,7 @@ Records:
   coverage, mutants) at both levels.
 - ``records/engine_route.rst``: runs E6 and E7, the sign-off runs SE1 and SE2,
   the IR trial and the hold ECO.
-- ``records/tagger_route.rst``: runs T3 to T20, the top's scan, clock tree,
+- ``records/tagger_route.rst``: runs T3 to T21, the top's scan, clock tree,
   pin plan, global route, detailed route and timing ECO, with the ECO trials on
   T12.
 - ``records/make_signoff.rst``: run MS1, ``make signoff`` on a clean clone.
