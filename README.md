@@ -22,28 +22,33 @@ figures (run MS1), and runs SE4 and SE5 (commit 22e8b45) passed again with the
 synthesized netlist unchanged.
 
 The top `djt_tagger` is **not signed off**. Its latest sign-off run is ST3, on run
-T18 after its timing ECO (commit aa234a8's flow; records in
-`runs/records/tagger_route.rst` and `runs/records/tagger_signoff.rst`). T18's
-detailed route ended at 51 violations, and its ECO (2,024 Vt swaps, 57 clock
-buffers for early port registers, 91 slew buffers, 310 hold cells) at 74, with its
-route held to ten passes to leave time for sign-off. Against ST2a (T12), every net
-now reaches its pin and none runs above M7, every net has parasitics, 119 of the
-125 slew misses and 207 of the 208 port skew misses are gone, and IR drop stays at
-2.25%. What ST3 still fails:
+T18 after its timing ECO (commit aa234a8's flow), with its DRC run on its own as ST3b
+(records in `runs/records/tagger_route.rst` and `runs/records/tagger_signoff.rst`).
+Against ST2a (T12), every net reaches its pin and none runs above M7, every net has
+parasitics, 119 of the 125 slew misses and 207 of the 208 port skew misses are gone,
+ST2a's DRC markers at the spine and on M8 are gone, and IR drop stays at 2.25%.
+What ST3 and ST3b still fail:
 
-- Routing and LVS: 77 rule markers and 6 supply shorts at the engines' pin edges in
-  channels T1 and T2, on about ten nets that the global route sends through an
+- Routing, LVS and DRC: 77 rule markers and 6 supply shorts at the engines' pin edges
+  in channels T1 and T2, on about ten nets that the global route sends through an
   engine's edge because the channel has no vertical room left there (T18's 28
-  overflow). More congestion iterations cut the overflow to 5 but cost 190 ps on a
-  detoured net (T19, T20). The channels need more vertical room at those edges.
-- Setup at SS -13.1 ps on scan paths between engines (10 endpoints), hold at FF
+  overflow); DRC's 8 markers (M5 and M6 bends, M5 spacing) lie at two of them.
+- Setup at SS -13.1 ps on scan hops between facing engines (10 endpoints), hold at FF
   -1.4 ps (5 endpoints), in both modes.
 - Port skew 51.6 ps at SS against 44.5 ps, one late port register in the hub.
 - Slew on 6 pins at SS, the worst (0.95 ns) on a hold cell's net among the shorts.
 - LVS wells: a `tool:` row (the command reads the engine's n-wells but not its taps
-  at the top; the engine's own run passes wells on the same GDS).
-- DRC: ST3's `drc` check, run on its own, had not ended when this was written; ST2a's
-  markers (75 M6 width, 9 at M8 wires) stand in `signoff/pending`.
+  at the top; the engine's own run passes wells on the same GDS). Run again in
+  ST3b, unchanged.
+
+Run T21 (commit 14243e3's flow) answers these. Its global route takes ten
+congestion iterations (overflow 10 on five nets, against 28 on seven), and its
+detailed route ends at 36 violations (T18: 51). Its ECO moves late port registers
+to an earlier net of their own clock gate, removes one of the two buffers on each
+scan hop between facing engines, and puts a second delay cell where the largest one
+leaves hold short: on its own extraction setup is +2.1 ps, hold +5.0 ps and the port
+registers lie within -20.5 to +11.7 ps of the mean. T21 has not been through
+sign-off: the route of its ECO (ten passes) was still running when this was written.
 
 Flat timing of ST3's database (FT6) misses setup by 156.9 ps on four paths into
 two engines behind one of the ECO's slew buffers and hold by 8.1 ps. The figures
