@@ -847,3 +847,27 @@ ones (+49.6 ps at worst, to +11.7), 6 hop buffers removed, 94 slew buffers and
 hold on its own extraction, and port registers from -20.5 to +11.7 ps about
 the mean. 615 nets were routed again, with ten passes of the router
 (``TAGGER_ECO_DROUTE_END_ITER=10``) to leave time for sign-off.
+
+The ECO's route stopped once at ``u_spine_b_3.bc1_data[62]/SE`` (DRT-1231, as in
+T18), routed that pin's net again, and ran its ten passes in the second
+attempt::
+
+    15093 5927 5476 3165 2877 2730 2702 2692 2677 ... 2659
+
+    ECO route left 2659 violations, see build/tagger/reports/eco_route_drc.rpt
+
+So the ECO broke the route. Of the 2,659 markers, 1,473 are shorts, mostly on
+M2 to M4, in channel 1 (x = 100 to 150 um, 815 markers), channel 2 (x = 400 to
+450 um, 641) and the west strip's mouth (272). The nets named most often are
+the supplies, the new slew buffers' nets (``eco_slew_5``, ``_7``, ``_8``,
+``_9``, ``_11``, ``_12``: 350 markers) and ``engine_cfg_rdata`` nets into
+channel 1. The slew buffers are placed half way from a spine driver to its
+loads in channel 2, a point over E5 (``eco_slew_8`` at x = 456.7 um), and
+are then moved off the engine into the channel's crowded corner at the spine;
+the 485 hold cells go beside their registers, many of them in the same channels.
+T18's ECO added 455 cells and left 74 violations; T21's added 633 and routed
+615 nets again. An ECO of this size on the routed top does not fit in the
+channels' remaining room. The timing changes (moves, hop buffers, slew and hold
+cells) have to go in before the detailed route, so that the router lays them
+out from its first pass, and the slew buffers must not be placed over an
+engine.
