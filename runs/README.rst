@@ -354,7 +354,8 @@ below give the tools' own lines, the cause and the fix.
      - -13,392.2 at global route, 0 after the ECO
      - -38.1 extracted, +5.0 at FF after the ECO
      - 10
-     - 36 router violations after the route (27 on the five overflow nets)
+     - 36 router violations after the route (27 on the five overflow nets),
+       2,659 after the ECO's route
      - n/a
      - 18,975 own cells after the ECO, 8 engines
 

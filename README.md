@@ -47,8 +47,12 @@ detailed route ends at 36 violations (T18: 51). Its ECO moves late port register
 to an earlier net of their own clock gate, removes one of the two buffers on each
 scan hop between facing engines, and puts a second delay cell where the largest one
 leaves hold short: on its own extraction setup is +2.1 ps, hold +5.0 ps and the port
-registers lie within -20.5 to +11.7 ps of the mean. T21 has not been through
-sign-off: the route of its ECO (ten passes) was still running when this was written.
+registers lie within -20.5 to +11.7 ps of the mean. But the ECO added 633 cells and
+routed 615 nets again, and its route ended at 2,659 violations, on the new slew
+buffers' nets and in the channels where its hold cells stand, so T21 after its ECO
+is worse than T18 after its own. The best routed database stays T18's. The ECO's
+cells must go in before the detailed route, so that the router lays them out from
+its first pass.
 
 Flat timing of ST3's database (FT6) misses setup by 156.9 ps on four paths into
 two engines behind one of the ECO's slew buffers and hold by 8.1 ps. The figures
