@@ -101,8 +101,8 @@ the latency check with the RTL's assertions, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the flow of both levels through
 placement with their floorplan checks, the SLVT share, and `signoff run --early` on
 both placed levels, and the scan shift simulation of both placed levels. A clean
-checkout of 610af3f passed in 27 minutes on 15 cores (empty HOME), beside a DRC
-run of the top.
+checkout of 58505ed passed in 32 minutes on 15 cores (empty HOME), beside the
+top's detailed route.
 
 ## Tools
 
