@@ -336,6 +336,35 @@ the M7 limit of the route hold. ``lvs`` gave the same two items as ST3: the
 short through ``clk_trunk_channel_1_lower_2_out`` and the ``tool:`` row of
 ``wells`` (2,584 n-wells inside the engines' outlines), unchanged.
 
+ST4: T21 after its ECO
+----------------------
+
+ST4 ran on T21 after its ECO (commit 14243e3's flow, the ECO's route left at
+2,659 violations; ``tagger_route.rst``) as ``--only`` with every check but
+``drc``, ``-j 11``, from a copy of the checkout whose ``build`` held T21, with
+the engine's views and GDS of SE3. It is not a sign-off, and ``drc`` was not
+run on it. First results::
+
+    fail setup/func/SS: -0.044847 ns (at least 0), u_channel_1.engine_cfg_wdata[28]/QN to u_engine_1/cfg_wdata[28]; 4 of 12334 endpoints miss
+    fail hold/func/SS: -0.005345 ns (at least 0), scan_in[0] to u_hub.u_result.g_entry[2].word[59]/SI; 3 of 12281 endpoints miss
+    fail hold/func/TT: -0.000553 ns (at least 0), u_spine_a.bc1_data[35]/QN to u_spine_b_1.bc1_data[35]/D; 1 of 12281 endpoints miss
+    fail hold/func/FF: -0.005215 ns (at least 0), trk1_data[12] to u_ingress_1.spare_q[12]/D; 14 of 12281 endpoints miss
+    fail slew/func/SS: 6 pins over; worst eco_hold_17794499543/A 1.459 ns (at most 0.32)
+    fail final/test=basic,case=one_sector: fails from seed1: %Error: djt_jet_queue.sv:73: Assertion failed in djt_tagger_tb.dut.u_u_engine_3.u_jet_queue
+
+with the same in shift mode. The scan hops between facing engines no longer
+miss setup; what misses now are configuration nets into E1 and hold on a few
+port and spine paths, on nets among the ECO route's shorts (the worst slew
+pins are hold cells' inputs there). ``gatesim`` fails all twelve tests of the
+final netlist (the twelve of the synthesized netlist pass) at 1 ns, in the
+first cycles after the start, on the assertion of E3's jet queue that no jet
+arrives while the queue is full, with the random register start (``seed1``).
+``equiv`` passes on the same netlist. The cause was not found: the ECO's
+changes to E3's neighbourhood are the scan hop buffers, the hold cells and the
+slew buffers, and none of them should change a logic value. It stands as a
+miss of T21's ECO netlist. Passed: size, structure, design, crossings, equiv,
+bench, coverage, placement, parasitics, corners, grid and macros.
+
 FT6: flat timing of ST3's database
 -----------------------------------
 
