@@ -356,13 +356,16 @@ with the same in shift mode. The scan hops between facing engines no longer
 miss setup; what misses now are configuration nets into E1 and hold on a few
 port and spine paths, on nets among the ECO route's shorts (the worst slew
 pins are hold cells' inputs there). ``gatesim`` fails all twelve tests of the
-final netlist (the twelve of the synthesized netlist pass) at 1 ns, in the
-first cycles after the start, on the assertion of E3's jet queue that no jet
-arrives while the queue is full, with the random register start (``seed1``).
-``equiv`` passes on the same netlist. The cause was not found: the ECO's
-changes to E3's neighbourhood are the scan hop buffers, the hold cells and the
-slew buffers, and none of them should change a logic value. It stands as a
-miss of T21's ECO netlist. Passed: size, structure, design, crossings, equiv,
+final netlist (the twelve of the synthesized netlist pass), each only with the
+first random start state (``seed1``) and at the first clock edge (1 ns), on
+the assertion of E3's jet queue that no jet arrives while the queue is full.
+The same tests pass with every register started at one and with seeds 2 and
+3, and ``equiv`` passes on the same netlist. The assertion is armed by the
+engine's own reset register, which a random start can set to one before the
+core reset has come down the pipeline to the engine, so at the first edge it
+reads a random queue. ST3's netlist drew other start values and passed. The
+miss stands for T21's ECO netlist: the check is the RTL's, which is frozen,
+and it is not changed to pass. Passed: size, structure, design, crossings, equiv,
 bench, coverage, placement, parasitics, corners, grid and macros.
 
 FT6: flat timing of ST3's database
