@@ -363,7 +363,7 @@ The same tests pass with every register started at one and with seeds 2 and
 3, and ``equiv`` passes on the same netlist. The assertion is armed by the
 engine's own reset register, which a random start can set to one before the
 core reset has come down the pipeline to the engine, so at the first edge it
-reads a random queue. ST3's netlist drew other start values and passed. The
+reads a random queue. ST3's netlist passed the same tests, presumably with other start values in E3. The
 miss stands for T21's ECO netlist: the check is the RTL's, which is frozen,
 and it is not changed to pass. Passed: size, structure, design, crossings, equiv,
 bench, coverage, placement, parasitics, corners, grid and macros.
