@@ -50,9 +50,13 @@ leaves hold short: on its own extraction setup is +2.1 ps, hold +5.0 ps and the 
 registers lie within -20.5 to +11.7 ps of the mean. But the ECO added 633 cells and
 routed 615 nets again, and its route ended at 2,659 violations, on the new slew
 buffers' nets and in the channels where its hold cells stand, so T21 after its ECO
-is worse than T18 after its own. The best routed database stays T18's. The ECO's
-cells must go in before the detailed route, so that the router lays them out from
-its first pass.
+is worse than T18 after its own. Its sign-off run ST4 (every check but `drc`) no
+longer misses on the scan hops, but misses setup by 44.8 ps and hold by 5.2 ps on
+nets among those shorts, and `gatesim` fails the final netlist with one random start
+state at the first clock edge, on an engine's jet queue assertion that a random
+start can arm before the reset arrives. The best routed database stays T18's. The
+ECO's cells must go in before the detailed route, so that the router lays them out
+from its first pass.
 
 Flat timing of ST3's database (FT6) misses setup by 156.9 ps on four paths into
 two engines behind one of the ECO's slew buffers and hold by 8.1 ps. The figures
