@@ -51,8 +51,9 @@ registers lie within -20.5 to +11.7 ps of the mean. But the ECO added 633 cells 
 routed 615 nets again, and its route ended at 2,659 violations, on the new slew
 buffers' nets and in the channels where its hold cells stand, so T21 after its ECO
 is worse than T18 after its own. Its sign-off run ST4 (every check but `drc`) no
-longer misses on the scan hops, but misses setup by 44.8 ps and hold by 5.2 ps on
-nets among those shorts, and `gatesim` fails the final netlist with one random start
+longer misses on the scan hops, and port skew passes at every corner, so the
+pending row of `clocks` is removed; but it misses setup by 44.8 ps and hold by 5.2
+ps on nets among those shorts, has 8 LVS shorts, and `gatesim` fails the final netlist with one random start
 state at the first clock edge, on an engine's jet queue assertion that a random
 start can arm before the reset arrives. The best routed database stays T18's. The
 ECO's cells must go in before the detailed route, so that the router lays them out
@@ -71,7 +72,7 @@ typical-only views and are estimates.
 | Scan shift clock | 10 ns | setup +856 ps, hold +0.16 ps | hold -1.4 ps (the functional paths) | SE3; ST3 |
 | Register clock | 10 ns | - | crossings bounded by `set_max_delay` of one core period | T2 |
 | Clock slew at TT | 60 ps | 32.2 ps | passes | SE3; ST3 |
-| Clock skew / port skew | - / 44.5 ps | 28.7 ps / 17.1 ps | port skew 51.6 ps at SS (1 of 586 port registers over), passes at TT and FF | SE3; ST3 |
+| Clock skew / port skew | - / 44.5 ps | 28.7 ps / 17.1 ps | port skew 51.6 ps at SS (1 of 586 port registers over), passes at TT and FF; passes at every corner after the moves of late port registers | SE3; ST3; ST4 |
 | Flat timing across the levels | met | every functional port within its budget | func setup -156.9 ps, hold -8.1 ps; shift setup +1,916.5 ps, hold -8.1 ps; no engine port over its budget | FT6 (ST3's database and E7) |
 | Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | 2.25% on VDD, 2.17% on VSS, fed at the bumps | SE3; ST3 |
 | DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | 74 router violations; 77 rule markers, 6 supply shorts, 1 LVS short; no open net | SE3; ST3 |
