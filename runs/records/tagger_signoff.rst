@@ -365,8 +365,31 @@ engine's own reset register, which a random start can set to one before the
 core reset has come down the pipeline to the engine, so at the first edge it
 reads a random queue. ST3's netlist passed the same tests, presumably with other start values in E3. The
 miss stands for T21's ECO netlist: the check is the RTL's, which is frozen,
-and it is not changed to pass. Passed: size, structure, design, crossings, equiv,
-bench, coverage, placement, parasitics, corners, grid and macros.
+and it is not changed to pass.
+
+The verdict::
+
+    SIGNOFF FAIL tagger (not signed off): 21 passed; failed: gatesim, clocks; open: routing, lvs, slack, electrical, record; not applicable: lock, frozen, antenna, rebuilt, faults; not run: drc
+
+``clocks`` failed only on its pending row: port skew passes at every corner
+(ST3: 51.6 ps at SS), so the late port registers' moves work and the row was
+removed. ``routing`` has 93 rule markers (ST3: 77) and 16 shorts to the
+supplies (ST3: 6), ``lvs`` 8 shorts (ST3: 1) besides the ``tool:`` row of
+``wells``; the router's own count of 2,659 includes many markers that the
+check does not count. IR drop, power, mutants, rtl, sdc and exceptions pass.
+
+FT7: flat timing of ST4's database
+-----------------------------------
+
+FT7 is ``scripts/flat_timing.sh`` on T21's ECO database and E7, both extracted::
+
+    func  SS setup WNS  -212.6 ps  TNS   -644.9 ps  ... engine ports over budget 4  FAIL: negative setup slack
+    func  FF hold  WNS    -7.7 ps  TNS   -140.2 ps  FAIL: negative hold slack
+    shift SS setup WNS  1951.5 ps  TNS      0.0 ps  PASS
+    shift FF hold  WNS    -7.7 ps  TNS   -141.5 ps  FAIL: negative hold slack
+
+The worst setup paths run from ``u_channel_1.engine_cfg_wdata[28]`` into E0 and
+E1, the net that misses in ST4 as well, among the ECO route's shorts.
 
 FT6: flat timing of ST3's database
 -----------------------------------
