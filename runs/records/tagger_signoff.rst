@@ -389,7 +389,10 @@ FT7 is ``scripts/flat_timing.sh`` on T21's ECO database and E7, both extracted::
     shift FF hold  WNS    -7.7 ps  TNS   -141.5 ps  FAIL: negative hold slack
 
 The worst setup paths run from ``u_channel_1.engine_cfg_wdata[28]`` into E0 and
-E1, the net that misses in ST4 as well, among the ECO route's shorts.
+E1, the net that misses in ST4 as well, among the ECO route's shorts. On the
+same database ``scripts/scan_shift.sh`` passes all five chains (14,027 bits,
+no mismatch), so the removed hop buffers leave the chains whole, and
+``scripts/check_slvt.tcl`` counts 1,900 SLVT cells of 19,054 (10.0%).
 
 FT6: flat timing of ST3's database
 -----------------------------------
