@@ -376,8 +376,12 @@ wires, port skew, slew and the spine's M6 landings. ST3, on T18 after its ECO
 net and no M8 wire and fails on the route's shorts at the engines' pin edges
 (77 rule markers, 6 supply shorts, 1 LVS short), setup at SS (-13.1 ps), hold
 at FF (-1.4 ps), port skew at SS (51.6 ps, one register), slew on 6 pins and
-the LVS wells item (``records/tagger_signoff.rst``). FT6 is flat timing of
-ST3's database.
+the LVS wells item (``records/tagger_signoff.rst``). ST3b ran ST3's ``drc``
+(8 markers at E5's pin edge) and ``lvs`` on their own. FT6 is flat timing of
+ST3's database. ST4, on T21 after its ECO (every check but ``drc``), passes
+port skew and the scan hops but fails on the ECO route's shorts (93 rule
+markers, 16 supply shorts, 8 LVS shorts), setup at SS (-44.8 ps), hold (-5.2 ps)
+and ``gatesim`` with one random start state; FT7 is its flat timing.
 
 Records:
 
@@ -397,7 +401,8 @@ Records:
   T12.
 - ``records/make_signoff.rst``: run MS1, ``make signoff`` on a clean clone.
 - ``records/tagger_signoff.rst``: ST1 and ST2a, the sign-off runs of T12, ST3
-  on T18, and FT4, FT5 and FT6, flat timing with both levels extracted.
+  on T18 with ST3b, ST4 on T21, and FT4 to FT7, flat timing with both levels
+  extracted.
 
 Pictures: ``engine_placed.png`` (E3), ``engine_routed.png`` (E7 after the ECO),
 ``tagger_placed.png`` (T17) and ``tagger_routed.png`` (T18 after the ECO, from its GDS).
