@@ -86,7 +86,7 @@ typical-only views and are estimates.
 | Jet interval | at most 253 cycles | 168 | 168 | bench workload, both levels |
 | Power | - | 65.5 mW (51.1 mW in the SRAMs) | 534.5 mW at the workload, the eight engines included | SE3; ST3 |
 | Testbench, coverage, mutants | pass | pass | bench, coverage (98.7% lines, 97.2% branches in ST2a), mutants and gate simulation (24 of 24) pass | SE5; ST3 |
-| Scan shift, every chain | pass | pass, 4 chains, routed | pass, 5 chains, routed (T18 after its ECO) | `scripts/scan_shift.sh` |
+| Scan shift, every chain | pass | pass, 4 chains, routed | pass, 5 chains, routed (T18 and T21 after their ECOs) | `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | pass | pass | `scripts/fourstate.sh` |
 
 Each miss stands in `signoff/pending` with its figure. `make signoff` has not been
