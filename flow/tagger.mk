@@ -22,7 +22,7 @@ TAGGER_ENV = STAGE_DIR=$(TAGGER) ENGINE_LEF=$(ENGINE_LEF) ENGINE_LIB_SLOW=$(ENGI
 	ENGINE_LIB_FAST=$(ENGINE_LIB_FAST)
 
 .PHONY: tagger tagger-synth tagger-floorplan tagger-pdn tagger-place tagger-check tagger-image tagger-bumps tagger-ci \
-	tagger-cts tagger-groute tagger-route tagger-eco tagger-gds tagger-routed-image clean-tagger
+	tagger-cts tagger-preroute tagger-groute tagger-route tagger-eco tagger-gds tagger-routed-image clean-tagger
 
 tagger: tagger-place
 tagger-synth: $(TAGGER)/synth.v
@@ -31,6 +31,7 @@ tagger-pdn: $(TAGGER)/pdn.odb
 tagger-place: $(TAGGER)/placed.odb
 tagger-check: $(TAGGER)/check_floorplan.txt
 tagger-cts: $(TAGGER)/cts.odb
+tagger-preroute: $(TAGGER)/preroute.odb
 tagger-groute: $(TAGGER)/groute.odb
 tagger-route: $(TAGGER)/final.odb
 tagger-eco: $(TAGGER)/eco.odb
@@ -103,12 +104,30 @@ $(TAGGER)/cts.odb: $(TAGGER)/hold.stamp
 	$(call run_stage,hold,openroad,$(TAGGER_ENV) $(TAGGER_OPENROAD) flow/tagger/hold.tcl)
 
 # ROUTING AND FILL
-$(TAGGER)/groute.stamp: $(TAGGER)/cts.odb $(TAGGER_SDC) $(TAGGER_STAGE) $(TAGGER_VIEWS) flow/tagger/spine_load.tcl \
+# A first global route gives the estimate on which the ECO chooses its netlist changes
+# before the detailed route; they are made on the tree's database (preroute.odb), and the
+# final global route routes the top with them.
+$(TAGGER)/groute_first.stamp: $(TAGGER)/cts.odb $(TAGGER_SDC) $(TAGGER_STAGE) $(TAGGER_VIEWS) flow/tagger/spine_load.tcl \
+		flow/tagger/groute.tcl FORCE
+	$(call stamp,$(TAGGER_THREADS))
+
+$(TAGGER)/groute_first.odb: $(TAGGER)/groute_first.stamp
+	$(call run_stage,groute_first,openroad,$(TAGGER_ENV) TAGGER_GROUTE_PASS=first $(TAGGER_OPENROAD) flow/tagger/groute.tcl)
+
+$(TAGGER)/preroute.stamp: $(TAGGER)/groute_first.odb $(TAGGER)/cts.odb $(TAGGER_SDC) $(TAGGER_STAGE) $(TAGGER_VIEWS) \
+		flow/tagger/eco.tcl flow/tagger/eco_edits.tcl flow/tagger/preroute_apply.tcl FORCE
+	$(call stamp,$(TAGGER_THREADS))
+
+$(TAGGER)/preroute.odb: $(TAGGER)/preroute.stamp
+	$(call run_stage,preroute,openroad,$(TAGGER_ENV) TAGGER_ECO_STAGE=preroute $(TAGGER_OPENROAD) flow/tagger/eco.tcl && \
+		$(TAGGER_ENV) $(TAGGER_OPENROAD) flow/tagger/preroute_apply.tcl)
+
+$(TAGGER)/groute.stamp: $(TAGGER)/preroute.odb $(TAGGER_SDC) $(TAGGER_STAGE) $(TAGGER_VIEWS) flow/tagger/spine_load.tcl \
 		flow/tagger/groute.tcl FORCE
 	$(call stamp,$(TAGGER_THREADS))
 
 $(TAGGER)/groute.odb: $(TAGGER)/groute.stamp
-	$(call run_stage,groute,openroad,$(TAGGER_ENV) $(TAGGER_OPENROAD) flow/tagger/groute.tcl)
+	$(call run_stage,groute,openroad,$(TAGGER_ENV) TAGGER_GROUTE_PASS=final $(TAGGER_OPENROAD) flow/tagger/groute.tcl)
 
 $(TAGGER)/route.stamp: $(TAGGER)/groute.odb $(TAGGER_SDC) $(TAGGER_STAGE) $(TAGGER_VIEWS) flow/tagger/route.tcl FORCE
 	$(call stamp,$(TAGGER_ROUTE_THREADS))
@@ -126,7 +145,7 @@ $(TAGGER)/final.odb $(TAGGER)/final.def &: $(TAGGER)/fill.stamp
 # Vt swaps and hold buffers on the routed database, chosen from extracted timing in one
 # session, the swaps applied in a second one, and the buffers inserted and routed in a third.
 $(TAGGER)/eco.stamp: $(TAGGER)/final.odb $(TAGGER_SDC) $(TAGGER_STAGE) $(TAGGER_VIEWS) flow/tagger/eco.tcl \
-		flow/tagger/eco_apply.tcl flow/tagger/eco_route.tcl FORCE
+		flow/tagger/eco_edits.tcl flow/tagger/eco_apply.tcl flow/tagger/eco_route.tcl FORCE
 	$(call stamp,$(TAGGER_ROUTE_THREADS))
 
 $(TAGGER)/eco.odb $(TAGGER)/eco.def &: $(TAGGER)/eco.stamp

@@ -2,7 +2,22 @@ source flow/tagger/load.tcl
 source flow/tagger/geometry.tcl
 source flow/tagger/figures.tcl
 set ::clock_tree_built 1
-load_design final.odb
+
+# STAGE
+# The ECO runs twice. Before the detailed route (preroute) it reads the first global route's
+# estimate and chooses the netlist changes (moves of late port registers, scan hop buffers
+# removed, clock, slew and hold cells, Vt swaps toward slower cells for hold), which
+# preroute_apply.tcl makes on the tree's database ahead of the final global route, so
+# that the router lays them out from its first pass. T21's ECO made them on the routed
+# top (633 cells, 615 nets routed again), and its route ended at 2,659 violations. On the
+# routed top (routed) it reads the extraction and mends what remains: the SLVT swaps for
+# setup, which need no new routing, are chosen only there, and the cells it adds are few.
+set eco_stage [expr {[info exists ::env(TAGGER_ECO_STAGE)] ? $::env(TAGGER_ECO_STAGE) : "routed"}]
+if {$eco_stage ni {routed preroute}} {
+  error "TAGGER_ECO_STAGE must be routed or preroute, not $eco_stage"
+}
+set prefix [dict get {routed eco preroute pre} $eco_stage]
+load_design [dict get {routed final.odb preroute groute_first.odb} $eco_stage]
 set_flow_options
 set reports $out/reports
 set block [ord::get_db_block]
@@ -18,20 +33,31 @@ foreach {corner tag} {slow SS fast FF} {
   read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${fast_vt}VT_${tag}_nldm_220123.lib
 }
 
-# EXTRACTED TIMING
-# One extraction serves both corners, each annotated by name. The SDC is read again after the
-# parasitics, so that its port delays count from the tree's arrival as routed.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/eco.spef
+# TIMING
+# Routed: one extraction serves both corners, each annotated by name. Before the route: the
+# global route's estimate, which read setup -105.5 ps and hold -21.8 ps on T21's first global
+# route against -127.9 and -38.1 ps extracted after its detailed route; the hold target
+# below allows for that. The SDC is read again after the parasitics, so that its port
+# delays count from the tree's arrival as routed.
+if {$eco_stage eq "routed"} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/eco.spef
+  }
+} else {
+  estimate_parasitics -global_routing
+  # With the global route's parasitics, insert_buffer legalizes each new cell at once, and
+  # the detailed placer's grid must exist by then: without it the first insert_buffer
+  # stopped the session (SIGFPE in dpl::Opendp::pointOffMacro). check_placement builds it.
+  check_placement -verbose
 }
 read_sdc $flow_sdc
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
 set before_setup [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
 set before_hold [sta::time_sta_ui [sta::worst_slack_scene $fast min]]
-puts [format "before the ECO: setup %.1f ps at SS, hold %.1f ps at FF" $before_setup $before_hold]
+puts [format "before the %s ECO: setup %.1f ps at SS, hold %.1f ps at FF" $eco_stage $before_setup $before_hold]
 
 # Vt of a master and the same cell in another Vt
 proc master_vt {master} {
@@ -104,6 +130,33 @@ proc cell_slack {cell property} {
   return $worst
 }
 
+# A new cell's location off every engine and its halo. A cell put over an engine is pushed
+# by legalization to wherever rows are free, far from its net (T21: slew buffers over E5
+# ended in channel 2's crowded corner at the spine). A point inside is moved out across the
+# nearest side, and again if that side faces another engine.
+proc off_engines {x y} {
+  global engine_master engine_halo
+  set margin [expr {$engine_halo + 0.5}]
+  set boxes [dict values [engine_boxes $engine_master]]
+  for {set tries 0} {$tries < 4} {incr tries} {
+    set moved 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set x0 [expr {$x0 - $margin}]
+      set y0 [expr {$y0 - $margin}]
+      set x1 [expr {$x1 + $margin}]
+      set y1 [expr {$y1 + $margin}]
+      if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+      set sides [lsort -real -index 0 [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]]
+      lassign [lindex $sides 0] distance x y
+      set moved 1
+    }
+    if {!$moved} break
+  }
+  return [list $x $y]
+}
+
 # PORT REGISTERS
 # Each register that takes an input port or drives an output port on clk must see its clock
 # within the port skew limit of the mean over all of clk's registers, since the ports'
@@ -171,8 +224,8 @@ for {set round 1} {$round <= 4} {incr round} {
       lappend xs [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
       lappend ys [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
-    set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-    set name eco_clock_[expr {[llength $clock_buffers] + 1}]
+    set location [off_engines [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set name ${prefix}_clock_[expr {[llength $clock_buffers] + 1}]
     insert_buffer -buffer_cell $clock_delay_cell -load_pins [lmap pin_name $names {sta::find_pin $pin_name}] -location $location \
       -buffer_name $name -net_name ${name}_net
     set driver [get_pins -of_objects [get_nets -of_objects [sta::find_pin [lindex $names 0]]] -filter "direction == output"]
@@ -286,19 +339,19 @@ foreach name $port_registers {
   set earliest [expr {min($earliest, $offset)}]
 }
 puts [format "port registers after the ECO's clock changes: %.1f to %.1f ps about the mean at SS" $earliest $latest]
-set fh [open $out/eco_moves.txt.tmp w]
+set fh [open $out/${prefix}_moves.txt.tmp w]
 foreach entry $clock_moves {
   puts $fh $entry
 }
 close $fh
-file rename -force $out/eco_moves.txt.tmp $out/eco_moves.txt
+file rename -force $out/${prefix}_moves.txt.tmp $out/${prefix}_moves.txt
 
-set fh [open $out/eco_clock.txt.tmp w]
+set fh [open $out/${prefix}_clock.txt.tmp w]
 foreach entry $clock_buffers {
   puts $fh $entry
 }
 close $fh
-file rename -force $out/eco_clock.txt.tmp $out/eco_clock.txt
+file rename -force $out/${prefix}_clock.txt.tmp $out/${prefix}_clock.txt
 
 # SETUP
 # Every combinational cell on a path that misses setup at SS takes SLVT. Registers keep
@@ -307,11 +360,13 @@ file rename -force $out/eco_clock.txt.tmp $out/eco_clock.txt
 # whose clocks come late (the taps of two fences). The footprint and the pins stay,
 # so these swaps need no new routing. Each round chooses its cells before it swaps any, and
 # slack is read again from a full update after it, since the incremental update after
-# replace_cell left worst slacks of -1,000 ps in one trial whose paths had met.
+# replace_cell left worst slacks of -1,000 ps in one trial whose paths had met. Before the
+# route they are left to the routed ECO, which chooses them from the extraction, and the
+# stages between load no SLVT view.
 set swaps {}
 set setup_margin 2.0
 set hold_guard 15.0
-for {set round 1} {$round <= 20} {incr round} {
+for {set round 1} {$eco_stage eq "routed" && $round <= 20} {incr round} {
   set paths [find_timing_paths -scenes slow -path_delay max -group_path_count 2000 \
     -endpoint_path_count 1 -slack_max $setup_margin]
   set path_count [llength $paths]
@@ -369,12 +424,12 @@ foreach path [find_timing_paths -scenes slow -path_delay max -group_path_count 2
 sta::delays_invalid
 puts [format "%d scan hop input buffers removed, setup now %.1f ps" [llength $hop_removals] \
   [sta::time_sta_ui [sta::worst_slack_scene $slow max]]]
-set fh [open $out/eco_hops.txt.tmp w]
+set fh [open $out/${prefix}_hops.txt.tmp w]
 foreach entry $hop_removals {
   puts $fh $entry
 }
 close $fh
-file rename -force $out/eco_hops.txt.tmp $out/eco_hops.txt
+file rename -force $out/${prefix}_hops.txt.tmp $out/${prefix}_hops.txt
 
 # LAUNCHING REGISTERS
 # Where a register of one tap feeds one of another tap straight, no cell lies between them,
@@ -531,6 +586,43 @@ proc pin_location {pin_name} {
   }
   return [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
+# Half way along the route from the driver to its loads' centre, not over an engine. The
+# straight midpoint of a spine driver and loads in a channel lies over an engine (T21:
+# eco_slew_8 at x = 456.7 um over E5), and legalization then pushed those buffers into the
+# channel's crowded corner at the spine. The route runs along the spine and down the
+# channel, so the point is taken half way along an L from the driver to the loads, the
+# horizontal leg first or last, whichever keeps it off every engine.
+proc route_midpoint {from to} {
+  global engine_master
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set half [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 2.0}]
+  set boxes [dict values [engine_boxes $engine_master]]
+  foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
+    lassign $corner cx cy
+    set first [expr {abs($cx - $x0) + abs($cy - $y0)}]
+    if {$half <= $first} {
+      set f [expr {$first > 0 ? $half / $first : 0.0}]
+      set point [list [expr {$x0 + ($cx - $x0) * $f}] [expr {$y0 + ($cy - $y0) * $f}]]
+    } else {
+      set rest [expr {abs($x1 - $cx) + abs($y1 - $cy)}]
+      set f [expr {$rest > 0 ? ($half - $first) / $rest : 0.0}]
+      set point [list [expr {$cx + ($x1 - $cx) * $f}] [expr {$cy + ($y1 - $cy) * $f}]]
+    }
+    lassign $point px py
+    set inside 0
+    foreach box $boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$px > $bx0 && $px < $bx1 && $py > $by0 && $py < $by1} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      return $point
+    }
+  }
+  return [off_engines [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+}
 set slew_buffers {}
 set worst_slew 0.0
 dict for {net_name loads} $slow_loads {
@@ -551,20 +643,20 @@ dict for {net_name loads} $slow_loads {
     lappend ys $y
     lappend names $name
   }
-  set x [expr {([lindex $driver_location 0] + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2}]
-  set y [expr {([lindex $driver_location 1] + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2}]
-  set name eco_slew_[expr {[llength $slew_buffers] + 1}]
+  lassign [route_midpoint $driver_location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]] x y
+  set name ${prefix}_slew_[expr {[llength $slew_buffers] + 1}]
   lappend slew_buffers [list $name $slew_buffer [format %.3f $x] [format %.3f $y] {*}$names]
 }
 puts [format "slew: %d loads over %.0f ps on %d nets at SS, worst %.1f ps; %d buffers" \
   [tcl::mathop::+ 0 {*}[lmap {net loads} $slow_loads {llength $loads}]] $slew_target [dict size $slow_loads] \
   $worst_slew [llength $slew_buffers]]
-set fh [open $out/eco_slew.txt.tmp w]
+set fh [open $out/${prefix}_slew.txt.tmp w]
 foreach entry $slew_buffers {
   puts $fh $entry
 }
 close $fh
-file rename -force $out/eco_slew.txt.tmp $out/eco_slew.txt
+file rename -force $out/${prefix}_slew.txt.tmp $out/${prefix}_slew.txt
 
 # HOLD BUFFERS
 # Registers fed straight by a register of another tap have no cell to slow down. Each
@@ -576,8 +668,10 @@ file rename -force $out/eco_slew.txt.tmp $out/eco_slew.txt
 # routed database with incremental routing (eco_route.tcl). The new nets are a few um long
 # and carry no parasitics here. The target covers what the route of the changed nets then
 # moves: T18's ECO left 3 ps or more at u_channel_1.u_cfg_receiver.rdata_q[58], where
-# sign-off read -1.4 ps.
-set hold_target 5.0
+# sign-off read -1.4 ps. Before the route the estimate reads hold about 16 ps better than
+# the extraction after it (T21: -21.8 against -38.1 ps), so the target there is 12 ps and
+# the routed ECO takes what is left.
+set hold_target [dict get {routed 5.0 preroute 12.0} $eco_stage]
 set setup_keep 5.0
 set delay_cells [lmap size {1 2 3 4} {string cat HB${size}xp67_ASAP7_75t_[lindex $vt_order 0]}]
 unset_dont_use [get_lib_cells */HB*xp67*]
@@ -586,9 +680,9 @@ set settled {}
 set front {}
 set owner {}
 proc insert_delay {pin_name location} {
-  global delay_cells inserted
+  global delay_cells inserted prefix
   set pin [sta::find_pin $pin_name]
-  set name eco_hold_[expr {[dict size $inserted] + 1}]
+  set name ${prefix}_hold_[expr {[dict size $inserted] + 1}]
   insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pin -location $location \
     -buffer_name $name -net_name ${name}_net
   # The tool may append a number to the name, so the cell is found as the pin's driver.
@@ -608,7 +702,7 @@ for {set round 1} {$round <= 8} {incr round} {
     set key [expr {[dict exists $front $pin_name] ? [dict get $front $pin_name] : $pin_name}]
     if {![dict exists $inserted $key]} {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      insert_delay $key [list [to_um [[$inst getBBox] xMin]] [to_um [[$inst getBBox] yMin]]]
+      insert_delay $key [off_engines [to_um [[$inst getBBox] xMin]] [to_um [[$inst getBBox] yMin]]]
       dict set owner $key $pin_name
       incr changed
       continue
@@ -650,30 +744,32 @@ for {set round 1} {$round <= 8} {incr round} {
     [sta::time_sta_ui [sta::worst_slack_scene $slow max]]]
   if {!$changed} break
 }
-set fh [open $out/eco_hold.txt.tmp w]
+set fh [open $out/${prefix}_hold.txt.tmp w]
 dict for {pin_name entry} $inserted {
   lassign $entry name size location
   puts $fh "$name [lindex $delay_cells $size] $pin_name $location"
 }
 close $fh
-file rename -force $out/eco_hold.txt.tmp $out/eco_hold.txt
+file rename -force $out/${prefix}_hold.txt.tmp $out/${prefix}_hold.txt
 
 # REPORT
 report_checks -scenes slow -path_delay max -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap fanout input_pin} -digits 1 > $reports/eco_setup_slow.rpt
+  -fields {slew cap fanout input_pin} -digits 1 > $reports/${prefix}_setup_slow.rpt
 report_checks -scenes fast -path_delay min -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap fanout input_pin} -digits 1 > $reports/eco_hold_fast.rpt
+  -fields {slew cap fanout input_pin} -digits 1 > $reports/${prefix}_hold_fast.rpt
 set lines [list [format "setup_before_ps    %.1f" $before_setup] [format "hold_before_ps     %.1f" $before_hold] \
   [format "swapped_cells      %d" [dict size $swaps]] [format "hold_cells         %d" [dict size $inserted]] \
   [format "clock_cells        %d" [llength $clock_buffers]] [format "slew_cells         %d" [llength $slew_buffers]] \
   [format "clock_moves        %d" [llength $clock_moves]] [format "hop_buffers_removed %d" [llength $hop_removals]]]
-write_summary $reports/eco_summary.txt [concat $lines [stage_figures]]
-file delete $out/eco.spef
+write_summary $reports/${prefix}_summary.txt [concat $lines [stage_figures]]
+if {$eco_stage eq "routed"} {
+  file delete $out/eco.spef
+}
 
 # SWAP LIST
 # Extraction drops the router's patches from the database in memory, so the swaps are applied
 # to the routed database in a session of their own (eco_apply.tcl).
-set fh [open $out/eco_swaps.txt.tmp w]
+set fh [open $out/${prefix}_swaps.txt.tmp w]
 dict for {name change} $swaps {
   lassign $change from to
   if {$from ne $to} {
@@ -681,4 +777,4 @@ dict for {name change} $swaps {
   }
 }
 close $fh
-file rename -force $out/eco_swaps.txt.tmp $out/eco_swaps.txt
+file rename -force $out/${prefix}_swaps.txt.tmp $out/${prefix}_swaps.txt

@@ -1,6 +1,5 @@
 source flow/tagger/load.tcl
 load_design final.odb
-set block [ord::get_db_block]
 
 # SLVT VIEWS
 # swapMaster compares the two cells' timing arcs, so the SLVT Liberty is loaded with its LEF.
@@ -13,21 +12,8 @@ foreach {corner tag} {slow SS fast FF} {
 }
 
 # SWAPS
-set fh [open $out/eco_swaps.txt]
-set count 0
-while {[gets $fh line] >= 0} {
-  lassign [split $line " "] name from to
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
-    error "eco swap: $name is not a $from in the routed database"
-  }
-  if {![$inst swapMaster [[ord::get_db] findMaster $to]]} {
-    error "eco swap: $name cannot take $to"
-  }
-  incr count
-}
-close $fh
-puts "$count cells swapped"
+source flow/tagger/eco_edits.tcl
+apply_swaps $out/eco_swaps.txt
 
 # DATABASE
 write_db $out/swapped.odb.tmp

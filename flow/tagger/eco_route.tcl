@@ -2,6 +2,7 @@ source flow/tagger/load.tcl
 source flow/tagger/geometry.tcl
 source flow/tagger/figures.tcl
 source flow/tagger/legalize.tcl
+source flow/tagger/eco_edits.tcl
 set ::clock_tree_built 1
 load_design swapped.odb
 set_flow_options
@@ -34,10 +35,6 @@ proc write_eco {} {
   file rename -force $out/eco.def.tmp $out/eco.def
   file rename -force $out/eco.odb.tmp $out/eco.odb
 }
-
-set fh [open $out/eco_hold.txt]
-set hold_list [split [string trim [read $fh]] "\n"]
-close $fh
 
 # GLOBAL ROUTE OF THE ROUTED DESIGN
 # The incremental global route starts from a route of every net. Only the nets changed
@@ -166,77 +163,14 @@ foreach {match name} [regexp -all -inline {net:(\S+)} $drc_text] {
 }
 puts "$drc_nets nets with the route stage's violations"
 
-# SCAN HOP INPUT BUFFERS
-set fh [open $out/eco_hops.txt]
-set hop_list [split [string trim [read $fh]] "\n"]
-close $fh
-foreach line $hop_list {
-  lassign $line buffer_name pin_name
-  set buffer [$block findInst $buffer_name]
-  set pin_iterm [$block findITerm $pin_name]
-  if {$buffer eq "NULL" || $pin_iterm eq "NULL"} {
-    error "eco_hops.txt: $buffer_name or $pin_name is not in the database"
-  }
-  set pin_net [$pin_iterm getNet]
-  set hop_net [[$buffer findITerm A] getNet]
-  $pin_iterm disconnect
-  [$buffer findITerm A] disconnect
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $pin_net
-  $pin_iterm connect $hop_net
-}
-puts "[llength $hop_list] scan hop input buffers removed"
-
-# LATE PORT REGISTERS
-set fh [open $out/eco_moves.txt]
-set move_list [split [string trim [read $fh]] "\n"]
-close $fh
-foreach line $move_list {
-  lassign $line pin_name net_name
-  set pin [sta::find_pin $pin_name]
-  set net [$block findNet $net_name]
-  if {$pin in {"" NULL} || $net eq "NULL"} {
-    error "eco_moves.txt: $pin_name or $net_name is not in the database"
-  }
-  set iterm [sta::sta_to_db_pin $pin]
-  $iterm disconnect
-  $iterm connect $net
-}
-puts "[llength $move_list] port registers moved to another leaf net"
-
-# CLOCK AND SLEW BUFFERS
-# In the order that eco.tcl chose them, so that a second buffer on the same clock pins goes
-# between the first one and the registers.
-foreach kind {clock slew} {
-  set fh [open $out/eco_$kind.txt]
-  set buffer_list [split [string trim [read $fh]] "\n"]
-  close $fh
-  foreach line $buffer_list {
-    set pin_names [lassign $line name cell x y]
-    insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins [lmap pin_name $pin_names {sta::find_pin $pin_name}] \
-      -location [list $x $y] -buffer_name $name -net_name ${name}_net
-  }
-  puts "[llength $buffer_list] $kind buffers inserted"
-}
-
-# HOLD BUFFERS
-# A second cell in front of a first one names the first one's input, which may get another
-# name here, so the names given are mapped to the cells made.
-set count 0
-set made {}
-foreach line $hold_list {
-  lassign $line name cell pin_name x y
-  if {[regexp {^(.*)/A$} $pin_name -> inner] && [dict exists $made $inner]} {
-    set pin_name [dict get $made $inner]/A
-  }
-  set pin [sta::find_pin $pin_name]
-  insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins $pin -location [list $x $y] \
-    -buffer_name $name -net_name ${name}_net
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  dict set made $name [get_full_name [get_cells -of_objects $driver]]
-  incr count
-}
-puts "$count hold buffers inserted"
+# EDITS
+# Scan hop buffers first, then moves, clock and slew buffers, and hold cells last, since a
+# hold cell goes in front of a register pin that an earlier edit may have moved.
+apply_hops $out/eco_hops.txt
+apply_moves $out/eco_moves.txt
+apply_buffers clock $out/eco_clock.txt
+apply_buffers slew $out/eco_slew.txt
+apply_hold $out/eco_hold.txt
 
 # LEGALIZATION
 # Old cells are locked, so that only new ones move.
@@ -250,7 +184,15 @@ foreach inst [$block getInsts] {
   }
 }
 puts "$added cells added by the ECO"
-if {!$added && ![dict size $broken]} {
+# Removed hop buffers and moved registers add no cell but change nets' pins.
+set pins_changed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] ne [net_pins $net]} {
+    incr pins_changed
+  }
+}
+if {!$added && !$pins_changed && ![dict size $broken]} {
   fill_rows
   write_eco
   return

@@ -4,7 +4,17 @@ source flow/tagger/spine_load.tcl
 source flow/tagger/legalize.tcl
 source flow/tagger/figures.tcl
 set ::clock_tree_built 1
-load_design cts.odb
+# PASSES
+# The first global route (first) gives the estimate on which the ECO chooses its netlist
+# changes before the detailed route (eco.tcl, preroute_apply.tcl); the final one (final)
+# routes the top with them and feeds the detailed router.
+set groute_pass [expr {[info exists ::env(TAGGER_GROUTE_PASS)] ? $::env(TAGGER_GROUTE_PASS) : "final"}]
+if {$groute_pass ni {first final}} {
+  error "TAGGER_GROUTE_PASS must be first or final, not $groute_pass"
+}
+lassign [dict get {first {cts.odb groute_first.odb first_} final {preroute.odb groute.odb {}}} $groute_pass] \
+  groute_input groute_output tag
+load_design $groute_input
 set_flow_options
 set reports $out/reports
 file mkdir $reports
@@ -84,7 +94,7 @@ pin_access
 # with ten the overflow keeps to a gcell or two at a pin edge for 7 ps of setup (T19).
 # Twenty-five detoured a configuration net by 190 ps (T20).
 set groute_iterations [expr {[info exists ::env(TAGGER_GROUTE_ITERATIONS)] ? $::env(TAGGER_GROUTE_ITERATIONS) : 10}]
-tee -variable groute_log [list global_route -congestion_report_file $reports/route_congestion.rpt -verbose \
+tee -variable groute_log [list global_route -congestion_report_file $reports/${tag}route_congestion.rpt -verbose \
   -congestion_iterations $groute_iterations -allow_congestion]
 if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+(\d+) /\s+(\d+) /\s+(\d+)} $groute_log -> overflow_h overflow_v overflow]} {
   error "the global router reported no overflow total"
@@ -124,6 +134,69 @@ foreach entry $lifted {
 }
 puts "[llength $lifted] south port nets given a straight $south_pin_layer guide"
 
+# OVERFLOW AT THE ENGINES' EDGES
+# What overflow the congestion iterations leave lies in gcells of no capacity just inside an
+# engine's pin edge, where a net from a channel steps on M6 into the engine to climb on M7
+# over it, since the channel's vertical tracks near the spine are full in the global
+# router's count (T21: 10 overflow on five nets). The detailed router then put a via
+# stack into the engine's obstruction, five markers a net (27 of T21's 36). Each guide of
+# such a net that lies in an engine is widened over the channel beside the engine's pin edge
+# (edge_widening um beyond it), so that the router may climb in the channel instead, where
+# the global router's count keeps a reserve on every layer. The first pass only gives the
+# ECO its estimate, which reads the guides, so its guides stay as routed.
+set edge_widening [expr {$groute_pass eq "final" ? 1.14 : 0.0}]
+set overflow_boxes {}
+set fh [open $reports/${tag}route_congestion.rpt]
+foreach {match bx0 by0 bx1 by1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $fh]] {
+  lappend overflow_boxes [list [to_dbu $bx0] [to_dbu $by0] [to_dbu $bx1] [to_dbu $by1]]
+}
+close $fh
+if {[llength $overflow_boxes] != $overflow} {
+  error "[llength $overflow_boxes] boxes in ${tag}route_congestion.rpt for $overflow overflow"
+}
+set edge_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getDirection] ne "HORIZONTAL"} continue
+    set box [$guide getBox]
+    foreach overflow_box $overflow_boxes {
+      lassign $overflow_box ox0 oy0 ox1 oy1
+      if {[$box xMax] > $ox0 && [$box xMin] < $ox1 && [$box yMax] > $oy0 && [$box yMin] < $oy1} {
+        dict set edge_nets [$net getName] $net
+      }
+    }
+  }
+}
+set widened 0
+set engine_dbu {}
+dict for {name box} [engine_boxes $engine_master] {
+  lassign $box x0 y0 x1 y1 orient
+  lappend engine_dbu [list [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1] [pin_side $orient]]
+}
+dict for {name net} $edge_nets {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    foreach engine $engine_dbu {
+      lassign $engine ex0 ey0 ex1 ey1 side
+      if {[$box xMax] <= $ex0 || [$box xMin] >= $ex1 || [$box yMax] <= $ey0 || [$box yMin] >= $ey1} continue
+      set gx0 [$box xMin]
+      set gx1 [$box xMax]
+      if {$edge_widening == 0.0} continue
+      if {$side eq "east"} {
+        set gx1 [expr {max($gx1, $ex1 + [to_dbu $edge_widening])}]
+      } else {
+        set gx0 [expr {min($gx0, $ex0 - [to_dbu $edge_widening])}]
+      }
+      if {$gx0 == [$box xMin] && $gx1 == [$box xMax]} continue
+      set wide [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] \
+        [odb::new_Rect $gx0 [$box yMin] $gx1 [$box yMax]] [$guide isCongested]]
+      incr widened
+    }
+  }
+}
+puts "[dict size $edge_nets] nets with overflow at an engine's edge: $widened guides widened over the channel"
+
 # The detailed router takes the pins' access points from pin_access, so they are found
 # again at the restored pins. With those of the lifted pins, T12 routed every south port
 # net to its lifted place and left all 162 open at the edge. The routing layers are set to
@@ -158,7 +231,7 @@ foreach net [$block getNets] {
     dict lappend horizontal $layer [list [to_um [$box xMin]] [to_um [$box xMax]]]
   }
 }
-set fh [open $reports/spine_load_groute.txt w]
+set fh [open $reports/${tag}spine_load_groute.txt w]
 puts $fh [format "%-22s %7s %7s %s" stretch worst_at nets "layer: routes / capacity"]
 set spine_lines {}
 foreach stretch [spine_stretches [engine_boxes $engine_master]] {
@@ -199,16 +272,18 @@ close $fh
 
 set lines [stage_figures]
 lappend lines [format "%-18s %d (worst gcell %d horizontal, %d vertical)" overflow $overflow $overflow_h $overflow_v]
+lappend lines [format "%-18s %d nets, %d guides widened" edge_overflow [dict size $edge_nets] $widened]
 lappend lines {*}$spine_lines
-write_summary $reports/groute_summary.txt $lines
+write_summary $reports/${tag}groute_summary.txt $lines
 report_checks -scenes slow -path_delay max -group_path_count 5 -format full_clock_expanded \
-  -fields {slew capacitance input_pin fanout} -digits 1 > $reports/groute_setup.txt
+  -fields {slew capacitance input_pin fanout} -digits 1 > $reports/${tag}groute_setup.txt
 if {$overflow} {
-  puts "global route left $overflow overflow, see $reports/route_congestion.rpt"
+  puts "global route left $overflow overflow, see $reports/${tag}route_congestion.rpt"
 }
 
 # No repair runs on the routed estimate. Within the incremental global route, electrical
 # repair spent over 15 minutes in its first pass and setup repair over 6 minutes on its
 # first of 419 endpoints (T8), so timing is closed after extraction instead.
 check_placement -verbose
-write_db $out/groute.odb
+write_db $out/$groute_output.tmp
+file rename -force $out/$groute_output.tmp $out/$groute_output
