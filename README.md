@@ -139,11 +139,14 @@ the engine and then on the tagger, and the own scripts (flat timing, scan shift,
 four-state reset, latency, SLVT share); it fails if any of them fails. Stages one
 at a time: `make engine-place`, `engine-cts`, `engine-route`, `engine-eco` (hold
 ECO by Vt swap on the routed database), `engine-gds`, `engine-views`,
-`engine-routed-image`, `tagger-place`, `tagger-cts`, `tagger-groute`, `tagger-route`, `tagger-eco`
-(clock buffers for early port registers, late port registers moved to an
-earlier net of their clock, Vt swaps for setup and hold, the input buffer of
-scan hops between facing engines removed, slower launching registers and hold
-delay cells, and nets with broken routes, routed incrementally on the routed top), `tagger-gds`,
+`engine-routed-image`, `tagger-place`, `tagger-cts`, `tagger-preroute` (a first
+global route, on whose estimate the ECO chooses its netlist changes, made on the
+tree's database before the final global route: clock buffers for early port
+registers, late port registers moved to an earlier net of their clock, slew
+buffers, slower launching registers and hold delay cells), `tagger-groute`,
+`tagger-route`, `tagger-eco` (the same ECO on the extracted routed top, with the
+SLVT swaps for setup and the input buffer of scan hops between facing engines
+removed, and nets with broken routes, routed incrementally), `tagger-gds`,
 `scan-shift`, `flat-timing`, `fourstate`, `ci`. Build outputs go to `build/`. Each
 stage saves a database and reruns only when the content of its inputs changes, and
 the stamps hold the thread count: `NUM_THREADS` for the engine (eight in `make
