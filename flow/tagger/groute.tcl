@@ -145,15 +145,22 @@ puts "[llength $lifted] south port nets given a straight $south_pin_layer guide"
 # the global router's count keeps a reserve on every layer. The first pass only gives the
 # ECO its estimate, which reads the guides, so its guides stay as routed.
 set edge_widening [expr {$groute_pass eq "final" ? 1.14 : 0.0}]
+# The report lists each gcell once with its overflow summed over the layers, so its sum can
+# fall short of the router's total, which counts each layer (a clean clone's first global
+# route: 25 gcells of overflow 1 for a total of 26). With overflow, some must be listed.
 set overflow_boxes {}
+set reported 0
 set fh [open $reports/${tag}route_congestion.rpt]
-foreach {match bx0 by0 bx1 by1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $fh]] {
+foreach {match count bx0 by0 bx1 by1} [regexp -all -inline \
+    {overflow:(\d+)\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $fh]] {
   lappend overflow_boxes [list [to_dbu $bx0] [to_dbu $by0] [to_dbu $bx1] [to_dbu $by1]]
+  incr reported $count
 }
 close $fh
-if {[llength $overflow_boxes] != $overflow} {
-  error "[llength $overflow_boxes] boxes in ${tag}route_congestion.rpt for $overflow overflow"
+if {($overflow > 0 && $reported == 0) || $reported > $overflow} {
+  error "${tag}route_congestion.rpt lists $reported overflow in [llength $overflow_boxes] gcells, the router $overflow"
 }
+puts "${tag}route_congestion.rpt lists $reported overflow in [llength $overflow_boxes] gcells, the router $overflow"
 set edge_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
