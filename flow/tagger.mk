@@ -144,14 +144,23 @@ $(TAGGER)/final.odb $(TAGGER)/final.def &: $(TAGGER)/fill.stamp
 
 # Vt swaps and hold buffers on the routed database, chosen from extracted timing in one
 # session, the swaps applied in a second one, and the buffers inserted and routed in a third.
+# The router can stop on a pin that the new cells leave without an access point: eco_route.tcl
+# then ends with code 3, and eco_resume.tcl starts the route again in a new session, at most
+# four times.
+TAGGER_ROUTE_OPENROAD = $(TAGGER_ENV) openroad -no_init -no_splash -exit -threads $(TAGGER_ROUTE_THREADS)
+
 $(TAGGER)/eco.stamp: $(TAGGER)/final.odb $(TAGGER_SDC) $(TAGGER_STAGE) $(TAGGER_VIEWS) flow/tagger/eco.tcl \
-		flow/tagger/eco_edits.tcl flow/tagger/eco_apply.tcl flow/tagger/eco_route.tcl FORCE
+		flow/tagger/eco_edits.tcl flow/tagger/eco_apply.tcl flow/tagger/eco_route.tcl flow/tagger/eco_droute.tcl \
+		flow/tagger/eco_resume.tcl FORCE
 	$(call stamp,$(TAGGER_ROUTE_THREADS))
 
 $(TAGGER)/eco.odb $(TAGGER)/eco.def &: $(TAGGER)/eco.stamp
 	$(call run_stage,eco,openroad,$(TAGGER_ENV) $(TAGGER_OPENROAD) flow/tagger/eco.tcl && \
 		$(TAGGER_ENV) $(TAGGER_OPENROAD) flow/tagger/eco_apply.tcl && \
-		$(TAGGER_ENV) openroad -no_init -no_splash -exit -threads $(TAGGER_ROUTE_THREADS) flow/tagger/eco_route.tcl)
+		{ rc=0; $(TAGGER_ROUTE_OPENROAD) flow/tagger/eco_route.tcl || rc=$$?; tries=1; \
+		while [ $$rc -eq 3 ] && [ $$tries -lt 5 ]; do \
+		rc=0; $(TAGGER_ROUTE_OPENROAD) flow/tagger/eco_resume.tcl || rc=$$?; tries=$$((tries + 1)); done; \
+		exit $$rc; })
 
 # GDS
 # The engine's own layout goes in for its abstract; its SRAMs have none and stay empty cells.

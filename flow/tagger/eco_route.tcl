@@ -3,6 +3,8 @@ source flow/tagger/geometry.tcl
 source flow/tagger/figures.tcl
 source flow/tagger/legalize.tcl
 source flow/tagger/eco_edits.tcl
+source flow/tagger/eco_droute.tcl
+file delete -force $out/eco_access_nets.txt
 set ::clock_tree_built 1
 load_design swapped.odb
 set_flow_options
@@ -17,48 +19,12 @@ foreach {corner tag} {slow SS fast FF} {
   read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_SLVT_${tag}_nldm_220123.lib
 }
 
-proc fill_rows {} {
-  global vt_order
-  set fillers {}
-  foreach vt [concat $vt_order SL] {
-    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-  }
-  filler_placement $fillers
-  global_connect
-  check_placement -verbose
-}
-
-proc write_eco {} {
-  global out
-  write_def $out/eco.def.tmp
-  write_db $out/eco.odb.tmp
-  file rename -force $out/eco.def.tmp $out/eco.def
-  file rename -force $out/eco.odb.tmp $out/eco.odb
-}
-
 # GLOBAL ROUTE OF THE ROUTED DESIGN
 # The incremental global route starts from a route of every net. Only the nets changed
 # below get new guides; the others keep their wires.
 # The same layer and engine adjustments as the global route stage, so that the nets routed
 # again here stay out of the engines' edges, where the route stage's overflow lay (T18).
-set_routing_layers -signal $min_layer-M8 -clock M4-M8
-dict for {layer adjustment} {M2 0.10 M3 0.15 M4 0.05 M5 0.05 M6 0.05 M7 0.05 M8 1.0} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-lassign [bounding_box [die_points]] die_x0 die_y0 die_x1 die_y1
-dict for {name box} [engine_boxes $engine_master] {
-  lassign $box x0 y0 x1 y1 orient
-  if {[pin_side $orient] eq "east"} {
-    set x0 [expr {max($die_x0, $x0 - $engine_halo)}]
-    set x1 [expr {$x1 - 2 * $engine_halo}]
-  } else {
-    set x0 [expr {$x0 + 2 * $engine_halo}]
-    set x1 [expr {min($die_x1, $x1 + $engine_halo)}]
-  }
-  foreach layer {M2 M3 M4 M5 M6} {
-    set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment 1.0
-  }
-}
+eco_groute_setup
 global_route -start_incremental -allow_congestion
 
 # PINS BEFORE THE CHANGES
@@ -223,56 +189,7 @@ puts "$rerouted nets routed again"
 global_route -end_incremental -allow_congestion
 
 # DETAILED ROUTE
-# The database before the router, to restart from by hand.
+# The database before the router, for eco_resume.tcl to restart from.
 write_db $out/eco_unrouted.odb
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-
-# The router stops after 30 passes by default. What it leaves is written to the summary and stands
-# as a DRC failure at sign-off, rather than stopping the flow without a layout. A pin that
-# the new cells leave without an access point stops it (DRT-1231, T18, on a scan enable
-# pin of an untouched register): that pin's net loses its wires and gets a new global
-# route, and the router starts again, at most four times.
-set end_iter [expr {[info exists ::env(TAGGER_ECO_DROUTE_END_ITER)] ? $::env(TAGGER_ECO_DROUTE_END_ITER) : 30}]
-for {set attempt 1} {1} {incr attempt} {
-  set droute_file $reports/eco_droute_$attempt.log
-  if {![catch {tee -file $droute_file [list detailed_route -output_drc $reports/eco_route_drc.rpt \
-      -droute_end_iter $end_iter -verbose 1]} message]} {
-    break
-  }
-  set fh [open $droute_file]
-  set droute_log [read $fh]
-  close $fh
-  if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $droute_log -> pin_name]} {
-    error $message
-  }
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL"} {
-    set iterm [$block findITerm [string map {\\ ""} $pin_name]]
-  }
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "DRT-1231 names pin $pin_name, which has no net in the database"
-  }
-  set net [$iterm getNet]
-  puts "router attempt $attempt stopped at $pin_name: net [$net getName] routed again"
-  global_route -start_incremental -allow_congestion
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental -allow_congestion
-}
-set fh [open $droute_file]
-set droute_log [read $fh]
-close $fh
-set counts [regexp -all -inline -line {Number of violations = (\d+)} $droute_log]
-if {![llength $counts]} {
-  error "the router reported no violation count"
-}
-set violations [lindex $counts end]
-write_summary $reports/eco_route_summary.txt [list [format "%-18s %d" router_violations $violations] \
-  [format "%-18s %d" nets_routed_again $rerouted] [format "%-18s %d" cells_added $added]]
-if {$violations} {
-  puts "ECO route left $violations violations, see $reports/eco_route_drc.rpt"
-}
-
-fill_rows
-write_eco
+write_summary $out/eco_route_counts.txt [list "nets_routed_again $rerouted" "cells_added $added"]
+eco_detailed_route $rerouted $added

@@ -1,0 +1,103 @@
+# The routed ECO's incremental global route settings and its detailed route, shared by
+# eco_route.tcl (the first attempt) and eco_resume.tcl (a restart in a new session).
+
+proc fill_rows {} {
+  global vt_order
+  set fillers {}
+  foreach vt [concat $vt_order SL] {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+}
+
+proc write_eco {} {
+  global out
+  write_def $out/eco.def.tmp
+  write_db $out/eco.odb.tmp
+  file rename -force $out/eco.def.tmp $out/eco.def
+  file rename -force $out/eco.odb.tmp $out/eco.odb
+}
+
+# The same layer and engine adjustments as the global route stage, so that the nets routed
+# again stay out of the engines' edges, where the route stage's overflow lay (T18).
+proc eco_groute_setup {} {
+  global min_layer engine_master engine_halo
+  set_routing_layers -signal $min_layer-M8 -clock M4-M8
+  dict for {layer adjustment} {M2 0.10 M3 0.15 M4 0.05 M5 0.05 M6 0.05 M7 0.05 M8 1.0} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  lassign [bounding_box [die_points]] die_x0 die_y0 die_x1 die_y1
+  dict for {name box} [engine_boxes $engine_master] {
+    lassign $box x0 y0 x1 y1 orient
+    if {[pin_side $orient] eq "east"} {
+      set x0 [expr {max($die_x0, $x0 - $engine_halo)}]
+      set x1 [expr {$x1 - 2 * $engine_halo}]
+    } else {
+      set x0 [expr {$x0 + 2 * $engine_halo}]
+      set x1 [expr {min($die_x1, $x1 + $engine_halo)}]
+    }
+    foreach layer {M2 M3 M4 M5 M6} {
+      set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment 1.0
+    }
+  }
+}
+
+# The router stops after 30 passes by default. What it leaves is written to the summary and
+# stands as a DRC failure at sign-off, rather than stopping the flow without a layout. A pin
+# that the new cells leave without an access point stops it (DRT-1231, ten minutes in, on
+# u_spine_b_3.bc1_data[62]/SE in T18, T21 and T22). That pin's net is then listed in
+# eco_access_nets.txt and the session ends with code 3, and the stage's recipe starts
+# eco_resume.tcl, which loads eco_unrouted.odb in a new session, routes the listed nets
+# again and starts the router again. A second attempt in the same session began at 12,633
+# (T18), 15,093 (T21) and 13,106 (T22) violations against 4,567 from a new session (T18),
+# and T21's ended at 2,659.
+proc eco_detailed_route {rerouted added} {
+  global out reports max_layer min_layer
+  set block [ord::get_db_block]
+  set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+  set end_iter [expr {[info exists ::env(TAGGER_ECO_DROUTE_END_ITER)] ? $::env(TAGGER_ECO_DROUTE_END_ITER) : 30}]
+  set attempt 1
+  if {[file exists $out/eco_access_nets.txt]} {
+    set attempt [expr {[llength [read_list $out/eco_access_nets.txt]] + 1}]
+  }
+  set droute_file $reports/eco_droute_$attempt.log
+  if {[catch {tee -file $droute_file [list detailed_route -output_drc $reports/eco_route_drc.rpt \
+      -droute_end_iter $end_iter -verbose 1]} message]} {
+    set fh [open $droute_file]
+    set droute_log [read $fh]
+    close $fh
+    if {![regexp {Pin (\S+) does not have access point} $droute_log -> pin_name]} {
+      error $message
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ ""} $pin_name]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "DRT-1231 names pin $pin_name, which has no net in the database"
+    }
+    set fh [open $out/eco_access_nets.txt a]
+    puts $fh [[$iterm getNet] getName]
+    close $fh
+    puts "router attempt $attempt stopped at $pin_name: net [[$iterm getNet] getName] listed for eco_resume.tcl"
+    exit 3
+  }
+  set fh [open $droute_file]
+  set droute_log [read $fh]
+  close $fh
+  set counts [regexp -all -inline -line {Number of violations = (\d+)} $droute_log]
+  if {![llength $counts]} {
+    error "the router reported no violation count"
+  }
+  set violations [lindex $counts end]
+  write_summary $reports/eco_route_summary.txt [list [format "%-18s %d" router_violations $violations] \
+    [format "%-18s %d" nets_routed_again $rerouted] [format "%-18s %d" cells_added $added] \
+    [format "%-18s %d" router_attempts $attempt]]
+  if {$violations} {
+    puts "ECO route left $violations violations, see $reports/eco_route_drc.rpt"
+  }
+  fill_rows
+  write_eco
+}
