@@ -358,6 +358,22 @@ below give the tools' own lines, the cause and the fix.
        2,659 after the ECO's route
      - n/a
      - 18,975 own cells after the ECO, 8 engines
+   * - T22
+     - a97fa0f (route), 8b5b54e (ECO route's restart)
+     - tagger
+     - T18's tree database; first global route, pre-route ECO (1,694 cells:
+       1,603 hold, 47 slew, 44 clock, 4 moves) on its estimate, final global
+       route with the edge-overflow nets' guides widened; detailed route of 20
+       passes; routed ECO (1,974 Vt swaps, 6 hop buffers removed, 14 clock,
+       71 slew and 46 hold cells) and its route of 15 passes in a new session
+     - -105.5 first global route, -138.6 final global route, -143.7
+       extracted, +2.2 after the ECO (flow's extraction)
+     - -13,601.6 at the final global route, 0 after the ECO
+     - -4.2 extracted, +5.0 at FF after the ECO
+     - 10
+     - 8 router violations after the route, 45 after the ECO's route
+     - n/a
+     - 20,190 own cells after the routed ECO's choice, 8 engines
 
 Sign-off runs of the engine (``signoff run signoff/engine.toml``): SE1 on E6
 failed equivalence (a tie net joined to a scan output) and IR drop (2.09%);
@@ -396,10 +412,12 @@ Records:
   coverage, mutants) at both levels.
 - ``records/engine_route.rst``: runs E6 and E7, the sign-off runs SE1 and SE2,
   the IR trial and the hold ECO.
-- ``records/tagger_route.rst``: runs T3 to T21, the top's scan, clock tree,
+- ``records/tagger_route.rst``: runs T3 to T22, the top's scan, clock tree,
   pin plan, global route, detailed route and timing ECO, with the ECO trials on
   T12.
-- ``records/make_signoff.rst``: run MS1, ``make signoff`` on a clean clone.
+- ``records/make_signoff.rst``: runs MS1 and MS4, ``make signoff`` on a clean
+  clone (MS4 stopped after the engine's GDS and taken to the top's global
+  route).
 - ``records/tagger_signoff.rst``: ST1 and ST2a, the sign-off runs of T12, ST3
   on T18 with ST3b, ST4 on T21, and FT4 to FT7, flat timing with both levels
   extracted.

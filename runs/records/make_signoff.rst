@@ -50,3 +50,59 @@ placement was stopped by hand, since the flow had already been replaced
   top, and that route was also stopped by hand. The four-state reset check and the latency check
   passed. The SLVT share passed for the engine (7.9%) and could not run for
   the top, which had no ``final.odb`` (ORD-0007).
+
+MS4: make signoff on a clean clone, to the top's global route
+-------------------------------------------------------------
+
+MS4 started ``make signoff`` on a fresh clone of commit 0329e1b (empty build
+folder, HOME of its own, niced beside T22). The top's detailed route needs
+19 to 26 GB and twelve threads and could not run beside T22's, so the run was
+stopped once the engine's GDS was written, and the clone was then moved to the
+flow of T22 (commit a97fa0f, and 9b85250 for the check named below) and built
+to the top's final global route.
+
+Engine
+~~~~~~
+
+The engine was rebuilt from synthesis to GDS at eight threads in 1 h 35 min
+(route 64 min). Its views (``djt_engine.lef``, ``djt_engine_slow.lib``,
+``djt_engine_typical.lib``, ``djt_engine_fast.lib``) are byte for byte those
+of the engine of record (``cmp``), and so is the ECO's ``eco.def``; the GDS
+differs only in its header's time stamp. ``signoff run signoff/engine.toml``
+was not run on it: a following ``make tagger-groute`` at the default four
+threads saw the engine stages' thread count change in their stamps and began
+to rebuild the engine at four threads, and was stopped; the top was then built
+with the eight-thread views named on the command line.
+
+Top
+~~~
+
+The top's synthesis on the clone gave the same netlist as that of T18 to T22 up
+to the names of its cells: with the enumerated names (``c%_``) masked, the
+sorted netlists are equal, but the enumeration order differs (6,644 lines of
+the two files differ). The placer reads the cells in another order, so the
+layout differs from T18's from the placement on:
+
+============================ ========== ==========
+Figure                       T22        MS4 clone
+============================ ========== ==========
+first global route overflow  10         26
+first WNS at SS (estimate)   -105.5 ps  -108.4 ps
+pre-route ECO cells          1,694      1,641
+hold cells among them        1,603      1,557
+scan hop buffers removed     0          6
+final global route overflow  10 (5 nets) 28 (11 nets)
+final WNS at SS (estimate)   -138.6 ps  -105.4 ps
+============================ ========== ==========
+
+The clone's first global route also stopped the flow of a97fa0f: its
+congestion report lists 25 gcells of overflow 1 where the router counts 26 (a
+gcell's overflow is summed over the layers in the report), and the check then
+asked for equality. Commit 9b85250 checks that the report lists some overflow
+and not more than the router's total.
+
+So the committed flow rebuilds the engine exactly, but not the top: the top's
+layout depends on the order in which synthesis names its cells, which differs
+between two runs of the same inputs, and its route quality (here the overflow
+at the engines' edges) depends on the layout. This stands as an open weakness;
+the run of record for the top comes from T18's synthesis and placement.

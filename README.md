@@ -41,23 +41,27 @@ What ST3 and ST3b still fail:
   at the top; the engine's own run passes wells on the same GDS). Run again in
   ST3b, unchanged.
 
-Run T21 (commit 14243e3's flow) answers these. Its global route takes ten
-congestion iterations (overflow 10 on five nets, against 28 on seven), and its
-detailed route ends at 36 violations (T18: 51). Its ECO moves late port registers
-to an earlier net of their own clock gate, removes one of the two buffers on each
-scan hop between facing engines, and puts a second delay cell where the largest one
-leaves hold short: on its own extraction setup is +2.1 ps, hold +5.0 ps and the port
-registers lie within -20.5 to +11.7 ps of the mean. But the ECO added 633 cells and
-routed 615 nets again, and its route ended at 2,659 violations, on the new slew
-buffers' nets and in the channels where its hold cells stand, so T21 after its ECO
-is worse than T18 after its own. Its sign-off run ST4 (every check but `drc`) no
-longer misses on the scan hops, and port skew passes at every corner, so the
-pending row of `clocks` is removed; but it misses setup by 44.8 ps and hold by 5.2
-ps on nets among those shorts, has 8 LVS shorts, and `gatesim` fails the final netlist with one random start
-state at the first clock edge, on an engine's jet queue assertion that a random
-start can arm before the reset arrives. The best routed database stays T18's. The
-ECO's cells must go in before the detailed route, so that the router lays them out
-from its first pass.
+Run T21 (commit 14243e3's flow) took the global route to ten congestion
+iterations (overflow 10 on five nets) and its detailed route to 36 violations,
+but its ECO on the routed top (633 cells, 615 nets routed again) broke the route
+(2,659 violations; its sign-off run ST4 without `drc`: 93 rule markers, 16
+supply shorts, setup -44.8 ps, hold -5.2 ps).
+
+Run T22 (commit a97fa0f's flow, T18's tree database) makes the ECO's netlist
+changes before the detailed route: a first global route gives the estimate, the
+ECO chooses on it (1,603 hold cells, 47 slew and 44 clock buffers, 4 late port
+registers moved, 134 slower launching registers), they are placed on the tree's
+database, and the final global route routes the top with them; the guides of
+the nets that overflow at an engine's edge are widened over the channel. Its
+detailed route ended at 8 violations (T21: 36, T18: 51). The ECO on its
+extraction (setup -143.7 ps, hold -4.2 ps before it) then needed only 131
+cells (1,974 SLVT swaps, 6 scan hop buffers removed, 71 slew buffers, 46 hold
+cells, 14 clock buffers) and 137 nets routed again, for +2.2 ps of setup and
++5.0 ps of hold on its own extraction. Its route stopped once on a pin without
+an access point (DRT-1231) and was started again in a new session, which the
+flow now does by itself (commit 8b5b54e), and ended at 45 violations, about 30
+of them on the new slew buffers' nets at the engines' pin edges in channel 2.
+Its sign-off run is ST5 (`runs/records/tagger_signoff.rst`).
 
 Flat timing of ST3's database (FT6) misses setup by 156.9 ps on four paths into
 two engines behind one of the ECO's slew buffers and hold by 8.1 ps. The figures
