@@ -417,3 +417,32 @@ endpoint (the margin that a block loses when timed flat). On the same database t
 simulation passed through all five chains of the top (``scripts/scan_shift.sh``,
 14,027 bits checked on each, no mismatch), and ``scripts/check_slvt.tcl`` counts
 1,850 SLVT cells of 18,885 (9.8%).
+
+ST5: T22 after its ECO
+----------------------
+
+ST5 ran ``signoff run signoff/tagger.toml`` with every check but ``drc`` (``-j
+8``) on T22's ECO database and GDS, from a copy of the checkout whose build
+folder held T22 (the engine of record beside it), with ``drc`` alone beside it
+(``-j 6``)::
+
+    SIGNOFF FAIL tagger (not signed off): 22 passed; failed: gatesim; open: routing, lvs, slack, electrical, record; not applicable: lock, frozen, antenna, rebuilt, faults; not run: drc
+
+- routing: 45 rule markers, as many as the ECO route left (34 shorts on M2 to
+  M6, 10 spacing, 1 end-of-line keep-out), and 3 shorts to VSS on V6, at
+  396.0, 396.1 and 411.8 um on the nets of ``eco_slew_2``, ``_5`` and ``_19``;
+  no open net, no wire above M7 (ST3: 77 and 6).
+- lvs: one short, VSS with those three nets; wells: the ``tool:`` row, tried
+  again as the specification's notes ask, with the same 2,584 n-wells inside
+  the engines' outlines.
+- slack: setup at SS -25.3 ps at 6 endpoints (``u_spine_a.bc1_data[27]`` to
+  ``u_spine_b_3.bc1_data[27]``), hold at FF -4.7 ps at 18 endpoints
+  (``u_engine_7/score_data[2]`` to ``u_channel_3.score_data_q[65]``), in both
+  modes. The ECO read +2.2 and +5.0 ps on its own extraction before its route.
+- electrical: slew over 0.32 ns on 3 pins at SS (``eco_slew_3710963/A``
+  0.387 ns, ``place4837/A`` 0.329 ns), 1 at TT.
+- clocks pass (port skew at every corner), IR drop 2.25% on VDD and 2.17% on
+  VSS, power 534.5 mW at TT on the workload.
+- gatesim: all 24 simulation items pass, the 12 final-netlist tests with every
+  start state; only the pending row of ST4's miss fails, as unused, and is
+  removed.

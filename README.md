@@ -21,25 +21,26 @@ signoff` on a clean clone of commit 2be67c8 rebuilt it and passed again with the
 figures (run MS1), and runs SE4 and SE5 (commit 22e8b45) passed again with the
 synthesized netlist unchanged.
 
-The top `djt_tagger` is **not signed off**. Its latest sign-off run is ST3, on run
-T18 after its timing ECO (commit aa234a8's flow), with its DRC run on its own as ST3b
-(records in `runs/records/tagger_route.rst` and `runs/records/tagger_signoff.rst`).
-Against ST2a (T12), every net reaches its pin and none runs above M7, every net has
-parasitics, 119 of the 125 slew misses and 207 of the 208 port skew misses are gone,
-ST2a's DRC markers at the spine and on M8 are gone, and IR drop stays at 2.25%.
-What ST3 and ST3b still fail:
+The top `djt_tagger` is **not signed off**. Its latest sign-off run is ST5, on run
+T22 after its timing ECO (flow of commits a97fa0f and 8b5b54e), every check but
+`drc`, which runs on its own (records in `runs/records/tagger_route.rst` and
+`runs/records/tagger_signoff.rst`). ST5 says `SIGNOFF FAIL` with 22 checks passed;
+port skew, clocks, IR drop (2.25% VDD, 2.17% VSS), gate simulation and every
+function check pass. What it still fails:
 
-- Routing, LVS and DRC: 77 rule markers and 6 supply shorts at the engines' pin edges
-  in channels T1 and T2, on about ten nets that the global route sends through an
-  engine's edge because the channel has no vertical room left there (T18's 28
-  overflow); DRC's 8 markers (M5 and M6 bends, M5 spacing) lie at two of them.
-- Setup at SS -13.1 ps on scan hops between facing engines (10 endpoints), hold at FF
-  -1.4 ps (5 endpoints), in both modes.
-- Port skew 51.6 ps at SS against 44.5 ps, one late port register in the hub.
-- Slew on 6 pins at SS, the worst (0.95 ns) on a hold cell's net among the shorts.
+- Routing and LVS: 45 rule markers and 3 shorts to VSS, about 30 of them on the
+  nets of the slew buffers that the ECO put in after the route, where they reach
+  engine pins in channel T2; one LVS short from them (ST3 on T18: 77 markers, 6
+  supply shorts).
+- Setup at SS -25.3 ps (6 endpoints, spine A to spine B), hold at FF -4.7 ps (18
+  endpoints, engine 7's score outputs into channel 3), in both modes (ST3: -13.1
+  and -1.4 ps).
+- Slew on 3 pins at SS (worst 0.387 ns on a slew buffer's input), 1 at TT.
 - LVS wells: a `tool:` row (the command reads the engine's n-wells but not its taps
   at the top; the engine's own run passes wells on the same GDS). Run again in
-  ST3b, unchanged.
+  ST5, unchanged.
+- `gatesim` fails only because its pending row is now unused: the final netlist
+  passes every start state, and the row is removed.
 
 Run T21 (commit 14243e3's flow) took the global route to ten congestion
 iterations (overflow 10 on five nets) and its detailed route to 36 violations,
@@ -61,7 +62,7 @@ cells, 14 clock buffers) and 137 nets routed again, for +2.2 ps of setup and
 an access point (DRT-1231) and was started again in a new session, which the
 flow now does by itself (commit 8b5b54e), and ended at 45 violations, about 30
 of them on the new slew buffers' nets at the engines' pin edges in channel 2.
-Its sign-off run is ST5 (`runs/records/tagger_signoff.rst`).
+Its sign-off run is ST5, above.
 
 Flat timing of ST3's database (FT6) misses setup by 156.9 ps on four paths into
 two engines behind one of the ECO's slew buffers and hold by 8.1 ps. The figures
@@ -71,15 +72,15 @@ typical-only views and are estimates.
 
 | Target | Limit | Engine | Tagger | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 889 ps | +8.6 ps, extracted, routed | -13.1 ps (10 endpoints) after the ECO (-157.3 ps before it, flow's extraction) | SE3; ST3 |
-| Hold at FF, both modes | 0 | +0.16 ps, extracted, routed | -1.4 ps (5 endpoints) | SE3; ST3 |
-| Scan shift clock | 10 ns | setup +856 ps, hold +0.16 ps | hold -1.4 ps (the functional paths) | SE3; ST3 |
+| Core clock, setup at SS | 889 ps | +8.6 ps, extracted, routed | -25.3 ps (6 endpoints) after the ECO (-143.7 ps before it, flow's extraction) | SE3; ST5 |
+| Hold at FF, both modes | 0 | +0.16 ps, extracted, routed | -4.7 ps (18 endpoints) | SE3; ST5 |
+| Scan shift clock | 10 ns | setup +856 ps, hold +0.16 ps | hold -4.7 ps (the functional paths) | SE3; ST5 |
 | Register clock | 10 ns | - | crossings bounded by `set_max_delay` of one core period | T2 |
 | Clock slew at TT | 60 ps | 32.2 ps | passes | SE3; ST3 |
-| Clock skew / port skew | - / 44.5 ps | 28.7 ps / 17.1 ps | port skew 51.6 ps at SS (1 of 586 port registers over), passes at TT and FF; passes at every corner after the moves of late port registers | SE3; ST3; ST4 |
+| Clock skew / port skew | - / 44.5 ps | 28.7 ps / 17.1 ps | port skew passes at every corner (ST3: 51.6 ps at SS, one late hub register; moved since) | SE3; ST5 |
 | Flat timing across the levels | met | every functional port within its budget | func setup -156.9 ps, hold -8.1 ps; shift setup +1,916.5 ps, hold -8.1 ps; no engine port over its budget | FT6 (ST3's database and E7) |
-| Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | 2.25% on VDD, 2.17% on VSS, fed at the bumps | SE3; ST3 |
-| DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | 74 router violations; 77 rule markers, 6 supply shorts, 1 LVS short; no open net | SE3; ST3 |
+| Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | 2.25% on VDD, 2.17% on VSS, fed at the bumps | SE3; ST5 |
+| DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | 45 router violations; 45 rule markers, 3 supply shorts, 1 LVS short; no open net; DRC of ST3's layout: 8 markers (ST3b) | SE3; ST5 |
 | Engine utilization | 54% | 52.6% (core 122.31 um square) | - | E7 |
 | Channels between engines | at most 12 um | - | 11.988 um | T12 |
 | Notch share of the box | about a quarter | - | 29.9% (796.9 x 260.8 um box) | T12 |
@@ -88,8 +89,8 @@ typical-only views and are estimates.
 | Track input to farthest bank write | at most 8 cycles | - | 7 | `scripts/latency.sh` |
 | Engine score to output | at most 6 cycles | - | 5 | `scripts/latency.sh` |
 | Jet interval | at most 253 cycles | 168 | 168 | bench workload, both levels |
-| Power | - | 65.5 mW (51.1 mW in the SRAMs) | 534.5 mW at the workload, the eight engines included | SE3; ST3 |
-| Testbench, coverage, mutants | pass | pass | bench, coverage (98.7% lines, 97.2% branches in ST2a), mutants and gate simulation (24 of 24) pass | SE5; ST3 |
+| Power | - | 65.5 mW (51.1 mW in the SRAMs) | 534.5 mW at the workload, the eight engines included | SE3; ST5 |
+| Testbench, coverage, mutants | pass | pass | bench, coverage (98.7% lines, 97.2% branches in ST2a), mutants and gate simulation (24 of 24) pass | SE5; ST5 |
 | Scan shift, every chain | pass | pass, 4 chains, routed | pass, 5 chains, routed (T18 and T21 after their ECOs) | `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | pass | pass | `scripts/fourstate.sh` |
 
