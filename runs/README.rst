@@ -397,7 +397,11 @@ the LVS wells item (``records/tagger_signoff.rst``). ST3b ran ST3's ``drc``
 ST3's database. ST4, on T21 after its ECO (every check but ``drc``), passes
 port skew and the scan hops but fails on the ECO route's shorts (93 rule
 markers, 16 supply shorts, 8 LVS shorts), setup at SS (-44.8 ps), hold (-5.2 ps)
-and ``gatesim`` with one random start state; FT7 is its flat timing.
+and ``gatesim`` with one random start state; FT7 is its flat timing. ST5, on
+T22 after its ECO (every check but ``drc``, with ``drc`` alone beside it),
+passes port skew, clocks, IR and gate simulation, and fails on the ECO route's
+45 rule markers and 3 supply shorts (1 LVS short), setup at SS (-25.3 ps),
+hold at FF (-4.7 ps) and slew on 3 pins.
 
 Records:
 
@@ -419,8 +423,8 @@ Records:
   clone (MS4 stopped after the engine's GDS and taken to the top's global
   route).
 - ``records/tagger_signoff.rst``: ST1 and ST2a, the sign-off runs of T12, ST3
-  on T18 with ST3b, ST4 on T21, and FT4 to FT7, flat timing with both levels
+  on T18 with ST3b, ST4 on T21, ST5 on T22, and FT4 to FT8, flat timing with both levels
   extracted.
 
 Pictures: ``engine_placed.png`` (E3), ``engine_routed.png`` (E7 after the ECO),
-``tagger_placed.png`` (T17) and ``tagger_routed.png`` (T18 after the ECO, from its GDS).
+``tagger_placed.png`` (T17) and ``tagger_routed.png`` (T22 after the ECO, from its GDS).

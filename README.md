@@ -94,8 +94,13 @@ typical-only views and are estimates.
 | Scan shift, every chain | pass | pass, 4 chains, routed | pass, 5 chains, routed (T18 and T21 after their ECOs) | `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | pass | pass | `scripts/fourstate.sh` |
 
-Each miss stands in `signoff/pending` with its figure. `make signoff` has not been
-run on a clean clone since MS1. The engines' scan inputs, which the top's scan
+Each miss stands in `signoff/pending` with its figure. `make signoff` on a clean clone
+(MS4, `runs/records/make_signoff.rst`) rebuilt the engine's views byte for byte at
+eight threads and was stopped before the top's detailed route, which could not run
+beside T22's; taken to the top's final global route, the clone's top differs from
+T22's (overflow 28 against 10), since the top's synthesis names its cells in another
+order on each run and the layout follows that order. The top of record therefore
+does not rebuild exactly from a clean checkout; this is open. The engines' scan inputs, which the top's scan
 stitching rewires, are held at 0 for `equiv` and `rtl` (`[[inserted]] hold`), and
 both pass. The RTL of both levels is frozen (`doc/plan.rst`, Outlines and RTL
 freeze).
@@ -111,8 +116,8 @@ the latency check with the RTL's assertions, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the flow of both levels through
 placement with their floorplan checks, the SLVT share, and `signoff run --early` on
 both placed levels, and the scan shift simulation of both placed levels. A clean
-checkout of 58505ed passed in 32 minutes on 15 cores (empty HOME), beside the
-top's detailed route.
+checkout of 8b5b54e passed in 28 minutes (empty HOME, niced beside the top's ECO
+route); later commits change records, documentation and the pending rows.
 
 ## Tools
 
