@@ -378,6 +378,24 @@ supplies (ST3: 6), ``lvs`` 8 shorts (ST3: 1) besides the ``tool:`` row of
 ``wells``; the router's own count of 2,659 includes many markers that the
 check does not count. IR drop, power, mutants, rtl, sdc and exceptions pass.
 
+FT8: flat timing of ST5's database
+-----------------------------------
+
+FT8 is ``scripts/flat_timing.sh`` on T22's ECO database and E7, both extracted::
+
+    func  SS setup WNS   -25.3 ps  TNS    -42.9 ps  unclocked scan flops 0  unconstrained endpoints 0  engine ports over budget 0  FAIL: negative setup slack
+    func  FF hold  WNS   -11.1 ps  TNS   -340.3 ps  unclocked scan flops 0  unconstrained endpoints 0  FAIL: negative hold slack
+    shift SS setup WNS  1988.0 ps  TNS      0.0 ps  unclocked scan flops 0  untimed scan inputs 0  engine ports over budget 0  PASS
+    shift FF hold  WNS   -11.1 ps  TNS   -340.3 ps  unclocked scan flops 0  untimed scan inputs 0  FAIL: negative hold slack
+
+Setup equals sign-off's (``u_spine_a.bc1_data[27]`` to
+``u_spine_b_3.bc1_data[27]``), and no engine port is over its budget: the
+configuration nets into the engines that missed by 157 and 213 ps in FT6 and
+FT7, among those runs' route faults, now meet. Hold misses at ten endpoints
+shown, the worst from ``u_engine_7/cfg_rdata[6]`` into
+``u_channel_3.u_cfg_receiver.rdata_q[38]``, 6.4 ps worse than sign-off's worst
+(-4.7 ps), the margin that a block loses when timed flat.
+
 FT7: flat timing of ST4's database
 -----------------------------------
 

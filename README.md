@@ -64,8 +64,10 @@ flow now does by itself (commit 8b5b54e), and ended at 45 violations, about 30
 of them on the new slew buffers' nets at the engines' pin edges in channel 2.
 Its sign-off run is ST5, above.
 
-Flat timing of ST3's database (FT6) misses setup by 156.9 ps on four paths into
-two engines behind one of the ECO's slew buffers and hold by 8.1 ps. The figures
+Flat timing of ST5's database (FT8) misses setup by 25.3 ps on the same
+spine path as sign-off and hold by 11.1 ps on engine-to-channel paths; no engine
+port is over its budget (FT6 on ST3's database: -156.9 ps into two engines
+behind a slew buffer among its route faults). The figures
 below come from the runs named in `runs/README.rst`. Timing is at SS with 5% OCV
 and 27 ps setup uncertainty, hold at FF; paths through the SRAMs rest on their
 typical-only views and are estimates.
@@ -78,7 +80,7 @@ typical-only views and are estimates.
 | Register clock | 10 ns | - | crossings bounded by `set_max_delay` of one core period | T2 |
 | Clock slew at TT | 60 ps | 32.2 ps | passes | SE3; ST3 |
 | Clock skew / port skew | - / 44.5 ps | 28.7 ps / 17.1 ps | port skew passes at every corner (ST3: 51.6 ps at SS, one late hub register; moved since) | SE3; ST5 |
-| Flat timing across the levels | met | every functional port within its budget | func setup -156.9 ps, hold -8.1 ps; shift setup +1,916.5 ps, hold -8.1 ps; no engine port over its budget | FT6 (ST3's database and E7) |
+| Flat timing across the levels | met | every functional port within its budget | func setup -25.3 ps, hold -11.1 ps; shift setup +1,988.0 ps, hold -11.1 ps; no engine port over its budget | FT8 (ST5's database and E7) |
 | Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | 2.25% on VDD, 2.17% on VSS, fed at the bumps | SE3; ST5 |
 | DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | 45 router violations; 45 rule markers, 3 supply shorts, 1 LVS short; no open net; DRC of ST3's layout: 8 markers (ST3b) | SE3; ST5 |
 | Engine utilization | 54% | 52.6% (core 122.31 um square) | - | E7 |
