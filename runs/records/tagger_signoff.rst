@@ -394,7 +394,10 @@ configuration nets into the engines that missed by 157 and 213 ps in FT6 and
 FT7, among those runs' route faults, now meet. Hold misses at ten endpoints
 shown, the worst from ``u_engine_7/cfg_rdata[6]`` into
 ``u_channel_3.u_cfg_receiver.rdata_q[38]``, 6.4 ps worse than sign-off's worst
-(-4.7 ps), the margin that a block loses when timed flat.
+(-4.7 ps), the margin that a block loses when timed flat. On the same
+database ``scripts/scan_shift.sh`` passes all five chains (14,027 bits each, no
+mismatch), and ``scripts/check_slvt.tcl`` counts 1,964 SLVT cells of 20,246
+(9.7%).
 
 FT7: flat timing of ST4's database
 -----------------------------------

@@ -86,14 +86,14 @@ typical-only views and are estimates.
 | Engine utilization | 54% | 52.6% (core 122.31 um square) | - | E7 |
 | Channels between engines | at most 12 um | - | 11.988 um | T12 |
 | Notch share of the box | about a quarter | - | 29.9% (796.9 x 260.8 um box) | T12 |
-| SLVT share | at most 25% | 7.9% routed (3,756 of 47,842) | 9.8% routed (1,850 of 18,885) | `scripts/check_slvt.tcl` on the ECO databases of E7 and T18 |
-| Cells | 54,000 / 28,000 | 47,844 placed | 18,809 own after the ECO | SE3; T18 |
+| SLVT share | at most 25% | 7.9% routed (3,756 of 47,842) | 9.7% routed (1,964 of 20,246) | `scripts/check_slvt.tcl` on the ECO databases of E7 and T22 |
+| Cells | 54,000 / 28,000 | 47,844 placed | 20,190 own after the ECO (1,603 of them pre-route hold cells) | SE3; T22 |
 | Track input to farthest bank write | at most 8 cycles | - | 7 | `scripts/latency.sh` |
 | Engine score to output | at most 6 cycles | - | 5 | `scripts/latency.sh` |
 | Jet interval | at most 253 cycles | 168 | 168 | bench workload, both levels |
 | Power | - | 65.5 mW (51.1 mW in the SRAMs) | 534.5 mW at the workload, the eight engines included | SE3; ST5 |
 | Testbench, coverage, mutants | pass | pass | bench, coverage (98.7% lines, 97.2% branches in ST2a), mutants and gate simulation (24 of 24) pass | SE5; ST5 |
-| Scan shift, every chain | pass | pass, 4 chains, routed | pass, 5 chains, routed (T18 and T21 after their ECOs) | `scripts/scan_shift.sh` |
+| Scan shift, every chain | pass | pass, 4 chains, routed | pass, 5 chains, routed (T18, T21 and T22 after their ECOs) | `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | pass | pass | `scripts/fourstate.sh` |
 
 Each miss stands in `signoff/pending` with its figure. `make signoff` on a clean clone
