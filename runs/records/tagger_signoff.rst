@@ -453,8 +453,8 @@ folder held T22 (the engine of record beside it), with ``drc`` alone beside it
   M6, 10 spacing, 1 end-of-line keep-out), and 3 shorts to VSS on V6, at
   396.0, 396.1 and 411.8 um on the nets of ``eco_slew_2``, ``_5`` and ``_19``;
   no open net, no wire above M7 (ST3: 77 and 6).
-- lvs: one short, VSS with those three nets; wells: the ``tool:`` row, tried
-  again as the specification's notes ask, with the same 2,584 n-wells inside
+- lvs: one short, VSS with those three nets; wells: the ``tool:`` row, run
+  again with signoff 1.6d on T22's layout, with the same 2,584 n-wells inside
   the engines' outlines.
 - slack: setup at SS -25.3 ps at 6 endpoints (``u_spine_a.bc1_data[27]`` to
   ``u_spine_b_3.bc1_data[27]``), hold at FF -4.7 ps at 18 endpoints
