@@ -467,3 +467,9 @@ folder held T22 (the engine of record beside it), with ``drc`` alone beside it
 - gatesim: all 24 simulation items pass, the 12 final-netlist tests with every
   start state; only the pending row of ST4's miss fails, as unused, and is
   removed.
+- drc (``--only drc``, 432 of the die's 2,160 windows, 82 min beside the
+  other checks): 13 markers in 5 rules, 2 M5.AUX.3 and 4 M6.AUX.3 (a wire that
+  bends), 4 M5.S.1, 2 M5.S.2 and 1 V4.S.1-2-3, all at (397.4, 79.7 um) on E4's
+  east pin edge and (411.5, 71.8 um) on E5's west pin edge, where the nets of
+  ``eco_slew_2`` and ``eco_slew_19`` short to VSS and the engine in the
+  router's report. ST3b had 8 at x = 411.5 um on other nets.

@@ -28,10 +28,11 @@ T22 after its timing ECO (flow of commits a97fa0f and 8b5b54e), every check but
 port skew, clocks, IR drop (2.25% VDD, 2.17% VSS), gate simulation and every
 function check pass. What it still fails:
 
-- Routing and LVS: 45 rule markers and 3 shorts to VSS, about 30 of them on the
-  nets of the slew buffers that the ECO put in after the route, where they reach
-  engine pins in channel T2; one LVS short from them (ST3 on T18: 77 markers, 6
-  supply shorts).
+- Routing, LVS and DRC: 45 rule markers and 3 shorts to VSS, about 30 of them on
+  the nets of the slew buffers that the ECO put in after the route, where they
+  reach engine pins in channel T2; one LVS short and DRC's 13 markers (5 rules,
+  M5 and M6 bends and spacing) from them (ST3 on T18: 77 markers, 6 supply
+  shorts; ST3b: 8 DRC markers).
 - Setup at SS -25.3 ps (6 endpoints, spine A to spine B), hold at FF -4.7 ps (18
   endpoints, engine 7's score outputs into channel 3), in both modes (ST3: -13.1
   and -1.4 ps).
@@ -82,7 +83,7 @@ typical-only views and are estimates.
 | Clock skew / port skew | - / 44.5 ps | 28.7 ps / 17.1 ps | port skew passes at every corner (ST3: 51.6 ps at SS, one late hub register; moved since) | SE3; ST5 |
 | Flat timing across the levels | met | every functional port within its budget | func setup -25.3 ps, hold -11.1 ps; shift setup +1,988.0 ps, hold -11.1 ps; no engine port over its budget | FT8 (ST5's database and E7) |
 | Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | 2.25% on VDD, 2.17% on VSS, fed at the bumps | SE3; ST5 |
-| DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | 45 router violations; 45 rule markers, 3 supply shorts, 1 LVS short; no open net; DRC of ST3's layout: 8 markers (ST3b) | SE3; ST5 |
+| DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | 45 router violations; 45 rule markers, 3 supply shorts, 1 LVS short; no open net; DRC 13 markers in 5 rules at two slew buffers' nets | SE3; ST5 |
 | Engine utilization | 54% | 52.6% (core 122.31 um square) | - | E7 |
 | Channels between engines | at most 12 um | - | 11.988 um | T12 |
 | Notch share of the box | about a quarter | - | 29.9% (796.9 x 260.8 um box) | T12 |
