@@ -400,7 +400,7 @@ markers, 16 supply shorts, 8 LVS shorts), setup at SS (-44.8 ps), hold (-5.2 ps)
 and ``gatesim`` with one random start state; FT7 is its flat timing. ST5, on
 T22 after its ECO (every check but ``drc``, with ``drc`` alone beside it),
 passes port skew, clocks, IR and gate simulation, and fails on the ECO route's
-45 rule markers and 3 supply shorts (1 LVS short), setup at SS (-25.3 ps),
+45 rule markers and 3 supply shorts (1 LVS short, 13 DRC markers), setup at SS (-25.3 ps),
 hold at FF (-4.7 ps) and slew on 3 pins.
 
 Records:
