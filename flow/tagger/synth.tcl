@@ -66,8 +66,12 @@ synth -top $design -run fine:check -noabc
 chformal -remove
 
 # Each register bit gets its own wire, and its flop takes that wire's name.
+# splitnets adds its wires in an order that changes from run to run, and every later
+# pass and the cell enumeration below follow that order, so the design is sorted by
+# name after each split to keep the netlist the same between runs.
 splitnets -driver
 yosys rename -wire -move-to-cell t:\$_*DFF*_ t:\$_DLATCH*_
+yosys sort
 
 # FLOPS AND LATCHES
 set seq_lib [lindex [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_[lindex $vt_order 0]VT_SS_nldm_220123.lib] 0]
@@ -83,6 +87,7 @@ puts $fh "set_load 3.898"
 close $fh
 abc -D $abc_delay_target -constr $constr {*}$lib_args {*}$dont_use_args
 splitnets
+yosys sort
 opt_clean -purge
 
 # FLATTEN
