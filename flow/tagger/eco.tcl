@@ -363,9 +363,23 @@ file rename -force $out/${prefix}_clock.txt.tmp $out/${prefix}_clock.txt
 # replace_cell left worst slacks of -1,000 ps in one trial whose paths had met. Before the
 # route they are left to the routed ECO, which chooses them from the extraction, and the
 # stages between load no SLVT view.
+# The ECO's own route still moves setup: T22's worst path (six RVT and LVT buffers from
+# spine A to spine B) read no less than +2.2 ps before it and -25.3 ps at sign-off, so
+# every path within setup_margin takes the swaps. They stop at slvt_cap of the top's
+# standard cells, below the specification's 25%.
 set swaps {}
-set setup_margin 2.0
+set setup_margin 20.0
 set hold_guard 15.0
+set slvt_cap 0.20
+set core_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  incr core_cells
+  if {[master_vt [[$inst getMaster] getName]] eq $fast_vt} {
+    incr slvt_cells
+  }
+}
 for {set round 1} {$eco_stage eq "routed" && $round <= 20} {incr round} {
   set paths [find_timing_paths -scenes slow -path_delay max -group_path_count 2000 \
     -endpoint_path_count 1 -slack_max $setup_margin]
@@ -382,16 +396,20 @@ for {set round 1} {$eco_stage eq "routed" && $round <= 20} {incr round} {
     set cell [dict get $cells $name]
     if {[[[sta::sta_to_db_inst $cell] getMaster] isSequential]} continue
     if {[cell_vt $cell] ne $fast_vt && [cell_slack $cell slack_min] > $hold_guard} {
-      lappend chosen $cell
+      lappend chosen [list $cell [cell_slack $cell slack_max]]
     }
   }
+  # Worst setup first, so that the cap leaves out the cells with the most margin
   set count 0
-  foreach cell $chosen {
-    incr count [swap_vt $cell $fast_vt]
+  foreach entry [lsort -real -index 1 $chosen] {
+    if {$slvt_cells + 1 > $slvt_cap * $core_cells} break
+    set added [swap_vt [lindex $entry 0] $fast_vt]
+    incr count $added
+    incr slvt_cells $added
   }
   sta::delays_invalid
-  puts [format "setup round %d: %d paths, %d cells to %s, setup now %.1f ps" $round $path_count $count \
-    $fast_vt [sta::time_sta_ui [sta::worst_slack_scene $slow max]]]
+  puts [format "setup round %d: %d paths, %d cells to %s (%d of %d cells), setup now %.1f ps" $round $path_count \
+    $count $fast_vt $slvt_cells $core_cells [sta::time_sta_ui [sta::worst_slack_scene $slow max]]]
   if {!$count} break
 }
 
@@ -560,16 +578,49 @@ for {set round 1} {$round <= 200} {incr round} {
 # for its loads over slew_target, half way from the driver to them, which leaves two wires of
 # half the length. The buffers are listed for eco_route.tcl, which inserts and legalizes them
 # with the hold cells, and are chosen here before those cells take the register pins.
-set slew_target 305.0
-set slew_buffer BUFx4_ASAP7_75t_[lindex $vt_order 0]
-set slow_loads {}
-foreach pin [get_pins -hierarchical *] {
-  if {[get_property $pin direction] ne "input" || [sta::is_clock $pin]} continue
-  set slew [get_property $pin slew_max]
-  if {$slew eq "" || $slew <= $slew_target} continue
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} continue
-  dict lappend slow_loads [get_full_name $net] [list [get_full_name $pin] $slew]
+# Before the route the target is lower. The estimate is right on the mean (T22: extracted
+# over estimated 0.98 at the median) but scattered, and the 184 load pins that T22's
+# extraction put over 305 ps had read 184 to 362 ps on its final global route. At 220 ps
+# the estimate takes 89 of those 107 nets, for 271 nets in all.
+set slew_target [dict get {routed 305.0 preroute 220.0} $eco_stage]
+proc slow_loads {} {
+  global slew_target
+  set slow_loads {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input" || [sta::is_clock $pin]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $slew_target} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    dict lappend slow_loads [get_full_name $net] [list [get_full_name $pin] $slew]
+  }
+  return $slow_loads
+}
+set slow_loads [slow_loads]
+
+# On the routed top a driver in SLVT comes first, since it keeps its footprint and needs no
+# new routing. On T22 the weak drivers (BUFx2, BUFx3 and OAI22x1 in RVT) gave 200 to 400 ps
+# at their own outputs, and the swap alone brought 12 of 21 such nets tried under the target.
+# A register, or a cell whose hold slack at FF is under hold_guard, keeps its Vt.
+set slew_swaps 0
+if {$eco_stage eq "routed"} {
+  dict for {net_name loads} $slow_loads {
+    set driver [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set cell [get_cells -of_objects $driver]
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
+    if {[cell_vt $cell] eq $fast_vt || [cell_slack $cell slack_min] <= $hold_guard} continue
+    if {$slvt_cells + 1 > $slvt_cap * $core_cells} break
+    set added [swap_vt $cell $fast_vt]
+    incr slew_swaps $added
+    incr slvt_cells $added
+  }
+  sta::delays_invalid
+  puts [format "slew: %d loads over %.0f ps on %d nets at SS; %d drivers to %s" \
+    [tcl::mathop::+ 0 {*}[lmap {net loads} $slow_loads {llength $loads}]] $slew_target [dict size $slow_loads] \
+    $slew_swaps $fast_vt]
+  set slow_loads [slow_loads]
 }
 proc pin_location {pin_name} {
   set pin [sta::find_pin $pin_name]
@@ -623,6 +674,12 @@ proc route_midpoint {from to} {
   }
   return [off_engines [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
 }
+# A buffer takes up to four loads as a BUFx4, up to sixteen as a BUFx6f, and more as a BUFx12f.
+proc slew_buffer {load_count} {
+  global vt_order
+  set size [expr {$load_count <= 4 ? "x4" : ($load_count <= 16 ? "x6f" : "x12f")}]
+  return BUF${size}_ASAP7_75t_[lindex $vt_order 0]
+}
 set slew_buffers {}
 set worst_slew 0.0
 dict for {net_name loads} $slow_loads {
@@ -646,7 +703,7 @@ dict for {net_name loads} $slow_loads {
   lassign [route_midpoint $driver_location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
     [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]] x y
   set name ${prefix}_slew_[expr {[llength $slew_buffers] + 1}]
-  lappend slew_buffers [list $name $slew_buffer [format %.3f $x] [format %.3f $y] {*}$names]
+  lappend slew_buffers [list $name [slew_buffer [llength $names]] [format %.3f $x] [format %.3f $y] {*}$names]
 }
 puts [format "slew: %d loads over %.0f ps on %d nets at SS, worst %.1f ps; %d buffers" \
   [tcl::mathop::+ 0 {*}[lmap {net loads} $slow_loads {llength $loads}]] $slew_target [dict size $slow_loads] \
@@ -672,6 +729,22 @@ file rename -force $out/${prefix}_slew.txt.tmp $out/${prefix}_slew.txt
 # the extraction after it (T21: -21.8 against -38.1 ps), so the target there is 12 ps and
 # the routed ECO takes what is left.
 set hold_target [dict get {routed 5.0 preroute 12.0} $eco_stage]
+# A path launched by an engine output gets engine_hold_extra more. Flat timing reads the
+# engine's own tree and wires there, and its hold came 6.4 ps under the top's worst (FT8:
+# u_engine_7/cfg_rdata[6] into channel 3's configuration receiver), where sign-off had
+# its own worst as well (ST5: u_engine_7/score_data[2], -4.7 ps).
+set engine_hold_extra 8.0
+proc hold_goal {path} {
+  global hold_target engine_hold_extra
+  set start [get_cells -quiet -of_objects [get_property $path startpoint]]
+  if {$start ne ""} {
+    set inst [sta::sta_to_db_inst $start]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      return [expr {$hold_target + $engine_hold_extra}]
+    }
+  }
+  return $hold_target
+}
 set setup_keep 5.0
 set delay_cells [lmap size {1 2 3 4} {string cat HB${size}xp67_ASAP7_75t_[lindex $vt_order 0]}]
 unset_dont_use [get_lib_cells */HB*xp67*]
@@ -694,9 +767,14 @@ proc insert_delay {pin_name location} {
 for {set round 1} {$round <= 8} {incr round} {
   set changed 0
   set paths [find_timing_paths -scenes fast -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max $hold_target]
+    -slack_max [expr {$hold_target + $engine_hold_extra}]]
+  # The paths are read out first: a slack query on a pin frees the path objects.
+  set ends {}
   foreach path $paths {
-    set pin [get_property $path endpoint]
+    if {[get_property $path slack] >= [hold_goal $path]} continue
+    lappend ends [get_property $path endpoint]
+  }
+  foreach pin $ends {
     set pin_name [get_full_name $pin]
     if {[dict exists $settled $pin_name] || [get_property $pin direction] ne "input"} continue
     set key [expr {[dict exists $front $pin_name] ? [dict get $front $pin_name] : $pin_name}]
