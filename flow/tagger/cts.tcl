@@ -273,7 +273,7 @@ set setup_margin 10
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
 repair_off_engines
 join_fences
-detailed_placement -max_displacement {100 100}
+legalize {100 100}
 check_placement -verbose
 
 # REPORTS

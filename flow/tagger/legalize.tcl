@@ -142,6 +142,50 @@ proc placed_cells {} {
   return $cells
 }
 
+# The legalizer places a fence's cells from where they stand, and where one of them finds no
+# site it places the whole group again from the fence's corners, which failed on mouth_2 with
+# its cells well inside (DPL-0017 at u_spine_b_2.bc0_data[18], a placement made with the views
+# of an engine that was placed but not routed). Each fenced cell is then moved inside its
+# fence's box, where join_fences left some of them within its margin, and the legalizer runs
+# again.
+proc move_into_fences {} {
+  set moved 0
+  foreach region [[ord::get_db_block] getRegions] {
+    set boxes [$region getBoundaries]
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        if {[$inst isFixed]} continue
+        set cell [$inst getBBox]
+        set width [expr {[$cell xMax] - [$cell xMin]}]
+        set height [expr {[$cell yMax] - [$cell yMin]}]
+        set best ""
+        foreach box $boxes {
+          set x [expr {min(max([$cell xMin], [$box xMin]), [$box xMax] - $width)}]
+          set y [expr {min(max([$cell yMin], [$box yMin]), [$box yMax] - $height)}]
+          set distance [expr {abs($x - [$cell xMin]) + abs($y - [$cell yMin])}]
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $x $y]
+          }
+        }
+        lassign $best distance x y
+        if {$distance > 0} {
+          $inst setLocation $x $y
+          incr moved
+        }
+      }
+    }
+  }
+  return $moved
+}
+
+proc legalize {displacement} {
+  if {![catch {detailed_placement -max_displacement $displacement} message]} {
+    return
+  }
+  puts "detailed placement failed ($message): [move_into_fences] fenced cells moved inside their fences, again"
+  detailed_placement -max_displacement $displacement
+}
+
 # Legalizes only the cells added since the set was taken. Around the dense spine crossings a
 # plain legalization shifts whole rows of the cells already there, up to 120 um along their
 # channel, so those are locked for it. Clock gates stay free, since the tree builder moves them
@@ -157,7 +201,7 @@ proc legalize_added {before} {
   }
   move_off_engines
   join_fences
-  detailed_placement -max_displacement {100 100}
+  legalize {100 100}
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

@@ -88,7 +88,7 @@ join_fences
 
 # LEGALIZATION
 # Fenced cells can start up to a fence's length from a free site.
-detailed_placement -max_displacement {100 100}
+legalize {100 100}
 check_placement -verbose
 estimate_parasitics -placement
 
@@ -96,7 +96,7 @@ estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 move_off_engines
 join_fences
-detailed_placement -max_displacement {100 100}
+legalize {100 100}
 check_placement -verbose
 estimate_parasitics -placement
 
