@@ -106,3 +106,23 @@ layout depends on the order in which synthesis names its cells, which differs
 between two runs of the same inputs, and its route quality (here the overflow
 at the engines' edges) depends on the layout. This stands as an open weakness;
 the run of record for the top comes from T18's synthesis and placement.
+
+Deterministic top synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two runs of the top's synthesis script on the same inputs, in two folders,
+gave netlists that differ from the first ``splitnets -driver`` on: the design
+dumped after each step of the script was equal up to that step and different
+after it, and again after the second, plain ``splitnets``. The pass adds its
+new wires in an order that changes from run to run; every later pass, and the
+cell enumeration, follow that order. ``YOSYS_MAX_THREADS=1`` did not change
+this. Commit 20353f0 runs ``sort`` after each ``splitnets``. Since then:
+
+- two runs in two folders gave byte-identical ``synth.v`` (92,207 lines), and
+  so did run T23 from its own source copy;
+- T23's placement and a second placement of the same commit in a third folder
+  (T23c, four threads) gave byte-identical ``placed.odb``.
+
+The sorted netlist is not the one of T18 to T22: the order of the cells that
+ABC receives changed, and with it the mapping (for example 427 AND2x2 in RVT
+against 355). T23 is the first top run from it.

@@ -101,9 +101,13 @@ Each miss stands in `signoff/pending` with its figure. `make signoff` on a clean
 (MS4, `runs/records/make_signoff.rst`) rebuilt the engine's views byte for byte at
 eight threads and was stopped before the top's detailed route, which could not run
 beside T22's; taken to the top's final global route, the clone's top differs from
-T22's (overflow 28 against 10), since the top's synthesis names its cells in another
-order on each run and the layout follows that order. The top of record therefore
-does not rebuild exactly from a clean checkout; this is open. The engines' scan inputs, which the top's scan
+T22's (overflow 28 against 10), since the top's synthesis named its cells in another
+order on each run (`splitnets` adds its wires in a varying order) and the layout
+follows that order. Since commit 20353f0 the synthesis sorts the design after each
+`splitnets`: two runs in different folders give the same netlist, and two placements
+of it the same database (T23, T23c). T18 to T22 come from the earlier, unsorted
+netlist and do not rebuild from a clean checkout; T23 is the first top run that
+does. The engines' scan inputs, which the top's scan
 stitching rewires, are held at 0 for `equiv` and `rtl` (`[[inserted]] hold`), and
 both pass. The RTL of both levels is frozen (`doc/plan.rst`, Outlines and RTL
 freeze).
@@ -119,8 +123,9 @@ the latency check with the RTL's assertions, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the flow of both levels through
 placement with their floorplan checks, the SLVT share, and `signoff run --early` on
 both placed levels, and the scan shift simulation of both placed levels. A clean
-checkout of 8b5b54e passed in 28 minutes (empty HOME, niced beside the top's ECO
-route); later commits change records, documentation and the pending rows.
+checkout of 23d5d97 passed in 70 minutes (empty HOME, niced beside two detailed
+routes of the top; 8b5b54e took 28 minutes beside one); its placement of the top
+took the legalizer's fallback of that commit (DPL-0017 on the first attempt).
 
 ## Tools
 
