@@ -374,6 +374,37 @@ below give the tools' own lines, the cause and the fix.
      - 8 router violations after the route, 45 after the ECO's route
      - n/a
      - 20,190 own cells after the routed ECO's choice, 8 engines
+   * - T22b
+     - 23842b0 (routed ECO)
+     - tagger
+     - T22's routed database; second routed ECO (2,134 SLVT swaps within
+       20 ps, 39 SLVT slew drivers, 6 hop buffers removed, 14 clock, 33 slew
+       and 133 hold cells) and its route of 12 passes in a new session, at 5
+       threads
+     - -143.7 extracted, +4.7 after the ECO (flow's extraction), +3.2 at
+       sign-off (ST6)
+     - 0 at sign-off
+     - +0.5 at FF at sign-off (ST6)
+     - 10 (T22)
+     - 23 router violations after the ECO's route
+     - n/a
+     - 20,295 own cells, 8 engines
+   * - T23
+     - 20353f0 (synthesis), 23842b0 (ECO)
+     - tagger
+     - sorted synthesis, placement, tree, first global route, pre-route ECO
+       (2,003 cells: 1,667 hold, 280 slew, 56 clock, 4 moves), final global
+       route, detailed route of 20 passes at 10 threads, routed ECO chosen
+       (2,581 SLVT swaps, 28 SLVT slew drivers, 7 slew and 84 hold cells);
+       its route was still running when this table was written
+     - -96.4 first global route, -115.9 final global route, -141.5
+       extracted, +5.1 after the ECO's choice (flow's extraction)
+     - -12,119.6 at the final global route
+     - -12.0 extracted, +5.0 after the ECO's choice
+     - 31 (12 nets at engine edges)
+     - 8 router violations after the route
+     - n/a
+     - 20,453 own cells before the routed ECO, 8 engines
 
 Sign-off runs of the engine (``signoff run signoff/engine.toml``): SE1 on E6
 failed equivalence (a tie net joined to a scan output) and IR drop (2.09%);
@@ -401,7 +432,11 @@ and ``gatesim`` with one random start state; FT7 is its flat timing. ST5, on
 T22 after its ECO (every check but ``drc``, with ``drc`` alone beside it),
 passes port skew, clocks, IR and gate simulation, and fails on the ECO route's
 45 rule markers and 3 supply shorts (1 LVS short, 13 DRC markers), setup at SS (-25.3 ps),
-hold at FF (-4.7 ps) and slew on 3 pins.
+hold at FF (-4.7 ps) and slew on 3 pins. ST6, on T22b (every check but
+``drc``, which was not run), passes setup (+3.2 ps) and hold (+0.5 ps) in both
+modes, clocks, IR and gate simulation, and fails on the ECO route's 23 rule
+markers and 1 supply short (1 LVS short) and slew on 3 pins; FT9 is its flat
+timing (setup +6.3 ps, hold -1.5 ps).
 
 Records:
 
@@ -416,15 +451,15 @@ Records:
   coverage, mutants) at both levels.
 - ``records/engine_route.rst``: runs E6 and E7, the sign-off runs SE1 and SE2,
   the IR trial and the hold ECO.
-- ``records/tagger_route.rst``: runs T3 to T22, the top's scan, clock tree,
+- ``records/tagger_route.rst``: runs T3 to T23, the top's scan, clock tree,
   pin plan, global route, detailed route and timing ECO, with the ECO trials on
   T12.
 - ``records/make_signoff.rst``: runs MS1 and MS4, ``make signoff`` on a clean
   clone (MS4 stopped after the engine's GDS and taken to the top's global
-  route).
+  route), and the deterministic top synthesis (T23, T23c).
 - ``records/tagger_signoff.rst``: ST1 and ST2a, the sign-off runs of T12, ST3
-  on T18 with ST3b, ST4 on T21, ST5 on T22, and FT4 to FT8, flat timing with both levels
-  extracted.
+  on T18 with ST3b, ST4 on T21, ST5 on T22, ST6 on T22b, and FT4 to FT9, flat
+  timing with both levels extracted.
 
 Pictures: ``engine_placed.png`` (E3), ``engine_routed.png`` (E7 after the ECO),
-``tagger_placed.png`` (T17) and ``tagger_routed.png`` (T22 after the ECO, from its GDS).
+``tagger_placed.png`` (T17) and ``tagger_routed.png`` (T22b after its ECO, from its GDS).

@@ -473,3 +473,55 @@ folder held T22 (the engine of record beside it), with ``drc`` alone beside it
   east pin edge and (411.5, 71.8 um) on E5's west pin edge, where the nets of
   ``eco_slew_2`` and ``eco_slew_19`` short to VSS and the engine in the
   router's report. ST3b had 8 at x = 411.5 um on other nets.
+
+ST6: T22b, T22's route after the second routed ECO
+--------------------------------------------------
+
+ST6 ran ``signoff run signoff/tagger.toml`` with every check but ``drc``
+(``-j 5``, beside T23's routed ECO) on T22b's ECO database and GDS, from a copy
+of the checkout whose build folder held T22b. ``drc`` was not run, for want of
+time in the session::
+
+    SIGNOFF FAIL tagger (not signed off): 23 passed; failed: slack; open: routing, lvs, electrical, record; not applicable: lock, frozen, antenna, rebuilt, faults; not run: drc
+
+- slack passes: setup at SS +3.2 ps (a scan hop from E4's lockup latch into
+  E5, which the ECO had read at +4.7 ps), hold at FF +0.5 ps
+  (``trk0_data[89]`` into ``u_ingress_0.spare_q[89]``), in both modes; it
+  fails only because the pending row ``tagger:slack`` now covers nothing, and
+  the row is removed. ST5: -25.3 and -4.7 ps.
+- routing: 23 rule markers (18 shorts on M2 to M6, 5 spacing), as many as the
+  ECO route left, and 1 short to VSS on V6 at (411.7, 71.8) um on
+  ``eco_slew_8``'s net; no open net, no wire above M7 (ST5: 45 and 3). Of the
+  23, 11 are on the nets of four routed-ECO slew buffers at E5's west pin edge,
+  five on ``net6141``'s via stack into E5, seven at the east pin edge of E0 and
+  E2.
+- lvs: one short, VSS with ``eco_slew_8``'s net and
+  ``engine_jet_data[383:256][268]``; wells: the ``tool:`` row, unchanged
+  (2,584).
+- electrical: slew over 0.32 ns on 3 pins at SS (``eco_hold_871101311046/A``
+  0.432 ns, ``place4813/A`` 0.334 ns), and on that hold cell's input at TT
+  (0.384 ns) and FF (0.360 ns).
+- clocks, IR, gate simulation (24 of 24), mutants and every function check
+  pass.
+
+FT9: flat timing of ST6's database
+-----------------------------------
+
+FT9 is ``scripts/flat_timing.sh`` on T22b's ECO database and E7, both
+extracted::
+
+    func  SS setup WNS     6.3 ps  TNS      0.0 ps  unclocked scan flops 0  unconstrained endpoints 0  engine ports over budget 0  PASS
+    func  FF hold  WNS    -1.5 ps  TNS     -4.6 ps  unclocked scan flops 0  unconstrained endpoints 0  FAIL: negative hold slack
+    shift SS setup WNS  2012.4 ps  TNS      0.0 ps  unclocked scan flops 0  untimed scan inputs 0  engine ports over budget 0  PASS
+    shift FF hold  WNS    -1.5 ps  TNS     -4.6 ps  unclocked scan flops 0  untimed scan inputs 0  FAIL: negative hold slack
+
+Setup passes in both modes (worst ``u_spine_a.bc0_data[57]`` to
+``u_spine_b_3.bc0_data[57]``), and no engine port is over its budget. Hold
+misses at five endpoints: ``trk0_data[89]``, ``[87]`` and ``[90]`` into the
+ingress skid registers (-1.5, -0.7, -0.4 ps; sign-off read +0.5 ps on the
+first), and two engine paths into channel 3, ``u_engine_6/cfg_rdata[6]``
+(-1.1 ps) and ``u_engine_7/score_data[24]`` (-0.8 ps). FT8 read -11.1 ps and
+340.3 ps of TNS on the engine paths: the routed ECO's 8 ps of extra hold target
+on them took 87 more hold cells. On the same database ``scripts/scan_shift.sh``
+passes all five chains (14,027 bits each, no mismatch), and
+``scripts/check_slvt.tcl`` counts 2,167 SLVT cells of 20,295 (10.7%).

@@ -21,80 +21,75 @@ signoff` on a clean clone of commit 2be67c8 rebuilt it and passed again with the
 figures (run MS1), and runs SE4 and SE5 (commit 22e8b45) passed again with the
 synthesized netlist unchanged.
 
-The top `djt_tagger` is **not signed off**. Its latest sign-off run is ST5, on run
-T22 after its timing ECO (flow of commits a97fa0f and 8b5b54e), every check but
-`drc`, which runs on its own (records in `runs/records/tagger_route.rst` and
-`runs/records/tagger_signoff.rst`). ST5 says `SIGNOFF FAIL` with 22 checks passed;
-port skew, clocks, IR drop (2.25% VDD, 2.17% VSS), gate simulation and every
-function check pass. What it still fails:
+The top `djt_tagger` is **not signed off**. Its latest sign-off run is ST6, on run
+T22b: T22's routed database after a second routed ECO (commit 23842b0), every
+check but `drc`, which was not run (records in `runs/records/tagger_route.rst`
+and `runs/records/tagger_signoff.rst`). ST6 says `SIGNOFF FAIL` with 23 checks
+passed; setup (+3.2 ps at SS) and hold (+0.5 ps at FF) in both modes, port
+skew, clocks, IR drop, gate simulation and every function check pass. What it
+still fails:
 
-- Routing, LVS and DRC: 45 rule markers and 3 shorts to VSS, about 30 of them on
-  the nets of the slew buffers that the ECO put in after the route, where they
-  reach engine pins in channel T2; one LVS short and DRC's 13 markers (5 rules,
-  M5 and M6 bends and spacing) from them (ST3 on T18: 77 markers, 6 supply
-  shorts; ST3b: 8 DRC markers).
-- Setup at SS -25.3 ps (6 endpoints, spine A to spine B), hold at FF -4.7 ps (18
-  endpoints, engine 7's score outputs into channel 3), in both modes (ST3: -13.1
-  and -1.4 ps).
-- Slew on 3 pins at SS (worst 0.387 ns on a slew buffer's input), 1 at TT.
+- Routing and LVS: 23 rule markers and 1 short to VSS, 11 of them on the nets of
+  four slew buffers that the ECO put in after the route, where they reach E5's
+  pin edge in channel T2, five on one net's via stack into E5 (left by the route
+  stage), seven at E0's and E2's pin edge; one LVS short from the supply short
+  (ST5: 45 markers, 3 supply shorts).
+- Slew on 3 pins at SS (worst 0.432 ns at a hold cell's input), 1 at TT and FF.
+- `slack` reads as failed only because its pending row now covers nothing; the
+  row is removed.
+- DRC: not run on ST6; ST5 had 13 markers, all at the routed ECO's slew buffers.
 - LVS wells: a `tool:` row (the command reads the engine's n-wells but not its taps
   at the top; the engine's own run passes wells on the same GDS). Run again in
-  ST5, unchanged.
-- `gatesim` fails only because its pending row is now unused: the final netlist
-  passes every start state, and the row is removed.
+  ST6, unchanged.
 
-Run T21 (commit 14243e3's flow) took the global route to ten congestion
-iterations (overflow 10 on five nets) and its detailed route to 36 violations,
-but its ECO on the routed top (633 cells, 615 nets routed again) broke the route
-(2,659 violations; its sign-off run ST4 without `drc`: 93 rule markers, 16
-supply shorts, setup -44.8 ps, hold -5.2 ps).
+The second routed ECO chooses its SLVT swaps for every path within 20 ps of
+setup (was 2 ps), makes a slow net's driver SLVT before it adds a slew buffer
+(71 slew buffers in T22, 33 in T22b), and gives paths from engine outputs 8 ps
+more hold target (133 hold cells, against 46). Its route, restarted once
+after DRT-1231 as in every earlier routed ECO, ended at 23 violations (T22: 45).
+Flat timing of ST6's database (FT9) passes setup (+6.3 ps) and every engine
+port's budget, and misses hold by 1.5 ps at five endpoints (FT8: -25.3 and
+-11.1 ps).
 
-Run T22 (commit a97fa0f's flow, T18's tree database) makes the ECO's netlist
-changes before the detailed route: a first global route gives the estimate, the
-ECO chooses on it (1,603 hold cells, 47 slew and 44 clock buffers, 4 late port
-registers moved, 134 slower launching registers), they are placed on the tree's
-database, and the final global route routes the top with them; the guides of
-the nets that overflow at an engine's edge are widened over the channel. Its
-detailed route ended at 8 violations (T21: 36, T18: 51). The ECO on its
-extraction (setup -143.7 ps, hold -4.2 ps before it) then needed only 131
-cells (1,974 SLVT swaps, 6 scan hop buffers removed, 71 slew buffers, 46 hold
-cells, 14 clock buffers) and 137 nets routed again, for +2.2 ps of setup and
-+5.0 ps of hold on its own extraction. Its route stopped once on a pin without
-an access point (DRT-1231) and was started again in a new session, which the
-flow now does by itself (commit 8b5b54e), and ended at 45 violations, about 30
-of them on the new slew buffers' nets at the engines' pin edges in channel 2.
-Its sign-off run is ST5, above.
+Run T23 is the first top run from the deterministic synthesis (commit
+20353f0, below) with the ECO of commit 23842b0, rebuilt from synthesis on. Its
+pre-route ECO used a slew target of 220 ps on the estimate (280 slew buffers,
+against 47), its detailed route ended at 8 violations as T22's did, and its
+routed ECO then found 31 nets over the slew target (T22: 71), 28 of which an
+SLVT driver mended (7 slew buffers, 84 hold cells, 2,581 SLVT swaps; +5.1 ps
+of setup and +5.0 ps of hold on its own extraction). Its ECO route had not
+finished when these figures were written, so T23 has no sign-off run yet.
 
-Flat timing of ST5's database (FT8) misses setup by 25.3 ps on the same
-spine path as sign-off and hold by 11.1 ps on engine-to-channel paths; no engine
-port is over its budget (FT6 on ST3's database: -156.9 ps into two engines
-behind a slew buffer among its route faults). The figures
+Runs T21 and T22 (`runs/records/tagger_route.rst`) made the routed ECO on the routed top (T21:
+633 cells, 2,659 violations after its route) and then moved its netlist changes
+ahead of the detailed route (T22: route 8 violations, routed ECO 131 cells, 45
+violations, sign-off ST5: setup -25.3 ps, hold -4.7 ps). The figures
 below come from the runs named in `runs/README.rst`. Timing is at SS with 5% OCV
 and 27 ps setup uncertainty, hold at FF; paths through the SRAMs rest on their
 typical-only views and are estimates.
 
 | Target | Limit | Engine | Tagger | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 889 ps | +8.6 ps, extracted, routed | -25.3 ps (6 endpoints) after the ECO (-143.7 ps before it, flow's extraction) | SE3; ST5 |
-| Hold at FF, both modes | 0 | +0.16 ps, extracted, routed | -4.7 ps (18 endpoints) | SE3; ST5 |
-| Scan shift clock | 10 ns | setup +856 ps, hold +0.16 ps | hold -4.7 ps (the functional paths) | SE3; ST5 |
+| Core clock, setup at SS | 889 ps | +8.6 ps, extracted, routed | +3.2 ps after the ECO (-143.7 ps before it, flow's extraction) | SE3; ST6 |
+| Hold at FF, both modes | 0 | +0.16 ps, extracted, routed | +0.5 ps | SE3; ST6 |
+| Scan shift clock | 10 ns | setup +856 ps, hold +0.16 ps | setup +4.6 ns, hold +0.5 ps (the functional paths) | SE3; ST6 |
 | Register clock | 10 ns | - | crossings bounded by `set_max_delay` of one core period | T2 |
-| Clock slew at TT | 60 ps | 32.2 ps | passes | SE3; ST3 |
-| Clock skew / port skew | - / 44.5 ps | 28.7 ps / 17.1 ps | port skew passes at every corner (ST3: 51.6 ps at SS, one late hub register; moved since) | SE3; ST5 |
-| Flat timing across the levels | met | every functional port within its budget | func setup -25.3 ps, hold -11.1 ps; shift setup +1,988.0 ps, hold -11.1 ps; no engine port over its budget | FT8 (ST5's database and E7) |
-| Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | 2.25% on VDD, 2.17% on VSS, fed at the bumps | SE3; ST5 |
-| DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | 45 router violations; 45 rule markers, 3 supply shorts, 1 LVS short; no open net; DRC 13 markers in 5 rules at two slew buffers' nets | SE3; ST5 |
+| Clock slew at TT | 60 ps | 32.2 ps | passes | SE3; ST6 |
+| Clock skew / port skew | - / 44.5 ps | 28.7 ps / 17.1 ps | port skew passes at every corner (29.1 ps at SS) | SE3; ST6 |
+| Flat timing across the levels | met | every functional port within its budget | func setup +6.3 ps, hold -1.5 ps (5 endpoints); shift setup +2,012.4 ps, hold -1.5 ps; no engine port over its budget | FT9 (ST6's database and E7) |
+| Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | 2.25% (15.8 mV), fed at the bumps | SE3; ST6 |
+| DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | 23 router violations and rule markers, 1 supply short, 1 LVS short; no open net; DRC not run on ST6 (ST5: 13 markers at two routed-ECO slew buffers' nets) | SE3; ST6 |
 | Engine utilization | 54% | 52.6% (core 122.31 um square) | - | E7 |
 | Channels between engines | at most 12 um | - | 11.988 um | T12 |
 | Notch share of the box | about a quarter | - | 29.9% (796.9 x 260.8 um box) | T12 |
-| SLVT share | at most 25% | 7.9% routed (3,756 of 47,842) | 9.7% routed (1,964 of 20,246) | `scripts/check_slvt.tcl` on the ECO databases of E7 and T22 |
-| Cells | 54,000 / 28,000 | 47,844 placed | 20,190 own after the ECO (1,603 of them pre-route hold cells) | SE3; T22 |
+| SLVT share | at most 25% | 7.9% routed (3,756 of 47,842) | 10.7% routed (2,167 of 20,295) | `scripts/check_slvt.tcl` on the ECO databases of E7 and T22b |
+| Cells | 54,000 / 28,000 | 47,844 placed | 20,295 own after the ECO (1,603 of them pre-route hold cells) | SE3; T22b |
 | Track input to farthest bank write | at most 8 cycles | - | 7 | `scripts/latency.sh` |
 | Engine score to output | at most 6 cycles | - | 5 | `scripts/latency.sh` |
 | Jet interval | at most 253 cycles | 168 | 168 | bench workload, both levels |
-| Power | - | 65.5 mW (51.1 mW in the SRAMs) | 534.5 mW at the workload, the eight engines included | SE3; ST5 |
-| Testbench, coverage, mutants | pass | pass | bench, coverage (98.7% lines, 97.2% branches in ST2a), mutants and gate simulation (24 of 24) pass | SE5; ST5 |
-| Scan shift, every chain | pass | pass, 4 chains, routed | pass, 5 chains, routed (T18, T21 and T22 after their ECOs) | `scripts/scan_shift.sh` |
+| Power | - | 65.5 mW (51.1 mW in the SRAMs) | 534.5 mW at the workload, the eight engines included | SE3; ST6 |
+| Testbench, coverage, mutants | pass | pass | bench, coverage (98.7% lines, 97.2% branches in ST2a), mutants and gate simulation (24 of 24) pass | SE5; ST6 |
+| Scan shift, every chain | pass | pass, 4 chains, routed | pass, 5 chains, routed (T18, T21, T22 and T22b after their ECOs) | `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | pass | pass | `scripts/fourstate.sh` |
 
 Each miss stands in `signoff/pending` with its figure. `make signoff` on a clean clone
