@@ -158,12 +158,14 @@ tree's database before the final global route: clock buffers for early port
 registers, late port registers moved to an earlier net of their clock, slew
 buffers, slower launching registers and hold delay cells), `tagger-groute`,
 `tagger-route`, `tagger-eco` (the same ECO on the extracted routed top, with the
-SLVT swaps for setup and the input buffer of scan hops between facing engines
-removed, and nets with broken routes, routed incrementally), `tagger-gds`,
+SLVT swaps for setup, SLVT drivers on slow nets before any slew buffer, and the
+input buffer of scan hops between facing engines removed, and nets with broken
+routes, routed incrementally), `tagger-gds`,
 `scan-shift`, `flat-timing`, `fourstate`, `ci`. Build outputs go to `build/`. Each
 stage saves a database and reruns only when the content of its inputs changes, and
 the stamps hold the thread count: `NUM_THREADS` for the engine (eight in `make
 signoff`), `TAGGER_THREADS` (four) and `TAGGER_ROUTE_THREADS` (twelve, from T14 on) for the top.
 The top's global route takes `TAGGER_GROUTE_ITERATIONS` congestion iterations (ten),
 its detailed route `TAGGER_DROUTE_END_ITER` passes (20) and the ECO's route
-`TAGGER_ECO_DROUTE_END_ITER` passes (30; T18's ECO used 10).
+`TAGGER_ECO_DROUTE_END_ITER` passes (30; T18's ECO used 10, T22 15, T22b 12 at
+five threads, T23 10 at ten).
