@@ -394,17 +394,18 @@ below give the tools' own lines, the cause and the fix.
      - tagger
      - sorted synthesis, placement, tree, first global route, pre-route ECO
        (2,003 cells: 1,667 hold, 280 slew, 56 clock, 4 moves), final global
-       route, detailed route of 20 passes at 10 threads, routed ECO chosen
-       (2,581 SLVT swaps, 28 SLVT slew drivers, 7 slew and 84 hold cells);
-       its route was still running when this table was written
+       route, detailed route of 20 passes at 10 threads, routed ECO (2,581
+       SLVT swaps, 28 SLVT slew drivers, 6 hop buffers removed, 7 slew and 84
+       hold cells) and its route of 10 passes
      - -96.4 first global route, -115.9 final global route, -141.5
-       extracted, +5.1 after the ECO's choice (flow's extraction)
-     - -12,119.6 at the final global route
-     - -12.0 extracted, +5.0 after the ECO's choice
+       extracted, +5.1 after the ECO (flow's extraction), +3.0 at sign-off
+       (ST7)
+     - -12,119.6 at the final global route, 0 at sign-off
+     - -12.0 extracted, +0.5 at FF at sign-off (ST7)
      - 31 (12 nets at engine edges)
-     - 8 router violations after the route
+     - 8 router violations after the route, 6 after the ECO's route
      - n/a
-     - 20,453 own cells before the routed ECO, 8 engines
+     - 20,547 own cells after the routed ECO, 8 engines
 
 Sign-off runs of the engine (``signoff run signoff/engine.toml``): SE1 on E6
 failed equivalence (a tie net joined to a scan output) and IR drop (2.09%);
@@ -436,7 +437,10 @@ hold at FF (-4.7 ps) and slew on 3 pins. ST6, on T22b (every check but
 ``drc``, which was not run), passes setup (+3.2 ps) and hold (+0.5 ps) in both
 modes, clocks, IR and gate simulation, and fails on the ECO route's 23 rule
 markers and 1 supply short (1 LVS short) and slew on 3 pins; FT9 is its flat
-timing (setup +6.3 ps, hold -1.5 ps).
+timing (setup +6.3 ps, hold -1.5 ps). ST7, on T23 with the layout checks alone,
+passes setup (+3.0 ps), hold (+0.5 ps), slew, clocks and IR, and fails on 6
+rule markers (one signal short, also LVS's); drc and the function checks were
+not run on T23.
 
 Records:
 
@@ -458,8 +462,8 @@ Records:
   clone (MS4 stopped after the engine's GDS and taken to the top's global
   route), and the deterministic top synthesis (T23, T23c).
 - ``records/tagger_signoff.rst``: ST1 and ST2a, the sign-off runs of T12, ST3
-  on T18 with ST3b, ST4 on T21, ST5 on T22, ST6 on T22b, and FT4 to FT9, flat
+  on T18 with ST3b, ST4 on T21, ST5 on T22, ST6 on T22b, ST7 on T23, and FT4 to FT9, flat
   timing with both levels extracted.
 
 Pictures: ``engine_placed.png`` (E3), ``engine_routed.png`` (E7 after the ECO),
-``tagger_placed.png`` (T17) and ``tagger_routed.png`` (T22b after its ECO, from its GDS).
+``tagger_placed.png`` (T17) and ``tagger_routed.png`` (T23 after its ECO, from its GDS).

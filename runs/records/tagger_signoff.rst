@@ -525,3 +525,32 @@ first), and two engine paths into channel 3, ``u_engine_6/cfg_rdata[6]``
 on them took 87 more hold cells. On the same database ``scripts/scan_shift.sh``
 passes all five chains (14,027 bits each, no mismatch), and
 ``scripts/check_slvt.tcl`` counts 2,167 SLVT cells of 20,295 (10.7%).
+
+ST7: T23 after its routed ECO, the layout checks
+------------------------------------------------
+
+ST7 ran ``signoff run signoff/tagger.toml`` on T23's ECO database and GDS with
+the layout checks alone (``--only size,structure,placement,macros,grid,routing,
+antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,
+exceptions,levels,goals``, ``-j 12``), for want of time in the session; the
+function checks (bench, coverage, mutants, gate simulation), equivalence,
+crossings and ``drc`` were not run on T23's netlist and layout. Its copy of
+the checkout held the pending rows of ST5, so ``slack`` and ``electrical``
+read as failed only for their unused rows, and ``goals`` has no bench figure
+in a run without ``bench``::
+
+    SIGNOFF FAIL tagger (not signed off): 14 passed; failed: slack, electrical, goals; open: routing, lvs; not applicable: antenna; not run: lock, design, bench, coverage, mutants, gatesim, equiv, rtl, crossings, frozen, drc, rebuilt, faults, record
+
+- slack passes: setup at SS +3.0 ps (the scan hop from E4's lockup latch into
+  E5), hold at FF +0.5 ps, in both modes.
+- electrical passes: no pin over the slew, capacitance or fanout limits at any
+  corner (ST6: 3 pins at SS). The routed ECO put in 7 slew buffers (T22b: 33).
+- routing: 6 rule markers, as many as the ECO route left: 4 shorts on M4 to M6
+  of ``page_release[7:0][6]`` with ``engine_bc0_data[211]`` and E2's pin edge
+  at (136.3, 73.5) um, and 2 spacing markers at E6's east and E5's west pin
+  edge; 1 signal short, no supply short, no open net (ST6: 23 and 1 supply
+  short).
+- lvs: one short, ``page_release[6]`` with ``engine_bc0_data[211]``; wells: the
+  ``tool:`` row, unchanged (2,584).
+- clocks (port skew 27.4 ps at SS), IR drop 2.25%, power 534.5 mW, sdc,
+  constrained, exceptions, placement, grid and macros pass.

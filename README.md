@@ -21,44 +21,39 @@ signoff` on a clean clone of commit 2be67c8 rebuilt it and passed again with the
 figures (run MS1), and runs SE4 and SE5 (commit 22e8b45) passed again with the
 synthesized netlist unchanged.
 
-The top `djt_tagger` is **not signed off**. Its latest sign-off run is ST6, on run
-T22b: T22's routed database after a second routed ECO (commit 23842b0), every
-check but `drc`, which was not run (records in `runs/records/tagger_route.rst`
-and `runs/records/tagger_signoff.rst`). ST6 says `SIGNOFF FAIL` with 23 checks
-passed; setup (+3.2 ps at SS) and hold (+0.5 ps at FF) in both modes, port
-skew, clocks, IR drop, gate simulation and every function check pass. What it
-still fails:
+The top `djt_tagger` is **not signed off**. Its best layout is run T23, the first
+top run from the deterministic synthesis (commit 20353f0) with the ECO of commit
+23842b0, rebuilt from synthesis on (records in `runs/records/tagger_route.rst`
+and `runs/records/tagger_signoff.rst`). Its sign-off run ST7 ran the layout
+checks alone, for want of time: setup (+3.0 ps at SS) and hold (+0.5 ps at FF)
+in both modes, slew, capacitance and fanout at every corner, port skew, clocks,
+IR drop (2.25%), power and the SDC checks pass. What it still fails:
 
-- Routing and LVS: 23 rule markers and 1 short to VSS, 11 of them on the nets of
-  four slew buffers that the ECO put in after the route, where they reach E5's
-  pin edge in channel T2, five on one net's via stack into E5 (left by the route
-  stage), seven at E0's and E2's pin edge; one LVS short from the supply short
-  (ST5: 45 markers, 3 supply shorts).
-- Slew on 3 pins at SS (worst 0.432 ns at a hold cell's input), 1 at TT and FF.
-- `slack` reads as failed only because its pending row now covers nothing; the
-  row is removed.
-- DRC: not run on ST6; ST5 had 13 markers, all at the routed ECO's slew buffers.
+- Routing and LVS: 6 rule markers, four of them one signal short
+  (`page_release[6]` with `engine_bc0_data[211]`) at E2's pin edge, which LVS
+  also reports, and two spacing markers at E5's and E6's pin edges; no supply
+  short, no open net.
+- Not run on T23: `drc`, and the function checks, equivalence and crossings on
+  its netlist. `slack` and `electrical` read as failed only because the copy of
+  the checkout still held their pending rows, now removed.
 - LVS wells: a `tool:` row (the command reads the engine's n-wells but not its taps
   at the top; the engine's own run passes wells on the same GDS). Run again in
-  ST6, unchanged.
+  ST6 and ST7, unchanged.
 
-The second routed ECO chooses its SLVT swaps for every path within 20 ps of
-setup (was 2 ps), makes a slow net's driver SLVT before it adds a slew buffer
-(71 slew buffers in T22, 33 in T22b), and gives paths from engine outputs 8 ps
-more hold target (133 hold cells, against 46). Its route, restarted once
-after DRT-1231 as in every earlier routed ECO, ended at 23 violations (T22: 45).
-Flat timing of ST6's database (FT9) passes setup (+6.3 ps) and every engine
-port's budget, and misses hold by 1.5 ps at five endpoints (FT8: -25.3 and
--11.1 ps).
+The latest full sign-off run is ST6, on T22b (T22's routed database after the
+routed ECO of 23842b0), every check but `drc`: 23 checks pass, setup +3.2 ps
+and hold +0.5 ps, and it fails on 23 rule markers, one supply short and slew
+on 3 pins. Flat timing of ST6's database (FT9) passes setup (+6.3 ps) and every
+engine port's budget, and misses hold by 1.5 ps at five endpoints.
 
-Run T23 is the first top run from the deterministic synthesis (commit
-20353f0, below) with the ECO of commit 23842b0, rebuilt from synthesis on. Its
-pre-route ECO used a slew target of 220 ps on the estimate (280 slew buffers,
-against 47), its detailed route ended at 8 violations as T22's did, and its
-routed ECO then found 31 nets over the slew target (T22: 71), 28 of which an
-SLVT driver mended (7 slew buffers, 84 hold cells, 2,581 SLVT swaps; +5.1 ps
-of setup and +5.0 ps of hold on its own extraction). Its ECO route had not
-finished when these figures were written, so T23 has no sign-off run yet.
+The routed ECO of 23842b0 chooses its SLVT swaps for every path within 20 ps
+of setup (was 2 ps), makes a slow net's driver SLVT before it adds a slew
+buffer, and gives paths from engine outputs 8 ps more hold target; before the
+route its slew target is 220 ps on the estimate (was 305 ps). In T23 the
+pre-route ECO put in 280 slew buffers (T22: 47), the detailed route ended at 8
+violations as T22's did, and the routed ECO then found 31 slow nets (T22: 71),
+28 of which an SLVT driver mended; it added 94 cells, its route needed no
+restart and ended at 6 violations (T22: 45, T22b: 23).
 
 Runs T21 and T22 (`runs/records/tagger_route.rst`) made the routed ECO on the routed top (T21:
 633 cells, 2,659 violations after its route) and then moved its netlist changes
@@ -70,25 +65,25 @@ typical-only views and are estimates.
 
 | Target | Limit | Engine | Tagger | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 889 ps | +8.6 ps, extracted, routed | +3.2 ps after the ECO (-143.7 ps before it, flow's extraction) | SE3; ST6 |
-| Hold at FF, both modes | 0 | +0.16 ps, extracted, routed | +0.5 ps | SE3; ST6 |
-| Scan shift clock | 10 ns | setup +856 ps, hold +0.16 ps | setup +4.6 ns, hold +0.5 ps (the functional paths) | SE3; ST6 |
+| Core clock, setup at SS | 889 ps | +8.6 ps, extracted, routed | +3.0 ps after the ECO (-141.5 ps before it, flow's extraction); ST6 on T22b +3.2 ps | SE3; ST7 |
+| Hold at FF, both modes | 0 | +0.16 ps, extracted, routed | +0.5 ps (ST6: +0.5 ps) | SE3; ST7 |
+| Scan shift clock | 10 ns | setup +856 ps, hold +0.16 ps | setup +4.6 ns, hold +0.5 ps (the functional paths) | SE3; ST7 |
 | Register clock | 10 ns | - | crossings bounded by `set_max_delay` of one core period | T2 |
-| Clock slew at TT | 60 ps | 32.2 ps | passes | SE3; ST6 |
-| Clock skew / port skew | - / 44.5 ps | 28.7 ps / 17.1 ps | port skew passes at every corner (29.1 ps at SS) | SE3; ST6 |
+| Clock slew at TT | 60 ps | 32.2 ps | passes | SE3; ST7 |
+| Clock skew / port skew | - / 44.5 ps | 28.7 ps / 17.1 ps | port skew passes at every corner (27.4 ps at SS) | SE3; ST7 |
 | Flat timing across the levels | met | every functional port within its budget | func setup +6.3 ps, hold -1.5 ps (5 endpoints); shift setup +2,012.4 ps, hold -1.5 ps; no engine port over its budget | FT9 (ST6's database and E7) |
-| Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | 2.25% (15.8 mV), fed at the bumps | SE3; ST6 |
-| DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | 23 router violations and rule markers, 1 supply short, 1 LVS short; no open net; DRC not run on ST6 (ST5: 13 markers at two routed-ECO slew buffers' nets) | SE3; ST6 |
+| Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | 2.25%, fed at the bumps | SE3; ST7 |
+| DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | 6 router violations and rule markers, 1 signal short (also the 1 LVS short), no supply short, no open net; DRC not run on T23 (ST5 on T22: 13 markers) | SE3; ST7 |
 | Engine utilization | 54% | 52.6% (core 122.31 um square) | - | E7 |
 | Channels between engines | at most 12 um | - | 11.988 um | T12 |
 | Notch share of the box | about a quarter | - | 29.9% (796.9 x 260.8 um box) | T12 |
 | SLVT share | at most 25% | 7.9% routed (3,756 of 47,842) | 10.7% routed (2,167 of 20,295) | `scripts/check_slvt.tcl` on the ECO databases of E7 and T22b |
-| Cells | 54,000 / 28,000 | 47,844 placed | 20,295 own after the ECO (1,603 of them pre-route hold cells) | SE3; T22b |
+| Cells | 54,000 / 28,000 | 47,844 placed | 20,453 own before the routed ECO and 94 added by it (1,667 pre-route hold cells among them) | SE3; T23 |
 | Track input to farthest bank write | at most 8 cycles | - | 7 | `scripts/latency.sh` |
 | Engine score to output | at most 6 cycles | - | 5 | `scripts/latency.sh` |
 | Jet interval | at most 253 cycles | 168 | 168 | bench workload, both levels |
-| Power | - | 65.5 mW (51.1 mW in the SRAMs) | 534.5 mW at the workload, the eight engines included | SE3; ST6 |
-| Testbench, coverage, mutants | pass | pass | bench, coverage (98.7% lines, 97.2% branches in ST2a), mutants and gate simulation (24 of 24) pass | SE5; ST6 |
+| Power | - | 65.5 mW (51.1 mW in the SRAMs) | 534.5 mW at the workload, the eight engines included | SE3; ST7 |
+| Testbench, coverage, mutants | pass | pass | bench, coverage (98.7% lines, 97.2% branches in ST2a), mutants and gate simulation (24 of 24) pass on T22b's netlist (not run on T23's) | SE5; ST6 |
 | Scan shift, every chain | pass | pass, 4 chains, routed | pass, 5 chains, routed (T18, T21, T22 and T22b after their ECOs) | `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | pass | pass | `scripts/fourstate.sh` |
 
