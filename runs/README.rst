@@ -405,7 +405,7 @@ below give the tools' own lines, the cause and the fix.
      - 31 (12 nets at engine edges)
      - 8 router violations after the route, 6 after the ECO's route
      - n/a
-     - 20,547 own cells after the routed ECO, 8 engines
+     - 20,538 own cells after the routed ECO, 8 engines
 
 Sign-off runs of the engine (``signoff run signoff/engine.toml``): SE1 on E6
 failed equivalence (a tie net joined to a scan output) and IR drop (2.09%);
@@ -440,7 +440,7 @@ markers and 1 supply short (1 LVS short) and slew on 3 pins; FT9 is its flat
 timing (setup +6.3 ps, hold -1.5 ps). ST7, on T23 with the layout checks alone,
 passes setup (+3.0 ps), hold (+0.5 ps), slew, clocks and IR, and fails on 6
 rule markers (one signal short, also LVS's); drc and the function checks were
-not run on T23.
+not run on T23. FT10, flat timing of T23, passes in both modes.
 
 Records:
 
@@ -462,7 +462,7 @@ Records:
   clone (MS4 stopped after the engine's GDS and taken to the top's global
   route), and the deterministic top synthesis (T23, T23c).
 - ``records/tagger_signoff.rst``: ST1 and ST2a, the sign-off runs of T12, ST3
-  on T18 with ST3b, ST4 on T21, ST5 on T22, ST6 on T22b, ST7 on T23, and FT4 to FT9, flat
+  on T18 with ST3b, ST4 on T21, ST5 on T22, ST6 on T22b, ST7 on T23, and FT4 to FT10, flat
   timing with both levels extracted.
 
 Pictures: ``engine_placed.png`` (E3), ``engine_routed.png`` (E7 after the ECO),

@@ -554,3 +554,24 @@ in a run without ``bench``::
   ``tool:`` row, unchanged (2,584).
 - clocks (port skew 27.4 ps at SS), IR drop 2.25%, power 534.5 mW, sdc,
   constrained, exceptions, placement, grid and macros pass.
+
+FT10: flat timing of T23
+------------------------
+
+FT10 is ``scripts/flat_timing.sh`` on T23's ECO database and E7, both
+extracted::
+
+    func  SS setup WNS     8.6 ps  TNS      0.0 ps  unclocked scan flops 0  unconstrained endpoints 0  engine ports over budget 0  PASS
+    func  FF hold  WNS     1.4 ps  TNS      0.0 ps  unclocked scan flops 0  unconstrained endpoints 0  PASS
+    shift SS setup WNS  2726.6 ps  TNS      0.0 ps  unclocked scan flops 0  untimed scan inputs 0  engine ports over budget 0  PASS
+    shift FF hold  WNS     0.6 ps  TNS      0.0 ps  unclocked scan flops 0  untimed scan inputs 0  PASS
+    flat timing: PASS
+
+The worst setup paths are inside the engines (``u_network.activation_shift[1]``
+into a lane's activation register, +8.6 ps in E0 and E1), the worst functional
+hold is the trim register into spine A (``u_trim_0.bc_data[58]`` to
+``u_spine_a.bc0_data[58]``, +1.4 ps), and shift hold is inside the engines
+(+0.6 ps). No engine port is over its budget, and the engine paths into
+channel 3 that missed in FT8 and FT9 now meet. The pending rows
+``flat_timing`` and ``shift_flat_timing`` are removed. ``scripts/check_slvt.tcl``
+counts 2,601 SLVT cells of 20,538 (12.7%) on the same database.

@@ -44,7 +44,8 @@ The latest full sign-off run is ST6, on T22b (T22's routed database after the
 routed ECO of 23842b0), every check but `drc`: 23 checks pass, setup +3.2 ps
 and hold +0.5 ps, and it fails on 23 rule markers, one supply short and slew
 on 3 pins. Flat timing of ST6's database (FT9) passes setup (+6.3 ps) and every
-engine port's budget, and misses hold by 1.5 ps at five endpoints.
+engine port's budget, and misses hold by 1.5 ps at five endpoints; flat timing
+of T23's database (FT10) passes in both modes (setup +8.6 ps, hold +1.4 ps).
 
 The routed ECO of 23842b0 chooses its SLVT swaps for every path within 20 ps
 of setup (was 2 ps), makes a slow net's driver SLVT before it adds a slew
@@ -71,14 +72,14 @@ typical-only views and are estimates.
 | Register clock | 10 ns | - | crossings bounded by `set_max_delay` of one core period | T2 |
 | Clock slew at TT | 60 ps | 32.2 ps | passes | SE3; ST7 |
 | Clock skew / port skew | - / 44.5 ps | 28.7 ps / 17.1 ps | port skew passes at every corner (27.4 ps at SS) | SE3; ST7 |
-| Flat timing across the levels | met | every functional port within its budget | func setup +6.3 ps, hold -1.5 ps (5 endpoints); shift setup +2,012.4 ps, hold -1.5 ps; no engine port over its budget | FT9 (ST6's database and E7) |
+| Flat timing across the levels | met | every functional port within its budget | passes: func setup +8.6 ps, hold +1.4 ps; shift setup +2,726.6 ps, hold +0.6 ps; no engine port over its budget (FT9 on T22b: hold -1.5 ps) | FT10 (T23's ECO database and E7) |
 | Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | 2.25%, fed at the bumps | SE3; ST7 |
 | DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | 6 router violations and rule markers, 1 signal short (also the 1 LVS short), no supply short, no open net; DRC not run on T23 (ST5 on T22: 13 markers) | SE3; ST7 |
 | Engine utilization | 54% | 52.6% (core 122.31 um square) | - | E7 |
 | Channels between engines | at most 12 um | - | 11.988 um | T12 |
 | Notch share of the box | about a quarter | - | 29.9% (796.9 x 260.8 um box) | T12 |
-| SLVT share | at most 25% | 7.9% routed (3,756 of 47,842) | 10.7% routed (2,167 of 20,295) | `scripts/check_slvt.tcl` on the ECO databases of E7 and T22b |
-| Cells | 54,000 / 28,000 | 47,844 placed | 20,453 own before the routed ECO and 94 added by it (1,667 pre-route hold cells among them) | SE3; T23 |
+| SLVT share | at most 25% | 7.9% routed (3,756 of 47,842) | 12.7% routed (2,601 of 20,538) | `scripts/check_slvt.tcl` on the ECO databases of E7 and T23 |
+| Cells | 54,000 / 28,000 | 47,844 placed | 20,538 own after the ECO (1,667 of them pre-route hold cells) | SE3; T23 |
 | Track input to farthest bank write | at most 8 cycles | - | 7 | `scripts/latency.sh` |
 | Engine score to output | at most 6 cycles | - | 5 | `scripts/latency.sh` |
 | Jet interval | at most 253 cycles | 168 | 168 | bench workload, both levels |
