@@ -555,6 +555,12 @@ in a run without ``bench``::
 - clocks (port skew 27.4 ps at SS), IR drop 2.25%, power 534.5 mW, sdc,
   constrained, exceptions, placement, grid and macros pass.
 
+ST7b then ran the other checks but ``drc`` on the same build (``--only
+design,bench,coverage,mutants,gatesim,equiv,rtl,crossings,frozen,rebuilt,faults``,
+``-j 14``, its own ``--out``): design, equiv, crossings, bench, coverage, rtl
+and gatesim (24 of 24) pass on T23's netlist. ``scripts/scan_shift.sh`` passes
+all five chains of T23's ECO database (14,027 bits each, no mismatch).
+
 FT10: flat timing of T23
 ------------------------
 

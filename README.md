@@ -33,9 +33,10 @@ IR drop (2.25%), power and the SDC checks pass. What it still fails:
   (`page_release[6]` with `engine_bc0_data[211]`) at E2's pin edge, which LVS
   also reports, and two spacing markers at E5's and E6's pin edges; no supply
   short, no open net.
-- Not run on T23: `drc`, and the function checks, equivalence and crossings on
-  its netlist. `slack` and `electrical` read as failed only because the copy of
-  the checkout still held their pending rows, now removed.
+- Not run on T23: `drc`. The function checks, equivalence and crossings ran
+  apart (ST7b) and pass on its netlist. `slack` and `electrical` read as failed
+  only because the copy of the checkout still held their pending rows, now
+  removed.
 - LVS wells: a `tool:` row (the command reads the engine's n-wells but not its taps
   at the top; the engine's own run passes wells on the same GDS). Run again in
   ST6 and ST7, unchanged.
@@ -84,8 +85,8 @@ typical-only views and are estimates.
 | Engine score to output | at most 6 cycles | - | 5 | `scripts/latency.sh` |
 | Jet interval | at most 253 cycles | 168 | 168 | bench workload, both levels |
 | Power | - | 65.5 mW (51.1 mW in the SRAMs) | 534.5 mW at the workload, the eight engines included | SE3; ST7 |
-| Testbench, coverage, mutants | pass | pass | bench, coverage (98.7% lines, 97.2% branches in ST2a), mutants and gate simulation (24 of 24) pass on T22b's netlist (not run on T23's) | SE5; ST6 |
-| Scan shift, every chain | pass | pass, 4 chains, routed | pass, 5 chains, routed (T18, T21, T22 and T22b after their ECOs) | `scripts/scan_shift.sh` |
+| Testbench, coverage, mutants | pass | pass | bench, coverage, gate simulation (24 of 24), equivalence and crossings pass on T23's netlist; mutants pass on T22b's | SE5; ST7b; ST6 |
+| Scan shift, every chain | pass | pass, 4 chains, routed | pass, 5 chains, routed (T18, T21, T22, T22b and T23 after their ECOs) | `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | pass | pass | `scripts/fourstate.sh` |
 
 Each miss stands in `signoff/pending` with its figure. `make signoff` on a clean clone
