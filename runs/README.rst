@@ -440,7 +440,8 @@ markers and 1 supply short (1 LVS short) and slew on 3 pins; FT9 is its flat
 timing (setup +6.3 ps, hold -1.5 ps). ST7, on T23 with the layout checks alone,
 passes setup (+3.0 ps), hold (+0.5 ps), slew, clocks and IR, and fails on 6
 rule markers (one signal short, also LVS's); drc and the function checks were
-not run on T23. FT10, flat timing of T23, passes in both modes.
+not run on T23. ST7b ran the function checks, equivalence and crossings on
+T23's netlist, and all pass. FT10, flat timing of T23, passes in both modes.
 
 Records:
 
@@ -462,7 +463,7 @@ Records:
   clone (MS4 stopped after the engine's GDS and taken to the top's global
   route), and the deterministic top synthesis (T23, T23c).
 - ``records/tagger_signoff.rst``: ST1 and ST2a, the sign-off runs of T12, ST3
-  on T18 with ST3b, ST4 on T21, ST5 on T22, ST6 on T22b, ST7 on T23, and FT4 to FT10, flat
+  on T18 with ST3b, ST4 on T21, ST5 on T22, ST6 on T22b, ST7 and ST7b on T23, and FT4 to FT10, flat
   timing with both levels extracted.
 
 Pictures: ``engine_placed.png`` (E3), ``engine_routed.png`` (E7 after the ECO),

@@ -557,8 +557,14 @@ in a run without ``bench``::
 
 ST7b then ran the other checks but ``drc`` on the same build (``--only
 design,bench,coverage,mutants,gatesim,equiv,rtl,crossings,frozen,rebuilt,faults``,
-``-j 14``, its own ``--out``): design, equiv, crossings, bench, coverage, rtl
-and gatesim (24 of 24) pass on T23's netlist. ``scripts/scan_shift.sh`` passes
+``-j 14``, its own ``--out``)::
+
+    SIGNOFF PARTIAL tagger (not signed off): 8 passed; not applicable: frozen, rebuilt, faults; not run: lock, size, structure, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels, goals, record
+
+Design, equiv, crossings, bench, coverage, mutants, rtl and gatesim (24 of 24)
+pass on T23's netlist. Between ST7 and ST7b every check but ``drc`` has run on
+T23, and only routing and LVS (the one signal short, and the ``tool:`` row of
+wells) fail. ``scripts/scan_shift.sh`` passes
 all five chains of T23's ECO database (14,027 bits each, no mismatch).
 
 FT10: flat timing of T23

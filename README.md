@@ -33,8 +33,9 @@ IR drop (2.25%), power and the SDC checks pass. What it still fails:
   (`page_release[6]` with `engine_bc0_data[211]`) at E2's pin edge, which LVS
   also reports, and two spacing markers at E5's and E6's pin edges; no supply
   short, no open net.
-- Not run on T23: `drc`. The function checks, equivalence and crossings ran
-  apart (ST7b) and pass on its netlist. `slack` and `electrical` read as failed
+- Not run on T23: `drc`. The function checks (mutants included), equivalence
+  and crossings ran apart (ST7b) and pass on its netlist, so between ST7 and
+  ST7b every check but `drc` has run on T23. `slack` and `electrical` read as failed
   only because the copy of the checkout still held their pending rows, now
   removed.
 - LVS wells: a `tool:` row (the command reads the engine's n-wells but not its taps
@@ -85,7 +86,7 @@ typical-only views and are estimates.
 | Engine score to output | at most 6 cycles | - | 5 | `scripts/latency.sh` |
 | Jet interval | at most 253 cycles | 168 | 168 | bench workload, both levels |
 | Power | - | 65.5 mW (51.1 mW in the SRAMs) | 534.5 mW at the workload, the eight engines included | SE3; ST7 |
-| Testbench, coverage, mutants | pass | pass | bench, coverage, gate simulation (24 of 24), equivalence and crossings pass on T23's netlist; mutants pass on T22b's | SE5; ST7b; ST6 |
+| Testbench, coverage, mutants | pass | pass | bench, coverage, mutants, gate simulation (24 of 24), equivalence and crossings pass on T23's netlist | SE5; ST7b |
 | Scan shift, every chain | pass | pass, 4 chains, routed | pass, 5 chains, routed (T18, T21, T22, T22b and T23 after their ECOs) | `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | pass | pass | `scripts/fourstate.sh` |
 
