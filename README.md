@@ -42,7 +42,7 @@ IR drop (2.25%), power and the SDC checks pass. What it still fails:
   at the top; the engine's own run passes wells on the same GDS). Run again in
   ST6 and ST7, unchanged.
 
-The latest full sign-off run is ST6, on T22b (T22's routed database after the
+The latest single sign-off run with every check but `drc` is ST6, on T22b (T22's routed database after the
 routed ECO of 23842b0), every check but `drc`: 23 checks pass, setup +3.2 ps
 and hold +0.5 ps, and it fails on 23 rule markers, one supply short and slew
 on 3 pins. Flat timing of ST6's database (FT9) passes setup (+6.3 ps) and every
