@@ -122,8 +122,8 @@ scan-shift-tagger: $(BUILD)/tagger/$(TAGGER_SCAN_STAGE).odb $(ENGINE)/$(ENGINE_S
 # tagger's levels check reads it), then the own scripts on the routed levels. Each step runs
 # whatever the one before it gave, so that one run shows every open item, and the target
 # fails at the end if any step failed. The engine's layout stages run with eight threads, the
-# top's with four and its routing with twelve (flow/tagger.mk), since results depend on the
-# thread count and the recorded runs used these.
+# top's with four, its routes with ten and its repair rounds with seven (flow/tagger.mk), since
+# results can depend on the thread count and the recorded runs used these.
 SIGNOFF_THREADS := 8
 .PHONY: signoff
 signoff:

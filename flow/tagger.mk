@@ -5,11 +5,12 @@ TAGGER_SDC := constraints/tagger/flow.sdc constraints/tagger/func.sdc constraint
 TAGGER_CONFIG := flow/tagger/config.tcl
 TAGGER_LOAD := $(TAGGER_CONFIG) flow/tagger/load.tcl flow/tagger/geometry.tcl
 
-# The top's stages run with four threads and its routing with twelve, as its recorded runs did
-# (T14 on; T12 and T13 routed with eight), whatever the engine uses. The top's detailed route
-# peaks at 19 to 26 GB and runs alone on this machine, so it takes the cores that are free.
+# The top's stages run with four threads, its detailed and ECO routes with ten and its repair
+# rounds with seven, as the run of record (T23, T24) did, whatever the engine uses; the router's
+# result can depend on its thread count. The top's detailed route peaks at 14 to 26 GB.
 TAGGER_THREADS ?= 4
-TAGGER_ROUTE_THREADS ?= 12
+TAGGER_ROUTE_THREADS ?= 10
+TAGGER_REPAIR_THREADS ?= 7
 TAGGER_OPENROAD := openroad -no_init -no_splash -exit -threads $(TAGGER_THREADS)
 
 # The engine comes in by its abstract and its timing views.
@@ -146,21 +147,25 @@ $(TAGGER)/final.odb $(TAGGER)/final.def &: $(TAGGER)/fill.stamp
 # session, the swaps applied in a second one, and the buffers inserted and routed in a third.
 # The router can stop on a pin that the new cells leave without an access point: eco_route.tcl
 # then ends with code 3, and eco_resume.tcl starts the route again in a new session, at most
-# four times.
+# four times. Violations that the ECO route leaves go to repair rounds (eco_repair.tcl), which
+# route their nets again from eco_routed.odb, the ECO route's own result.
 TAGGER_ROUTE_OPENROAD = $(TAGGER_ENV) openroad -no_init -no_splash -exit -threads $(TAGGER_ROUTE_THREADS)
+TAGGER_REPAIR_OPENROAD = $(TAGGER_ENV) openroad -no_init -no_splash -exit -threads $(TAGGER_REPAIR_THREADS)
 
 $(TAGGER)/eco.stamp: $(TAGGER)/final.odb $(TAGGER_SDC) $(TAGGER_STAGE) $(TAGGER_VIEWS) flow/tagger/eco.tcl \
 		flow/tagger/eco_edits.tcl flow/tagger/eco_apply.tcl flow/tagger/eco_route.tcl flow/tagger/eco_droute.tcl \
-		flow/tagger/eco_resume.tcl FORCE
-	$(call stamp,$(TAGGER_ROUTE_THREADS))
+		flow/tagger/eco_resume.tcl flow/tagger/eco_repair.tcl FORCE
+	$(call stamp,$(TAGGER_ROUTE_THREADS) $(TAGGER_REPAIR_THREADS))
 
 $(TAGGER)/eco.odb $(TAGGER)/eco.def &: $(TAGGER)/eco.stamp
-	$(call run_stage,eco,openroad,$(TAGGER_ENV) $(TAGGER_OPENROAD) flow/tagger/eco.tcl && \
+	$(call run_stage,eco,openroad,rm -f $(TAGGER)/eco_routed.odb && \
+		$(TAGGER_ENV) $(TAGGER_OPENROAD) flow/tagger/eco.tcl && \
 		$(TAGGER_ENV) $(TAGGER_OPENROAD) flow/tagger/eco_apply.tcl && \
 		{ rc=0; $(TAGGER_ROUTE_OPENROAD) flow/tagger/eco_route.tcl || rc=$$?; tries=1; \
 		while [ $$rc -eq 3 ] && [ $$tries -lt 5 ]; do \
 		rc=0; $(TAGGER_ROUTE_OPENROAD) flow/tagger/eco_resume.tcl || rc=$$?; tries=$$((tries + 1)); done; \
-		exit $$rc; })
+		exit $$rc; } && \
+		$(TAGGER_REPAIR_OPENROAD) flow/tagger/eco_repair.tcl)
 
 # GDS
 # The engine's own layout goes in for its abstract; its SRAMs have none and stay empty cells.

@@ -44,8 +44,9 @@ proc eco_groute_setup {} {
   }
 }
 
-# The router stops after 30 passes by default. What it leaves is written to the summary and
-# stands as a DRC failure at sign-off, rather than stopping the flow without a layout. A pin
+# The router stops after 10 passes by default, as in T23 (whose count held at 6 from its
+# 8th pass). What it leaves is written to the summary and the stage's repair rounds
+# (eco_repair.tcl) route those nets again, rather than the flow stopping without a layout. A pin
 # that the new cells leave without an access point stops it (DRT-1231, ten minutes in, on
 # u_spine_b_3.bc1_data[62]/SE in T18, T21 and T22). That pin's net is then listed in
 # eco_access_nets.txt and the session ends with code 3, and the stage's recipe starts
@@ -57,7 +58,7 @@ proc eco_detailed_route {rerouted added} {
   global out reports max_layer min_layer
   set block [ord::get_db_block]
   set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-  set end_iter [expr {[info exists ::env(TAGGER_ECO_DROUTE_END_ITER)] ? $::env(TAGGER_ECO_DROUTE_END_ITER) : 30}]
+  set end_iter [expr {[info exists ::env(TAGGER_ECO_DROUTE_END_ITER)] ? $::env(TAGGER_ECO_DROUTE_END_ITER) : 10}]
   set attempt 1
   if {[file exists $out/eco_access_nets.txt]} {
     set attempt [expr {[llength [read_list $out/eco_access_nets.txt]] + 1}]

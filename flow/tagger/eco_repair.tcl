@@ -1,0 +1,283 @@
+# Repair rounds on the routed ECO's database, for the violations that the ECO route's last
+# pass leaves at the engines' pin edges. In T23 they were 6 on 4 nets:
+#  - page_release[7:0][6] ran up M7 0.19 um inside E2's outline, where M7 is free, and dropped
+#    a via stack into E2's M4 to M6 obstruction beside a pin (4 shorts);
+#  - two slew nets whose sinks stand 0.8 to 0.9 um from E5's and E6's pin edges, reached by
+#    M2 and M4 wires that end within 13 to 67 nm of the edge (2 spacing markers).
+# Routing those 4 nets again alone (T24a) gave the same 6 violations a few tracks away.
+# So a round:
+#  1. blocks M7 over a strip of repair_m7_strip inside each engine's pin edge, where no via
+#     can land (the engine obstructs M1 to M6 to its outline); nets with M7 there are routed
+#     again;
+#  2. moves each cell of a violating net that stands within repair_edge_gap of a pin edge
+#     to that distance, into its channel, and legalizes it with every other cell locked; the
+#     nets of moved cells are routed again;
+#  3. routes again every net with a wire within repair_window of a violation, so that the
+#     router can move the neighbours too.
+# On T23's ECO, a first round with a 0.5 um window and a 1.5 um gap (T24: 98 window nets) left
+# 3 violations, two of them shorts of a clock leaf net to VDD; with 1.0 um and 2.0 um (T25:
+# 233 window nets) it left 3 spacing markers and no short.
+# The rounds stop at no violation, at TAGGER_REPAIR_ROUNDS (2 by default), or when a round
+# leaves as many as it found. The database is read from eco_routed.odb, the ECO route's own
+# result, which the stage's recipe keeps, so that a second run of this script starts from
+# the same database.
+source flow/tagger/load.tcl
+source flow/tagger/geometry.tcl
+source flow/tagger/figures.tcl
+source flow/tagger/legalize.tcl
+source flow/tagger/eco_edits.tcl
+source flow/tagger/eco_droute.tcl
+set ::clock_tree_built 1
+set reports $out/reports
+
+# Widths in um; each can be given in the environment as TAGGER_REPAIR_<NAME>.
+foreach {name value} {m7_strip 0.5 edge_gap 2.0 window 1.0} {
+  set variable TAGGER_REPAIR_[string toupper $name]
+  set repair_$name [expr {[info exists ::env($variable)] ? $::env($variable) : $value}]
+}
+
+if {![file exists $out/eco_routed.odb]} {
+  file copy $out/eco.odb $out/eco_routed.odb
+}
+load_design eco_routed.odb
+set_flow_options
+set block [ord::get_db_block]
+
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach {corner tag} {slow SS fast FF} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_SLVT_${tag}_*.lib]
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_SLVT_${tag}_nldm_220123.lib
+}
+
+# Pin edges of the engines: {x outward y0 y1} in database units, outward -1 for an edge
+# whose engine lies to its west (R0, pins east) and 1 for one whose engine lies east (MY).
+proc pin_edges {} {
+  global engine_master
+  set edges {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $engine_master} continue
+    set box [$inst getBBox]
+    switch [pin_side [$inst getOrient]] {
+      east { lappend edges [list [$box xMax] 1 [$box yMin] [$box yMax]] }
+      west { lappend edges [list [$box xMin] -1 [$box yMin] [$box yMax]] }
+    }
+  }
+  return $edges
+}
+
+# The violations of a router report: {names boxes}, the signal nets that it names and the
+# marker boxes in database units. A net missing from the database stops the stage.
+proc read_report {file} {
+  set block [ord::get_db_block]
+  set fh [open $file]
+  set text [read $fh]
+  close $fh
+  set names [dict create]
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ ""} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "$file names net $name, which is not in the database"
+    }
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    dict set names [$net getName] 1
+  }
+  set boxes {}
+  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend boxes [list [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]]
+  }
+  return [list [dict keys $names] $boxes]
+}
+
+# Signal nets with a wire segment on one of layers (any layer if empty) that meets a box.
+proc nets_in_boxes {boxes layers} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set previous {}
+    set layer ""
+    set hit 0
+    while {!$hit} {
+      set opcode [$decoder next]
+      if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+      if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION]} {
+        set layer [[$decoder getLayer] getName]
+        set previous {}
+        continue
+      }
+      if {$opcode in [list $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+        set previous {}
+        continue
+      }
+      if {$opcode ni [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} continue
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $layers] && $layer ni $layers} {
+        set previous $point
+        continue
+      }
+      lassign [expr {$previous eq "" ? $point : $previous}] ax ay
+      lassign $point bx by
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {max($ax, $bx) >= $x0 && min($ax, $bx) <= $x1 && max($ay, $by) >= $y0 && min($ay, $by) <= $y1} {
+          set hit 1
+          break
+        }
+      }
+      set previous $point
+    }
+    if {$hit} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+
+proc read_violations {file} {
+  set fh [open $file]
+  set text [read $fh]
+  close $fh
+  if {![regexp -line {^router_violations\s+(\d+)} $text -> count]} {
+    error "$file has no router_violations line"
+  }
+  return $count
+}
+
+set violations [read_violations $reports/eco_route_summary.txt]
+set drc_file $reports/eco_route_drc.rpt
+set rounds [expr {[info exists ::env(TAGGER_REPAIR_ROUNDS)] ? $::env(TAGGER_REPAIR_ROUNDS) : 2}]
+set end_iter [expr {[info exists ::env(TAGGER_REPAIR_END_ITER)] ? $::env(TAGGER_REPAIR_END_ITER) : 10}]
+set summary [list [format "%-22s %d" violations_before $violations]]
+remove_fillers
+set edges [pin_edges]
+
+# M7 STRIPS INSIDE THE PIN EDGES
+set strip [to_dbu $repair_m7_strip]
+set m7 [[ord::get_db_tech] findLayer M7]
+set strips {}
+if {$violations} {
+  foreach edge $edges {
+    lassign $edge x outward y0 y1
+    set box [expr {$outward > 0 ? [list [expr {$x - $strip}] $y0 $x $y1] : [list $x $y0 [expr {$x + $strip}] $y1]}]
+    odb::dbObstruction_create $block $m7 {*}$box
+    lappend strips $box
+  }
+}
+
+set round 0
+while {$violations && $round < $rounds} {
+  incr round
+  lassign [read_report $drc_file] report_nets marker_boxes
+  if {![llength $report_nets]} {
+    error "$drc_file names no signal net for its $violations violations"
+  }
+  set reroute [dict create]
+  foreach name $report_nets {
+    dict set reroute $name report
+  }
+
+  # Nets with M7 in the strips
+  if {$round == 1} {
+    foreach name [nets_in_boxes $strips M7] {
+      dict set reroute $name strip
+    }
+  }
+
+  # Cells of the violating nets beside a pin edge move into their channel.
+  set gap [to_dbu $repair_edge_gap]
+  set moved {}
+  foreach name $report_nets {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst isFixed] || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "LOCKED"} continue
+      if {[lsearch -exact $moved $inst] >= 0} continue
+      set box [$inst getBBox]
+      foreach edge $edges {
+        lassign $edge x outward y0 y1
+        if {[$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+        set distance [expr {$outward > 0 ? [$box xMin] - $x : $x - [$box xMax]}]
+        if {$distance < 0 || $distance >= $gap} continue
+        lassign [$inst getLocation] ix iy
+        $inst setLocation [expr {$ix + $outward * ($gap - $distance)}] $iy
+        lappend moved $inst
+        puts "repair round $round: [$inst getName] moved [format %.3f [to_um [expr {$gap - $distance}]]] um off its engine edge"
+        break
+      }
+    }
+  }
+  if {[llength $moved]} {
+    set statuses [dict create]
+    foreach inst [$block getInsts] {
+      if {[lsearch -exact $moved $inst] >= 0 || [$inst isFixed]} continue
+      dict set statuses [$inst getName] [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+    detailed_placement -max_displacement {5 5}
+    dict for {name status} $statuses {
+      [$block findInst $name] setPlacementStatus $status
+    }
+    check_placement -verbose
+    foreach inst $moved {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        dict set reroute [$net getName] moved
+      }
+    }
+  }
+
+  # Nets near the markers
+  set window [to_dbu $repair_window]
+  set windows {}
+  foreach box $marker_boxes {
+    lassign $box x0 y0 x1 y1
+    lappend windows [list [expr {$x0 - $window}] [expr {$y0 - $window}] [expr {$x1 + $window}] [expr {$y1 + $window}]]
+  }
+  foreach name [nets_in_boxes $windows {}] {
+    if {![dict exists $reroute $name]} {
+      dict set reroute $name window
+    }
+  }
+
+  set kinds [dict create]
+  dict for {name kind} $reroute {
+    dict incr kinds $kind
+  }
+  puts "repair round $round: [dict size $reroute] nets routed again ($kinds), [llength $moved] cells moved"
+  eco_groute_setup
+  global_route -start_incremental -allow_congestion
+  dict for {name kind} $reroute {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+  set drc_file $reports/eco_repair_drc_$round.rpt
+  tee -file $reports/eco_repair_$round.log [list detailed_route -output_drc $drc_file \
+    -droute_end_iter $end_iter -verbose 1]
+  set fh [open $reports/eco_repair_$round.log]
+  set counts [regexp -all -inline -line {Number of violations = (\d+)} [read $fh]]
+  close $fh
+  if {![llength $counts]} {
+    error "the router reported no violation count in repair round $round"
+  }
+  set before $violations
+  set violations [lindex $counts end]
+  lappend summary [format "%-22s %d nets (%s), %d cells moved, %d violations" round_$round \
+    [dict size $reroute] $kinds [llength $moved] $violations]
+  if {$violations >= $before} break
+}
+lappend summary [format "%-22s %d" router_violations $violations] [format "%-22s %d" repair_rounds $round]
+write_summary $reports/eco_repair_summary.txt $summary
+fill_rows
+write_eco
