@@ -587,3 +587,22 @@ hold is the trim register into spine A (``u_trim_0.bc_data[58]`` to
 channel 3 that missed in FT8 and FT9 now meet. The pending rows
 ``flat_timing`` and ``shift_flat_timing`` are removed. ``scripts/check_slvt.tcl``
 counts 2,601 SLVT cells of 20,538 (12.7%) on the same database.
+
+ST8: drc on T23
+---------------
+
+ST8 ran ``signoff run signoff/tagger.toml --only drc`` on T23's GDS (its own
+``--out``, ``-j 6``, from a copy of the checkout that still held the pending
+row ``tagger:drc``), in 67 minutes::
+
+    FAIL  drc          3 of 4 items passed, 4032 s
+            fail pending/*: nothing fails under the pending row tagger:drc: remove the row
+            note: the deck ran on 432 of the die's 2160 windows; --seed draws others
+            note: 285926 markers lie in 18 rules that stock blocks break too, and are not judged
+
+No judged rule has a marker in the 432 windows that the deck drew: the check
+fails only for its unused pending row, which is removed. The markers of ST5
+(T22) lay where its routed ECO had left shorts at E4's and E5's pin edges.
+Whether the drawn windows hold any of T23's six router markers was not
+looked up; the routing check counts those (ST7). With ST7, ST7b and ST8,
+every check has now run on T23.

@@ -21,29 +21,37 @@ signoff` on a clean clone of commit 2be67c8 rebuilt it and passed again with the
 figures (run MS1), and runs SE4 and SE5 (commit 22e8b45) passed again with the
 synthesized netlist unchanged.
 
-The top `djt_tagger` is **not signed off**. Its best layout is run T23, the first
-top run from the deterministic synthesis (commit 20353f0) with the ECO of commit
-23842b0, rebuilt from synthesis on (records in `runs/records/tagger_route.rst`
-and `runs/records/tagger_signoff.rst`). Its sign-off run ST7 ran the layout
-checks alone, for want of time: setup (+3.0 ps at SS) and hold (+0.5 ps at FF)
-in both modes, slew, capacitance and fanout at every corner, port skew, clocks,
-IR drop (2.25%), power and the SDC checks pass. What it still fails:
+The top `djt_tagger` is **not signed off**. Its best finished layout is run T23,
+the first top run from the deterministic synthesis (commit 20353f0) with the ECO
+of commit 23842b0, rebuilt from synthesis on (records in
+`runs/records/tagger_route.rst` and `runs/records/tagger_signoff.rst`). Every
+check has run on T23, in three parts: ST7 (layout checks), ST7b (function
+checks, mutants included, equivalence and crossings) and ST8 (`drc`). Setup
+(+3.0 ps at SS) and hold (+0.5 ps at FF) in both modes, slew, capacitance and
+fanout at every corner, port skew, clocks, IR drop (2.25%), power, the SDC
+checks, the function checks, equivalence, crossings and `drc` (no judged marker
+in the 432 windows drawn) pass. What it still fails:
 
 - Routing and LVS: 6 rule markers, four of them one signal short
   (`page_release[6]` with `engine_bc0_data[211]`) at E2's pin edge, which LVS
   also reports, and two spacing markers at E5's and E6's pin edges; no supply
   short, no open net.
-- Not run on T23: `drc`. The function checks (mutants included), equivalence
-  and crossings ran apart (ST7b) and pass on its netlist, so between ST7 and
-  ST7b every check but `drc` has run on T23. `slack` and `electrical` read as failed
-  only because the copy of the checkout still held their pending rows, now
-  removed.
 - LVS wells: a `tool:` row (the command reads the engine's n-wells but not its taps
   at the top; the engine's own run passes wells on the same GDS). Run again in
   ST6 and ST7, unchanged.
+- No single sign-off run has covered every check on one layout yet, so
+  `runs/signoff.csv` has no row for the top (`record`).
+
+Repair rounds after the routed ECO (`flow/tagger/eco_repair.tcl`, commit
+7f15ef1) keep M7 off the engines' pin edges, move the cells of a violating net
+that stand within 2 um of an edge into the channel, and route again every net
+within 1 um of a marker. On T23's ECO database (run T25) the first round took
+the six violations to three single spacing markers of pre-route slew nets at
+E5's and E6's edges, with no short left; its second round was still running
+when these figures were written, and T25 has no GDS or sign-off run yet.
 
 The latest single sign-off run with every check but `drc` is ST6, on T22b (T22's routed database after the
-routed ECO of 23842b0), every check but `drc`: 23 checks pass, setup +3.2 ps
+routed ECO of 23842b0): 23 checks pass, setup +3.2 ps
 and hold +0.5 ps, and it fails on 23 rule markers, one supply short and slew
 on 3 pins. Flat timing of ST6's database (FT9) passes setup (+6.3 ps) and every
 engine port's budget, and misses hold by 1.5 ps at five endpoints; flat timing
@@ -76,7 +84,7 @@ typical-only views and are estimates.
 | Clock skew / port skew | - / 44.5 ps | 28.7 ps / 17.1 ps | port skew passes at every corner (27.4 ps at SS) | SE3; ST7 |
 | Flat timing across the levels | met | every functional port within its budget | passes: func setup +8.6 ps, hold +1.4 ps; shift setup +2,726.6 ps, hold +0.6 ps; no engine port over its budget (FT9 on T22b: hold -1.5 ps) | FT10 (T23's ECO database and E7) |
 | Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | 2.25%, fed at the bumps | SE3; ST7 |
-| DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | 6 router violations and rule markers, 1 signal short (also the 1 LVS short), no supply short, no open net; DRC not run on T23 (ST5 on T22: 13 markers) | SE3; ST7 |
+| DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | 6 router violations and rule markers, 1 signal short (also the 1 LVS short), no supply short, no open net; DRC: no judged marker in the 432 of 2,160 windows drawn (ST8) | SE3; ST7; ST8 |
 | Engine utilization | 54% | 52.6% (core 122.31 um square) | - | E7 |
 | Channels between engines | at most 12 um | - | 11.988 um | T12 |
 | Notch share of the box | about a quarter | - | 29.9% (796.9 x 260.8 um box) | T12 |
@@ -116,9 +124,10 @@ the latency check with the RTL's assertions, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the flow of both levels through
 placement with their floorplan checks, the SLVT share, and `signoff run --early` on
 both placed levels, and the scan shift simulation of both placed levels. A clean
-checkout of 23d5d97 passed in 70 minutes (empty HOME, niced beside two detailed
-routes of the top; 8b5b54e took 28 minutes beside one); its placement of the top
-took the legalizer's fallback of that commit (DPL-0017 on the first attempt).
+checkout of 7f15ef1 passed in 28 minutes (empty HOME, niced beside a repair
+round of the top); one of 23d5d97 took 70 minutes beside two detailed routes,
+and its placement of the top took the legalizer's fallback of that commit
+(DPL-0017 on the first attempt).
 
 ## Tools
 
