@@ -158,7 +158,7 @@ $(TAGGER)/eco.stamp: $(TAGGER)/final.odb $(TAGGER_SDC) $(TAGGER_STAGE) $(TAGGER_
 	$(call stamp,$(TAGGER_ROUTE_THREADS) $(TAGGER_REPAIR_THREADS))
 
 $(TAGGER)/eco.odb $(TAGGER)/eco.def &: $(TAGGER)/eco.stamp
-	$(call run_stage,eco,openroad,rm -f $(TAGGER)/eco_routed.odb && \
+	$(call run_stage,eco,openroad,rm -f $(TAGGER)/eco_routed.odb $(TAGGER)/eco_routed.def && \
 		$(TAGGER_ENV) $(TAGGER_OPENROAD) flow/tagger/eco.tcl && \
 		$(TAGGER_ENV) $(TAGGER_OPENROAD) flow/tagger/eco_apply.tcl && \
 		{ rc=0; $(TAGGER_ROUTE_OPENROAD) flow/tagger/eco_route.tcl || rc=$$?; tries=1; \

@@ -17,10 +17,13 @@
 # On T23's ECO, a first round with a 0.5 um window and a 1.5 um gap (T24: 98 window nets) left
 # 3 violations, two of them shorts of a clock leaf net to VDD; with 1.0 um and 2.0 um (T25:
 # 233 window nets) it left 3 spacing markers and no short.
-# The rounds stop at no violation, at TAGGER_REPAIR_ROUNDS (2 by default), or when a round
-# leaves as many as it found. The database is read from eco_routed.odb, the ECO route's own
-# result, which the stage's recipe keeps, so that a second run of this script starts from
-# the same database.
+# T25's second round (215 nets, 4 more cells moved) ended its 8th pass at 23 violations
+# and was stopped, so one round is the default (TAGGER_REPAIR_ROUNDS). The rounds stop at no
+# violation, at that count, or when a round leaves as many as it found. The database is read
+# from eco_routed.odb, the ECO route's own result, which the stage's recipe keeps, so that a
+# second run of this script starts from the same database; if the last round leaves more
+# violations than the ECO route did, the ECO route's database and DEF stand as the stage's
+# result.
 source flow/tagger/load.tcl
 source flow/tagger/geometry.tcl
 source flow/tagger/figures.tcl
@@ -38,6 +41,7 @@ foreach {name value} {m7_strip 0.5 edge_gap 2.0 window 1.0} {
 
 if {![file exists $out/eco_routed.odb]} {
   file copy $out/eco.odb $out/eco_routed.odb
+  file copy -force $out/eco.def $out/eco_routed.def
 }
 load_design eco_routed.odb
 set_flow_options
@@ -153,7 +157,7 @@ proc read_violations {file} {
 
 set violations [read_violations $reports/eco_route_summary.txt]
 set drc_file $reports/eco_route_drc.rpt
-set rounds [expr {[info exists ::env(TAGGER_REPAIR_ROUNDS)] ? $::env(TAGGER_REPAIR_ROUNDS) : 2}]
+set rounds [expr {[info exists ::env(TAGGER_REPAIR_ROUNDS)] ? $::env(TAGGER_REPAIR_ROUNDS) : 1}]
 set end_iter [expr {[info exists ::env(TAGGER_REPAIR_END_ITER)] ? $::env(TAGGER_REPAIR_END_ITER) : 10}]
 set summary [list [format "%-22s %d" violations_before $violations]]
 remove_fillers
@@ -276,6 +280,15 @@ while {$violations && $round < $rounds} {
   lappend summary [format "%-22s %d nets (%s), %d cells moved, %d violations" round_$round \
     [dict size $reroute] $kinds [llength $moved] $violations]
   if {$violations >= $before} break
+}
+set start [read_violations $reports/eco_route_summary.txt]
+if {$violations > $start} {
+  lappend summary [format "%-22s %d" router_violations $start] [format "%-22s %d" repair_rounds $round] \
+    "kept                   the ECO route's database (the last round left $violations)"
+  write_summary $reports/eco_repair_summary.txt $summary
+  file copy -force $out/eco_routed.def $out/eco.def
+  file copy -force $out/eco_routed.odb $out/eco.odb
+  return
 }
 lappend summary [format "%-22s %d" router_violations $violations] [format "%-22s %d" repair_rounds $round]
 write_summary $reports/eco_repair_summary.txt $summary
