@@ -442,6 +442,10 @@ passes setup (+3.0 ps), hold (+0.5 ps), slew, clocks and IR, and fails on 6
 rule markers (one signal short, also LVS's); drc and the function checks were
 not run on T23. ST7b ran the function checks, equivalence and crossings on
 T23's netlist, and all pass. FT10, flat timing of T23, passes in both modes.
+ST8 ran ``drc`` on T23 (no judged marker). ST9 ran every check on T23 in one
+run with ``--record``: 26 pass, and routing and LVS (the 6 markers and the
+one signal short of ST7, and the wells ``tool:`` row) stay open. T24a, T24 and
+T25 are repair rounds on T23's ECO database (``records/tagger_route.rst``).
 
 Records:
 
@@ -456,14 +460,14 @@ Records:
   coverage, mutants) at both levels.
 - ``records/engine_route.rst``: runs E6 and E7, the sign-off runs SE1 and SE2,
   the IR trial and the hold ECO.
-- ``records/tagger_route.rst``: runs T3 to T23, the top's scan, clock tree,
+- ``records/tagger_route.rst``: runs T3 to T25, the top's scan, clock tree,
   pin plan, global route, detailed route and timing ECO, with the ECO trials on
   T12.
 - ``records/make_signoff.rst``: runs MS1 and MS4, ``make signoff`` on a clean
   clone (MS4 stopped after the engine's GDS and taken to the top's global
   route), and the deterministic top synthesis (T23, T23c).
 - ``records/tagger_signoff.rst``: ST1 and ST2a, the sign-off runs of T12, ST3
-  on T18 with ST3b, ST4 on T21, ST5 on T22, ST6 on T22b, ST7 and ST7b on T23, and FT4 to FT10, flat
+  on T18 with ST3b, ST4 on T21, ST5 on T22, ST6 on T22b, ST7, ST7b, ST8 and ST9 on T23, and FT4 to FT10, flat
   timing with both levels extracted.
 
 Pictures: ``engine_placed.png`` (E3), ``engine_routed.png`` (E7 after the ECO),

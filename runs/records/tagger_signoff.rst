@@ -606,3 +606,24 @@ fails only for its unused pending row, which is removed. The markers of ST5
 Whether the drawn windows hold any of T23's six router markers was not
 looked up; the routing check counts those (ST7). With ST7, ST7b and ST8,
 every check has now run on T23.
+
+ST9: every check on T23 in one run
+----------------------------------
+
+ST9 ran ``signoff run signoff/tagger.toml --record -j 7`` on T23's build,
+every check in one run, from a copy of the checkout at commit 3537852 (lock is
+N/A outside the project folder), beside T25's repair round; it took 71
+minutes, 63 of them in ``drc``::
+
+    SIGNOFF FAIL tagger (not signed off): 26 passed; failed: record; open: routing, lvs; not applicable: lock, frozen, antenna, rebuilt, faults
+
+- ``record`` wrote the 14 main figures to ``runs/signoff.csv`` and fails only
+  for its pending row, which is removed: setup +3.0 ps, hold +0.5 ps, power
+  534.5 mW, wire length 498,885 um, 13,283 synthesized cells, 24,880 timed
+  endpoints.
+- ``drc`` passes (no judged marker in the 432 windows drawn; 285,926 markers
+  in 18 rules that stock blocks break too, not judged), as in ST8.
+- routing (open): the 6 markers of ST7, 1 signal short.
+- lvs (open): the short of ``page_release[6]`` with ``engine_bc0_data[211]``;
+  wells, the ``tool:`` row, unchanged (2,584).
+- Every other check passes, mutants and gate simulation (24 of 24) included.

@@ -24,13 +24,14 @@ synthesized netlist unchanged.
 The top `djt_tagger` is **not signed off**. Its best finished layout is run T23,
 the first top run from the deterministic synthesis (commit 20353f0) with the ECO
 of commit 23842b0, rebuilt from synthesis on (records in
-`runs/records/tagger_route.rst` and `runs/records/tagger_signoff.rst`). Every
-check has run on T23, in three parts: ST7 (layout checks), ST7b (function
-checks, mutants included, equivalence and crossings) and ST8 (`drc`). Setup
+`runs/records/tagger_route.rst` and `runs/records/tagger_signoff.rst`). Its
+sign-off run ST9 ran every check in one run (`--record`, 26 checks pass) and
+wrote the top's figures to `runs/signoff.csv`. Setup
 (+3.0 ps at SS) and hold (+0.5 ps at FF) in both modes, slew, capacitance and
 fanout at every corner, port skew, clocks, IR drop (2.25%), power, the SDC
-checks, the function checks, equivalence, crossings and `drc` (no judged marker
-in the 432 windows drawn) pass. What it still fails:
+checks, the function checks (mutants and gate simulation included),
+equivalence, crossings and `drc` (no judged marker in the 432 windows drawn)
+pass. What it still fails, each item in `signoff/pending`:
 
 - Routing and LVS: 6 rule markers, four of them one signal short
   (`page_release[6]` with `engine_bc0_data[211]`) at E2's pin edge, which LVS
@@ -39,8 +40,6 @@ in the 432 windows drawn) pass. What it still fails:
 - LVS wells: a `tool:` row (the command reads the engine's n-wells but not its taps
   at the top; the engine's own run passes wells on the same GDS). Run again in
   ST6 and ST7, unchanged.
-- No single sign-off run has covered every check on one layout yet, so
-  `runs/signoff.csv` has no row for the top (`record`).
 
 Repair rounds after the routed ECO (`flow/tagger/eco_repair.tcl`, commit
 7f15ef1) keep M7 off the engines' pin edges, move the cells of a violating net
@@ -50,12 +49,8 @@ the six violations to three single spacing markers of pre-route slew nets at
 E5's and E6's edges, with no short left; its second round was still running
 when these figures were written, and T25 has no GDS or sign-off run yet.
 
-The latest single sign-off run with every check but `drc` is ST6, on T22b (T22's routed database after the
-routed ECO of 23842b0): 23 checks pass, setup +3.2 ps
-and hold +0.5 ps, and it fails on 23 rule markers, one supply short and slew
-on 3 pins. Flat timing of ST6's database (FT9) passes setup (+6.3 ps) and every
-engine port's budget, and misses hold by 1.5 ps at five endpoints; flat timing
-of T23's database (FT10) passes in both modes (setup +8.6 ps, hold +1.4 ps).
+Flat timing of T23's database (FT10) passes in both modes (setup +8.6 ps,
+hold +1.4 ps), with no engine port over its budget.
 
 The routed ECO of 23842b0 chooses its SLVT swaps for every path within 20 ps
 of setup (was 2 ps), makes a slow net's driver SLVT before it adds a slew
@@ -76,15 +71,15 @@ typical-only views and are estimates.
 
 | Target | Limit | Engine | Tagger | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 889 ps | +8.6 ps, extracted, routed | +3.0 ps after the ECO (-141.5 ps before it, flow's extraction); ST6 on T22b +3.2 ps | SE3; ST7 |
-| Hold at FF, both modes | 0 | +0.16 ps, extracted, routed | +0.5 ps (ST6: +0.5 ps) | SE3; ST7 |
-| Scan shift clock | 10 ns | setup +856 ps, hold +0.16 ps | setup +4.6 ns, hold +0.5 ps (the functional paths) | SE3; ST7 |
+| Core clock, setup at SS | 889 ps | +8.6 ps, extracted, routed | +3.0 ps after the ECO (-141.5 ps before it, flow's extraction); ST6 on T22b +3.2 ps | SE3; ST9 (ST7) |
+| Hold at FF, both modes | 0 | +0.16 ps, extracted, routed | +0.5 ps (ST6: +0.5 ps) | SE3; ST9 (ST7) |
+| Scan shift clock | 10 ns | setup +856 ps, hold +0.16 ps | setup +4.6 ns, hold +0.5 ps (the functional paths) | SE3; ST9 (ST7) |
 | Register clock | 10 ns | - | crossings bounded by `set_max_delay` of one core period | T2 |
-| Clock slew at TT | 60 ps | 32.2 ps | passes | SE3; ST7 |
-| Clock skew / port skew | - / 44.5 ps | 28.7 ps / 17.1 ps | port skew passes at every corner (27.4 ps at SS) | SE3; ST7 |
+| Clock slew at TT | 60 ps | 32.2 ps | passes | SE3; ST9 (ST7) |
+| Clock skew / port skew | - / 44.5 ps | 28.7 ps / 17.1 ps | port skew passes at every corner (27.4 ps at SS) | SE3; ST9 (ST7) |
 | Flat timing across the levels | met | every functional port within its budget | passes: func setup +8.6 ps, hold +1.4 ps; shift setup +2,726.6 ps, hold +0.6 ps; no engine port over its budget (FT9 on T22b: hold -1.5 ps) | FT10 (T23's ECO database and E7) |
-| Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | 2.25%, fed at the bumps | SE3; ST7 |
-| DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | 6 router violations and rule markers, 1 signal short (also the 1 LVS short), no supply short, no open net; DRC: no judged marker in the 432 of 2,160 windows drawn (ST8) | SE3; ST7; ST8 |
+| Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | 2.25%, fed at the bumps | SE3; ST9 (ST7) |
+| DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | 6 router violations and rule markers, 1 signal short (also the 1 LVS short), no supply short, no open net; DRC: no judged marker in the 432 of 2,160 windows drawn (ST8, ST9) | SE3; ST9 (ST7, ST8) |
 | Engine utilization | 54% | 52.6% (core 122.31 um square) | - | E7 |
 | Channels between engines | at most 12 um | - | 11.988 um | T12 |
 | Notch share of the box | about a quarter | - | 29.9% (796.9 x 260.8 um box) | T12 |
@@ -93,8 +88,8 @@ typical-only views and are estimates.
 | Track input to farthest bank write | at most 8 cycles | - | 7 | `scripts/latency.sh` |
 | Engine score to output | at most 6 cycles | - | 5 | `scripts/latency.sh` |
 | Jet interval | at most 253 cycles | 168 | 168 | bench workload, both levels |
-| Power | - | 65.5 mW (51.1 mW in the SRAMs) | 534.5 mW at the workload, the eight engines included | SE3; ST7 |
-| Testbench, coverage, mutants | pass | pass | bench, coverage, mutants, gate simulation (24 of 24), equivalence and crossings pass on T23's netlist | SE5; ST7b |
+| Power | - | 65.5 mW (51.1 mW in the SRAMs) | 534.5 mW at the workload, the eight engines included | SE3; ST9 (ST7) |
+| Testbench, coverage, mutants | pass | pass | bench, coverage, mutants, gate simulation (24 of 24), equivalence and crossings pass on T23's netlist | SE5; ST9 (ST7b) |
 | Scan shift, every chain | pass | pass, 4 chains, routed | pass, 5 chains, routed (T18, T21, T22, T22b and T23 after their ECOs) | `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | pass | pass | `scripts/fourstate.sh` |
 
