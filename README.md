@@ -46,8 +46,11 @@ Repair rounds after the routed ECO (`flow/tagger/eco_repair.tcl`, commit
 that stand within 2 um of an edge into the channel, and route again every net
 within 1 um of a marker. On T23's ECO database (run T25) the first round took
 the six violations to three single spacing markers of pre-route slew nets at
-E5's and E6's edges, with no short left; its second round was still running
-when these figures were written, and T25 has no GDS or sign-off run yet.
+E5's and E6's edges, with no short left; a second round made it worse (23
+after 8 passes) and was stopped, so the stage now runs one round and keeps the
+ECO route's database if the round leaves more (commit dc793d6). T25 is being
+run again with that commit; it has no GDS or sign-off run yet, and T23 stays
+the layout of record.
 
 Flat timing of T23's database (FT10) passes in both modes (setup +8.6 ps,
 hold +1.4 ps), with no engine port over its budget.
