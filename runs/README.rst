@@ -406,6 +406,19 @@ below give the tools' own lines, the cause and the fix.
      - 8 router violations after the route, 6 after the ECO's route
      - n/a
      - 20,538 own cells after the routed ECO, 8 engines
+   * - T25
+     - dc793d6 (repair)
+     - tagger
+     - T23's ECO database; one repair round (M7 strips inside the pin edges,
+       5 cells moved up to 1.2 um off the edges, 249 nets routed again, 10
+       passes at 7 threads)
+     - +3.0 at sign-off (ST10)
+     - 0 at sign-off
+     - +0.3 at FF at sign-off (ST10)
+     - 31 (T23)
+     - 3 router violations after the repair round (spacing), no short
+     - n/a
+     - 20,538 own cells, 8 engines
 
 Sign-off runs of the engine (``signoff run signoff/engine.toml``): SE1 on E6
 failed equivalence (a tie net joined to a scan output) and IR drop (2.09%);
@@ -446,6 +459,9 @@ ST8 ran ``drc`` on T23 (no judged marker). ST9 ran every check on T23 in one
 run with ``--record``: 26 pass, and routing and LVS (the 6 markers and the
 one signal short of ST7, and the wells ``tool:`` row) stay open. T24a, T24 and
 T25 are repair rounds on T23's ECO database (``records/tagger_route.rst``).
+ST10 ran every check on T25 from the project folder: SIGNOFF OPEN, 27 pass,
+and only routing (3 spacing markers) and the LVS wells ``tool:`` row stay
+open; FT11, flat timing of T25, passes in both modes.
 
 Records:
 
@@ -467,8 +483,8 @@ Records:
   clone (MS4 stopped after the engine's GDS and taken to the top's global
   route), and the deterministic top synthesis (T23, T23c).
 - ``records/tagger_signoff.rst``: ST1 and ST2a, the sign-off runs of T12, ST3
-  on T18 with ST3b, ST4 on T21, ST5 on T22, ST6 on T22b, ST7, ST7b, ST8 and ST9 on T23, and FT4 to FT10, flat
+  on T18 with ST3b, ST4 on T21, ST5 on T22, ST6 on T22b, ST7, ST7b, ST8 and ST9 on T23, ST10 on T25, and FT4 to FT11, flat
   timing with both levels extracted.
 
 Pictures: ``engine_placed.png`` (E3), ``engine_routed.png`` (E7 after the ECO),
-``tagger_placed.png`` (T17) and ``tagger_routed.png`` (T23 after its ECO, from its GDS).
+``tagger_placed.png`` (T17) and ``tagger_routed.png`` (T25 after its repair round, from its GDS).

@@ -18,11 +18,11 @@ tagger,core_area_um2,207070
 tagger,die_area_um2,207832
 tagger,excepted_endpoints,352
 tagger,exceptions,14
-tagger,hold_slack_ns,0.000531
+tagger,hold_slack_ns,0.000298
 tagger,max_delays_ns,10.889
 tagger,period_ns,0.889
-tagger,power_mw,534.462
-tagger,setup_slack_ns,0.003046
+tagger,power_mw,534.463
+tagger,setup_slack_ns,0.003045
 tagger,synth_cells,13283
 tagger,timed_endpoints,24880
-tagger,wire_length_um,498885
+tagger,wire_length_um,498904

@@ -627,3 +627,42 @@ minutes, 63 of them in ``drc``::
 - lvs (open): the short of ``page_release[6]`` with ``engine_bc0_data[211]``;
   wells, the ``tool:`` row, unchanged (2,584).
 - Every other check passes, mutants and gate simulation (24 of 24) included.
+
+ST10: every check on T25
+------------------------
+
+ST10 ran ``signoff run signoff/tagger.toml --record -j 12`` from the project
+folder (commit d9dfdfb, with ``signoff/pending`` holding the T25 rows) on
+T25's ECO database and its GDS, streamed by ``make tagger-gds`` with the ECO
+stage's outputs held (``-o``), in 42 minutes, nearly all of them in ``drc``::
+
+    SIGNOFF OPEN tagger (not signed off): 27 passed; open: routing, lvs; not applicable: frozen, antenna, rebuilt, faults, record
+
+- lock passes (the run was in the project folder); record wrote the 14
+  figures to ``runs/signoff.csv`` (setup +3.0 ps, hold +0.3 ps, power
+  534.5 mW, wire length 498,904 um), not compared, as ``--record`` does.
+- routing (open): 3 spacing markers, ``pre_slew_82`` on M2 at (660.48,
+  60.56) and (660.48, 70.74) um at E6's east edge and ``pre_slew_43`` on M4 at
+  (410.42, 70.33) um at E5's west edge; no short, no open net.
+- lvs: shorts, opens, ports and devices pass; wells is the ``tool:`` row,
+  unchanged (2,584).
+- drc passes (no judged marker in the 432 windows drawn); slack (setup at SS
+  +3.0 ps, hold at FF +0.3 ps, both modes), electrical, clocks, IR, power, the
+  function checks (mutants and gate simulation, 24 of 24), equivalence and
+  crossings pass.
+
+FT11: flat timing of T25
+------------------------
+
+FT11 is ``scripts/flat_timing.sh`` on T25's ECO database and E7, both
+extracted::
+
+    func  SS setup WNS     8.6 ps  TNS      0.0 ps  unclocked scan flops 0  unconstrained endpoints 0  engine ports over budget 0  PASS
+    func  FF hold  WNS     1.5 ps  TNS      0.0 ps  unclocked scan flops 0  unconstrained endpoints 0  PASS
+    shift SS setup WNS  2726.5 ps  TNS      0.0 ps  unclocked scan flops 0  untimed scan inputs 0  engine ports over budget 0  PASS
+    shift FF hold  WNS     0.6 ps  TNS      0.0 ps  unclocked scan flops 0  untimed scan inputs 0  PASS
+    flat timing: PASS
+
+On the same database ``scripts/check_slvt.tcl`` counts 2,601 SLVT cells of
+20,538 (12.7%), and ``scripts/scan_shift.sh`` passes all five chains (14,027
+bits each, no mismatch).

@@ -21,39 +21,35 @@ signoff` on a clean clone of commit 2be67c8 rebuilt it and passed again with the
 figures (run MS1), and runs SE4 and SE5 (commit 22e8b45) passed again with the
 synthesized netlist unchanged.
 
-The top `djt_tagger` is **not signed off**. Its best finished layout is run T23,
-the first top run from the deterministic synthesis (commit 20353f0) with the ECO
-of commit 23842b0, rebuilt from synthesis on (records in
-`runs/records/tagger_route.rst` and `runs/records/tagger_signoff.rst`). Its
-sign-off run ST9 ran every check in one run (`--record`, 26 checks pass) and
-wrote the top's figures to `runs/signoff.csv`. Setup
-(+3.0 ps at SS) and hold (+0.5 ps at FF) in both modes, slew, capacitance and
-fanout at every corner, port skew, clocks, IR drop (2.25%), power, the SDC
+The top `djt_tagger` is **not signed off**: `signoff run signoff/tagger.toml`
+says `SIGNOFF OPEN` (run ST10, commit d9dfdfb with `signoff/pending` of the
+commit that records it), 27 checks pass, and two stay open, each with its row in
+`signoff/pending`:
+
+- Routing: 3 single spacing markers of two pre-route slew nets, `pre_slew_82`
+  on M2 at E6's east pin edge (twice) and `pre_slew_43` on M4 at E5's west pin
+  edge, their wires 13 and 67 nm from the edge; no short, no open net.
+- LVS wells: a `tool:` row (the command reads the engine's n-wells but not its
+  taps at the top; the engine's own run passes wells on the same GDS). Run
+  again in ST10, unchanged. Shorts, opens and ports pass.
+
+Its layout is run T25: run T23 (the deterministic synthesis of commit 20353f0,
+the ECO of commit 23842b0, rebuilt from synthesis on) with one repair round
+after the routed ECO (`flow/tagger/eco_repair.tcl`, commit dc793d6), which
+keeps M7 off the engines' pin edges, moves the cells of a violating net that
+stand within 2 um of an edge into the channel, and routes again every net
+within 1 um of a marker. It took T23's six violations (a signal short of
+`page_release[6]` at E2's edge and two spacing markers) to the three above;
+a second round made things worse (23) and the stage runs one. In ST10 setup
+(+3.0 ps at SS) and hold (+0.3 ps at FF) in both modes, slew, capacitance
+and fanout at every corner, port skew, clocks, IR drop (2.25%), power, the SDC
 checks, the function checks (mutants and gate simulation included),
-equivalence, crossings and `drc` (no judged marker in the 432 windows drawn)
-pass. What it still fails, each item in `signoff/pending`:
-
-- Routing and LVS: 6 rule markers, four of them one signal short
-  (`page_release[6]` with `engine_bc0_data[211]`) at E2's pin edge, which LVS
-  also reports, and two spacing markers at E5's and E6's pin edges; no supply
-  short, no open net.
-- LVS wells: a `tool:` row (the command reads the engine's n-wells but not its taps
-  at the top; the engine's own run passes wells on the same GDS). Run again in
-  ST6 and ST7, unchanged.
-
-Repair rounds after the routed ECO (`flow/tagger/eco_repair.tcl`, commit
-7f15ef1) keep M7 off the engines' pin edges, move the cells of a violating net
-that stand within 2 um of an edge into the channel, and route again every net
-within 1 um of a marker. On T23's ECO database (run T25) the first round took
-the six violations to three single spacing markers of pre-route slew nets at
-E5's and E6's edges, with no short left; a second round made it worse (23
-after 8 passes) and was stopped, so the stage now runs one round and keeps the
-ECO route's database if the round leaves more (commit dc793d6). T25 is being
-run again with that commit; it has no GDS or sign-off run yet, and T23 stays
-the layout of record.
-
-Flat timing of T23's database (FT10) passes in both modes (setup +8.6 ps,
-hold +1.4 ps), with no engine port over its budget.
+equivalence, crossings, lock and `drc` (no judged marker in the 432 windows
+drawn) pass, and `--record` wrote the top's figures to `runs/signoff.csv`.
+Flat timing of T25 (FT11) passes in both modes (setup +8.6 ps, hold +1.5 ps),
+with no engine port over its budget. Records are in
+`runs/records/tagger_route.rst` and `runs/records/tagger_signoff.rst`; ST9 ran
+every check on T23 (26 pass, routing and LVS open on its short).
 
 The routed ECO of 23842b0 chooses its SLVT swaps for every path within 20 ps
 of setup (was 2 ps), makes a slow net's driver SLVT before it adds a slew
@@ -74,26 +70,26 @@ typical-only views and are estimates.
 
 | Target | Limit | Engine | Tagger | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 889 ps | +8.6 ps, extracted, routed | +3.0 ps after the ECO (-141.5 ps before it, flow's extraction); ST6 on T22b +3.2 ps | SE3; ST9 (ST7) |
-| Hold at FF, both modes | 0 | +0.16 ps, extracted, routed | +0.5 ps (ST6: +0.5 ps) | SE3; ST9 (ST7) |
-| Scan shift clock | 10 ns | setup +856 ps, hold +0.16 ps | setup +4.6 ns, hold +0.5 ps (the functional paths) | SE3; ST9 (ST7) |
+| Core clock, setup at SS | 889 ps | +8.6 ps, extracted, routed | +3.0 ps (T23's routed ECO started at -141.5 ps, flow's extraction) | SE3; ST10 |
+| Hold at FF, both modes | 0 | +0.16 ps, extracted, routed | +0.3 ps (ST9 on T23: +0.5 ps) | SE3; ST10 |
+| Scan shift clock | 10 ns | setup +856 ps, hold +0.16 ps | passes in shift mode (ST7 on T23: setup +4.6 ns, hold +0.5 ps) | SE3; ST10 |
 | Register clock | 10 ns | - | crossings bounded by `set_max_delay` of one core period | T2 |
-| Clock slew at TT | 60 ps | 32.2 ps | passes | SE3; ST9 (ST7) |
-| Clock skew / port skew | - / 44.5 ps | 28.7 ps / 17.1 ps | port skew passes at every corner (27.4 ps at SS) | SE3; ST9 (ST7) |
-| Flat timing across the levels | met | every functional port within its budget | passes: func setup +8.6 ps, hold +1.4 ps; shift setup +2,726.6 ps, hold +0.6 ps; no engine port over its budget (FT9 on T22b: hold -1.5 ps) | FT10 (T23's ECO database and E7) |
-| Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | 2.25%, fed at the bumps | SE3; ST9 (ST7) |
-| DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | 6 router violations and rule markers, 1 signal short (also the 1 LVS short), no supply short, no open net; DRC: no judged marker in the 432 of 2,160 windows drawn (ST8, ST9) | SE3; ST9 (ST7, ST8) |
+| Clock slew at TT | 60 ps | 32.2 ps | passes | SE3; ST10 |
+| Clock skew / port skew | - / 44.5 ps | 28.7 ps / 17.1 ps | port skew passes at every corner (ST7 on T23: 27.4 ps at SS) | SE3; ST10 |
+| Flat timing across the levels | met | every functional port within its budget | passes: func setup +8.6 ps, hold +1.5 ps; shift setup +2,726.5 ps, hold +0.6 ps; no engine port over its budget | FT11 (T25's database and E7) |
+| Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | 2.25%, fed at the bumps | SE3; ST10 |
+| DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | 3 router violations and rule markers (spacing at E5's and E6's pin edges), no short, no open net; LVS shorts, opens and ports pass, wells a `tool:` row; DRC: no judged marker in the 432 of 2,160 windows drawn | SE3; ST10 |
 | Engine utilization | 54% | 52.6% (core 122.31 um square) | - | E7 |
 | Channels between engines | at most 12 um | - | 11.988 um | T12 |
 | Notch share of the box | about a quarter | - | 29.9% (796.9 x 260.8 um box) | T12 |
-| SLVT share | at most 25% | 7.9% routed (3,756 of 47,842) | 12.7% routed (2,601 of 20,538) | `scripts/check_slvt.tcl` on the ECO databases of E7 and T23 |
-| Cells | 54,000 / 28,000 | 47,844 placed | 20,538 own after the ECO (1,667 of them pre-route hold cells) | SE3; T23 |
+| SLVT share | at most 25% | 7.9% routed (3,756 of 47,842) | 12.7% routed (2,601 of 20,538) | `scripts/check_slvt.tcl` on the ECO databases of E7 and T25 |
+| Cells | 54,000 / 28,000 | 47,844 placed | 20,538 own after the ECO (1,667 of them pre-route hold cells) | SE3; T25 |
 | Track input to farthest bank write | at most 8 cycles | - | 7 | `scripts/latency.sh` |
 | Engine score to output | at most 6 cycles | - | 5 | `scripts/latency.sh` |
 | Jet interval | at most 253 cycles | 168 | 168 | bench workload, both levels |
-| Power | - | 65.5 mW (51.1 mW in the SRAMs) | 534.5 mW at the workload, the eight engines included | SE3; ST9 (ST7) |
-| Testbench, coverage, mutants | pass | pass | bench, coverage, mutants, gate simulation (24 of 24), equivalence and crossings pass on T23's netlist | SE5; ST9 (ST7b) |
-| Scan shift, every chain | pass | pass, 4 chains, routed | pass, 5 chains, routed (T18, T21, T22, T22b and T23 after their ECOs) | `scripts/scan_shift.sh` |
+| Power | - | 65.5 mW (51.1 mW in the SRAMs) | 534.5 mW at the workload, the eight engines included | SE3; ST10 |
+| Testbench, coverage, mutants | pass | pass | bench, coverage, mutants, gate simulation (24 of 24), equivalence and crossings pass on T25's netlist (the same as T23's) | SE5; ST10 |
+| Scan shift, every chain | pass | pass, 4 chains, routed | pass, 5 chains, routed (T18, T21, T22, T22b, T23 and T25 after their ECOs) | `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | pass | pass | `scripts/fourstate.sh` |
 
 Each miss stands in `signoff/pending` with its figure. `make signoff` on a clean clone
@@ -106,7 +102,10 @@ follows that order. Since commit 20353f0 the synthesis sorts the design after ea
 `splitnets`: two runs in different folders give the same netlist, and two placements
 of it the same database (T23, T23c). T18 to T22 come from the earlier, unsorted
 netlist and do not rebuild from a clean checkout; T23 is the first top run that
-does. The engines' scan inputs, which the top's scan
+should, and T25's repair round, run twice from T23's ECO, gave the same passes
+both times. `make signoff` on a clean clone has not been run since the sorted
+synthesis (the top alone takes about five hours), so that T23 and T25 rebuild
+from a clean checkout is expected, not shown. The engines' scan inputs, which the top's scan
 stitching rewires, are held at 0 for `equiv` and `rtl` (`[[inserted]] hold`), and
 both pass. The RTL of both levels is frozen (`doc/plan.rst`, Outlines and RTL
 freeze).
