@@ -33,6 +33,7 @@ module djt_engine_cfg (
   logic        macro_access;
   logic        register_write;
   logic [31:0] hold;                       // low half of the next weight row
+  logic [20:0] cone_limited;
 
   assign weight_space   = !address[9];
   assign hold_write     = access && write && weight_space && !address[0];
@@ -43,6 +44,12 @@ module djt_engine_cfg (
   assign weight_macro = address[8];
   assign weight_row   = address[7:1];
   assign weight_wdata = {wdata, hold};
+
+  // Tracks are copied to the neighbouring sector within 128 phi units of the border only,
+  // so a larger radius would miss tracks of the cone.
+  localparam logic [20:0] CONE_R2_MAX = 21'd16384;
+
+  assign cone_limited = (wdata[20:0] > CONE_R2_MAX) ? CONE_R2_MAX : wdata[20:0];
 
   // PARAMETER REGISTERS
 
@@ -62,8 +69,7 @@ module djt_engine_cfg (
       bias2   <= '0;
       bias3   <= 16'd0;
       shift   <= 12'd0;
-      cone_r2 <= 21'd65536;
-      hold    <= 32'd0;
+      cone_r2 <= CONE_R2_MAX;
     end else begin
       for (int j = 0; j < 16; j++) begin
         if (register_write && address == 10'h200 + 10'(j)) begin
@@ -80,11 +86,16 @@ module djt_engine_cfg (
         shift <= wdata[11:0];
       end
       if (register_write && address == 10'h222) begin
-        cone_r2 <= wdata[20:0];
+        cone_r2 <= cone_limited;
       end
-      if (hold_write) begin
-        hold <= wdata;
-      end
+    end
+  end
+
+  // The hold register keeps its value through a reset. A high-half write that is
+  // repeated after a core reset then writes the same row again.
+  always_ff @(posedge parameter_clk) begin
+    if (reset_n && hold_write) begin
+      hold <= wdata;
     end
   end
 

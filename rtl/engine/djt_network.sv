@@ -52,10 +52,11 @@ module djt_network #(
   logic       result_room;
   logic       input_full;
   logic       access_active;
+  logic       jet_first;                   // the next slot goes to the waiting jet
 
   assign last_step   = busy && step == 8'(STEPS - 1);
   assign result_room = result_fill == 2'd0 || (result_fill == 2'd1 && !busy);
-  assign start       = slot_next && input_full && !weight_request && (!busy || last_step) && result_room;
+  assign start       = slot_next && input_full && (!weight_request || jet_first) && (!busy || last_step) && result_room;
   assign input_free  = !input_full;
 
   always_ff @(posedge clk) begin
@@ -70,6 +71,18 @@ module djt_network #(
       if (last_step) begin
         busy <= 1'b0;
       end
+    end
+  end
+
+  // An access served while a jet waits to start holds the next access back until the
+  // jet has started. Accesses one idle cycle apart would otherwise take every slot.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      jet_first <= 1'b0;
+    end else if (start) begin
+      jet_first <= 1'b0;
+    end else if (weight_done && input_full && result_room) begin
+      jet_first <= 1'b1;
     end
   end
 
@@ -143,7 +156,7 @@ module djt_network #(
 
   assign next_step    = start ? 8'd0 : step + 8'd1;
   assign next_live    = start || (busy && !last_step);
-  assign access_issue = weight_request && !busy && !access_active;
+  assign access_issue = weight_request && !busy && !access_active && !jet_first;
 
   assign offset2     = next_step - 8'(L2_BEGIN);
   assign offset3     = next_step - 8'(L3_BEGIN);
