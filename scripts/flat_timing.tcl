@@ -405,6 +405,9 @@ if {$mode eq "func"} {
 }
 if {$check eq "max"} {
   append summary "  engine ports over budget $over_budget"
+  if {$over_budget > 0} {
+    lappend failures "engine ports over budget"
+  }
 }
 append summary [expr {[llength $failures] ? "  FAIL: [join $failures {, }]" : "  PASS"}]
 set fh [open $out/summary.txt w]
