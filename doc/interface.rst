@@ -15,7 +15,9 @@ Ports of the tagger
 -------------------
 
 Every port on ``clk`` is sampled and driven on its rising edge. A transfer on
-a valid/ready interface happens in each cycle in which both are high.
+a valid/ready interface happens in each cycle in which both are high. A
+source may drop valid before its word is taken, and the word is then not
+transferred.
 
 ============================ ===== ======= ==========================================
 Port                         Dir   Clock   Meaning
@@ -159,7 +161,7 @@ engines. A marker waits at the head of the queue until the page of its event
 is closed and every earlier jet of that event has been gathered. It then frees
 the page. A page is matched to jets and markers by the full 8-bit event tag.
 
-A jet or marker whose event is older than every closed page of its engine
+A jet or marker whose event is older than a closed page of its engine
 (``(tag_page - tag_jet) mod 256`` in 1 to 127 for a closed page, and no closed
 page with the jet's tag) is dropped and counted in ``JET_DROPS``. This happens
 only after a core reset.
@@ -187,6 +189,11 @@ For each jet, every stored track of its page is tested. With
 ``deta = eta_trk - eta_jet``, a track is inside the cone when
 ``abs(dphi) < 1024``, ``abs(deta) < 1024`` and
 ``dphi*dphi + deta*deta <= CONE_R2``.
+
+``CONE_R2`` holds at most 16384. Tracks are copied to the neighbouring sector
+only within 128 phi units of the border (Track trim and sector), so 16384 (a
+radius of 128) is the largest cone that the tagger delivers completely. A
+write of a larger value stores 16384, and a read returns the stored value.
 
 Track selection
 ~~~~~~~~~~~~~~~
@@ -249,14 +256,14 @@ read 0 and ignore writes.
 
 Hub registers (``reg_addr[15]`` = 0):
 
-============= ================ ==== ============ =================================================
-Address       Name             Type Reset        Meaning
-============= ================ ==== ============ =================================================
-0x0000        ``ID``           RO   0x444A5401   identity and version
-0x0001        ``STATUS``       RO   see text     [0] aligned: the streams have been realigned after reset
-0x0002        ``REALIGN_DROPS`` RO  0            words dropped while realigning, saturating at 0xFFFF
-0x0008 + s    ``THRESHOLD[s]`` RW   0x00007FFF   [15:0] signed tag threshold of sector s (s = 0..7)
-============= ================ ==== ============ =================================================
+============= ================== ==== ============ =================================================
+Address       Name               Type Reset        Meaning
+============= ================== ==== ============ =================================================
+0x0000        ``ID``             RO   0x444A5401   identity and version
+0x0001        ``STATUS``         RO   see text     [0] aligned: the streams have been realigned after reset
+0x0002        ``REALIGN_DROPS``  RO   0            words dropped while realigning, saturating at 0xFFFF
+0x0008 + s    ``THRESHOLD[s]``   RW   0x00007FFF   [15:0] signed tag threshold of sector s (s = 0..7)
+============= ================== ==== ============ =================================================
 
 Engine registers (``reg_addr[15]`` = 1): ``reg_addr[13:11]`` selects engine e
 and ``reg_addr[9:0]`` is the local address. A write with ``reg_addr[14]`` = 1
@@ -271,7 +278,7 @@ Local         Name             Type Reset  Meaning
 0x210 + k     ``BIAS2[k]``     RW   0      [15:0] signed (k = 0..15)
 0x220         ``BIAS3``        RW   0      [15:0] signed
 0x221         ``SHIFT``        RW   0      [3:0] S1, [7:4] S2, [11:8] S3
-0x222         ``CONE_R2``      RW   65536  [20:0] squared cone radius
+0x222         ``CONE_R2``      RW   16384  [20:0] squared cone radius, at most 16384 (Gather and cone)
 0x230         ``TRACK_DROPS``  RO   0      tracks dropped (Bank write), saturating at 0xFFFF
 0x231         ``JET_DROPS``    RO   0      jets and markers dropped as too old, saturating at 0xFFFF
 0x232         ``JETS_SCORED``  RO   0      jets scored, modulo 2^16
@@ -280,12 +287,19 @@ Local         Name             Type Reset  Meaning
 Unused bits of a register read 0 and ignore writes. ``ID`` reads 0x444A5401
 (``DJT`` and version 1).
 
+A jet that is inside an engine while ``BIAS1``, ``BIAS2``, ``BIAS3``, ``SHIFT``
+or ``CONE_R2`` is written may be scored with old and new values mixed. Jets
+taken after the acknowledge use the new values. The tagged words of jets taken
+after a ``THRESHOLD`` write is acknowledged use the new value. A word already
+inside may use either, and none uses the old value after one has used the new.
+
 Weights
 ~~~~~~~
 
 Each engine keeps its weights in two 128-word by 64-bit SRAMs: macro 0 for
 hidden neurons 0 to 7 and macro 1 for neurons 8 to 15. Byte b of a word of
-macro m holds the weight of neuron ``8*m + b``.
+macro m holds the weight of neuron ``8*m + b``. Byte b is bits [8b+7:8b] of
+the row, so bits [7:0] of a half-word hold byte 0 or byte 4.
 
 ========== ==========================================
 Row        Content of byte b of macro m (n = 8*m + b)
@@ -302,14 +316,19 @@ bytes 4 to 7). The macros have no write mask, so the engine keeps one 32-bit
 hold register. A write of a low half stores its data in the hold register
 only. A write of a high half writes the whole row, with the hold register as
 its low half. So a row is written low half first, then high half. Writing a
-high half alone puts the last low half written to any row (0 after a core
-reset) into that row. Writing a low half alone changes no row. A read of
-either half reads the row from the macro.
+high half alone puts the last low half written to any row into that row, also
+after a reset. The hold register keeps its value through both resets and is
+undefined after power-up. A high-half write performed again after ``rst_n`` (a
+pending access, After ``rst_n``) therefore writes the same row again. Writing a
+low half alone changes no row. A read of either half reads the row from the
+macro.
 
 Weight accesses share the macros' port with the network. They are performed
 only while the engine's network is idle, between two jets, so a write never
 changes a weight in the middle of a jet. A pending access goes ahead of the
-next network start.
+next network start, except that once an access has been served while a jet
+waits to start, the next access waits until that jet has started. An access
+therefore waits at most one network run and 8 cycles before it is performed.
 
 The contents of the weight macros are undefined after power-up and are kept
 through both resets.
@@ -329,15 +348,18 @@ Reset          Minimum low    What it clears
 ``reg_rst_n``  40 ns          the register half of the bridge only
 ============== ============== =========================================================================
 
-40 ns covers four ``reg_clk`` cycles and 45 core cycles, enough for both
-synchronizers and the reset pipeline to the engines. The resets may be
+40 ns covers at least three ``reg_clk`` edges and 44 core edges, enough for
+both synchronizers and the reset pipeline to the engines. The resets may be
 asserted together or apart, at any time, and in any order.
 
 From the fourth rising edge of ``clk`` after ``rst_n`` falls until the
 tagger is ready again (below), ``trk0_ready``, ``trk1_ready`` and
 ``jet_ready`` are 0 and ``tag_valid`` is 0. From the fourth rising edge of
 ``reg_clk`` after either reset pin falls until the register half is ready
-again, ``reg_ack`` is 0. The three edges before are the synchronizer's. Nothing is taken from a port in these cycles.
+again, ``reg_ack`` is 0. The three edges before are the synchronizer's.
+Nothing is taken from a port from the fourth edge on. A track or jet word taken
+at one of the three edges before is lost with the reset, and a tagged-jet word
+taken then is delivered.
 
 After ``rst_n``
 ~~~~~~~~~~~~~~~
@@ -365,7 +387,8 @@ A register access pending when ``rst_n`` falls is not lost: the requester still
 holds ``reg_req``, and the access is performed once the core has left reset.
 It may also have been performed before the reset, which has no other effect
 because writes are idempotent. The access is acknowledged once, after the
-reset.
+reset. An access acknowledged at one of the three ``reg_clk`` edges after
+``rst_n`` falls was performed before the reset.
 
 After ``reg_rst_n``
 ~~~~~~~~~~~~~~~~~~~
@@ -374,8 +397,9 @@ An access in flight when ``reg_rst_n`` falls is dropped on the register side
 and is not acknowledged. If the core side had already started it, the core
 side completes it (a write then takes effect) and discards its response. The
 register side takes no new request until the core side is idle, so a late
-response is never taken for a new request. Traffic on the track, jet and
-tagged-jet ports goes on unaffected.
+response is never taken for a new request. A request still held when
+``reg_rst_n`` rises is taken as a new access and acknowledged once. Traffic on
+the track, jet and tagged-jet ports goes on unaffected.
 
 Latency and throughput
 ----------------------
@@ -389,8 +413,9 @@ an engine's ``score_valid`` to ``tag_valid``                   at most 6, with `
 
 An engine finishes a jet at most every 253 cycles while its queue holds jets of
 closed pages, whatever the size of the pages, so each sector can score at least
-two jets in each 506-cycle event. The measured interval is given in the plan
-(Tagger plan, Throughput).
+two jets in each 506-cycle event. This holds with weight accesses too, since
+they delay a network start by at most 8 cycles in all. The measured interval
+is given in the plan (Tagger plan, Throughput).
 
 Ports of the engine
 -------------------
@@ -415,7 +440,8 @@ Port                     Dir   Meaning
 ``score_valid``          out   result beat
 ``score_data[62:0]``     out   bits [62:0] of the tagged-jet word while ``score_valid`` is 1, else 0
 ``score_credit``         in    one-cycle pulse for each result that the top has passed on
-``cfg_valid``            in    one-cycle pulse that starts a register access
+``cfg_valid``            in    one-cycle pulse that starts a register access. ``cfg_we``, ``cfg_addr``
+                               and ``cfg_wdata`` are read in the cycle of ``cfg_valid``.
 ``cfg_we``               in    1 for a write
 ``cfg_addr[9:0]``        in    local address
 ``cfg_wdata[31:0]``      in    write data
@@ -450,6 +476,8 @@ Every engine takes every end-of-event beat. The engine's flow control:
   first rising edge at which the engine samples ``rst_n`` high. Every engine leaves reset in the same
   cycle, so two engines never send in one cycle. The top returns a credit for
   each result that leaves the tagger.
+- Tracks. Beats of the next event of page p may reach the pins once
+  ``page_release[p]`` has toggled.
 - Configuration. One access at a time: ``cfg_valid`` is followed by exactly one
   ``cfg_ack``, and the next ``cfg_valid`` comes after it.
 

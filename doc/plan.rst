@@ -227,7 +227,7 @@ The jet queue holds 8 entries of 64 bits. The entry at its head is handled so:
   when its gather starts;
 - a marker whose event is a closed page's tag leaves the queue once every
   earlier gather has finished, frees the page and toggles its release bit;
-- a jet or marker older than every closed page is dropped and counted;
+- a jet or marker older than a closed page is dropped and counted;
 - anything else waits.
 
 A marker therefore never frees a page that is still filling (second review,
@@ -399,7 +399,8 @@ first engine placement the worst input path inside the engine took 208 ps
 path 262 ps (``scan_out[3]``, 67 ps of slack). The top's side, a channel
 register beside the band and at most 30 um of wire, is estimated at 150 to
 200 ps of its 533 and is measured by the flat timing of the assembled
-tagger.
+tagger, which fails where the top's side of any engine port is over its
+budget.
 
 The scan outputs are the exception. Each leaves through a lockup latch that
 opens on the falling edge, at about 590 ps at SS, so in ``func`` a scan output
@@ -415,13 +416,17 @@ Outlines and RTL freeze
 -----------------------
 
 The RTL of both levels is frozen. The engine's runs called for no change to
-its logic: the routed engine meets every sign-off check, and what its runs
+its logic: the routed engine met every sign-off check, and what its runs
 asked for (lockup latches, the tie net of the scan outputs, the grid over the
-macros, one scan flop in RVT) is in the flow. One change came after the
-engine's freeze, for a failing test: the tagger's gate simulation from random
-starts failed on the result queue's two checks before the first reset, so in
-simulation they are now armed by a reset seen for 8 cycles. Synthesis reads the unchanged block, and
-the engine's netlist is the same byte for byte.
+macros, one scan flop in RVT) is in the flow. The first change after the
+engine's freeze was for a failing test: the tagger's gate simulation from
+random starts failed on the result queue's two checks before the first reset,
+so in simulation they are now armed by a reset seen for 8 cycles, and
+synthesis reads the unchanged block. Three later failing tests changed the
+engine's configuration and network logic (the hold register kept through a
+core reset, ``CONE_R2`` held to the 128-unit border band, and a waiting jet
+started before the next weight access), so the engine's netlist differs from
+the frozen one and both levels are laid out again for it.
 
 The top's global route converged with the broadcast as it is (one copy of each
 broadcast for each mouth), and its detailed route completed without router
