@@ -37,7 +37,8 @@
       "+test=weights +case=weights",
       "+test=ties +case=ties",
       "+test=reset +case=mixed +seed=3",
-      "+test=slots +case=mixed +seed=4"
+      "+test=slots +case=mixed +seed=4",
+      "+test=access_load +case=workload"
     ]
   },
   "spec": "doc/interface.rst",

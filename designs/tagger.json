@@ -44,7 +44,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +case=workload",
-      "+test=basic +case=one_sector",
+      "+test=cone_border +case=cone_border",
       "+test=jet_lag +case=short_events",
       "+test=basic +case=all_sectors",
       "+test=backpressure +case=mixed +seed=1",
@@ -52,7 +52,7 @@
       "+test=core_reset +case=mixed +seed=3",
       "+test=both_resets +case=mixed +seed=4",
       "+test=first_cycle +case=short_events +seed=5",
-      "+test=weights +case=weights",
+      "+test=weight_hold +case=weights",
       "+test=ties +case=ties +seed=6",
       "+test=marker_first +case=marker_first"
     ]

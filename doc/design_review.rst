@@ -25,7 +25,8 @@ First review
      - high
      - Every event ends with an end-of-event jet word, copied as a marker into
        all eight jet queues against one credit each.
-     - tagger ``test=basic,case=one_sector``
+     - tagger ``test=marker_first`` and ``test=cone_border`` (events in which
+       some engines get no jet)
    * - R2
      - The page state reaches the ingress about 11 cycles late, so two short
        events let event N+2 into the page that still holds N.
@@ -84,7 +85,7 @@ First review
        other half of the row.
      - medium
      - One hold register for the low half; the high-half write writes the row.
-     - tagger ``test=weights``; engine ``test=weights``
+     - tagger ``test=weight_hold``; engine ``test=weights``
    * - R10
      - The spine between the hub and T2 carries more nets than it has tracks.
      - high

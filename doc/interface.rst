@@ -193,7 +193,8 @@ For each jet, every stored track of its page is tested. With
 ``CONE_R2`` holds at most 16384. Tracks are copied to the neighbouring sector
 only within 128 phi units of the border (Track trim and sector), so 16384 (a
 radius of 128) is the largest cone that the tagger delivers completely. A
-write of a larger value stores 16384, and a read returns the stored value.
+write whose field [20:0] is larger stores 16384, and a read returns the
+stored value.
 
 Track selection
 ~~~~~~~~~~~~~~~

@@ -11,7 +11,8 @@ WEIGHT_ROWS = 128
 NETWORK_ROWS = 77
 NTRK_MAX = 127
 THRESHOLD_RESET = 0x7FFF
-CONE_R2_RESET = 65536
+CONE_R2_MAX = 16384
+CONE_R2_RESET = CONE_R2_MAX
 COUNTER_MAX = 0xFFFF
 
 
@@ -272,12 +273,14 @@ def weight_byte(row_value, neuron):
 
 
 class EngineRegisters:
+    # The weight macros and the hold register are undefined after power-up and keep their
+    # contents through a reset. A row is kept as its low and high half.
     def __init__(self):
-        self.weights = [[None] * WEIGHT_ROWS for _ in range(2)]
+        self.weights = [[(None, None)] * WEIGHT_ROWS for _ in range(2)]
+        self.hold = None
         self.reset()
 
     def reset(self):
-        self.hold = 0
         self.bias1 = [0] * HIDDEN
         self.bias2 = [0] * HIDDEN
         self.bias3 = 0
@@ -295,7 +298,7 @@ class EngineRegisters:
 
             # A low half only loads the hold register, because the macros have no write mask.
             if half:
-                self.weights[macro][row] = data << 32 | self.hold
+                self.weights[macro][row] = (self.hold, data)
             else:
                 self.hold = data
         elif address < 0x210:
@@ -307,13 +310,16 @@ class EngineRegisters:
         elif address == 0x221:
             self.shift = data & 0xFFF
         elif address == 0x222:
-            self.cone_r2 = data & 0x1FFFFF
+            self.cone_r2 = min(data & 0x1FFFFF, CONE_R2_MAX)
 
     def read(self, address):
         address &= 0x3FF
         if address < 0x200:
-            half = field(address, 0, 0)
-            return field(self.row(field(address, 8, 8), field(address, 7, 1)), 32 * half + 31, 32 * half)
+            macro, row, half = field(address, 8, 8), field(address, 7, 1), field(address, 0, 0)
+            value = self.weights[macro][row][half]
+            if value is None:
+                raise UndefinedWeight(f"weight macro {macro} row {row} half {half} has not been written")
+            return value
         if address < 0x210:
             return self.bias1[address - 0x200]
         if address < 0x220:
@@ -329,10 +335,10 @@ class EngineRegisters:
         return registers.get(address, 0)
 
     def row(self, macro, row):
-        value = self.weights[macro][row]
-        if value is None:
+        low, high = self.weights[macro][row]
+        if low is None or high is None:
             raise UndefinedWeight(f"weight macro {macro} row {row} has not been written")
-        return value
+        return high << 32 | low
 
     def network_parameters(self):
         def weight(row, neuron):

@@ -57,3 +57,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by the flow; the RTL ties the scan ports"
+
+# Two runs use the case named workload; the sustained one gives the activity.
+[power]
+workload = "+test=workload +case=workload"

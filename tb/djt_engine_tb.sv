@@ -20,6 +20,8 @@ module djt_engine_tb;
   localparam int  STEADY_LEAD  = 260;    // a jet counts as queued when it was ready this long before
   localparam int  CREDIT_HOLD  = 700;    // longer than four network runs, so the result queue fills
   localparam int  CFG_TIMEOUT  = 2000;
+  localparam int  ACCESS_LIMIT = 300;    // cycles from cfg_valid to cfg_ack
+  localparam logic [31:0] CONE_R2_MAX = 32'd16384;   // reset value and upper limit of CONE_R2
   localparam int  ERROR_LIMIT  = 20;
 
   // PORTS
@@ -132,6 +134,7 @@ module djt_engine_tb;
   int credit_next  = 0;
   int outstanding  = 0;
   int slot_count   = -1;
+  bit credit_block = 1'b0;                              // result credits held back
 
   // SCOREBOARD
   int score_ptr   = 0;                                  // next expected word
@@ -141,6 +144,14 @@ module djt_engine_tb;
   int reset_old_ptr = 0;
   bit cfg_busy = 1'b0;
   bit cfg_waiting = 1'b0;                               // cfg_valid taken, cfg_ack not yet seen
+  int watch_from = NEVER;                               // result intervals are watched from this cycle
+  int watch_worst = 0;
+  int last_score = 0;
+
+  // WEIGHT ACCESS STATE
+  logic [31:0] spare_low;
+  logic [31:0] spare_high [0:15];
+  bit          spare_written [0:15];
 
   // UTILITIES
   function automatic int unsigned next_random();
@@ -199,6 +210,10 @@ module djt_engine_tb;
     for (int c = 0; c < config_count; c++)
       if (config_entry[c][41:32] == address) value = config_entry[c][31:0] & mask;
     return value;
+  endfunction
+
+  function automatic logic [31:0] cone_limit(input logic [31:0] data);
+    return data[20:0] > CONE_R2_MAX[20:0] ? CONE_R2_MAX : {11'h0, data[20:0]};
   endfunction
 
   task automatic wait_cycles(input int count);
@@ -348,7 +363,7 @@ module djt_engine_tb;
     end
 
     // Result credits, one pulse a cycle
-    if (credit_next < credit_count && credit_due[credit_next] <= cycle) begin
+    if (!credit_block && credit_next < credit_count && credit_due[credit_next] <= cycle) begin
       score_credit <= 1'b1;
       credit_next++;
       outstanding--;
@@ -361,6 +376,7 @@ module djt_engine_tb;
   task automatic take_score(input logic [62:0] word);
     int k;
     last_progress = cycle;
+    last_score = cycle;
     if (outstanding >= RESULT_CREDITS) error("score_valid without a result credit");
     outstanding++;
     credit_due[credit_count] = cycle + 1 + random_below(credit_delay_max);
@@ -407,10 +423,10 @@ module djt_engine_tb;
   end
 
   // CONFIGURATION PORT
-  task automatic cfg_access(input logic write, input logic [9:0] address, input logic [31:0] data,
-                            output logic [31:0] rdata);
-    int waited;
-    @(posedge clk);
+  // Called just after an edge, the access leaves gap idle cycles before its cfg_valid.
+  task automatic cfg_access(input logic write, input logic [9:0] address, input logic [31:0] data, input int gap,
+                            output logic [31:0] rdata, output int waited);
+    repeat (gap) @(posedge clk);
     #(SKEW_NS);
     cfg_busy = 1'b1;
     cfg_valid = 1'b1;
@@ -438,13 +454,26 @@ module djt_engine_tb;
 
   task automatic cfg_write(input logic [9:0] address, input logic [31:0] data);
     logic [31:0] rdata;
-    cfg_access(1'b1, address, data, rdata);
+    int waited;
+    cfg_access(1'b1, address, data, 1, rdata, waited);
   endtask
 
   task automatic cfg_check(input logic [9:0] address, input logic [31:0] expected);
     logic [31:0] rdata;
-    cfg_access(1'b0, address, 32'h0, rdata);
+    int waited;
+    cfg_access(1'b0, address, 32'h0, 1, rdata, waited);
     if (rdata !== expected) error($sformatf("register %h reads %h, expected %h", address, rdata, expected));
+  endtask
+
+  // An access with its gap after the last acknowledge, held to the acknowledge limit
+  task automatic timed_access(input logic write, input logic [9:0] address, input logic [31:0] data, input int gap,
+                              input logic [31:0] expected);
+    logic [31:0] rdata;
+    int waited;
+    cfg_access(write, address, data, gap, rdata, waited);
+    if (waited + 1 > ACCESS_LIMIT)
+      error($sformatf("access to %h acknowledged after %0d cycles, limit %0d", address, waited + 1, ACCESS_LIMIT));
+    if (!write && rdata !== expected) error($sformatf("register %h reads %h, expected %h", address, rdata, expected));
   endtask
 
   task automatic load_config(input bit settings_only);
@@ -552,7 +581,7 @@ module djt_engine_tb;
         default: address = 10'(random_below(77) << 1) | 10'(random_below(2)) | 10'(random_below(2) << 8);
       endcase
       if (address < 10'h200) cfg_check(address, configured(address, 32'h0, 32'hFFFF_FFFF));
-      else if (address == 10'h222) cfg_check(address, configured(address, 32'd65536, 32'h1F_FFFF));
+      else if (address == 10'h222) cfg_check(address, cone_limit(configured(address, CONE_R2_MAX, 32'hFFFF_FFFF)));
       else if (address == 10'h221) cfg_check(address, configured(address, 32'h0, 32'hFFF));
       else cfg_check(address, configured(address, 32'h0, 32'hFFFF));
       wait_cycles(random_below(40));
@@ -591,7 +620,7 @@ module djt_engine_tb;
     cfg_check(10'h210, 32'h0);
     cfg_check(10'h220, 32'h0);
     cfg_check(10'h221, 32'h0);
-    cfg_check(10'h222, 32'd65536);
+    cfg_check(10'h222, CONE_R2_MAX);
     cfg_check(10'h230, 32'h0);
     cfg_check(10'h231, 32'h0);
     cfg_check(10'h232, 32'h0);
@@ -604,6 +633,108 @@ module djt_engine_tb;
     while (jet_ptr < jet_length && jet_event[jet_ptr] < restart) jet_ptr++;
     start_traffic();
     wait_done();
+  endtask
+
+  // WEIGHT ACCESS LOAD
+  function automatic logic [9:0] spare_address(input int index);
+    return {1'b0, 1'(index % 2), 7'(112 + index), 1'b1};
+  endfunction
+
+  // While accesses run, the next jet must be scored within JET_LIMIT cycles of the last result,
+  // or of the cycle at which it has been queued with its page closed for STEADY_LEAD cycles.
+  always @(posedge clk) begin : result_watch
+    int ready;
+    int start;
+    if (watch_from != NEVER && score_ptr < score_length) begin
+      ready = jet_cycle[score_jet[score_ptr]];
+      if (eoe_cycle[0][score_event[score_ptr]] > ready) ready = eoe_cycle[0][score_event[score_ptr]];
+      if (eoe_cycle[1][score_event[score_ptr]] > ready) ready = eoe_cycle[1][score_event[score_ptr]];
+      if (ready != NEVER) begin
+        start = watch_from;
+        if (last_score > start) start = last_score;
+        if (ready + STEADY_LEAD > start) start = ready + STEADY_LEAD;
+        if (cycle - start > watch_worst) watch_worst = cycle - start;
+        if (cycle - start > JET_LIMIT) begin
+          error($sformatf("no result for %0d cycles while weight accesses run and jet %0d is queued",
+                          cycle - start, score_jet[score_ptr]));
+          watch_from = NEVER;
+        end
+      end
+    end
+  end
+
+  // Accesses with gap_low to gap_high idle cycles between them, for the given number of cycles.
+  // Held result credits are released after the second access.
+  task automatic access_phase(input string name, input int cycles, input int gap_low, input int gap_high,
+                              input bit writes);
+    logic [9:0] address;
+    logic [31:0] data;
+    string kind;
+    int gap;
+    int index;
+    int stop;
+    int first_score;
+    int accesses;
+    first_score = score_ptr;
+    accesses = 0;
+    stop = cycle + cycles;
+    watch_from = credit_block ? NEVER : cycle;
+    while (cycle < stop) begin
+      gap = gap_low + random_below(gap_high - gap_low + 1);
+      if (writes) begin
+        index = random_below(16);
+        data = next_random();
+        timed_access(1'b1, spare_address(index), data, gap, 32'h0);
+        spare_high[index] = data;
+        spare_written[index] = 1'b1;
+      end else begin
+        address = {1'b0, 1'(random_below(2)), 7'(random_below(77)), 1'(random_below(2))};
+        timed_access(1'b0, address, 32'h0, gap, configured(address, 32'h0, 32'hFFFF_FFFF));
+      end
+      accesses++;
+      if (credit_block && accesses == 2) begin
+        credit_block = 1'b0;
+        watch_from = cycle;
+      end
+    end
+    watch_from = NEVER;
+    kind = "reads";
+    if (writes) kind = "writes";
+    $display("%s: %0d weight %s and %0d results in %0d cycles", name, accesses, kind, score_ptr - first_score, cycles);
+  endtask
+
+  // Result credits are held until the network stops with jets queued, so that the next
+  // accesses start from an idle network in the given slot phase.
+  task automatic stop_network(input int phase);
+    credit_block = 1'b1;
+    while (outstanding < RESULT_CREDITS) @(posedge clk);
+    wait_cycles(2 * JET_LIMIT);
+    while (slot_count % 8 != phase) @(posedge clk);
+  endtask
+
+  task automatic test_access_load();
+    start_traffic();
+    while (score_ptr == 0) @(posedge clk);
+    spare_low = next_random();
+    cfg_write(10'h0FE, spare_low);
+
+    // One idle cycle between accesses, from every slot phase, then other gaps on a busy network
+    for (int phase = 0; phase < 8; phase++) begin
+      stop_network(phase);
+      access_phase($sformatf("slot phase %0d", phase), 800, 1, 1, phase % 2 == 1);
+    end
+    access_phase("no idle cycle", 1200, 0, 0, 1'b0);
+    access_phase("two to seven idle cycles", 1200, 2, 7, 1'b0);
+    $display("longest wait for a result while accesses run: %0d cycles, limit %0d", watch_worst, JET_LIMIT);
+    if (score_ptr >= score_length) error("the traffic ended before the weight accesses");
+    wait_done();
+
+    // Spare rows, each written with the one low half
+    for (int index = 0; index < 16; index++)
+      if (spare_written[index]) begin
+        timed_access(1'b0, spare_address(index), 32'h0, 1, spare_high[index]);
+        timed_access(1'b0, spare_address(index) & ~10'h1, 32'h0, 1, spare_low);
+      end
   endtask
 
   // MAIN
@@ -672,6 +803,7 @@ module djt_engine_tb;
         wait_done();
       end
       "reset": test_reset();
+      "access_load": test_access_load();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     if (reset_old_ptr > score_first) error("old scores overlap the restart");

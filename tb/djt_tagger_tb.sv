@@ -18,6 +18,7 @@ module djt_tagger_tb;
   localparam int  JET_LIMIT    = 253;
   localparam int  STEADY_LEAD  = 260;    // a jet counts as queued when it was ready this long before
   localparam int  ERROR_LIMIT  = 20;
+  localparam logic [31:0] CONE_R2_MAX = 32'd16384;   // reset value and upper limit of CONE_R2
 
   // Both resets pass a two-flop synchronizer before they act, so a port is judged
   // from the fifth edge after its reset pin falls.
@@ -249,6 +250,10 @@ module djt_tagger_tb;
     return written[14] || written[13:11] == read[13:11];
   endfunction
 
+  function automatic logic [31:0] cone_limit(input logic [31:0] data);
+    return data[20:0] > CONE_R2_MAX[20:0] ? CONE_R2_MAX : {11'h0, data[20:0]};
+  endfunction
+
   // Value of a register after the case's writes
   function automatic logic [31:0] configured(input logic [15:0] address, input logic [31:0] reset_value,
                                              input logic [31:0] mask);
@@ -346,7 +351,7 @@ module djt_tagger_tb;
     int sector;
     logic [63:0] word;
 
-    passes = test_name == "ties" ? 2 : 1;
+    passes = test_name == "ties" || test_name == "cone_border" ? 2 : 1;
     for (int s = 0; s < 3; s++) begin
       stream_length[s] = 0;
       for (int pass = 0; pass < passes; pass++) append_pass(s, pass, s < 2 && pass == 1);
@@ -1011,7 +1016,7 @@ module djt_tagger_tb;
     threshold_address = 16'h000B;
     threshold = configured(threshold_address, 32'h7FFF, 32'hFFFF);
     cone_address = 16'h8000 | 16'(5 << 11) | 16'h222;
-    cone = configured(cone_address, 32'd65536, 32'h1F_FFFF);
+    cone = cone_limit(configured(cone_address, CONE_R2_MAX, 32'hFFFF_FFFF));
     row_address = 16'hC000 | 16'h100 | 16'(40 << 1);
     tag_mode = TAG_RANDOM;
     tag_percent = 80;
@@ -1090,7 +1095,7 @@ module djt_tagger_tb;
     real pending_ack;
 
     cone_address = 16'h8000 | 16'(5 << 11) | 16'h222;
-    cone = configured(cone_address, 32'd65536, 32'h1F_FFFF);
+    cone = cone_limit(configured(cone_address, CONE_R2_MAX, 32'hFFFF_FFFF));
     tag_mode = TAG_RANDOM;
     tag_percent = 80;
     pace_cycles = 506;
@@ -1244,6 +1249,110 @@ module djt_tagger_tb;
     wait_done();
   endtask
 
+  // A high-half weight write pending when rst_n falls can be performed both before and after
+  // the reset, and must write the same row each time.
+  task automatic test_weight_hold();
+    logic [15:0] write_address;
+    logic [15:0] read_address;
+    logic [31:0] low;
+    logic [31:0] high;
+    int engine;
+    int delay;
+    int after_reset;
+    bit pending_done;
+    bit pending_acked;
+    real pending_ack;
+
+    tag_mode = TAG_HIGH;
+    after_reset = 0;
+    for (int episode = 0; episode < 10; episode++) begin
+      delay = episode % 5;
+      engine = episode == 0 ? 2 : random_below(8);
+      write_address = 16'h8000 | 16'(engine << 11) | 16'((80 + episode) << 1);
+      read_address = write_address;
+
+      // Later episodes write every engine and read one of them
+      if (episode >= 5) begin
+        write_address[14] = 1'b1;
+        read_address[13:11] = 3'(random_below(8));
+      end
+      low = next_random();
+      high = next_random();
+      reg_write(write_address, low);
+
+      pending_done = 1'b0;
+      fork
+        begin
+          logic [31:0] rdata;
+          bit done;
+          reg_access(1'b1, write_address | 16'h1, high, 1'b0, rdata, done);
+          pending_acked = done;
+          pending_ack = last_ack_time;
+          pending_done = 1'b1;
+        end
+      join_none
+      wait (reg_req === 1'b1);
+      repeat (delay) @(posedge reg_clk);
+      reg_phase();
+      $display("rst_n falls %0d reg_clk edges after the high-half write to %h", delay, write_address | 16'h1);
+      core_reset_pulse();
+      while (!pending_done) @(posedge reg_clk);
+      if (!pending_acked)
+        error($sformatf("the write to %h pending at rst_n was not acknowledged", write_address | 16'h1));
+      if (pending_ack > core_rise_time) after_reset++;
+
+      reg_check(read_address, low, 1'b0);
+      reg_check(read_address | 16'h1, high, 1'b0);
+    end
+    $display("%0d of 10 pending high-half writes acknowledged after rst_n rose", after_reset);
+    if (after_reset < 5) error("too few high-half writes were acknowledged after the reset");
+
+    restore_after_core_reset();
+    start_traffic();
+    wait_done();
+  endtask
+
+  // Pass 1 runs at the reset value of CONE_R2 and pass 2 after writes above its limit
+  task automatic test_cone_border();
+    int second;
+    int engine;
+    bit pending;
+    logic [15:0] address;
+
+    tag_mode = TAG_HIGH;
+    second = 1 + case_events;
+    traffic_on = 1'b1;
+    for (int s = 0; s < 3; s++) hold_at[s] = event_start[s][second];
+    pending = 1'b1;
+    while (pending) begin
+      wait_cycles(32);
+      pending = 1'b0;
+      for (int k = 0; k < int'(sizes[4]); k++)
+        if (!expect_seen[k]) pending = 1'b1;
+    end
+
+    // Writes around the limit
+    for (int e = 0; e < 8; e++) reg_check(16'h8000 | 16'(e << 11) | 16'h222, CONE_R2_MAX, 1'b0);
+    engine = random_below(8);
+    address = 16'h8000 | 16'(engine << 11) | 16'h222;
+    reg_write(address, 32'd16383);
+    reg_check(address, 32'd16383, 1'b0);
+    reg_write(address, 32'd16385);
+    reg_check(address, CONE_R2_MAX, 1'b0);
+    reg_write(address, 32'd65536);
+    reg_check(address, CONE_R2_MAX, 1'b0);
+    reg_write(address, 32'd100);
+    reg_check(address, 32'd100, 1'b0);
+    reg_write(address, 32'hFFFF_FFFF);
+    reg_check(address, CONE_R2_MAX, 1'b0);
+    reg_write(16'hC222, 32'd65536);
+    reg_write(16'hC222, 32'h001F_FFFF);
+    for (int e = 0; e < 8; e++) reg_check(16'h8000 | 16'(e << 11) | 16'h222, CONE_R2_MAX, 1'b0);
+
+    release_streams();
+    wait_done();
+  endtask
+
   task automatic test_ties();
     tag_mode = TAG_HIGH;
     stall_percent[0][1] = 60;
@@ -1318,6 +1427,8 @@ module djt_tagger_tb;
         "core_reset":   test_core_reset();
         "both_resets":  test_both_resets();
         "weights":      test_basic();
+        "weight_hold":  test_weight_hold();
+        "cone_border":  test_cone_border();
         "ties":         test_ties();
         "marker_first": test_marker_first();
         default:        fatal($sformatf("unknown test %s", test_name));

@@ -439,9 +439,10 @@ class Weights(Case):
         address = model.weight_address
         values = [self.half_word() for _ in range(8)]
 
-        writes = [(BROADCAST | address(0, 100, 1), values[0])]
-        writes += weight_writes(network["rows"])
+        # The hold register is undefined after power-up, so the lone high half follows the rows
+        writes = weight_writes(network["rows"])
         writes += [
+            (BROADCAST | address(0, 100, 1), values[0]),
             (BROADCAST | address(1, 77, 0), values[1]),
             (BROADCAST | address(1, 77, 1), values[2]),
             (BROADCAST | address(0, 5, 0), values[3]),
@@ -626,6 +627,79 @@ class MarkerFirst(Case):
             event.split(self.random)
 
 
+class ConeBorder(Case):
+    order_free = True
+    FAR_R2 = 65536                         # tracks out to radius 256 lie beside every cone
+
+    # One jet within 40 units of each border, tracks 100 to 260 units away on both sides
+    def build(self):
+        rng = self.random
+        traffic = self.traffic
+        for number in range(6):
+            event = self.new_event()
+            for border in range(model.SECTORS):
+                offset = rng.randint(0, 40)
+                above = (number + border) % 2 == 0
+                phi = (border * 512 + offset if above else border * 512 - 1 - offset) % 4096
+                eta = rng.randint(-1200, 1200)
+                outward = -1 if above else 1
+                displaced = rng.random() < 0.5
+
+                # Core of the jet
+                size = rng.randint(3, 6)
+                for _ in range(size):
+                    event.pool.append(traffic.track(event, *traffic.place(phi, eta, everywhere), displaced=displaced))
+
+                # Across the border and inside the own sector
+                for direction in (outward, -outward):
+                    for _ in range(rng.randint(4, 6)):
+                        dphi = direction * rng.randint(100, 260)
+                        deta = rng.randint(-30, 30)
+                        event.pool.append(traffic.track(event, phi + dphi, eta + deta, displaced=displaced))
+
+                # On the cone and one unit outside it
+                for dphi, deta in ((outward * 128, 0), (-outward * 128, 0), (0, rng.choice((-128, 128))),
+                                   (outward * 127, 16), (-outward * 128, rng.choice((-1, 1)))):
+                    event.pool.append(traffic.track(event, phi + dphi, eta + deta, displaced=displaced))
+
+                event.jets.append(dict(phi=phi, eta=eta, pt=rng.randint(2000, 20000), nconst=size + rng.randint(0, 10)))
+            traffic.background(event, rng.randint(10, 30))
+            event.split(rng)
+
+    def config(self, network):
+        return [entry for entry in super().config(network) if entry[0] != BROADCAST | 0x222]
+
+    def readback(self):
+        return super().readback() + [0x8000 | engine << 11 | 0x222 for engine in range(model.SECTORS)]
+
+    # Every jet has tracks just outside its cone in its own sector, tracks across the border
+    # inside the cone, and tracks across the border outside it that its engine never sees.
+    def check(self, run):
+        super().check(run)
+        for sector, results in enumerate(run.engine_results):
+            if len(results) != len(self.events):
+                raise AssertionError(f"cone_border: sector {sector} scores {len(results)} jets")
+        pages = [model.split_events(beats, model.is_beat_end, lambda beat: model.field(beat, 7, 0))[0]
+                 for beats in (run.bc0, run.bc1)]
+        for sector, results in enumerate(run.engine_results):
+            for result in results:
+                counts = dict(own_outside=0, across_inside=0, across_unseen=0)
+                for stream in range(2):
+                    for beat in pages[stream][result.sequence][1]:
+                        dphi, deta = model.cone_offsets(beat & model.ENGINE_MASK, result.jet)
+                        distance = dphi * dphi + deta * deta
+                        own = model.field(beat, 68, 66) == sector
+                        taken = model.engine_takes(beat, sector)
+                        if own and model.CONE_R2_MAX < distance <= self.FAR_R2:
+                            counts["own_outside"] += 1
+                        if not own and taken and distance <= model.CONE_R2_MAX:
+                            counts["across_inside"] += 1
+                        if not own and not taken and distance <= self.FAR_R2:
+                            counts["across_unseen"] += 1
+                if min(counts.values()) == 0:
+                    raise AssertionError(f"cone_border: jet of event {result.sequence} in sector {sector}: {counts}")
+
+
 CASES = (
     (Workload, "workload", 1, 16),
     (OneSector, "one_sector", 2, 40),
@@ -635,6 +709,7 @@ CASES = (
     (Weights, "weights", 6, 60),
     (Ties, "ties", 7, 128),
     (MarkerFirst, "marker_first", 8, 200),
+    (ConeBorder, "cone_border", 9, 160),
 )
 
 

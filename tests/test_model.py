@@ -1,4 +1,5 @@
 import itertools
+import math
 import os
 import random
 import sys
@@ -95,6 +96,19 @@ class ConeTest(unittest.TestCase):
     def test_eta_difference_is_signed(self):
         self.assertEqual(model.cone_offsets(engine_word(eta=-2048), jet_word(eta=2047)), (0, -4095))
 
+    def test_largest_cone_reaches_the_jet_engine(self):
+        radius = math.isqrt(model.CONE_R2_MAX)
+        for jet_phi in itertools.chain(range(0, 512), range(7 * 512, 4096)):
+            sector = model.sector_of(jet_phi)
+            for dphi in range(-radius, radius + 1):
+                phi = (jet_phi + dphi) % 4096
+                up, down = model.border_bits(phi)
+                engines = {model.sector_of(phi), (model.sector_of(phi) + up) % 8, (model.sector_of(phi) - down) % 8}
+                self.assertIn(sector, engines, f"jet phi {jet_phi}, track phi {phi}")
+
+        # One unit further out, a track beside the border no longer reaches the jet's engine
+        self.assertEqual(model.border_bits(512 - radius - 1), (0, 0))
+
 
 class NetworkTest(unittest.TestCase):
     def test_hidden_clip_at_255(self):
@@ -161,8 +175,12 @@ class RegisterTest(unittest.TestCase):
     def test_hold_register(self):
         registers = model.EngineRegisters()
 
+        # Hold register undefined after power-up
         registers.write(model.weight_address(0, 9, 1), 0xAABBCCDD)
-        self.assertEqual(registers.read(model.weight_address(0, 9, 0)), 0)
+        with self.assertRaises(model.UndefinedWeight):
+            registers.read(model.weight_address(0, 9, 0))
+        with self.assertRaises(model.UndefinedWeight):
+            registers.row(0, 9)
         self.assertEqual(registers.read(model.weight_address(0, 9, 1)), 0xAABBCCDD)
 
         registers.write(model.weight_address(1, 3, 0), 0x11223344)
@@ -173,14 +191,35 @@ class RegisterTest(unittest.TestCase):
         self.assertEqual(registers.row(1, 10), 0x5566778811223344)
 
         registers.write(model.weight_address(0, 9, 0), 0x01020304)
-        self.assertEqual(registers.row(0, 9), 0xAABBCCDD00000000)
+        self.assertEqual(registers.read(model.weight_address(0, 9, 1)), 0xAABBCCDD)
         registers.write(model.weight_address(0, 9, 1), 0x05060708)
         self.assertEqual(registers.row(0, 9), 0x0506070801020304)
 
-        registers.reset()
-        registers.write(model.weight_address(0, 9, 1), 0x0A0B0C0D)
-        self.assertEqual(registers.row(0, 9), 0x0A0B0C0D00000000)
+        registers.write(model.weight_address(1, 9, 1), 0x0A0B0C0D)
+        self.assertEqual(registers.row(1, 9), 0x0A0B0C0D01020304)
         self.assertEqual(registers.row(1, 10), 0x5566778811223344)
+
+    def test_hold_register_kept_through_reset(self):
+        registers = model.EngineRegisters()
+        row = model.weight_address(0, 80, 0)
+        registers.write(row, 0x11223344)
+        registers.write(row | 1, 0x55667788)
+        registers.reset()
+
+        # A high half written again after the reset writes the same row
+        registers.write(row | 1, 0x55667788)
+        self.assertEqual(registers.row(0, 80), 0x5566778811223344)
+        registers.write(model.weight_address(1, 81, 1), 0x99AABBCC)
+        self.assertEqual(registers.row(1, 81), 0x99AABBCC11223344)
+
+        tagger = model.TaggerRegisters()
+        tagger.write(0xC000 | row, 0x01010101)
+        tagger.write(0x8000 | 2 << 11 | row, 0x02020202)
+        tagger.reset()
+        tagger.write(0xC000 | row | 1, 0x0F0F0F0F)
+        self.assertEqual(tagger.read(0x8000 | 2 << 11 | row), 0x02020202)
+        self.assertEqual(tagger.read(0x8000 | 6 << 11 | row), 0x01010101)
+        self.assertEqual(tagger.read(0x8000 | 6 << 11 | row | 1), 0x0F0F0F0F)
 
     def test_hold_register_of_each_engine(self):
         registers = model.TaggerRegisters()
@@ -195,7 +234,7 @@ class RegisterTest(unittest.TestCase):
         registers = model.TaggerRegisters()
         self.assertEqual(registers.read(0x0000), 0x444A5401)
         self.assertEqual(registers.read(0x000F), 0x7FFF)
-        self.assertEqual(registers.read(0x8000 | 5 << 11 | 0x222), 65536)
+        self.assertEqual(registers.read(0x8000 | 5 << 11 | 0x222), 16384)
 
         registers.write(0x0000, 0)
         registers.write(0x0003, 0x1234)
@@ -212,10 +251,23 @@ class RegisterTest(unittest.TestCase):
         self.assertEqual(registers.read(0x8000 | 7 << 11 | 0x221), 0xF9A)
         self.assertEqual(registers.read(0x8000 | 4 << 11 | 0x202), 0x2345)
         self.assertEqual(registers.read(0x8000 | 3 << 11 | 0x202), 0)
-        self.assertEqual(registers.read(0x8000 | 0x222), 65536)
+        self.assertEqual(registers.read(0x8000 | 0x222), 16384)
         self.assertEqual(registers.read(0x8400 | 0x221), 0)
         self.assertEqual(registers.read(0x8000 | 1 << 11 | 0x232), 0)
         self.assertEqual(registers.read(0x8000 | 0x223), 0)
+
+    def test_cone_radius_limit(self):
+        registers = model.EngineRegisters()
+        self.assertEqual(registers.read(0x222), 16384)
+        written = (
+            (100, 100), (16383, 16383), (16384, 16384), (16385, 16384), (65536, 16384),
+            (0x1FFFFF, 16384), (0xFFFFFFFF, 16384), (0x00204000, 16384), (0x00201000, 0x1000),
+        )
+        for data, stored in written:
+            registers.write(0x222, data)
+            self.assertEqual(registers.read(0x222), stored, f"write of {data:#x}")
+        registers.reset()
+        self.assertEqual(registers.cone_r2, 16384)
 
 
 class SelectionTest(unittest.TestCase):
@@ -274,10 +326,14 @@ class EngineTest(unittest.TestCase):
         self.assertEqual(model.field(results[0].score_data(), 7, 0), 127 << 1)
 
 
+def zero_weight_writes():
+    return [(0xC000 | model.weight_address(macro, row, half), 0)
+            for macro, row, half in itertools.product(range(2), range(model.NETWORK_ROWS), range(2))]
+
+
 class TaggerTest(unittest.TestCase):
     def test_realignment_and_threshold(self):
-        writes = [(0xC000 | model.weight_address(macro, row, half), 0)
-                  for macro, row, half in itertools.product(range(2), range(model.NETWORK_ROWS), range(2))]
+        writes = zero_weight_writes()
         writes += [(0xC000 | 0x220, 0xFF38), (0x000B, 0xFF38), (0x000C, 0xFF39)]
         track = model.pack(model.TRACK_FIELDS, event=8, phi=3 * 512 + 10, hits=1)
         trk0 = [model.track_end(7), track, model.track_end(8)]
@@ -290,6 +346,23 @@ class TaggerTest(unittest.TestCase):
         self.assertEqual(run.first_event, 8)
         self.assertEqual(run.registers.realign_drops, 5)
         self.assertEqual(run.tagged, [1 << 63 | 0x04010000FF380002, 0x04020063FF380400])
+
+    def test_cone_beside_a_border(self):
+        jet_phi = 2 * 512 + 10
+        track_phis = (jet_phi - 200, jet_phi - 128, jet_phi - 129, jet_phi + 128, jet_phi + 129, jet_phi + 200)
+        tracks = [model.pack(model.TRACK_FIELDS, event=3, phi=phi, hits=1) for phi in track_phis]
+        trk0 = [model.track_end(2)] + tracks[:3] + [model.track_end(3)]
+        trk1 = [model.track_end(2)] + tracks[3:] + [model.track_end(3)]
+        jets = [model.jet_end(2), jet_word(phi=jet_phi, event=3), model.jet_end(3)]
+
+        # At the reset radius and after a write above the limit
+        for extra in ([], [(0xC000 | 0x222, 65536)], [(0xC000 | 0x222, 0x1FFFFF)]):
+            run = model.run_tagger(trk0, trk1, jets, zero_weight_writes() + extra)
+            self.assertEqual(run.registers.engines[2].cone_r2, 16384)
+            self.assertEqual(model.field(run.tagged[0], 7, 1), 2)
+
+        run = model.run_tagger(trk0, trk1, jets, zero_weight_writes() + [(0xC000 | 0x222, 16383)])
+        self.assertEqual(model.field(run.tagged[0], 7, 1), 0)
 
 
 def summary(result):

@@ -45,3 +45,74 @@ The remaining survivors, and why each stays:
 Own checks on the same commit: ``python3 tests/test_model.py`` (23 passed, 0
 failed) and ``scripts/fourstate.sh`` (engine and tagger pass; both were seen to
 fail with the reset of ``score_valid`` removed).
+
+Engine repairs after the freeze
+-------------------------------
+
+Three defects of the frozen engine RTL (commit 3d4a3dd) were found by
+simulation against the interface note and mended in commit 0be943b:
+
+- The hold register was cleared by a core reset, so a high-half weight write
+  that was pending when ``rst_n`` fell, and was performed again after the
+  reset, wrote its row with a low half of 0. The register is no longer reset.
+- ``CONE_R2`` reset to 65536 and took any value, but tracks are copied to the
+  neighbouring sector only within 128 phi units of the border, so cones beyond
+  a radius of 128 lost tracks. The register now resets to 16384 and holds at
+  most 16384.
+- Weight accesses one idle cycle apart kept an access pending at every
+  network slot, so the network never started. An access served while a jet
+  waits now holds the next access back until that jet has started.
+
+One test for each was added, and each was run on both RTL versions (a scratch
+copy with ``djt_engine_cfg.sv`` and ``djt_network.sv`` of 3d4a3dd):
+
+============================== ======================================================= ========
+Run                            on the RTL of 3d4a3dd                                   on 0be943b
+============================== ======================================================= ========
+tagger ``test=weight_hold``    ``register 90a0 reads 00000000, expected 540725cb``,    pass
+                               8 errors (the 8 writes acknowledged after the reset)
+tagger ``test=cone_border``    ``register aa22 reads 00010000, expected 00004000``;    pass
+                               ``event 160, index 0, sector 6: got d000420c0b86041e,
+                               expected d000420c06210410``
+engine ``test=access_load``    ``no result for 254 cycles while weight accesses run    pass, longest wait
+                               and jet 44 is queued``; slot phases 4 to 7 gave 100     175 cycles
+                               weight reads and 2 results in 800 cycles
+============================== ======================================================= ========
+
+``weight_hold`` pulls ``rst_n`` low for 40 ns, 0 to 4 ``reg_clk`` edges after
+a high-half write's request rises, in 10 episodes, and reads both halves back.
+``cone_border`` places a jet within 40 units of each of the eight borders and
+tracks 100 to 260 units away on both sides, scores them at the reset value and
+again after writes above the limit, and reads ``CONE_R2`` back after each
+write. ``access_load`` stops the network with held result credits in each of
+the eight slot phases, then runs weight reads and high-half writes with one
+idle cycle between them, and also with none and with two to seven, and holds
+every result within 253 cycles and every acknowledge within 300.
+
+The tagger's bench has the sign-off limit of twelve runs. ``weight_hold``
+replaces the run ``test=weights`` on the same case, whose traffic it still
+scores, and ``cone_border`` replaces ``test=basic,case=one_sector``; the
+review finding that run covered is also covered by ``marker_first``, whose
+first six events carry no jet. The engine's bench has nine runs.
+
+``signoff run --only lock,design,bench,coverage,mutants`` on commit 0be943b
+with these tests:
+
+===================== ========================== ==========================
+Check                 engine                     tagger
+===================== ========================== ==========================
+lock, design          pass                       pass
+bench                 9 runs pass                12 runs pass
+coverage              lines 98.7%, branches      lines 98.7%, branches
+                      97.5%                      97.2%
+mutants, all          28 of 30 (bar 26)          29 of 30 (bar 26)
+mutants, control      18 of 20 (bar 14)          18 of 20 (bar 14)
+===================== ========================== ==========================
+
+The survivors are of the kinds listed above, none in the changed lines. The
+model's unit checks (27), the four-state reset check and the latency check
+pass. Not run here: gate simulation, which needs the new netlists (sign-off
+runs below). Known gaps of the new tests: ``access_load`` does not judge the
+time the network stands stopped by held credits, and in two of the ten
+``weight_hold`` episodes the write is acknowledged before the reset acts, so
+those two do not exercise the repeated write.
