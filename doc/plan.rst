@@ -324,7 +324,11 @@ with 2% for repair and 2% for the clock tree (scan flops are already in the
 synthesized area), and 1,658.6 um2 of macros. The height is at least the two
 banks and their halos plus the pin band. For the first placement (44,775
 cells, 6,171 um2) this gives a core of 122.31 x 122.31 um (14,960 um2) and a
-die of 124.47 um square, at 52.6% utilization as placed.
+die of 124.47 um square, at 52.6% utilization as placed. This outline was
+fixed at RTL freeze (``core_side`` in ``flow/engine/config.tcl``), because the
+top is floorplanned around it. The formula still runs, and the floorplan stops
+if a later netlist needs a larger core. The engine's repairs after the freeze
+need 122.04 um.
 
 Tagger
 ~~~~~~

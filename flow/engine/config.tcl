@@ -27,6 +27,7 @@ set utilization 0.54
 set growth_repair 0.02                   ;# buffers, port buffers and taps at placement
 set growth_tree 0.02                     ;# clock tree and hold buffers after placement
 set aspect 1.0                           ;# core height over width
+set core_side 122.310                    ;# core outline fixed at RTL freeze
 set core_margin 1.08
 set macro_halo 2.16
 set bank_channel 10.8                    ;# rows between the two banks of a pair

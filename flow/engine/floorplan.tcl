@@ -33,6 +33,14 @@ set bank_height [expr {double([[[ord::get_db] findMaster $bank_master] getHeight
 set edge_height [expr {2 * ($bank_height + $macro_halo) + $ports * $pin_pitch}]
 set core_height [expr {ceil(max(sqrt($core_area * $aspect), $edge_height) / $row_height) * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+puts [format "core from the area %.3f x %.3f um" $core_width $core_height]
+
+# The top is floorplanned around the frozen outline, so a later RTL change must fit inside it.
+if {$core_width > $core_side || $core_height > $core_side} {
+  error [format "the core needs %.3f x %.3f um, more than the frozen %.3f um" $core_width $core_height $core_side]
+}
+set core_width $core_side
+set core_height $core_side
 set core_llx $core_margin
 set core_lly $core_margin
 set core_urx [expr {$core_llx + $core_width}]
