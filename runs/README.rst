@@ -419,6 +419,30 @@ below give the tools' own lines, the cause and the fix.
      - 3 router violations after the repair round (spacing), no short
      - n/a
      - 20,538 own cells, 8 engines
+   * - MS2 engine
+     - 0be943b
+     - engine
+     - repaired RTL, core sized from the new netlist (122.04 um); stopped in
+       detailed route, since the smaller outline moved the top's bumps
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - n/a
+     - 44,265 synthesized
+   * - E8
+     - 4f4754c
+     - engine
+     - repaired RTL in the frozen outline, from synthesis to GDS and views
+       (MS3, clean clone, eight threads)
+     - +10.2 at sign-off (SE6)
+     - 0
+     - +8.1 at FF at sign-off (SE6)
+     - 0
+     - 0 (router)
+     - 52.5%
+     - 47,602 placed
 
 Sign-off runs of the engine (``signoff run signoff/engine.toml``): SE1 on E6
 failed equivalence (a tie net joined to a scan output) and IR drop (2.09%);
@@ -427,7 +451,9 @@ database is the run of record (``signoff.csv``). MS1, ``make signoff`` on a
 clean clone of 2be67c8, rebuilt the engine and passed with the same 204
 figures. SE4 and SE5 on the same database, after the result-queue checks were
 armed by a reset in simulation (synthesized netlist unchanged), passed with the
-same figures (``records/engine_route.rst``).
+same figures (``records/engine_route.rst``). E8 is the engine of the repaired RTL (commit
+0be943b), in the frozen outline; SE6 on it passed (``SIGNOFF PASS engine: 27
+passed``) and is now the engine's run of record.
 
 Sign-off runs of the top (``signoff run signoff/tagger.toml``): ST1 on T12
 after its Vt-swap ECO, and ST2a on T12 after the ECO with hold delay cells
@@ -474,7 +500,7 @@ Records:
 - ``records/engine_cts.rst``: runs E4 and E5.
 - ``records/function.rst``: the sign-off function checks (design, bench,
   coverage, mutants) at both levels.
-- ``records/engine_route.rst``: runs E6 and E7, the sign-off runs SE1 and SE2,
+- ``records/engine_route.rst``: runs E6, E7 and E8, the sign-off runs SE1, SE2 and SE6,
   the IR trial and the hold ECO.
 - ``records/tagger_route.rst``: runs T3 to T25, the top's scan, clock tree,
   pin plan, global route, detailed route and timing ECO, with the ECO trials on
@@ -486,5 +512,5 @@ Records:
   on T18 with ST3b, ST4 on T21, ST5 on T22, ST6 on T22b, ST7, ST7b, ST8 and ST9 on T23, ST10 on T25, and FT4 to FT11, flat
   timing with both levels extracted.
 
-Pictures: ``engine_placed.png`` (E3), ``engine_routed.png`` (E7 after the ECO),
+Pictures: ``engine_placed.png`` (E3), ``engine_routed.png`` (E8 after the ECO),
 ``tagger_placed.png`` (T17) and ``tagger_routed.png`` (T25 after its repair round, from its GDS).

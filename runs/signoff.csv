@@ -1,17 +1,17 @@
 name,figure,value
 engine,bench_jet_interval_cycles,168
-engine,cell_area_um2,6504.23
+engine,cell_area_um2,6486.67
 engine,core_area_um2,14959.7
 engine,die_area_um2,15492.8
 engine,excepted_endpoints,0
 engine,exceptions,2
-engine,hold_slack_ns,0.000159
+engine,hold_slack_ns,0.00808
 engine,period_ns,0.889
-engine,power_mw,65.4596
-engine,setup_slack_ns,0.008574
-engine,synth_cells,44775
-engine,timed_endpoints,26138
-engine,wire_length_um,246268
+engine,power_mw,65.4601
+engine,setup_slack_ns,0.010209
+engine,synth_cells,44265
+engine,timed_endpoints,26142
+engine,wire_length_um,250923
 tagger,bench_jet_interval_cycles,168
 tagger,cell_area_um2,3305.71
 tagger,core_area_um2,207070

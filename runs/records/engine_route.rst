@@ -157,3 +157,59 @@ now armed by a reset seen for 8 cycles, longer than any such pulse (six
 registers from the pin) and as long as the engine bench's shortest reset. The
 netlist is again unchanged, and SE5 (commit 22e8b45) passed with the same
 figures: ``SIGNOFF PASS engine: 28 passed``.
+
+E8 and SE6: the repaired RTL
+----------------------------
+
+The engine's configuration and network logic changed after the freeze (commit
+0be943b, ``records/function.rst``), so the engine was laid out again from
+synthesis by ``make signoff`` on a clean clone (MS3, ``make_signoff.rst``),
+with eight threads.
+
+The first attempt (MS2, on a clone of 0be943b) let the floorplan size the core
+from the new netlist: 44,265 synthesized cells (was 44,775) need a core of
+122.04 um, so the die shrank from 124.47 to 124.20 um. The top is floorplanned
+around the engine's outline, and the CI build of the same RTL then failed the
+top's floorplan check::
+
+    FAIL flow/tagger/power_sources.toml matches the grid that the flow built
+
+since the bumps over the back-to-back weight macros moved by 0.135 um and four
+bumps beside the notch fell out. MS2 was stopped in the engine's detailed
+route. Commit 4f4754c keeps the core at the frozen 122.310 um square
+(``core_side``); the area formula still runs and stops the floorplan if a
+netlist needs more. CI on a clean clone of 4f4754c then passed (28 min).
+
+============================ ================== ==================
+Figure                       E7 (RTL 3d4a3dd)   E8 (RTL 0be943b)
+============================ ================== ==================
+synthesized cells            44,775             44,265
+placed cells (SE)            47,844             47,602
+utilization as placed        52.6%              52.5%
+setup at placement           -                  +2.7 ps
+setup after the tree         -                  +10.5 ps
+router violations            0                  0 (5 before the last pass)
+setup at SS, sign-off        +8.6 ps            +10.2 ps
+hold at FF, sign-off         +0.16 ps           +8.1 ps
+clock slew (TT)              32.2 ps            31.3 ps
+clock skew / port skew       28.7 / 17.1 ps     27.3 / 16.2 ps
+IR drop                      0.39%              0.39% (2.76 mV)
+power                        65.46 mW           65.46 mW
+wire                         246,268 um         250,923 um
+SLVT share                   7.9%               7.3% (3,483 of 47,600)
+============================ ================== ==================
+
+Stage times in MS3: synthesis 214 s, floorplan 19, grid 65, placement 449,
+tree 99, hold 76, route 4,110, hold ECO 74, GDS 14. The hold ECO found nothing
+to mend (hold at FF +8.5 ps on the flow's extraction, 0 swaps).
+
+SE6 ran ``signoff run signoff/engine.toml --record`` from the project folder
+on E8::
+
+    SIGNOFF PASS engine: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+with the bench's 9 runs passing, gate simulation 18 of 18,
+mutants 28 of 30 and 18 of 20 in control, ``drc`` on 36 of 169 windows with no
+judged marker, and its figures written to ``runs/signoff.csv``. The scan shift
+simulation passed through all four chains (``scripts/scan_shift.sh`` on E8's
+ECO database, 1,820 bits a chain, 0 mismatches).

@@ -153,3 +153,32 @@ What changed from FT2:
   flops, as before.
 
 Not run: flat timing with both levels routed and extracted.
+
+Engine ports over budget fail the check
+---------------------------------------
+
+An engine port whose top side was over its budget used to raise only the
+count ``engine ports over budget`` in the summary, and the check still passed.
+Since commit 3f8bb26 such a port is one of the check's failures, so it sets
+the exit code and fails ``make signoff``.
+
+The check was run on two inputs, both the placed levels of the CI build of
+commit 4f4754c (engine and top estimated from the placement, ideal clocks):
+
+- FT12, the committed constraints: no engine port over its budget (the worst
+  top side is 212.6 ps, the ``cfg`` inputs of E0 and E1, against 533). The
+  placed levels miss setup by 8.6 ps and hold by 6.3 ps, as placed levels
+  without a tree do, so the check fails on those alone::
+
+      func  SS setup WNS    -8.6 ps  TNS     -9.0 ps  unclocked scan flops 0  unconstrained endpoints 0  engine ports over budget 0  FAIL: negative setup slack
+
+- FT12b, a bad input: a copy of the top's constraints with the core period
+  set to 300 ps, so that each functional budget is 180 ps. The ``cfg`` inputs
+  of E0 and E1 (212.6 and 212.5 ps) are then over it, and the check lists
+  them among its failures::
+
+      u_engine_0  cfg      input      44     180    212.6    -159.6  u_engine_0/cfg_in_write/D
+      func  SS setup WNS  -597.6 ps  TNS -16485108.0 ps  unclocked scan flops 0  unconstrained endpoints 0  engine ports over budget 2  FAIL: negative setup slack, engine ports over budget
+
+Not run: the check on the routed levels of the repaired RTL, since the top
+had not been routed again (``make_signoff.rst``, MS3).
