@@ -443,6 +443,19 @@ below give the tools' own lines, the cause and the fix.
      - 0 (router)
      - 52.5%
      - 47,602 placed
+   * - T26
+     - 4f4754c
+     - tagger
+     - top on E8's views (MS3): synthesis, placement, tree, first global route,
+       pre-route ECO (2,249 cells: 1,934 hold, 287 slew, 28 clock, 4 moves),
+       final global route; detailed route running at the time of this table
+     - -119.9 first global route, -160.4 final global route
+     - -12,319.5 at the final global route
+     - -23.5 at FF at the final global route
+     - 40 (12 nets at engine edges)
+     - not reached
+     - n/a
+     - 20,469 own cells after the pre-route ECO, 8 engines
 
 Sign-off runs of the engine (``signoff run signoff/engine.toml``): SE1 on E6
 failed equivalence (a tie net joined to a scan output) and IR drop (2.09%);
@@ -505,7 +518,7 @@ Records:
 - ``records/tagger_route.rst``: runs T3 to T25, the top's scan, clock tree,
   pin plan, global route, detailed route and timing ECO, with the ECO trials on
   T12.
-- ``records/make_signoff.rst``: runs MS1 and MS4, ``make signoff`` on a clean
+- ``records/make_signoff.rst``: runs MS1, MS2, MS3 (with the top's run T26) and MS4, ``make signoff`` on a clean
   clone (MS4 stopped after the engine's GDS and taken to the top's global
   route), and the deterministic top synthesis (T23, T23c).
 - ``records/tagger_signoff.rst``: ST1 and ST2a, the sign-off runs of T12, ST3

@@ -83,17 +83,17 @@ sorted netlists are equal, but the enumeration order differs (6,644 lines of
 the two files differ). The placer reads the cells in another order, so the
 layout differs from T18's from the placement on:
 
-============================ ========== ==========
-Figure                       T22        MS4 clone
-============================ ========== ==========
-first global route overflow  10         26
-first WNS at SS (estimate)   -105.5 ps  -108.4 ps
-pre-route ECO cells          1,694      1,641
-hold cells among them        1,603      1,557
-scan hop buffers removed     0          6
-final global route overflow  10 (5 nets) 28 (11 nets)
-final WNS at SS (estimate)   -138.6 ps  -105.4 ps
-============================ ========== ==========
+============================ ============ ============
+Figure                       T22          MS4 clone
+============================ ============ ============
+first global route overflow  10           26
+first WNS at SS (estimate)   -105.5 ps    -108.4 ps
+pre-route ECO cells          1,694        1,641
+hold cells among them        1,603        1,557
+scan hop buffers removed     0            6
+final global route overflow  10 (5 nets)  28 (11 nets)
+final WNS at SS (estimate)   -138.6 ps    -105.4 ps
+============================ ============ ============
 
 The clone's first global route also stopped the flow of a97fa0f: its
 congestion report lists 25 gcells of overflow 1 where the router counts 26 (a
@@ -126,3 +126,45 @@ this. Commit 20353f0 runs ``sort`` after each ``splitnets``. Since then:
 The sorted netlist is not the one of T18 to T22: the order of the cells that
 ABC receives changed, and with it the mapping (for example 427 AND2x2 in RVT
 against 355). T23 is the first top run from it.
+
+MS2 and MS3: the repaired engine RTL
+------------------------------------
+
+The engine's RTL changed after the freeze (commit 0be943b). ``make signoff``
+ran on a fresh clone, in a build folder of its own, on a new machine whose
+build folders were empty.
+
+- MS2 (clone of 0be943b) sized the engine's core from the new netlist, 122.04
+  um instead of 122.31, which would have moved the top's floorplan; it was
+  stopped in the engine's detailed route (``engine_route.rst``, E8).
+- MS3 (clone of 4f4754c, the frozen outline) rebuilt the engine from synthesis
+  to GDS and views at eight threads in 85 minutes (route 69 minutes), giving E8,
+  and went on to the top with E8's views. The engine's sign-off is not reached
+  by the target until after the top's GDS, so it was run from the project
+  folder on E8 as SE6 (``SIGNOFF PASS engine: 27 passed``).
+
+The top (T26) then ran with four threads and its route with ten:
+
+================ ========== ======================================================
+Stage            Time (s)   Result
+================ ========== ======================================================
+synthesis        77         same top RTL as T23 and T25
+floorplan, grid  45         same outline, same bumps (the CI floorplan check passes)
+placement        196
+tree             276        setup -42.1 ps, hold at FF +5.0 ps
+hold             82         hold at FF -46.2 ps estimated before the route
+first groute     about 600  -119.9 ps (T23: -96.4), 30 overflows (T23: 31)
+pre-route ECO    about 600  1,934 hold, 287 slew and 28 clock cells, 4 moves
+                            (T23: 1,667, 280, 56, 4)
+final groute     about 600  -160.4 ps (T23: -115.9), 40 overflows in 12 nets at
+                            engine edges (T23: 31)
+detailed route   -          running when this record was written
+================ ========== ======================================================
+
+The worst paths at the final global route start at the hub's core reset
+register, ``u_hub.core_rst_n``, and end in channel T3, the farthest from the hub
+(``u_channel_3.page_release[3]``, -160.4 ps, and the channel's other reset
+loads). The ECO on the extracted, routed top is what closed T23's paths of this
+kind (-141.5 ps extracted to +3.0 ps at sign-off); whether it closes T26's
+was not seen. Not reached: the detailed route's end, the routed ECO, the repair
+round, the GDS, the top's sign-off and the own scripts on the routed top.

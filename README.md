@@ -15,100 +15,77 @@ and `doc/design_review.rst` (review findings and the tests that cover them).
 
 ## Status
 
-The engine `djt_engine` is **signed off**: `signoff run signoff/engine.toml` says
-`SIGNOFF PASS` (run SE3, commit ee83787, figures in `runs/signoff.csv`), `make
-signoff` on a clean clone of commit 2be67c8 rebuilt it and passed again with the same
-figures (run MS1), and runs SE4 and SE5 (commit 22e8b45) passed again with the
-synthesized netlist unchanged.
+The engine's RTL changed after the freeze (commit 0be943b): the weight hold
+register keeps its value through a core reset, `CONE_R2` resets to and holds at
+most 16384 (the radius that the 128-unit border copies deliver), and a jet that
+waits is started before the next weight access once one has been served. The
+top's RTL is unchanged. Both levels are therefore laid out again, from a clean
+clone of commit 4f4754c by `make signoff` (run MS3, `runs/records/make_signoff.rst`).
 
-The top `djt_tagger` is **not signed off**: `signoff run signoff/tagger.toml`
-says `SIGNOFF OPEN` (run ST10, commit d9dfdfb with `signoff/pending` of the
-commit that records it), 27 checks pass, and two stay open, each with its row in
-`signoff/pending`:
+The engine `djt_engine` is **signed off** on the repaired RTL:
+`signoff run signoff/engine.toml` says `SIGNOFF PASS` (run SE6 on layout E8,
+commit 4f4754c, figures in `runs/signoff.csv`). E8 keeps the outline frozen at
+the RTL freeze (core 122.310 um square), so the top's floorplan is unchanged.
 
-- Routing: 3 single spacing markers of two pre-route slew nets, `pre_slew_82`
-  on M2 at E6's east pin edge (twice) and `pre_slew_43` on M4 at E5's west pin
-  edge, their wires 13 and 67 nm from the edge; no short, no open net.
-- LVS wells: a `tool:` row (the command reads the engine's n-wells but not its
-  taps at the top; the engine's own run passes wells on the same GDS). Run
-  again in ST10, unchanged. Shorts, opens and ports pass.
+The top `djt_tagger` is **not signed off**, and has no layout of the repaired
+RTL yet. In MS3 its synthesis, floorplan, grid, placement, tree and both global
+routes ran on E8's views (setup -160.4 ps at the final global route against
+T23's -115.9, 40 overflows against 31); its detailed route was still running
+when this status was written, and its ECO, repair round, GDS and sign-off were
+not reached. `signoff run signoff/tagger.toml` and flat timing have not been
+run on a top with the repaired engine.
 
-Its layout is run T25: run T23 (the deterministic synthesis of commit 20353f0,
-the ECO of commit 23842b0, rebuilt from synthesis on) with one repair round
-after the routed ECO (`flow/tagger/eco_repair.tcl`, commit dc793d6), which
-keeps M7 off the engines' pin edges, moves the cells of a violating net that
-stand within 2 um of an edge into the channel, and routes again every net
-within 1 um of a marker. It took T23's six violations (a signal short of
-`page_release[6]` at E2's edge and two spacing markers) to the three above;
-a second round made things worse (23) and the stage runs one. In ST10 setup
-(+3.0 ps at SS) and hold (+0.3 ps at FF) in both modes, slew, capacitance
-and fanout at every corner, port skew, clocks, IR drop (2.25%), power, the SDC
-checks, the function checks (mutants and gate simulation included),
-equivalence, crossings, lock and `drc` (no judged marker in the 432 windows
-drawn) pass, and `--record` wrote the top's figures to `runs/signoff.csv`.
-Flat timing of T25 (FT11) passes in both modes (setup +8.6 ps, hold +1.5 ps),
-with no engine port over its budget. Records are in
-`runs/records/tagger_route.rst` and `runs/records/tagger_signoff.rst`; ST9 ran
-every check on T23 (26 pass, routing and LVS open on its short).
+The last complete top layout is T25, built on the engine of the earlier RTL
+(commit 3d4a3dd, layout E7). Its figures, in the table's tagger column, are
+those of that RTL, not of the current one. On T25, `signoff run
+signoff/tagger.toml` said `SIGNOFF OPEN` (run ST10): 27 checks passed, and two
+stayed open with their rows in `signoff/pending`, 3 single spacing markers of two
+pre-route slew nets at E5's and E6's pin edges (no short, no open net), and the
+LVS wells `tool:` row (the command reads the engine's n-wells but not its taps
+at the top; the engine's own run passes wells on the same GDS). Flat timing of
+T25 with E7 (FT11) passed in both modes with no engine port over its budget.
+Since commit 3f8bb26 an engine port over its budget fails the flat timing
+check, which was seen to fail on such a port (FT12b, `runs/records/flat_timing.rst`).
 
-The routed ECO of 23842b0 chooses its SLVT swaps for every path within 20 ps
-of setup (was 2 ps), makes a slow net's driver SLVT before it adds a slew
-buffer, and gives paths from engine outputs 8 ps more hold target; before the
-route its slew target is 220 ps on the estimate (was 305 ps). In T23 the
-pre-route ECO put in 280 slew buffers (T22: 47), the detailed route ended at 8
-violations as T22's did, and the routed ECO then found 31 slow nets (T22: 71),
-28 of which an SLVT driver mended; it added 94 cells, its route needed no
-restart and ended at 6 violations (T22: 45, T22b: 23).
+The figures below come from the runs named in `runs/README.rst`. Timing is at SS
+with 5% OCV and 27 ps setup uncertainty, hold at FF; paths through the SRAMs
+rest on their typical-only views and are estimates.
 
-Runs T21 and T22 (`runs/records/tagger_route.rst`) made the routed ECO on the routed top (T21:
-633 cells, 2,659 violations after its route) and then moved its netlist changes
-ahead of the detailed route (T22: route 8 violations, routed ECO 131 cells, 45
-violations, sign-off ST5: setup -25.3 ps, hold -4.7 ps). The figures
-below come from the runs named in `runs/README.rst`. Timing is at SS with 5% OCV
-and 27 ps setup uncertainty, hold at FF; paths through the SRAMs rest on their
-typical-only views and are estimates.
-
-| Target | Limit | Engine | Tagger | Run |
+| Target | Limit | Engine (E8, repaired RTL) | Tagger (T25, earlier RTL) | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 889 ps | +8.6 ps, extracted, routed | +3.0 ps (T23's routed ECO started at -141.5 ps, flow's extraction) | SE3; ST10 |
-| Hold at FF, both modes | 0 | +0.16 ps, extracted, routed | +0.3 ps (ST9 on T23: +0.5 ps) | SE3; ST10 |
-| Scan shift clock | 10 ns | setup +856 ps, hold +0.16 ps | passes in shift mode (ST7 on T23: setup +4.6 ns, hold +0.5 ps) | SE3; ST10 |
+| Core clock, setup at SS | 889 ps | +10.2 ps, extracted, routed | +3.0 ps | SE6; ST10 |
+| Hold at FF, both modes | 0 | +8.1 ps, extracted, routed | +0.3 ps | SE6; ST10 |
+| Scan shift clock | 10 ns | setup +854.5 ps, hold +8.1 ps | passes in shift mode | SE6; ST10 |
 | Register clock | 10 ns | - | crossings bounded by `set_max_delay` of one core period | T2 |
-| Clock slew at TT | 60 ps | 32.2 ps | passes | SE3; ST10 |
-| Clock skew / port skew | - / 44.5 ps | 28.7 ps / 17.1 ps | port skew passes at every corner (ST7 on T23: 27.4 ps at SS) | SE3; ST10 |
-| Flat timing across the levels | met | every functional port within its budget | passes: func setup +8.6 ps, hold +1.5 ps; shift setup +2,726.5 ps, hold +0.6 ps; no engine port over its budget | FT11 (T25's database and E7) |
-| Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | 2.25%, fed at the bumps | SE3; ST10 |
-| DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | 3 router violations and rule markers (spacing at E5's and E6's pin edges), no short, no open net; LVS shorts, opens and ports pass, wells a `tool:` row; DRC: no judged marker in the 432 of 2,160 windows drawn | SE3; ST10 |
-| Engine utilization | 54% | 52.6% (core 122.31 um square) | - | E7 |
+| Clock slew at TT | 60 ps | 31.3 ps | passes | SE6; ST10 |
+| Clock skew / port skew | - / 44.5 ps | 27.3 ps / 16.2 ps | port skew passes at every corner | SE6; ST10 |
+| Flat timing across the levels | met | - | passes: func setup +8.6 ps, hold +1.5 ps; shift setup +2,726.5 ps, hold +0.6 ps; no engine port over its budget | FT11 (T25 and E7); not run on E8 with a routed top |
+| Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | 2.25%, fed at the bumps | SE6; ST10 |
+| DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | 3 router violations and rule markers (spacing at E5's and E6's pin edges), no short, no open net; LVS shorts, opens and ports pass, wells a `tool:` row; DRC: no judged marker in the 432 of 2,160 windows drawn | SE6; ST10 |
+| Engine utilization | 54% | 52.5% as placed (core 122.31 um square, frozen) | - | E8 |
 | Channels between engines | at most 12 um | - | 11.988 um | T12 |
 | Notch share of the box | about a quarter | - | 29.9% (796.9 x 260.8 um box) | T12 |
-| SLVT share | at most 25% | 7.9% routed (3,756 of 47,842) | 12.7% routed (2,601 of 20,538) | `scripts/check_slvt.tcl` on the ECO databases of E7 and T25 |
-| Cells | 54,000 / 28,000 | 47,844 placed | 20,538 own after the ECO (1,667 of them pre-route hold cells) | SE3; T25 |
-| Track input to farthest bank write | at most 8 cycles | - | 7 | `scripts/latency.sh` |
-| Engine score to output | at most 6 cycles | - | 5 | `scripts/latency.sh` |
-| Jet interval | at most 253 cycles | 168 | 168 | bench workload, both levels |
-| Power | - | 65.5 mW (51.1 mW in the SRAMs) | 534.5 mW at the workload, the eight engines included | SE3; ST10 |
-| Testbench, coverage, mutants | pass | pass | bench, coverage, mutants, gate simulation (24 of 24), equivalence and crossings pass on T25's netlist (the same as T23's) | SE5; ST10 |
-| Scan shift, every chain | pass | pass, 4 chains, routed | pass, 5 chains, routed (T18, T21, T22, T22b, T23 and T25 after their ECOs) | `scripts/scan_shift.sh` |
-| Four-state reset | no unknown control output | pass | pass | `scripts/fourstate.sh` |
+| SLVT share | at most 25% | 7.3% routed (3,483 of 47,600) | 12.7% routed (2,601 of 20,538) | `scripts/check_slvt.tcl` on the ECO databases of E8 and T25 |
+| Cells | 54,000 / 28,000 | 47,602 placed | 20,538 own after the ECO | SE6; T25 |
+| Track input to farthest bank write | at most 8 cycles | - | 7 | `scripts/latency.sh` on the current RTL |
+| Engine score to output | at most 6 cycles | - | 5 | `scripts/latency.sh` on the current RTL |
+| Jet interval | at most 253 cycles | 168 | 168 | bench workload, current RTL, both levels |
+| Power | - | 65.5 mW (51.1 mW in the SRAMs) | 534.5 mW at the workload, the eight engines included | SE6; ST10 |
+| Testbench, coverage, mutants | pass | pass, gate simulation 18 of 18 on E8's netlist | bench, coverage and mutants pass on the current RTL (CI of 4f4754c); gate simulation, equivalence and crossings passed on T25's netlist | SE6; CI; ST10 |
+| Scan shift, every chain | pass | pass, 4 chains, E8 routed | pass, 5 chains, T25 routed | `scripts/scan_shift.sh` |
+| Four-state reset | no unknown control output | pass | pass | `scripts/fourstate.sh`, current RTL |
 
-Each miss stands in `signoff/pending` with its figure. `make signoff` on a clean clone
-(MS4, `runs/records/make_signoff.rst`) rebuilt the engine's views byte for byte at
-eight threads and was stopped before the top's detailed route, which could not run
-beside T22's; taken to the top's final global route, the clone's top differs from
-T22's (overflow 28 against 10), since the top's synthesis named its cells in another
-order on each run (`splitnets` adds its wires in a varying order) and the layout
-follows that order. Since commit 20353f0 the synthesis sorts the design after each
-`splitnets`: two runs in different folders give the same netlist, and two placements
-of it the same database (T23, T23c). T18 to T22 come from the earlier, unsorted
-netlist and do not rebuild from a clean checkout; T23 is the first top run that
-should, and T25's repair round, run twice from T23's ECO, gave the same passes
-both times. `make signoff` on a clean clone has not been run since the sorted
-synthesis (the top alone takes about five hours), so that T23 and T25 rebuild
-from a clean checkout is expected, not shown. The engines' scan inputs, which the top's scan
-stitching rewires, are held at 0 for `equiv` and `rtl` (`[[inserted]] hold`), and
-both pass. The RTL of both levels is frozen (`doc/plan.rst`, Outlines and RTL
-freeze).
+Each miss stands in `signoff/pending` with its figure. `make signoff` on a clean
+clone has rebuilt the engine twice: MS1 (commit 2be67c8) gave the engine that
+was signed off at the time, with the same figures, and MS3 (commit 4f4754c)
+gave E8. The
+top's synthesis sorts the design after each `splitnets` (commit 20353f0), so
+two runs give the same netlist; that the top rebuilds from a clean checkout to
+a routed, signed-off layout has not been shown, since no `make signoff` has
+reached its end (the top alone takes about five hours). The engines' scan inputs,
+which the top's scan stitching rewires, are held at 0 for `equiv` and `rtl`
+(`[[inserted]] hold`). The RTL freeze and the later changes are in
+`doc/plan.rst` (Outlines and RTL freeze).
 
 ![routed engine](runs/engine_routed.png)
 
@@ -121,7 +98,7 @@ the latency check with the RTL's assertions, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the flow of both levels through
 placement with their floorplan checks, the SLVT share, and `signoff run --early` on
 both placed levels, and the scan shift simulation of both placed levels. A clean
-checkout of 7f15ef1 passed in 28 minutes (empty HOME, niced beside a repair
+checkout of 4f4754c passed in 28 minutes (empty HOME), and one of 7f15ef1 in 28 minutes (empty HOME, niced beside a repair
 round of the top); one of 23d5d97 took 70 minutes beside two detailed routes,
 and its placement of the top took the legalizer's fallback of that commit
 (DPL-0017 on the first attempt).
@@ -168,7 +145,7 @@ routes, routed incrementally), `tagger-gds`,
 `scan-shift`, `flat-timing`, `fourstate`, `ci`. Build outputs go to `build/`. Each
 stage saves a database and reruns only when the content of its inputs changes, and
 the stamps hold the thread count: `NUM_THREADS` for the engine (eight in `make
-signoff`), `TAGGER_THREADS` (four) and `TAGGER_ROUTE_THREADS` (twelve, from T14 on) for the top.
+signoff`), `TAGGER_THREADS` (four) and `TAGGER_ROUTE_THREADS` (ten, from T23 on) and `TAGGER_REPAIR_THREADS` (seven) for the top.
 The top's global route takes `TAGGER_GROUTE_ITERATIONS` congestion iterations (ten),
 its detailed route `TAGGER_DROUTE_END_ITER` passes (20) and the ECO's route
 `TAGGER_ECO_DROUTE_END_ITER` passes (30; T18's ECO used 10, T22 15, T22b 12 at
