@@ -180,5 +180,17 @@ commit 4f4754c (engine and top estimated from the placement, ideal clocks):
       u_engine_0  cfg      input      44     180    212.6    -159.6  u_engine_0/cfg_in_write/D
       func  SS setup WNS  -597.6 ps  TNS -16485108.0 ps  unclocked scan flops 0  unconstrained endpoints 0  engine ports over budget 2  FAIL: negative setup slack, engine ports over budget
 
-Not run: the check on the routed levels of the repaired RTL, since the top
-had not been routed again (``make_signoff.rst``, MS3).
+FT13 ran the check on the repaired engine as routed (E8's ECO database,
+extracted) and the top T26 after its tree (``cts.odb``, estimated from the
+placement, before the pre-route ECO), the latest top database of the repaired
+RTL that the script takes. No engine port is over its budget: the worst top
+side is 241.4 ps of 533, at the ``cfg`` inputs of E0 and E1, and the worst
+output is 164.3 ps (``score`` of E0). The check fails on the top's own paths,
+which the pre-route and routed ECOs are there to mend::
+
+    func  SS setup WNS   -20.0 ps  TNS   -719.8 ps  unclocked scan flops 0  unconstrained endpoints 0  engine ports over budget 0  FAIL: negative setup slack
+    func  FF hold  WNS    -9.2 ps  TNS   -339.2 ps  unclocked scan flops 0  unconstrained endpoints 0  FAIL: negative hold slack
+    shift SS setup WNS  1984.8 ps  TNS      0.0 ps  unclocked scan flops 0  untimed scan inputs 0  engine ports over budget 0  PASS
+
+Not run: the check on a routed top of the repaired RTL, since T26 had not
+finished its detailed route (``make_signoff.rst``, MS3).

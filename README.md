@@ -32,8 +32,10 @@ RTL yet. In MS3 its synthesis, floorplan, grid, placement, tree and both global
 routes ran on E8's views (setup -160.4 ps at the final global route against
 T23's -115.9, 40 overflows against 31); its detailed route was still running
 when this status was written, and its ECO, repair round, GDS and sign-off were
-not reached. `signoff run signoff/tagger.toml` and flat timing have not been
-run on a top with the repaired engine.
+not reached. `signoff run signoff/tagger.toml` has not been run on a top with
+the repaired engine. Flat timing of E8 with T26 after its tree (FT13) finds no
+engine port over its budget (the worst top side is 241.4 ps of 533), and fails
+on the top's own paths before its ECOs (setup -20.0 ps, hold -9.2 ps).
 
 The last complete top layout is T25, built on the engine of the earlier RTL
 (commit 3d4a3dd, layout E7). Its figures, in the table's tagger column, are
@@ -59,7 +61,7 @@ rest on their typical-only views and are estimates.
 | Register clock | 10 ns | - | crossings bounded by `set_max_delay` of one core period | T2 |
 | Clock slew at TT | 60 ps | 31.3 ps | passes | SE6; ST10 |
 | Clock skew / port skew | - / 44.5 ps | 27.3 ps / 16.2 ps | port skew passes at every corner | SE6; ST10 |
-| Flat timing across the levels | met | - | passes: func setup +8.6 ps, hold +1.5 ps; shift setup +2,726.5 ps, hold +0.6 ps; no engine port over its budget | FT11 (T25 and E7); not run on E8 with a routed top |
+| Flat timing across the levels | met | - | passes: func setup +8.6 ps, hold +1.5 ps; shift setup +2,726.5 ps, hold +0.6 ps; no engine port over its budget | FT11 (T25 and E7); FT13 (E8 with T26 after its tree) |
 | Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | 2.25%, fed at the bumps | SE6; ST10 |
 | DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | 3 router violations and rule markers (spacing at E5's and E6's pin edges), no short, no open net; LVS shorts, opens and ports pass, wells a `tool:` row; DRC: no judged marker in the 432 of 2,160 windows drawn | SE6; ST10 |
 | Engine utilization | 54% | 52.5% as placed (core 122.31 um square, frozen) | - | E8 |
