@@ -158,7 +158,9 @@ pre-route ECO    about 600  1,934 hold, 287 slew and 28 clock cells, 4 moves
                             (T23: 1,667, 280, 56, 4)
 final groute     about 600  -160.4 ps (T23: -115.9), 40 overflows in 12 nets at
                             engine edges (T23: 31)
-detailed route   -          running when this record was written
+detailed route   -          11,066, 3,251 and 2,906 violations after
+                            passes 0 to 2 (started 19:58, pass 3
+                            running at 21:03 when work stopped)
 ================ ========== ======================================================
 
 The worst paths at the final global route start at the hub's core reset

@@ -30,8 +30,8 @@ the RTL freeze (core 122.310 um square), so the top's floorplan is unchanged.
 The top `djt_tagger` is **not signed off**, and has no layout of the repaired
 RTL yet. In MS3 its synthesis, floorplan, grid, placement, tree and both global
 routes ran on E8's views (setup -160.4 ps at the final global route against
-T23's -115.9, 40 overflows against 31); its detailed route was still running
-when this status was written, and its ECO, repair round, GDS and sign-off were
+T23's -115.9, 40 overflows against 31); its detailed route had reached 2,906
+violations after three of its passes when work stopped, and its ECO, repair round, GDS and sign-off were
 not reached. `signoff run signoff/tagger.toml` has not been run on a top with
 the repaired engine. Flat timing of E8 with T26 after its tree (FT13) finds no
 engine port over its budget (the worst top side is 241.4 ps of 533), and fails
@@ -100,7 +100,7 @@ the latency check with the RTL's assertions, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the flow of both levels through
 placement with their floorplan checks, the SLVT share, and `signoff run --early` on
 both placed levels, and the scan shift simulation of both placed levels. A clean
-checkout of 4f4754c passed in 28 minutes (empty HOME), and one of 7f15ef1 in 28 minutes (empty HOME, niced beside a repair
+checkout of 7d333f0 passed in 28 minutes (empty HOME), as did one of 4f4754c, and one of 7f15ef1 in 28 minutes (empty HOME, niced beside a repair
 round of the top); one of 23d5d97 took 70 minutes beside two detailed routes,
 and its placement of the top took the legalizer's fallback of that commit
 (DPL-0017 on the first attempt).
