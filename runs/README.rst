@@ -449,7 +449,7 @@ below give the tools' own lines, the cause and the fix.
      - top on E8's views (MS3): synthesis, placement, tree, first global route,
        pre-route ECO (2,249 cells: 1,934 hold, 287 slew, 28 clock, 4 moves),
        final global route; detailed route passes 0 to 2 (11,066, 3,251,
-       2,906 violations), stopped with the session
+       2,906 violations), stopped unfinished
      - -119.9 first global route, -160.4 final global route
      - -12,319.5 at the final global route
      - -23.5 at FF at the final global route
