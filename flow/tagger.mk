@@ -116,7 +116,7 @@ $(TAGGER)/groute_first.odb: $(TAGGER)/groute_first.stamp
 	$(call run_stage,groute_first,openroad,$(TAGGER_ENV) TAGGER_GROUTE_PASS=first $(TAGGER_OPENROAD) flow/tagger/groute.tcl)
 
 $(TAGGER)/preroute.stamp: $(TAGGER)/groute_first.odb $(TAGGER)/cts.odb $(TAGGER_SDC) $(TAGGER_STAGE) $(TAGGER_VIEWS) \
-		flow/tagger/eco.tcl flow/tagger/eco_edits.tcl flow/tagger/preroute_apply.tcl FORCE
+		flow/tagger/eco.tcl flow/tagger/eco_skew.tcl flow/tagger/eco_edits.tcl flow/tagger/preroute_apply.tcl FORCE
 	$(call stamp,$(TAGGER_THREADS))
 
 $(TAGGER)/preroute.odb: $(TAGGER)/preroute.stamp
@@ -153,7 +153,7 @@ TAGGER_ROUTE_OPENROAD = $(TAGGER_ENV) openroad -no_init -no_splash -exit -thread
 TAGGER_REPAIR_OPENROAD = $(TAGGER_ENV) openroad -no_init -no_splash -exit -threads $(TAGGER_REPAIR_THREADS)
 
 $(TAGGER)/eco.stamp: $(TAGGER)/final.odb $(TAGGER_SDC) $(TAGGER_STAGE) $(TAGGER_VIEWS) flow/tagger/eco.tcl \
-		flow/tagger/eco_edits.tcl flow/tagger/eco_apply.tcl flow/tagger/eco_route.tcl flow/tagger/eco_droute.tcl \
+		flow/tagger/eco_skew.tcl flow/tagger/eco_edits.tcl flow/tagger/eco_apply.tcl flow/tagger/eco_route.tcl flow/tagger/eco_droute.tcl \
 		flow/tagger/eco_resume.tcl flow/tagger/eco_repair.tcl FORCE
 	$(call stamp,$(TAGGER_ROUTE_THREADS) $(TAGGER_REPAIR_THREADS))
 

@@ -339,12 +339,6 @@ foreach name $port_registers {
   set earliest [expr {min($earliest, $offset)}]
 }
 puts [format "port registers after the ECO's clock changes: %.1f to %.1f ps about the mean at SS" $earliest $latest]
-set fh [open $out/${prefix}_moves.txt.tmp w]
-foreach entry $clock_moves {
-  puts $fh $entry
-}
-close $fh
-file rename -force $out/${prefix}_moves.txt.tmp $out/${prefix}_moves.txt
 
 set fh [open $out/${prefix}_clock.txt.tmp w]
 foreach entry $clock_buffers {
@@ -448,6 +442,22 @@ foreach entry $hop_removals {
 }
 close $fh
 file rename -force $out/${prefix}_hops.txt.tmp $out/${prefix}_hops.txt
+
+# EARLY LAUNCH
+# On the routed top, a register whose outputs still miss setup takes its clock from a net
+# nearer the root of its tree (flow/tagger/eco_skew.tcl). Its moves join the list of clock
+# moves, and the hold cells below mend the short paths that the earlier clock leaves.
+set early_moves {}
+if {$eco_stage eq "routed"} {
+  source flow/tagger/eco_skew.tcl
+  set early_moves [early_launch $port_registers]
+}
+set fh [open $out/${prefix}_moves.txt.tmp w]
+foreach entry [concat $clock_moves $early_moves] {
+  puts $fh $entry
+}
+close $fh
+file rename -force $out/${prefix}_moves.txt.tmp $out/${prefix}_moves.txt
 
 # LAUNCHING REGISTERS
 # Where a register of one tap feeds one of another tap straight, no cell lies between them,
@@ -838,7 +848,8 @@ report_checks -scenes fast -path_delay min -group_path_count 10 -format full_clo
 set lines [list [format "setup_before_ps    %.1f" $before_setup] [format "hold_before_ps     %.1f" $before_hold] \
   [format "swapped_cells      %d" [dict size $swaps]] [format "hold_cells         %d" [dict size $inserted]] \
   [format "clock_cells        %d" [llength $clock_buffers]] [format "slew_cells         %d" [llength $slew_buffers]] \
-  [format "clock_moves        %d" [llength $clock_moves]] [format "hop_buffers_removed %d" [llength $hop_removals]]]
+  [format "clock_moves        %d" [llength $clock_moves]] [format "early_launch_moves %d" [llength $early_moves]] \
+  [format "hop_buffers_removed %d" [llength $hop_removals]]]
 write_summary $reports/${prefix}_summary.txt [concat $lines [stage_figures]]
 if {$eco_stage eq "routed"} {
   file delete $out/eco.spef

@@ -55,7 +55,8 @@ proc apply_hops {file} {
   return [llength $lines]
 }
 
-# Late port registers: the clock pin moves to another net of its own clock.
+# Late port registers, and registers that launch early (eco_skew.tcl): the clock pin moves
+# to another net of its own clock.
 proc apply_moves {file} {
   set block [ord::get_db_block]
   set lines [read_list $file]
@@ -70,7 +71,7 @@ proc apply_moves {file} {
     $iterm disconnect
     $iterm connect $net
   }
-  puts "[llength $lines] port registers moved to another leaf net"
+  puts "[llength $lines] registers moved to another net of their clock"
   return [llength $lines]
 }
 
