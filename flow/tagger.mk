@@ -148,7 +148,9 @@ $(TAGGER)/final.odb $(TAGGER)/final.def &: $(TAGGER)/fill.stamp
 # The router can stop on a pin that the new cells leave without an access point: eco_route.tcl
 # then ends with code 3, and eco_resume.tcl starts the route again in a new session, at most
 # four times. Violations that the ECO route leaves go to repair rounds (eco_repair.tcl), which
-# route their nets again from eco_routed.odb, the ECO route's own result.
+# route their nets again from eco_routed.odb, the ECO route's own result. The route and its
+# restarts run in a subshell, so that their exit code ends only them and the repair round
+# follows.
 TAGGER_ROUTE_OPENROAD = $(TAGGER_ENV) openroad -no_init -no_splash -exit -threads $(TAGGER_ROUTE_THREADS)
 TAGGER_REPAIR_OPENROAD = $(TAGGER_ENV) openroad -no_init -no_splash -exit -threads $(TAGGER_REPAIR_THREADS)
 
@@ -161,10 +163,10 @@ $(TAGGER)/eco.odb $(TAGGER)/eco.def &: $(TAGGER)/eco.stamp
 	$(call run_stage,eco,openroad,rm -f $(TAGGER)/eco_routed.odb $(TAGGER)/eco_routed.def && \
 		$(TAGGER_ENV) $(TAGGER_OPENROAD) flow/tagger/eco.tcl && \
 		$(TAGGER_ENV) $(TAGGER_OPENROAD) flow/tagger/eco_apply.tcl && \
-		{ rc=0; $(TAGGER_ROUTE_OPENROAD) flow/tagger/eco_route.tcl || rc=$$?; tries=1; \
+		( rc=0; $(TAGGER_ROUTE_OPENROAD) flow/tagger/eco_route.tcl || rc=$$?; tries=1; \
 		while [ $$rc -eq 3 ] && [ $$tries -lt 5 ]; do \
 		rc=0; $(TAGGER_ROUTE_OPENROAD) flow/tagger/eco_resume.tcl || rc=$$?; tries=$$((tries + 1)); done; \
-		exit $$rc; } && \
+		exit $$rc ) && \
 		$(TAGGER_REPAIR_OPENROAD) flow/tagger/eco_repair.tcl)
 
 # GDS
