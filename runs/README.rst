@@ -444,17 +444,20 @@ below give the tools' own lines, the cause and the fix.
      - 52.5%
      - 47,602 placed
    * - T26
-     - 4f4754c
+     - 4f4754c to the final global route, b0272a3 from the detailed route on
      - tagger
      - top on E8's views (MS3): synthesis, placement, tree, first global route,
        pre-route ECO (2,249 cells: 1,934 hold, 287 slew, 28 clock, 4 moves),
-       final global route; detailed route passes 0 to 2 (11,066, 3,251,
-       2,906 violations), stopped unfinished
-     - -119.9 first global route, -160.4 final global route
-     - -12,319.5 at the final global route
-     - -23.5 at FF at the final global route
+       final global route; detailed route run again from it (21 passes, 28
+       violations); routed ECO (2,417 Vt swaps, 287 hold, 21 clock and 6 slew
+       cells, 3 hop buffers removed, no early launch move), its route 18
+       violations
+     - -160.4 final global route, -125.8 extracted before the ECO, +2.5 after
+       it (its own extraction)
+     - -12,319.5 at the final global route, 0 after the ECO
+     - -11.3 at FF extracted before the ECO, +5.0 after it
      - 40 (12 nets at engine edges)
-     - not reached
+     - 18 router violations after the ECO route
      - n/a
      - 20,469 own cells after the pre-route ECO, 8 engines
 

@@ -27,15 +27,17 @@ The engine `djt_engine` is **signed off** on the repaired RTL:
 commit 4f4754c, figures in `runs/signoff.csv`). E8 keeps the outline frozen at
 the RTL freeze (core 122.310 um square), so the top's floorplan is unchanged.
 
-The top `djt_tagger` is **not signed off**, and has no layout of the repaired
-RTL yet. In MS3 its synthesis, floorplan, grid, placement, tree and both global
-routes ran on E8's views (setup -160.4 ps at the final global route against
-T23's -115.9, 40 overflows against 31); its detailed route had reached 2,906
-violations after three of its passes when work stopped, and its ECO, repair round, GDS and sign-off were
-not reached. `signoff run signoff/tagger.toml` has not been run on a top with
-the repaired engine. Flat timing of E8 with T26 after its tree (FT13) finds no
-engine port over its budget (the worst top side is 241.4 ps of 533), and fails
-on the top's own paths before its ECOs (setup -20.0 ps, hold -9.2 ps).
+The top `djt_tagger` is **not signed off** on the repaired RTL yet. Its layout
+T26 (synthesis to the final global route in MS3, detailed route and routed ECO
+from commit b0272a3, records in `runs/records/tagger_route.rst`) is routed: the
+detailed route ended at 28 violations, the routed ECO read setup -125.8 ps and
+hold -11.3 ps on the extraction and left setup +2.5 ps and hold +5.0 ps on its
+own, and its route left 18 violations at engine pin edges (shorts and spacing
+to VDD and engine obstructions). Its repair round and `signoff run
+signoff/tagger.toml` on it had not ended at this commit; until their figures
+are here, the tagger column below is T25's. Flat timing of E8 with T26
+after its tree (FT13) finds no engine port over its budget (the worst top side
+is 241.4 ps of 533).
 
 The last complete top layout is T25, built on the engine of the earlier RTL
 (commit 3d4a3dd, layout E7). Its figures, in the table's tagger column, are
