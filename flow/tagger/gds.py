@@ -6,7 +6,10 @@ platform = os.environ["PLATFORM_DIR"]
 stage_dir = os.environ["STAGE_DIR"]
 design = os.environ["DESIGN"]
 vts = os.environ["CELL_VTS"].split()
-engine_lef = os.environ["ENGINE_LEF"]
+# Named in full, since the reader counts a relative LEF path from the DEF's folder: without
+# the engine's LEF it knows no size for the engine, and places the mirrored copies one
+# engine width off.
+engine_lef = os.path.abspath(os.environ["ENGINE_LEF"])
 engine_gds = os.environ["ENGINE_GDS"]
 empty_cells = set(os.environ["EMPTY_CELLS"].split())
 source = os.environ.get("SOURCE_DEF", "final")
