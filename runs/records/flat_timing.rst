@@ -194,3 +194,15 @@ which the pre-route and routed ECOs are there to mend::
 
 Not run: the check on a routed top of the repaired RTL, since T26 had not
 finished its detailed route (``make_signoff.rst``, MS3).
+
+FT14 ran the check on E8 as routed and T26 after its routed ECO (the ECO
+route's database, extracted, before its repair round, which moves cells off
+the engines' edges and routes nets again but changes no net of the netlist).
+It passes in both modes, and no engine port is over its budget (the worst top
+side is 251.7 ps of 533, at the ``cfg`` inputs of E0)::
+
+    func  SS setup WNS    10.2 ps  TNS      0.0 ps  unclocked scan flops 0  unconstrained endpoints 0  engine ports over budget 0  PASS
+    func  FF hold  WNS     3.6 ps  TNS      0.0 ps  unclocked scan flops 0  unconstrained endpoints 0  PASS
+    shift SS setup WNS  2117.0 ps  TNS      0.0 ps  unclocked scan flops 0  untimed scan inputs 0  engine ports over budget 0  PASS
+    shift FF hold  WNS     1.4 ps  TNS      0.0 ps  unclocked scan flops 0  untimed scan inputs 0  PASS
+    flat timing: PASS

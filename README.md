@@ -63,7 +63,7 @@ rest on their typical-only views and are estimates.
 | Register clock | 10 ns | - | crossings bounded by `set_max_delay` of one core period | T2 |
 | Clock slew at TT | 60 ps | 31.3 ps | passes | SE6; ST10 |
 | Clock skew / port skew | - / 44.5 ps | 27.3 ps / 16.2 ps | port skew passes at every corner | SE6; ST10 |
-| Flat timing across the levels | met | - | passes: func setup +8.6 ps, hold +1.5 ps; shift setup +2,726.5 ps, hold +0.6 ps; no engine port over its budget | FT11 (T25 and E7); FT13 (E8 with T26 after its tree) |
+| Flat timing across the levels | met | - | T26 (repaired RTL, after its routed ECO): passes, func setup +10.2 ps, hold +3.6 ps; shift setup +2,117.0 ps, hold +1.4 ps; no engine port over its budget (worst top side 251.7 of 533 ps). T25: passed (func +8.6 / +1.5 ps) | FT14 (E8 and T26); FT11 (T25 and E7) |
 | Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | 2.25%, fed at the bumps | SE6; ST10 |
 | DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | 3 router violations and rule markers (spacing at E5's and E6's pin edges), no short, no open net; LVS shorts, opens and ports pass, wells a `tool:` row; DRC: no judged marker in the 432 of 2,160 windows drawn | SE6; ST10 |
 | Engine utilization | 54% | 52.5% as placed (core 122.31 um square, frozen) | - | E8 |
