@@ -666,3 +666,51 @@ extracted::
 On the same database ``scripts/check_slvt.tcl`` counts 2,601 SLVT cells of
 20,538 (12.7%), and ``scripts/scan_shift.sh`` passes all five chains (14,027
 bits each, no mismatch).
+
+ST11a: T26 after its ECO route, before the repair round
+-------------------------------------------------------
+
+ST11a ran ``signoff run -j 8 signoff/tagger.toml`` (signoff 1.6d) from a clean
+clone of commit b0272a3, with ``build/tagger`` holding copies of T26's ECO route
+database and DEF (18 router violations), MS3's ``synth.v``, E8's views and
+GDS, and a GDS streamed from that DEF by ``flow/tagger/gds.py``. It ran beside
+the repair round and was stopped during ``drc``, once the GDS was found to be
+wrong (below); the verdict line was not reached. ``lock`` was N/A there (no
+lock beside the clone).
+
+Passed: size, structure, design, equiv, parasitics, electrical, slack,
+corners, placement, crossings, bench, grid, constrained, exceptions, clocks,
+sdc, coverage, macros, power, rtl, ir, mutants. Worst slacks in its reports:
+func setup +2.4 ps at SS, hold +1.4 ps at FF (func and shift), shift setup
++4,557.9 ps at SS.
+
+Failed or open:
+
+- routing (open, 4 of 12): the ECO route's 18 markers, among them 5 shorts
+  between VDD and channel 2 nets on M3 at x = 407.9 to 408.0 um.
+- lvs (1 of 3): ``gds/cells``, ``u_engine_1``, ``3``, ``5`` and ``7`` (the
+  mirrored engines) not at their places in the GDS. KLayout counts a relative
+  LEF path from the DEF's folder, so ``gds.py`` had not read the engine's LEF
+  (``build/engine/djt_engine.lef``), knew no size for the engine, and streamed
+  each mirrored engine one engine width west of its place (E5's copy spanned
+  286.0 to 410.5 um). Commit cc4927c names the LEF in full; read so, the DEF
+  gives E5's copy at 534.924 um, mirrored, as the database has it.
+- gatesim (12 of 24): all 12 tests of the final netlist fail with random
+  initial state seed 1 and pass with seeds 2 and 3 and with all ones; the 12
+  of the synthesis netlist pass. In each, the jet-queue assertion
+  ``!(jet_valid && fill == 8)`` of ``u_engine_3`` fires at 1 ns, in the first
+  clock cycle, while ``rst_n`` is held low and before the reset pipeline has
+  reached the engine: the assertion is live whenever the engine's
+  ``reset_n`` reads 1, the random state before any reset included. Listed in
+  ``signoff/pending``.
+
+The mutants check passed, with three survivors among its notes: 11
+(``rtl/tagger/djt_event_gate.sv``:35, ``busy[parity0]`` stuck at 0), 92
+(``rtl/engine/djt_network.sv``:269, ``access_active`` stuck at 0 in
+``access_active && !weight_token_access``) and 108
+(``rtl/engine/djt_page_control.sv``:58, ``distance[7]`` stuck at 0). No test
+was added for them here.
+
+On the same database, ``scripts/scan_shift.sh`` passes all five chains (14,026
+bits each, no mismatch, 277 s) and ``scripts/check_slvt.tcl`` counts 2,382 SLVT
+cells of 20,765 (11.5%).
