@@ -13,16 +13,16 @@ engine,synth_cells,44265
 engine,timed_endpoints,26142
 engine,wire_length_um,250923
 tagger,bench_jet_interval_cycles,168
-tagger,cell_area_um2,3305.71
+tagger,cell_area_um2,3311.21
 tagger,core_area_um2,207070
 tagger,die_area_um2,207832
 tagger,excepted_endpoints,352
 tagger,exceptions,14
-tagger,hold_slack_ns,0.000298
+tagger,hold_slack_ns,0.001358
 tagger,max_delays_ns,10.889
 tagger,period_ns,0.889
-tagger,power_mw,534.463
-tagger,setup_slack_ns,0.003045
+tagger,power_mw,534.488
+tagger,setup_slack_ns,0.002444
 tagger,synth_cells,13283
 tagger,timed_endpoints,24880
-tagger,wire_length_um,498904
+tagger,wire_length_um,499822

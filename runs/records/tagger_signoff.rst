@@ -714,3 +714,29 @@ was added for them here.
 On the same database, ``scripts/scan_shift.sh`` passes all five chains (14,026
 bits each, no mismatch, 277 s) and ``scripts/check_slvt.tcl`` counts 2,382 SLVT
 cells of 20,765 (11.5%).
+
+ST11: T26, the layout of record, every check
+--------------------------------------------
+
+ST11 ran ``signoff run -j 15 signoff/tagger.toml --record`` (signoff 1.6d)
+from the project folder at commit 5b7fab9. It read T26's ECO route database
+and the GDS that commit cc4927c's ``gds.py`` streamed from it, in 43 minutes
+(drc 2,396 s). Its last line::
+
+    SIGNOFF FAIL tagger (not signed off): 26 passed; failed: lvs; open: gatesim, routing; not applicable: frozen, antenna, rebuilt, faults, record
+
+- Timing: setup +2.4 ps at SS, hold +1.4 ps at FF (func and shift), shift
+  setup +4,557.9 ps; clocks, port skew, slew and the rest of the timing checks
+  pass. IR drop 2.25% (15.8 mV at E6), power 534.5 mW at the workload.
+- drc: no judged marker in the 432 of 2,160 windows drawn.
+- routing (open): the ECO route's 18 markers.
+- lvs (failed, 5 of 7): ``shorts``, one merged net of VDD,
+  ``clknet_leaf_18`` and ``clknet_leaf_19`` of channel 2's lower tap and
+  ``engine_bc0_data[431:288][344]``, the router's M3 shorts beside E5's west
+  edge. The pending row for it was written after the run had started, which
+  reads the list when it starts, so ST11 counts it as a failure. ``wells``
+  reports 2,632 n-wells without a tap at points inside the engines' outlines.
+  That is the ``tool:`` row, tried again here, with the same reading as before.
+- gatesim (open): the seed-1 miss described under ST11a.
+
+Its figures are in ``runs/signoff.csv``.

@@ -27,27 +27,29 @@ The engine `djt_engine` is **signed off** on the repaired RTL:
 commit 4f4754c, figures in `runs/signoff.csv`). E8 keeps the outline frozen at
 the RTL freeze (core 122.310 um square), so the top's floorplan is unchanged.
 
-The top `djt_tagger` is **not signed off** on the repaired RTL yet. Its layout
-T26 (synthesis to the final global route in MS3, detailed route and routed ECO
-from commit b0272a3, records in `runs/records/tagger_route.rst`) is routed: the
-detailed route ended at 28 violations, the routed ECO read setup -125.8 ps and
-hold -11.3 ps on the extraction and left setup +2.5 ps and hold +5.0 ps on its
-own, and its route left 18 violations at engine pin edges (shorts and spacing
-to VDD and engine obstructions). Its repair round and `signoff run
-signoff/tagger.toml` on it had not ended at this commit; until their figures
-are here, the tagger column below is T25's. Flat timing of E8 with T26
-after its tree (FT13) finds no engine port over its budget (the worst top side
-is 241.4 ps of 533).
+The top `djt_tagger` is **not signed off**. Its layout of the repaired RTL is
+T26: synthesis to the final global route in MS3, then the detailed route and
+the routed ECO from commit b0272a3 (records in `runs/records/tagger_route.rst`).
+Its repair round was ended in its second pass and not run again, so the layout
+of record is the ECO route's database, with 18 router violations at engine pin
+edges. On it, `signoff run signoff/tagger.toml` said `SIGNOFF FAIL` (run ST11,
+commit 5b7fab9, `runs/records/tagger_signoff.rst`): 26 checks passed. The
+open items are these, each with its row in `signoff/pending`:
 
-The last complete top layout is T25, built on the engine of the earlier RTL
-(commit 3d4a3dd, layout E7). Its figures, in the table's tagger column, are
-those of that RTL, not of the current one. On T25, `signoff run
-signoff/tagger.toml` said `SIGNOFF OPEN` (run ST10): 27 checks passed, and two
-stayed open with their rows in `signoff/pending`, 3 single spacing markers of two
-pre-route slew nets at E5's and E6's pin edges (no short, no open net), and the
-LVS wells `tool:` row (the command reads the engine's n-wells but not its taps
-at the top; the engine's own run passes wells on the same GDS). Flat timing of
-T25 with E7 (FT11) passed in both modes with no engine port over its budget.
+- routing: the 18 markers;
+- lvs: one merged short between VDD and channel 2 nets on M3 beside E5's
+  west edge. Its pending row was written after ST11 had started, so ST11
+  counts it as a failure;
+- lvs wells: the `tool:` row, tried again with signoff 1.6d;
+- gatesim: with random initial state seed 1 only, an engine assertion fires
+  in the first clock cycle, before the reset reaches the engine.
+
+Timing passes: setup +2.4 ps at SS and hold +1.4 ps at FF. So does flat timing
+of E8 with T26 (FT14): func setup +10.2 ps, hold +3.6 ps, and no engine port
+over its budget. The scan shift passes on all five chains.
+
+T25, the complete top of the earlier RTL (commit 3d4a3dd, engine E7), had
+`SIGNOFF OPEN` in ST10, with 27 checks passed.
 Since commit 3f8bb26 an engine port over its budget fails the flat timing
 check, which was seen to fail on such a port (FT12b, `runs/records/flat_timing.rst`).
 
@@ -55,28 +57,28 @@ The figures below come from the runs named in `runs/README.rst`. Timing is at SS
 with 5% OCV and 27 ps setup uncertainty, hold at FF; paths through the SRAMs
 rest on their typical-only views and are estimates.
 
-| Target | Limit | Engine (E8, repaired RTL) | Tagger (T25, earlier RTL) | Run |
+| Target | Limit | Engine (E8, repaired RTL) | Tagger (T26, repaired RTL) | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 889 ps | +10.2 ps, extracted, routed | +3.0 ps | SE6; ST10 |
-| Hold at FF, both modes | 0 | +8.1 ps, extracted, routed | +0.3 ps | SE6; ST10 |
-| Scan shift clock | 10 ns | setup +854.5 ps, hold +8.1 ps | passes in shift mode | SE6; ST10 |
+| Core clock, setup at SS | 889 ps | +10.2 ps, extracted, routed | +2.4 ps | SE6; ST11 |
+| Hold at FF, both modes | 0 | +8.1 ps, extracted, routed | +1.4 ps | SE6; ST11 |
+| Scan shift clock | 10 ns | setup +854.5 ps, hold +8.1 ps | setup +4,557.9 ps, hold +1.4 ps | SE6; ST11 |
 | Register clock | 10 ns | - | crossings bounded by `set_max_delay` of one core period | T2 |
-| Clock slew at TT | 60 ps | 31.3 ps | passes | SE6; ST10 |
-| Clock skew / port skew | - / 44.5 ps | 27.3 ps / 16.2 ps | port skew passes at every corner | SE6; ST10 |
+| Clock slew at TT | 60 ps | 31.3 ps | passes | SE6; ST11 |
+| Clock skew / port skew | - / 44.5 ps | 27.3 ps / 16.2 ps | port skew passes at every corner | SE6; ST11 |
 | Flat timing across the levels | met | - | T26 (repaired RTL, after its routed ECO): passes, func setup +10.2 ps, hold +3.6 ps; shift setup +2,117.0 ps, hold +1.4 ps; no engine port over its budget (worst top side 251.7 of 533 ps). T25: passed (func +8.6 / +1.5 ps) | FT14 (E8 and T26); FT11 (T25 and E7) |
-| Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | 2.25%, fed at the bumps | SE6; ST10 |
-| DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | 3 router violations and rule markers (spacing at E5's and E6's pin edges), no short, no open net; LVS shorts, opens and ports pass, wells a `tool:` row; DRC: no judged marker in the 432 of 2,160 windows drawn | SE6; ST10 |
+| Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | 2.25% (15.8 mV), fed at the bumps | SE6; ST11 |
+| DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | 18 router violations at engine pin edges (shorts and spacing to VDD on M3 beside E5, markers at E6's and E2's edges); LVS: 1 merged short (VDD to two clock leaf nets and an engine data net of channel 2), opens and ports pass, wells a `tool:` row; DRC: no judged marker in the 432 of 2,160 windows drawn | SE6; ST11 |
 | Engine utilization | 54% | 52.5% as placed (core 122.31 um square, frozen) | - | E8 |
 | Channels between engines | at most 12 um | - | 11.988 um | T12 |
 | Notch share of the box | about a quarter | - | 29.9% (796.9 x 260.8 um box) | T12 |
-| SLVT share | at most 25% | 7.3% routed (3,483 of 47,600) | 12.7% routed (2,601 of 20,538) | `scripts/check_slvt.tcl` on the ECO databases of E8 and T25 |
-| Cells | 54,000 / 28,000 | 47,602 placed | 20,538 own after the ECO | SE6; T25 |
+| SLVT share | at most 25% | 7.3% routed (3,483 of 47,600) | 11.5% routed (2,382 of 20,765) | `scripts/check_slvt.tcl` on the ECO databases of E8 and T26 |
+| Cells | 54,000 / 28,000 | 47,602 placed | 20,765 own after the ECO | SE6; T26 |
 | Track input to farthest bank write | at most 8 cycles | - | 7 | `scripts/latency.sh` on the current RTL |
 | Engine score to output | at most 6 cycles | - | 5 | `scripts/latency.sh` on the current RTL |
 | Jet interval | at most 253 cycles | 168 | 168 | bench workload, current RTL, both levels |
-| Power | - | 65.5 mW (51.1 mW in the SRAMs) | 534.5 mW at the workload, the eight engines included | SE6; ST10 |
-| Testbench, coverage, mutants | pass | pass, gate simulation 18 of 18 on E8's netlist | bench, coverage and mutants pass on the current RTL (CI of 4f4754c); gate simulation, equivalence and crossings passed on T25's netlist | SE6; CI; ST10 |
-| Scan shift, every chain | pass | pass, 4 chains, E8 routed | pass, 5 chains, T25 routed | `scripts/scan_shift.sh` |
+| Power | - | 65.5 mW (51.1 mW in the SRAMs) | 534.5 mW at the workload, the eight engines included | SE6; ST11 |
+| Testbench, coverage, mutants | pass | pass, gate simulation 18 of 18 on E8's netlist | bench, coverage, mutants, equivalence and crossings pass on T26; gate simulation of its final netlist fails with random initial state seed 1 (12 tests), passes with seeds 2 and 3 and all ones | SE6; ST11 |
+| Scan shift, every chain | pass | pass, 4 chains, E8 routed | pass, 5 chains, T26 after its ECO | `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | pass | pass | `scripts/fourstate.sh`, current RTL |
 
 Each miss stands in `signoff/pending` with its figure. `make signoff` on a clean
