@@ -719,7 +719,7 @@ ST11: T26, the layout of record, every check
 --------------------------------------------
 
 ST11 ran ``signoff run -j 15 signoff/tagger.toml --record`` (signoff 1.6d)
-from the project folder at commit 5b7fab9. It read T26's ECO route database
+from the project folder at commit cc4927c. It read T26's ECO route database
 and the GDS that commit cc4927c's ``gds.py`` streamed from it, in 43 minutes
 (drc 2,396 s). Its last line::
 

@@ -33,7 +33,7 @@ the routed ECO from commit b0272a3 (records in `runs/records/tagger_route.rst`).
 Its repair round was ended in its second pass and not run again, so the layout
 of record is the ECO route's database, with 18 router violations at engine pin
 edges. On it, `signoff run signoff/tagger.toml` said `SIGNOFF FAIL` (run ST11,
-commit 5b7fab9, `runs/records/tagger_signoff.rst`): 26 checks passed. The
+commit cc4927c, `runs/records/tagger_signoff.rst`): 26 checks passed. The
 open items are these, each with its row in `signoff/pending`:
 
 - routing: the 18 markers;
