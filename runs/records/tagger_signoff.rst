@@ -740,3 +740,10 @@ and the GDS that commit cc4927c's ``gds.py`` streamed from it, in 43 minutes
 - gatesim (open): the seed-1 miss described under ST11a.
 
 Its figures are in ``runs/signoff.csv``.
+
+ST11b ran ``signoff run -j 8 signoff/tagger.toml --only lvs`` on the same
+files once the ``shorts`` row was in ``signoff/pending``: ``OPEN lvs 5 of 7
+items passed`` (shorts and wells open on their rows), ``SIGNOFF PARTIAL``.
+With that row, ST11's open items are routing, lvs and gatesim, and no check
+fails outside ``signoff/pending``. A full run after the row was added was not
+made.
