@@ -39,7 +39,7 @@ open items are these, each with its row in `signoff/pending`:
 - routing: the 18 markers;
 - lvs: one merged short between VDD and channel 2 nets on M3 beside E5's
   west edge. Its pending row was written after ST11 had started, so ST11
-  counts it as a failure;
+  counts it as a failure. lvs alone with the row (ST11b) reads OPEN;
 - lvs wells: the `tool:` row, tried again with signoff 1.6d;
 - gatesim: with random initial state seed 1 only, an engine assertion fires
   in the first clock cycle, before the reset reaches the engine.
