@@ -104,7 +104,8 @@ the latency check with the RTL's assertions, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the flow of both levels through
 placement with their floorplan checks, the SLVT share, and `signoff run --early` on
 both placed levels, and the scan shift simulation of both placed levels. A clean
-checkout of 7d333f0 passed in 28 minutes (empty HOME), as did one of 4f4754c, and one of 7f15ef1 in 28 minutes (empty HOME, niced beside a repair
+checkout of 3b834f6 passed in 27 minutes (empty HOME, beside an lvs run), as did
+one of 7d333f0 in 28 minutes (empty HOME), as did one of 4f4754c, and one of 7f15ef1 in 28 minutes (empty HOME, niced beside a repair
 round of the top); one of 23d5d97 took 70 minutes beside two detailed routes,
 and its placement of the top took the legalizer's fallback of that commit
 (DPL-0017 on the first attempt).
