@@ -1,6 +1,7 @@
 {
   "top": "djt_engine",
   "files": [
+    "rtl/common/djt_check_arm.sv",
     "rtl/common/djt_sync.sv",
     "rtl/common/djt_clock_gate.sv",
     "rtl/engine/*.sv"

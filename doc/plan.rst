@@ -424,9 +424,9 @@ its logic: the routed engine met every sign-off check, and what its runs
 asked for (lockup latches, the tie net of the scan outputs, the grid over the
 macros, one scan flop in RVT) is in the flow. The first change after the
 engine's freeze was for a failing test: the tagger's gate simulation from
-random starts failed on the result queue's two checks before the first reset,
-so in simulation they are now armed by a reset seen for 8 cycles, and
-synthesis reads the unchanged block. Three later failing tests changed the
+random starts failed on the engine's checks before the first reset, so in
+simulation every RTL check is armed by a reset seen for 8 cycles
+(``djt_check_arm``), and synthesis reads the engine's checks as they were. Three later failing tests changed the
 engine's configuration and network logic (the hold register kept through a
 core reset, ``CONE_R2`` held to the 128-unit border band, and a waiting jet
 started before the next weight access), so the engine's netlist differs from

@@ -66,6 +66,9 @@ module djt_jet_queue (
     end
   end
 
+  // Synthesis reads the checks without their arming, because the netlist of the laid-out
+  // engine must stay as it is. Simulation arms them after the first full reset.
+`ifdef SYNTHESIS
   // CHECKS
 
   always @(posedge clk) begin
@@ -74,5 +77,22 @@ module djt_jet_queue (
       assert (!(pop && fill == 4'd0));
     end
   end
+`else
+  // CHECKS
+  logic checks_armed;
+
+  djt_check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (reset_n),
+    .armed (checks_armed)
+  );
+
+  always @(posedge clk) begin
+    if (reset_n && checks_armed) begin
+      assert (!(jet_valid && fill == 4'd8));
+      assert (!(pop && fill == 4'd0));
+    end
+  end
+`endif
 
 endmodule

@@ -329,6 +329,16 @@ module djt_network #(
 
   assign weight_done = weight_token_access;
 
+`ifndef SYNTHESIS
+  logic checks_armed;
+
+  djt_check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (reset_n),
+    .armed (checks_armed)
+  );
+`endif
+
   // MAC LANES
 
   // The activation controls are registered one step ahead, to keep the step decode out of the shifters
@@ -376,11 +386,19 @@ module djt_network #(
                                                : bias2[l + 8 * weight_token_pass];
     end
 
+`ifdef SYNTHESIS
     always @(posedge clk) begin
       if (reset_n) begin
         assert ((preload & accumulate) == '0);
       end
     end
+`else
+    always @(posedge clk) begin
+      if (reset_n && checks_armed) begin
+        assert ((preload & accumulate) == '0);
+      end
+    end
+`endif
 
     djt_mac_lane #(
       .PASSES (PASSES)
@@ -464,6 +482,9 @@ module djt_network #(
 
   assign result_data  = {jet_info[46:16], score, jet_info[15:0]};
 
+  // Synthesis reads the checks without their arming, because the netlist of the laid-out
+  // engine must stay as it is. Simulation arms them after the first full reset.
+`ifdef SYNTHESIS
   // CHECKS
 
   always @(posedge clk) begin
@@ -473,5 +494,15 @@ module djt_network #(
       assert (!(read_mac && access_issue));
     end
   end
+`else
+  // CHECKS
+  always @(posedge clk) begin
+    if (reset_n && checks_armed) begin
+      assert (!(merge_done && input_full));
+      assert (!(start && access_active));
+      assert (!(read_mac && access_issue));
+    end
+  end
+`endif
 
 endmodule

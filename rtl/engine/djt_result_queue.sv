@@ -67,6 +67,8 @@ module djt_result_queue (
     end
   end
 
+  // Synthesis reads the checks without their arming, because the netlist of the laid-out
+  // engine must stay as it is. Simulation arms them after the first full reset.
 `ifdef SYNTHESIS
   // CHECKS
   always @(posedge clk) begin
@@ -76,24 +78,16 @@ module djt_result_queue (
     end
   end
 `else
-  // The counters and the top's credits hold power-up values until the first full reset, so in
-  // simulation the checks are armed by a reset seen for 8 cycles. The reset passes six
-  // registers from the tagger's pin to this point, so a low pulse out of their power-up state
-  // lasts at most six cycles, and the shortest reset that the engine takes is 8 cycles.
-  // Synthesis reads the block above, which gives the same netlist as before.
-  logic       checks_armed = 1'b0;
-  logic [2:0] reset_cycles = '0;
+  // CHECKS
+  logic checks_armed;
+
+  djt_check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (reset_n),
+    .armed (checks_armed)
+  );
 
   always @(posedge clk) begin
-    if (!reset_n) begin
-      if (reset_cycles == 3'd7) begin
-        checks_armed <= 1'b1;
-      end else begin
-        reset_cycles <= reset_cycles + 3'd1;
-      end
-    end else begin
-      reset_cycles <= '0;
-    end
     if (reset_n && checks_armed) begin
       assert (!(push && remaining == 2'd2));
       assert (!(score_credit && credits == 2'd2 && !send));

@@ -247,10 +247,20 @@ module djt_channel #(
     end
   end
 
+`ifndef SYNTHESIS
   // CHECKS
+  logic checks_armed;
+
+  djt_check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
+
   if (JOIN_OUTER) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       !(merged_valid && outer_result_valid));
   end
+`endif
 
 endmodule

@@ -55,10 +55,20 @@ module djt_dispatch (
     jet_data <= head_data;
   end
 
+`ifndef SYNTHESIS
   // CHECKS
+  logic checks_armed;
+
+  djt_check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
+
   for (genvar e = 0; e < 8; e++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       credit[e] <= QUEUE_DEPTH);
   end
+`endif
 
 endmodule

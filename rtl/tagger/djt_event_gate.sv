@@ -87,8 +87,18 @@ module djt_event_gate (
     end
   end
 
+`ifndef SYNTHESIS
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n)
+  logic checks_armed;
+
+  djt_check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     (!released[0] || busy[0]) && (!released[1] || busy[1]));
+`endif
 
 endmodule

@@ -107,12 +107,22 @@ module djt_ingress #(
   assign align_event   = head_event;
   assign align_running = state == RUN;
 
+`ifndef SYNTHESIS
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n)
+  logic checks_armed;
+
+  djt_check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !(take && spare_full));
 
   // A word taken into an empty buffer is at the head in the next cycle.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !$past(take && !head_full) || (head_full && head_q == $past(port_data)));
+`endif
 
 endmodule

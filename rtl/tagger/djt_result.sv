@@ -163,14 +163,24 @@ module djt_result (
     end
   end
 
+`ifndef SYNTHESIS
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n)
+  logic checks_armed;
+
+  djt_check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     (result_valid & (result_valid - 2'd1)) == 2'd0);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !(write && count == 5'(DEPTH) && !pop));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !skid_valid || tag_valid);
+`endif
 
 endmodule

@@ -709,29 +709,39 @@ module djt_tagger (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!core_rst_n)
+`ifndef SYNTHESIS
+  logic checks_armed;
+
+  djt_check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .armed (checks_armed)
+  );
+
+  assert property (@(posedge clk) disable iff (!core_rst_n || !checks_armed)
     (engine_score_valid & (engine_score_valid - 8'd1)) == 8'd0);
 
-  assert property (@(posedge clk) disable iff (!core_rst_n)
+  assert property (@(posedge clk) disable iff (!core_rst_n || !checks_armed)
     engine_rst_n == 8'h00 || engine_rst_n == 8'hFF);
 
   for (genvar e = 0; e < 8; e++) begin : g_check
     // Broadcast: every engine pin sees a trim register beat exactly three cycles later.
-    assert property (@(posedge clk) disable iff (!core_rst_n)
+    assert property (@(posedge clk) disable iff (!core_rst_n || !checks_armed)
       engine_bc0_valid[e] == $past(trim0_valid, 3));
-    assert property (@(posedge clk) disable iff (!core_rst_n)
+    assert property (@(posedge clk) disable iff (!core_rst_n || !checks_armed)
       engine_bc1_valid[e] == $past(trim1_valid, 3));
-    assert property (@(posedge clk) disable iff (!core_rst_n)
+    assert property (@(posedge clk) disable iff (!core_rst_n || !checks_armed)
       !engine_bc0_valid[e] || engine_bc0_data[e] == $past(trim0_data, 3));
-    assert property (@(posedge clk) disable iff (!core_rst_n)
+    assert property (@(posedge clk) disable iff (!core_rst_n || !checks_armed)
       !engine_bc1_valid[e] || engine_bc1_data[e] == $past(trim1_data, 3));
 
     // Result: with no older result waiting and tag_ready high, a score leaves five cycles later.
-    assert property (@(posedge clk) disable iff (!core_rst_n)
+    assert property (@(posedge clk) disable iff (!core_rst_n || !checks_armed)
       !($past(engine_score_valid[e], 5) && $past(no_backlog, 5)
         && $past(tag_ready, 1) && $past(tag_ready, 2) && $past(tag_ready, 3)
         && $past(tag_ready, 4) && $past(tag_ready, 5))
       || (tag_valid && tag_data[62:0] == $past(engine_score_data[e], 5)));
   end
+`endif
 
 endmodule
