@@ -329,16 +329,6 @@ module djt_network #(
 
   assign weight_done = weight_token_access;
 
-`ifndef SYNTHESIS
-  logic checks_armed;
-
-  djt_check_arm u_check_arm (
-    .clk   (clk),
-    .rst_n (reset_n),
-    .armed (checks_armed)
-  );
-`endif
-
   // MAC LANES
 
   // The activation controls are registered one step ahead, to keep the step decode out of the shifters
@@ -393,6 +383,14 @@ module djt_network #(
       end
     end
 `else
+    logic checks_armed;
+
+    djt_check_arm u_check_arm (
+      .clk   (clk),
+      .rst_n (reset_n),
+      .armed (checks_armed)
+    );
+
     always @(posedge clk) begin
       if (reset_n && checks_armed) begin
         assert ((preload & accumulate) == '0);
@@ -496,6 +494,14 @@ module djt_network #(
   end
 `else
   // CHECKS
+  logic checks_armed;
+
+  djt_check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (reset_n),
+    .armed (checks_armed)
+  );
+
   always @(posedge clk) begin
     if (reset_n && checks_armed) begin
       assert (!(merge_done && input_full));
