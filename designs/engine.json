@@ -39,7 +39,8 @@
       "+test=ties +case=ties",
       "+test=reset +case=mixed +seed=3",
       "+test=slots +case=mixed +seed=4",
-      "+test=access_load +case=workload"
+      "+test=access_load +case=workload",
+      "+test=late_tracks +case=mixed +seed=5"
     ]
   },
   "spec": "doc/interface.rst",

@@ -53,7 +53,7 @@
       "+test=core_reset +case=mixed +seed=3",
       "+test=both_resets +case=mixed +seed=4",
       "+test=first_cycle +case=short_events +seed=5",
-      "+test=weight_hold +case=weights",
+      "+test=weight_hold +case=weight_race",
       "+test=ties +case=ties +seed=6",
       "+test=marker_first +case=marker_first"
     ]

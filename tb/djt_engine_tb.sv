@@ -17,6 +17,7 @@ module djt_engine_tb;
   localparam int  RESULT_CREDITS = 2;
   localparam int  PAGE_TRACKS  = 64;
   localparam int  JET_LIMIT    = 253;
+  localparam int  NETWORK_CYCLES = 168;  // network run with 8 lanes
   localparam int  STEADY_LEAD  = 260;    // a jet counts as queued when it was ready this long before
   localparam int  CREDIT_HOLD  = 700;    // longer than four network runs, so the result queue fills
   localparam int  CFG_TIMEOUT  = 2000;
@@ -135,6 +136,12 @@ module djt_engine_tb;
   int outstanding  = 0;
   int slot_count   = -1;
   bit credit_block = 1'b0;                              // result credits held back
+  int jet_hold_event = NEVER;                           // jets and markers of this event and later wait
+  bit late_on = 1'b0;                                   // late beats replace the case's beats
+  logic [71:0] late_beat [0:1][0:PAGE_TRACKS];
+  int late_count [0:1];
+  int late_ptr [0:1];
+  int late_drops = 0;
 
   // SCOREBOARD
   int score_ptr   = 0;                                  // next expected word
@@ -330,7 +337,16 @@ module djt_engine_tb;
 
     // Broadcast beats
     for (int s = 0; s < 2; s++) begin
-      if (beat_ready(s)) begin
+      if (late_on) begin
+        if (late_ptr[s] < late_count[s]) begin
+          bc_valid[s] <= 1'b1;
+          bc_data[s] <= late_beat[s][late_ptr[s]];
+          late_ptr[s]++;
+        end else begin
+          bc_valid[s] <= 1'b0;
+          bc_data[s] <= 72'h0;
+        end
+      end else if (beat_ready(s)) begin
         i = beat_ptr[s];
         page_busy[int'(beat_word[s][i][69])] = beat_event[s][i];
         if (beat_word[s][i][71]) eoe_cycle[s][beat_event[s][i]] = cycle;
@@ -350,7 +366,8 @@ module djt_engine_tb;
       credit_pulses++;
       if (jet_credits > JET_CREDITS) error("more than 8 jet credits");
     end
-    if (traffic_on && jet_ptr < jet_length && jet_credits > 0 && !(jet_stall > 0 && random_below(100) < jet_stall)) begin
+    if (traffic_on && jet_ptr < jet_length && jet_credits > 0 && jet_event[jet_ptr] < jet_hold_event &&
+        !(jet_stall > 0 && random_below(100) < jet_stall)) begin
       jet_valid <= 1'b1;
       jet_data <= jet_word[jet_ptr];
       jet_cycle[jet_ptr] = cycle;
@@ -539,6 +556,7 @@ module djt_engine_tb;
           end
         end
     end
+    drops += late_drops;
     $display("expected counters: TRACK_DROPS %0d, JETS_SCORED %0d", drops, score_length - score_first);
     cfg_check(10'h230, 32'(drops > 16'hFFFF ? 16'hFFFF : drops));
     cfg_check(10'h231, 32'h0);
@@ -563,6 +581,8 @@ module djt_engine_tb;
     if (counted * 2 < score_length) error("too few intervals with a full queue to measure");
     $display("FIGURE jet_interval_cycles %0d", worst);
     if (worst > JET_LIMIT) error($sformatf("jet interval %0d cycles exceeds %0d", worst, JET_LIMIT));
+    if (worst > NETWORK_CYCLES)
+      error($sformatf("jet interval %0d cycles with a full queue, longer than the network run of %0d", worst, NETWORK_CYCLES));
   endtask
 
   // TESTS
@@ -632,6 +652,63 @@ module djt_engine_tb;
     jet_ptr = 0;
     while (jet_ptr < jet_length && jet_event[jet_ptr] < restart) jet_ptr++;
     start_traffic();
+    wait_done();
+  endtask
+
+  // LATE TRACKS
+  // Copies of a closed page's own tracks arrive on both streams in the same cycles, while the
+  // event's jets and marker are held, so that the page stays closed. Each copy is dropped and
+  // counted, and the scores and trunc bits of the page's jets stay as they were. An end-of-event
+  // beat for the closed page follows and is ignored.
+  task automatic test_late_tracks();
+    int targets [0:3];
+    int found;
+    int count [0:1];
+    int n;
+    bit scored;
+
+    found = 0;
+    for (int event_number = 1; event_number <= event_total && found < 4; event_number++) begin
+      scored = 1'b0;
+      for (int k = 0; k < score_length; k++) if (score_event[k] == event_number) scored = 1'b1;
+      for (int s = 0; s < 2; s++) begin
+        count[s] = 0;
+        for (int i = event_start[s][event_number]; !beat_word[s][i][71]; i++)
+          if (engine_takes(beat_word[s][i])) count[s]++;
+      end
+      if (scored && count[1] > 0 && count[0] < PAGE_TRACKS && count[1] < PAGE_TRACKS) begin
+        targets[found] = event_number;
+        found++;
+      end
+    end
+    if (found < 4) fatal($sformatf("case %s has %0d events for late tracks, not 4", case_name, found));
+
+    jet_hold_event = targets[0];
+    start_traffic();
+    for (int t = 0; t < found; t++) begin
+      n = targets[t];
+      while (eoe_cycle[0][n] == NEVER || eoe_cycle[1][n] == NEVER) @(posedge clk);
+      wait_cycles(4);
+      for (int s = 0; s < 2; s++) begin
+        int i;
+        late_count[s] = 0;
+        late_ptr[s] = 0;
+        for (i = event_start[s][n]; !beat_word[s][i][71]; i++)
+          if (engine_takes(beat_word[s][i])) begin
+            late_beat[s][late_count[s]] = beat_word[s][i];
+            late_count[s]++;
+          end
+        late_drops += late_count[s];
+        late_beat[s][late_count[s]] = beat_word[s][i];
+        late_count[s]++;
+      end
+      late_on = 1'b1;
+      while (late_ptr[0] < late_count[0] || late_ptr[1] < late_count[1]) @(posedge clk);
+      late_on = 1'b0;
+      $display("event %0d: %0d and %0d late tracks for the closed page", n, late_count[0] - 1, late_count[1] - 1);
+      wait_cycles(4);
+      jet_hold_event = t + 1 < found ? targets[t + 1] : NEVER;
+    end
     wait_done();
   endtask
 
@@ -803,6 +880,7 @@ module djt_engine_tb;
         wait_done();
       end
       "reset": test_reset();
+      "late_tracks": test_late_tracks();
       "access_load": test_access_load();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase

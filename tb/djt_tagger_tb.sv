@@ -16,6 +16,7 @@ module djt_tagger_tb;
   localparam int  PAGE_TRACKS  = 64;
   localparam int  SKID_DEPTH   = 2;
   localparam int  JET_LIMIT    = 253;
+  localparam int  NETWORK_CYCLES = 168;  // network run with 8 lanes
   localparam int  STEADY_LEAD  = 260;    // a jet counts as queued when it was ready this long before
   localparam int  ERROR_LIMIT  = 20;
   localparam logic [31:0] CONE_R2_MAX = 32'd16384;   // reset value and upper limit of CONE_R2
@@ -143,6 +144,8 @@ module djt_tagger_tb;
   int stall_percent [0:1][0:2];                         // by pass and stream
   int tag_mode     = TAG_HIGH;
   int tag_percent  = 100;
+
+  localparam logic [15:0] RACE_ROW = 16'hC000 | 16'h100 | 16'(120 << 1);   // macro 1, row 120, low half
 
   // SCOREBOARD
   logic [63:0] expect_word [0:EXPECT_DEPTH-1];
@@ -885,6 +888,8 @@ module djt_tagger_tb;
     if (counted * 2 < sector_size[3]) error("too few sector 3 intervals with a full queue to measure");
     $display("FIGURE jet_interval_cycles %0d", worst);
     if (worst > JET_LIMIT) error($sformatf("jet interval %0d cycles exceeds %0d", worst, JET_LIMIT));
+    if (worst > NETWORK_CYCLES)
+      error($sformatf("jet interval %0d cycles with a full queue, longer than the network run of %0d", worst, NETWORK_CYCLES));
   endtask
 
   // TESTS
@@ -1249,6 +1254,73 @@ module djt_tagger_tb;
     wait_done();
   endtask
 
+  // NETWORK STARTS AGAINST WEIGHT WRITES
+  logic [31:0] race_low;
+  logic [31:0] race_high;
+
+  function automatic bit event_pending(input int event_number);
+    for (int k = 0; k < expect_count; k++)
+      if (expect_event[k] == event_number && expect_required[k] && !expect_seen[k]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic race_write();
+    race_high = next_random();
+    reg_write(RACE_ROW | 16'h1, race_high);
+  endtask
+
+  task automatic hold_streams(input int event_number);
+    hold_at[0] = event_end[0][event_number] + 1;
+    hold_at[1] = event_end[1][event_number] + 1;
+    hold_at[2] = event_end[2][event_number] + 1;
+  endtask
+
+  // A weight access served while a jet waits lets that jet start next, and must not hold back
+  // the access after it. The jets of each event are released at a different offset from a
+  // broadcast weight write, so that in some engines the write is served in the cycles before a
+  // network start. Once every network is idle, a second write is timed against the access limit.
+  task automatic race_trials();
+    int offset;
+    race_low = next_random();
+    reg_write(RACE_ROW, race_low);
+    pace_start = cycle;
+    traffic_on = 1'b1;
+
+    // The first event after the reset realigns the streams
+    hold_streams(start_event);
+    while (event_pending(start_event)) wait_cycles(8);
+
+    for (int n = start_event + 1; n < event_total; n++) begin
+      hold_streams(n);
+      hold_at[2] = event_start[2][n];
+      while (eoe_taken[0] < n || eoe_taken[1] < n) @(posedge clk);
+      wait_cycles(16);
+      offset = (n * 5) % 16;
+      @(posedge reg_clk);
+      fork
+        begin
+          wait_cycles(offset);
+          hold_at[2] = event_end[2][n] + 1;
+        end
+        begin
+          @(posedge reg_clk);
+          race_write();
+        end
+      join
+      while (event_pending(n)) wait_cycles(8);
+      wait_cycles(8);
+      race_write();
+    end
+    release_streams();
+  endtask
+
+  task automatic race_readback();
+    for (int e = 0; e < 8; e++) begin
+      reg_check(16'h8000 | 16'(e << 11) | {6'h0, RACE_ROW[9:0]}, race_low, 1'b0);
+      reg_check(16'h8000 | 16'(e << 11) | {6'h0, RACE_ROW[9:0]} | 16'h1, race_high, 1'b0);
+    end
+  endtask
+
   // A high-half weight write pending when rst_n falls can be performed both before and after
   // the reset, and must write the same row each time.
   task automatic test_weight_hold();
@@ -1308,8 +1380,9 @@ module djt_tagger_tb;
     if (after_reset < 5) error("too few high-half writes were acknowledged after the reset");
 
     restore_after_core_reset();
-    start_traffic();
+    race_trials();
     wait_done();
+    race_readback();
   endtask
 
   // Pass 1 runs at the reset value of CONE_R2 and pass 2 after writes above its limit

@@ -486,6 +486,21 @@ class Weights(Case):
         return reads + [0x200, 0x21F, 0x220, 0x221, 0x222, 0x223, 0x3FF]
 
 
+class WeightRace(Weights):
+    engine = None
+
+    # Small events with one jet in every sector, so that each engine starts its network once an event
+    def build(self):
+        traffic = self.traffic
+        for _ in range(48):
+            event = self.new_event()
+            for sector in range(model.SECTORS):
+                phi, eta = traffic.jet_axis(event, in_sector(sector))
+                traffic.jet(event, phi, eta, self.random.randint(1, 4), outside=0)
+            traffic.background(event, self.random.randint(2, 8))
+            event.split(self.random)
+
+
 class Ties(Case):
     engine = 6
     order_free = True
@@ -707,6 +722,7 @@ CASES = (
     (AllSectors, "all_sectors", 4, 7),
     (Mixed, "mixed", 5, 250),
     (Weights, "weights", 6, 60),
+    (WeightRace, "weight_race", 10, 230),
     (Ties, "ties", 7, 128),
     (MarkerFirst, "marker_first", 8, 200),
     (ConeBorder, "cone_border", 9, 160),
