@@ -116,3 +116,76 @@ runs below). Known gaps of the new tests: ``access_load`` does not judge the
 time the network stands stopped by held credits, and in two of the ten
 ``weight_hold`` episodes the write is acknowledged before the reset acts, so
 those two do not exercise the repeated write.
+
+Mutant survivors after the repaired RTL
+---------------------------------------
+
+The sign-off runs of the repaired RTL (SE6 for the engine, ST11 for the top)
+left seven survivors: engine 0 (``step[4]`` inverted in the network's last
+step), 1 (``drain_count[0]`` inverted in the gather's drain), 95
+(``target_closed[1]`` stuck at 0 in the bank write) and 100 (``push`` inverted
+in the result queue's entry write); top 11 (``busy[parity0]`` stuck at 0 in
+the event gate's claim), 92 (``access_active`` stuck at 0 in engine 3's
+network) and 108 (``distance[7]`` stuck at 0 in engine 5's ``page_newer``).
+
+Three got tests that catch them:
+
+- engine 0: the workload runs of both benches now fail when the interval
+  between results with a full queue exceeds the 168-cycle network run that
+  the plan gives for 8 lanes. The mutant gives 184 cycles;
+- engine 95: the new run ``late_tracks`` holds an event's jets and sends
+  copies of its closed page's tracks on both streams in the same cycles,
+  then a repeated end-of-event beat. Every copy must be dropped and counted
+  in ``TRACK_DROPS``, and the page's scores must not change;
+- top 92: ``weight_hold`` now runs on the case ``weight_race`` (48 events,
+  one jet in every sector) and releases each event's jets at a different
+  offset from a broadcast weight write, then times a second write against the
+  acknowledge limit and reads the row back from all eight engines. With the
+  mutant the second write is never acknowledged. The mutant was built by hand
+  in each of the eight engines, and the run fails for each.
+
+Four are left, because no legal input shows them at the ports:
+
+- engine 1 lengthens the gather's drain by one cycle and delays a score by at
+  most one network slot. Every score word of every engine run is unchanged,
+  and the interface gives no latency from a jet to its score;
+- engine 100 misses an entry write only when a result arrives while the queue
+  holds two and sends one, which cannot happen, because a network starts only
+  while the queue holds at most one result. An SBY proof (abc pdr) of the
+  network with both versions of the queue found them equal in every reachable
+  state, and found a difference in a deliberately broken queue;
+- top 11 rewrites a busy page's event tag with the value it already holds,
+  and stream 1 can join a busy page only for that same event. A k-induction
+  proof (SBY) of both versions side by side holds, and fails on a deliberately
+  wrong version;
+- top 108 needs a page closed with an event older than the jet at the head of
+  the queue. Events arrive in order and an event's marker frees its page
+  before any later jet reaches the head, so none occurs. A monitor of every
+  engine in all 22 runs of both benches saw none.
+
+The proofs and the hand-built mutants were run in a scratch folder and are
+not in the repository. ``signoff run --only bench,mutants`` with the new tests:
+engine 29 of 30 caught (bar 26) and 19 of 20 in control logic (bar 14), top
+29 of 30 and 19 of 20, the same draw as before. The bench runs take 0.4 s
+(engine) and 9.1 s (top) of simulation together.
+
+Two observations from this work are not tested: no legal input was found that
+makes an engine drop a stale jet (``JET_DROPS``), which the interface allows
+only after a core reset, and the top's configuration receivers ignore a stray
+``cfg_ack`` while idle, so a doubled acknowledge is seen only by the engine's
+bench.
+
+Checks armed by a reset
+-----------------------
+
+ST11a's gate simulation of T26's final netlist failed with random initial
+state seed 1 in all 12 runs: the engine's jet-queue check
+(``!(jet_valid && fill == 8)``) fired in engine 3 at 1 ns, before the reset
+pipeline had reached the engine, because the check was live whenever the
+engine's reset read high. Every RTL check of both levels is now armed by a
+reset held for 8 cycles (``djt_check_arm``, simulation only). The engine's
+synthesis still reads its checks as they were, and both levels' synthesized
+netlists are byte-identical to those of E8 and T26, so no layout changed.
+``signoff run --only bench,gatesim``: top 24 of 24 gate runs pass on T26's
+netlists (run gs15), engine 18 of 18 on E8's (gs15e); the four-state check
+passes.
