@@ -6,6 +6,8 @@
 #    M2 and M4 wires that end within 13 to 67 nm of the edge (2 spacing markers).
 # Routing those 4 nets again alone (T24a) gave the same 6 violations a few tracks away.
 # So a round:
+#  0. in the first round, removes the shapes of the rail stacks that a marker with a supply
+#     net touches (below);
 #  1. blocks M7 over a strip of repair_m7_strip inside each engine's pin edge, where no via
 #     can land (the engine obstructs M1 to M6 to its outline); nets with M7 there are routed
 #     again;
@@ -24,6 +26,9 @@
 # second run of this script starts from the same database; if the last round leaves more
 # violations than the ECO route did, the ECO route's database and DEF stand as the stage's
 # result.
+# On T26's ECO route (18 violations, 9 of them shorts and spacing to the VDD stacks of the
+# M7 strap 2.2 um from E5's west edge), a round without step 0 ended at 130 violations, 73 of
+# them to those stacks; with it (56 shapes removed), at 7.
 source flow/tagger/load.tcl
 source flow/tagger/geometry.tcl
 source flow/tagger/figures.tcl
@@ -95,6 +100,21 @@ proc read_report {file} {
     lappend boxes [list [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]]
   }
   return [list [dict keys $names] $boxes]
+}
+
+# Boxes of the markers whose sources include a supply net, in database units.
+proc supply_markers {file} {
+  set fh [open $file]
+  set text [read $fh]
+  close $fh
+  set boxes {}
+  foreach {match sources x0 y0 x1 y1} [regexp -all -inline \
+      {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    if {[regexp {net:(VDD|VSS)(\s|$)} $sources]} {
+      lappend boxes [list [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]]
+    }
+  }
+  return $boxes
 }
 
 # Signal nets with a wire segment on one of layers (any layer if empty) that meets a box.
@@ -195,6 +215,36 @@ while {$violations && $round < $rounds} {
     }
   }
 
+  # Rail stacks at supply shorts
+  # A stack from a rail to an M7 strap puts pads on M3 to M6 at every rail. Beside a pin edge
+  # these pads stand in the way of the wires that fan out to the engine's pins, and the router
+  # can leave a short to one of them. Every shape of a stack that such a marker touches is
+  # removed (vias and pads up to 1 um, so the rails, risers and straps stay), and the rail is
+  # fed by its neighbours' stacks and the M3 risers.
+  if {$round == 1} {
+    set reach [to_dbu 0.2]
+    set removed 0
+    set supply_boxes [supply_markers $drc_file]
+    foreach net {VDD VSS} {
+      foreach swire [[$block findNet $net] getSWires] {
+        foreach shape [$swire getWires] {
+          if {[$shape getDX] > [to_dbu 1.0] || [$shape getDY] > [to_dbu 1.0]} continue
+          if {![$shape isVia] && [[$shape getTechLayer] getName] in {M1 M2 M7 M8 M9}} continue
+          foreach box $supply_boxes {
+            lassign $box x0 y0 x1 y1
+            if {[$shape xMax] < $x0 - $reach || [$shape xMin] > $x1 + $reach} continue
+            if {[$shape yMax] < $y0 - $reach || [$shape yMin] > $y1 + $reach} continue
+            odb::dbSBox_destroy $shape
+            incr removed
+            break
+          }
+        }
+      }
+    }
+    puts "repair round $round: $removed shapes of rail stacks removed at [llength $supply_boxes] supply markers"
+    lappend summary [format "%-22s %d shapes at %d markers" stack_shapes_removed $removed [llength $supply_boxes]]
+  }
+
   # Cells of the violating nets beside a pin edge move into their channel.
   set gap [to_dbu $repair_edge_gap]
   set moved {}
@@ -288,9 +338,9 @@ if {$violations > $start} {
   write_summary $reports/eco_repair_summary.txt $summary
   file copy -force $out/eco_routed.def $out/eco.def
   file copy -force $out/eco_routed.odb $out/eco.odb
-  return
+} else {
+  lappend summary [format "%-22s %d" router_violations $violations] [format "%-22s %d" repair_rounds $round]
+  write_summary $reports/eco_repair_summary.txt $summary
+  fill_rows
+  write_eco
 }
-lappend summary [format "%-22s %d" router_violations $violations] [format "%-22s %d" repair_rounds $round]
-write_summary $reports/eco_repair_summary.txt $summary
-fill_rows
-write_eco
