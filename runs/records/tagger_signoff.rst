@@ -747,3 +747,43 @@ items passed`` (shorts and wells open on their rows), ``SIGNOFF PARTIAL``.
 With that row, ST11's open items are routing, lvs and gatesim, and no check
 fails outside ``signoff/pending``. A full run after the row was added was not
 made.
+
+ST12: T26 after its repair round
+--------------------------------
+
+Gate simulation first: with every RTL check armed by a reset held for 8
+cycles (commits 01c573d and 5059dc8, netlists of both levels unchanged),
+``signoff run --only bench,gatesim`` passed all 24 gate runs of T26's netlists
+(gs15) and the engine's 18 (gs15e), and the ``tagger:gatesim`` row was removed.
+
+The repair round with the rail stack step (``runs/records/tagger_route.rst``,
+T26 repair rounds) left 7 router violations, and its database became
+``eco.odb``; the GDS was streamed again from it. ST12 ran ``signoff run -j 15
+signoff/tagger.toml`` (signoff 1.6d) at commit 0f95c2a, in 53 minutes (drc
+3,004 s, beside a repair run). Its last line::
+
+    SIGNOFF FAIL tagger (not signed off): 27 passed; failed: levels; open: routing, lvs; not applicable: frozen, antenna, rebuilt, faults
+
+- Timing: setup +2.4 ps at SS (0.002409 ns), hold +1.4 ps at FF, in both
+  modes; slack, clocks, corners, electrical and the rest pass. Power 534.5 mW.
+  IR drop passes, with 56 stack shapes fewer beside E5.
+- gatesim passes 24 of 24; bench, coverage, mutants, equivalence, rtl and
+  crossings pass.
+- drc: no judged marker in the 432 of 2,160 windows drawn.
+- routing (open, 4 of 8): the 7 markers of the repair round, 4 of them M3
+  shorts to VDD stack pads beside E5's west edge.
+- lvs (open, 5 of 7): ``shorts``, one merged net of VDD with
+  ``u_channel_2.c428_``, ``u_channel_2.c433_`` and
+  ``engine_jet_data[383:256][290]``; ``wells``, the ``tool:`` row, same as
+  before.
+- levels (failed): the engine's report predates the edits of the engine's
+  check blocks (``djt_jet_queue.sv``, ``djt_network.sv``,
+  ``djt_result_queue.sv``), so the engine was signed off again (SE7) and the
+  top run again (ST13).
+
+The ``record`` check found the figures in ``runs/signoff.csv`` unchanged
+within its tolerance. On the same databases the own scripts pass: flat timing
+(FT15: func setup +10.2 ps, hold +3.6 ps, shift setup +2,115.6 ps, hold
++1.4 ps, no engine port over its budget, worst top side 251.7 of 533 ps),
+scan shift on all five chains (14,026 bits each), four-state reset, latency
+(7 and 5 cycles) and SLVT 11.5% (2,382 of 20,765).
