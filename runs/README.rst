@@ -457,9 +457,11 @@ below give the tools' own lines, the cause and the fix.
      - -12,319.5 at the final global route, 0 after the ECO
      - -11.3 at FF extracted before the ECO, +5.0 after it
      - 40 (12 nets at engine edges)
-     - 18 router violations after the ECO route; its repair round was ended
-       in its second pass; sign-off ST11: SIGNOFF FAIL (lvs shorts; routing
-       and gatesim open), setup +2.4 ps, hold +1.4 ps
+     - 18 router violations after the ECO route (ST11: SIGNOFF FAIL, lvs
+       shorts; routing and gatesim open); 7 after a repair round that removed
+       the rail stacks at supply shorts (0f95c2a; ST12: 27 passed, routing and
+       lvs open, levels failed on the engine's older report), setup +2.4 ps,
+       hold +1.4 ps
      - n/a
      - 20,469 own cells after the pre-route ECO, 8 engines
 

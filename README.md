@@ -28,25 +28,26 @@ commit 4f4754c, figures in `runs/signoff.csv`). E8 keeps the outline frozen at
 the RTL freeze (core 122.310 um square), so the top's floorplan is unchanged.
 
 The top `djt_tagger` is **not signed off**. Its layout of the repaired RTL is
-T26: synthesis to the final global route in MS3, then the detailed route and
-the routed ECO from commit b0272a3 (records in `runs/records/tagger_route.rst`).
-Its repair round was ended in its second pass and not run again, so the layout
-of record is the ECO route's database, with 18 router violations at engine pin
-edges. On it, `signoff run signoff/tagger.toml` said `SIGNOFF FAIL` (run ST11,
-commit cc4927c, `runs/records/tagger_signoff.rst`): 26 checks passed. The
-open items are these, each with its row in `signoff/pending`:
+T26: synthesis to the final global route in MS3, then the detailed route, the
+routed ECO from commit b0272a3 and one repair round from commit 0f95c2a, which
+removes the rail stacks at supply shorts (records in
+`runs/records/tagger_route.rst`). The round left 7 router violations at engine
+pin edges. On it, `signoff run signoff/tagger.toml` passed 27 checks (run ST12,
+commit 0f95c2a, `runs/records/tagger_signoff.rst`) and failed `levels`, because
+the engine's report predated the edits of its check blocks; the engine and the
+top were signed off again (SE7, ST13, below). The open items are these, each
+with its row in `signoff/pending`:
 
-- routing: the 18 markers;
-- lvs: one merged short between VDD and channel 2 nets on M3 beside E5's
-  west edge. Its pending row was written after ST11 had started, so ST11
-  counts it as a failure. lvs alone with the row (ST11b) reads OPEN;
-- lvs wells: the `tool:` row, tried again with signoff 1.6d;
-- gatesim: with random initial state seed 1 only, an engine assertion fires
-  in the first clock cycle, before the reset reaches the engine.
+- routing: the 7 markers, 4 of them M3 shorts between channel 2 nets and the
+  VDD stack pads of the M7 strap 2.2 um from E5's west edge;
+- lvs shorts: those 4 shorts, one merged net;
+- lvs wells: the `tool:` row, tried again with signoff 1.6d.
 
 Timing passes: setup +2.4 ps at SS and hold +1.4 ps at FF. So does flat timing
-of E8 with T26 (FT14): func setup +10.2 ps, hold +3.6 ps, and no engine port
-over its budget. The scan shift passes on all five chains.
+of E8 with T26 after its repair round (FT15): func setup +10.2 ps, hold +3.6 ps,
+and no engine port over its budget. The gate simulation passes on both levels'
+netlists from every start, since every RTL check is armed by a reset held for
+8 cycles (netlists unchanged). The scan shift passes on all five chains.
 
 T25, the complete top of the earlier RTL (commit 3d4a3dd, engine E7), had
 `SIGNOFF OPEN` in ST10, with 27 checks passed.
@@ -59,15 +60,15 @@ rest on their typical-only views and are estimates.
 
 | Target | Limit | Engine (E8, repaired RTL) | Tagger (T26, repaired RTL) | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 889 ps | +10.2 ps, extracted, routed | +2.4 ps | SE6; ST11 |
-| Hold at FF, both modes | 0 | +8.1 ps, extracted, routed | +1.4 ps | SE6; ST11 |
+| Core clock, setup at SS | 889 ps | +10.2 ps, extracted, routed | +2.4 ps | SE6; ST12 |
+| Hold at FF, both modes | 0 | +8.1 ps, extracted, routed | +1.4 ps | SE6; ST12 |
 | Scan shift clock | 10 ns | setup +854.5 ps, hold +8.1 ps | setup +4,557.9 ps, hold +1.4 ps | SE6; ST11 |
 | Register clock | 10 ns | - | crossings bounded by `set_max_delay` of one core period | T2 |
-| Clock slew at TT | 60 ps | 31.3 ps | passes | SE6; ST11 |
-| Clock skew / port skew | - / 44.5 ps | 27.3 ps / 16.2 ps | port skew passes at every corner | SE6; ST11 |
-| Flat timing across the levels | met | - | T26 (repaired RTL, after its routed ECO): passes, func setup +10.2 ps, hold +3.6 ps; shift setup +2,117.0 ps, hold +1.4 ps; no engine port over its budget (worst top side 251.7 of 533 ps). T25: passed (func +8.6 / +1.5 ps) | FT14 (E8 and T26); FT11 (T25 and E7) |
+| Clock slew at TT | 60 ps | 31.3 ps | passes | SE6; ST12 |
+| Clock skew / port skew | - / 44.5 ps | 27.3 ps / 16.2 ps | port skew passes at every corner | SE6; ST12 |
+| Flat timing across the levels | met | - | T26 (repaired RTL, after its repair round): passes, func setup +10.2 ps, hold +3.6 ps; shift setup +2,115.6 ps, hold +1.4 ps; no engine port over its budget (worst top side 251.7 of 533 ps). T25: passed (func +8.6 / +1.5 ps) | FT15 (E8 and T26); FT11 (T25 and E7) |
 | Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | 2.25% (15.8 mV), fed at the bumps | SE6; ST11 |
-| DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | 18 router violations at engine pin edges (shorts and spacing to VDD on M3 beside E5, markers at E6's and E2's edges); LVS: 1 merged short (VDD to two clock leaf nets and an engine data net of channel 2), opens and ports pass, wells a `tool:` row; DRC: no judged marker in the 432 of 2,160 windows drawn | SE6; ST11 |
+| DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | 7 router violations at engine pin edges (4 M3 shorts to VDD stack pads beside E5, spacing markers at E5's and E6's edges); LVS: 1 merged short (VDD to three channel 2 nets), opens and ports pass, wells a `tool:` row; DRC: no judged marker in the 432 of 2,160 windows drawn | SE6; ST12 |
 | Engine utilization | 54% | 52.5% as placed (core 122.31 um square, frozen) | - | E8 |
 | Channels between engines | at most 12 um | - | 11.988 um | T12 |
 | Notch share of the box | about a quarter | - | 29.9% (796.9 x 260.8 um box) | T12 |
@@ -76,9 +77,9 @@ rest on their typical-only views and are estimates.
 | Track input to farthest bank write | at most 8 cycles | - | 7 | `scripts/latency.sh` on the current RTL |
 | Engine score to output | at most 6 cycles | - | 5 | `scripts/latency.sh` on the current RTL |
 | Jet interval | at most 253 cycles | 168 | 168 | bench workload, current RTL, both levels |
-| Power | - | 65.5 mW (51.1 mW in the SRAMs) | 534.5 mW at the workload, the eight engines included | SE6; ST11 |
-| Testbench, coverage, mutants | pass | pass, gate simulation 18 of 18 on E8's netlist | bench, coverage, mutants, equivalence and crossings pass on T26; gate simulation of its final netlist fails with random initial state seed 1 (12 tests), passes with seeds 2 and 3 and all ones | SE6; ST11 |
-| Scan shift, every chain | pass | pass, 4 chains, E8 routed | pass, 5 chains, T26 after its ECO | `scripts/scan_shift.sh` |
+| Power | - | 65.5 mW (51.1 mW in the SRAMs) | 534.5 mW at the workload, the eight engines included | SE6; ST12 |
+| Testbench, coverage, mutants | pass | pass, gate simulation 18 of 18 on E8's netlist | bench, coverage, mutants, equivalence, crossings and gate simulation (24 of 24) pass on T26 | SE6; ST12 |
+| Scan shift, every chain | pass | pass, 4 chains, E8 routed | pass, 5 chains, T26 after its repair round | `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | pass | pass | `scripts/fourstate.sh`, current RTL |
 
 Each miss stands in `signoff/pending` with its figure. `make signoff` on a clean
@@ -104,7 +105,8 @@ the latency check with the RTL's assertions, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the flow of both levels through
 placement with their floorplan checks, the SLVT share, and `signoff run --early` on
 both placed levels, and the scan shift simulation of both placed levels. A clean
-checkout of 3b834f6 passed in 27 minutes (empty HOME, beside an lvs run), as did
+checkout of 6b631c9 passed in 29 minutes (empty HOME, beside two repair
+rounds of the top), as did one of 3b834f6 in 27 minutes (beside an lvs run), as did
 one of 7d333f0 in 28 minutes (empty HOME), as did one of 4f4754c, and one of 7f15ef1 in 28 minutes (empty HOME, niced beside a repair
 round of the top); one of 23d5d97 took 70 minutes beside two detailed routes,
 and its placement of the top took the legalizer's fallback of that commit
