@@ -19,8 +19,10 @@ The engine's RTL changed after the freeze (commit 0be943b): the weight hold
 register keeps its value through a core reset, `CONE_R2` resets to and holds at
 most 16384 (the radius that the 128-unit border copies deliver), and a jet that
 waits is started before the next weight access once one has been served. The
-top's RTL is unchanged. Both levels are therefore laid out again, from a clean
+top's logic is unchanged. Both levels are therefore laid out again, from a clean
 clone of commit 4f4754c by `make signoff` (run MS3, `runs/records/make_signoff.rst`).
+The RTL checks of both levels were later armed by a reset, in simulation only,
+and the synthesized netlists stayed the same.
 
 The engine `djt_engine` is **signed off** on the repaired RTL:
 `signoff run signoff/engine.toml` says `SIGNOFF PASS` (run SE6 on layout E8,
