@@ -213,3 +213,16 @@ mutants 28 of 30 and 18 of 20 in control, ``drc`` on 36 of 169 windows with no
 judged marker, and its figures written to ``runs/signoff.csv``. The scan shift
 simulation passed through all four chains (``scripts/scan_shift.sh`` on E8's
 ECO database, 1,820 bits a chain, 0 mismatches).
+
+SE7 ran ``signoff run -j 7 signoff/engine.toml`` on E8 at commit 0f95c2a, after
+the check blocks of ``djt_jet_queue.sv``, ``djt_network.sv`` and
+``djt_result_queue.sv`` were armed by a reset in simulation (synthesized
+netlist byte-identical) and the bench gained ``late_tracks`` and the
+168-cycle interval check::
+
+    SIGNOFF PASS engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+with the bench's 10 runs passing, gate simulation 20 of 20, mutants 29 of 30
+and 19 of 20 in control (survivor 1, the gather's drain count, has no port
+effect that the interface specifies), setup +10.2 ps at SS and the same
+figures as SE6. SE7 is now the engine's run of record.

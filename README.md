@@ -26,7 +26,8 @@ and the synthesized netlists stayed the same.
 
 The engine `djt_engine` is **signed off** on the repaired RTL:
 `signoff run signoff/engine.toml` says `SIGNOFF PASS` (run SE6 on layout E8,
-commit 4f4754c, figures in `runs/signoff.csv`). E8 keeps the outline frozen at
+commit 4f4754c, figures in `runs/signoff.csv`, and SE7 on E8 again at commit
+0f95c2a, with the armed checks and the new tests: 28 passed). E8 keeps the outline frozen at
 the RTL freeze (core 122.310 um square), so the top's floorplan is unchanged.
 
 The top `djt_tagger` is **not signed off**. Its layout of the repaired RTL is
@@ -80,7 +81,7 @@ rest on their typical-only views and are estimates.
 | Engine score to output | at most 6 cycles | - | 5 | `scripts/latency.sh` on the current RTL |
 | Jet interval | at most 253 cycles | 168 | 168 | bench workload, current RTL, both levels |
 | Power | - | 65.5 mW (51.1 mW in the SRAMs) | 534.5 mW at the workload, the eight engines included | SE6; ST12 |
-| Testbench, coverage, mutants | pass | pass, gate simulation 18 of 18 on E8's netlist | bench, coverage, mutants, equivalence, crossings and gate simulation (24 of 24) pass on T26 | SE6; ST12 |
+| Testbench, coverage, mutants | pass | pass, gate simulation 20 of 20 on E8's netlist, mutants 29 of 30 and 19 of 20 (SE7) | bench, coverage, mutants, equivalence, crossings and gate simulation (24 of 24) pass on T26 | SE6; ST12 |
 | Scan shift, every chain | pass | pass, 4 chains, E8 routed | pass, 5 chains, T26 after its repair round | `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | pass | pass | `scripts/fourstate.sh`, current RTL |
 
