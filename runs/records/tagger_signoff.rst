@@ -787,3 +787,22 @@ within its tolerance. On the same databases the own scripts pass: flat timing
 +1.4 ps, no engine port over its budget, worst top side 251.7 of 533 ps),
 scan shift on all five chains (14,026 bits each), four-state reset, latency
 (7 and 5 cycles) and SLVT 11.5% (2,382 of 20,765).
+
+ST13: T26 again, beside the engine's run
+----------------------------------------
+
+ST13 ran ``signoff run -j 8 signoff/tagger.toml`` on the same files at commit
+a1a8dd0, started two minutes after SE7, the engine's run. Its last line::
+
+    SIGNOFF FAIL tagger (not signed off): 26 passed; failed: levels, record; open: routing, lvs; not applicable: frozen, antenna, rebuilt, faults
+
+Both failures come from the overlap and not from the layout. SE7 empties the
+engine's sign-off folder when it starts, so ST13 found no engine report:
+``levels`` says "no run of its own has judged this GDS", and ``power`` counted
+no engine power (10.8 mW instead of 534.5 mW), which ``record`` then failed
+against the recorded figure. Every other check reads as in ST12: timing
+(setup +2.4 ps, hold +1.4 ps), gatesim 24 of 24, mutants, drc (no judged
+marker, 3,792 s), ir, and routing and lvs open on their rows. A run of the top
+after SE7 had ended, which would settle ``levels`` and ``power``, was not
+finished within the session. The engine's run and the top's run must not
+overlap; ``make signoff`` runs them one after the other.

@@ -37,9 +37,11 @@ removes the rail stacks at supply shorts (records in
 `runs/records/tagger_route.rst`). The round left 7 router violations at engine
 pin edges. On it, `signoff run signoff/tagger.toml` passed 27 checks (run ST12,
 commit 0f95c2a, `runs/records/tagger_signoff.rst`) and failed `levels`, because
-the engine's report predated the edits of its check blocks; the engine and the
-top were signed off again (SE7, ST13, below). The open items are these, each
-with its row in `signoff/pending`:
+the engine's report predated the edits of its check blocks. The engine was
+then signed off again (SE7). ST13, the top's run that overlapped SE7, found no
+engine report and failed `levels` and `record` (engine power not counted) for
+that reason alone. A top run after SE7 has not been made. The open items are
+these, each with its row in `signoff/pending`:
 
 - routing: the 7 markers, 4 of them M3 shorts between channel 2 nets and the
   VDD stack pads of the M7 strap 2.2 um from E5's west edge;
