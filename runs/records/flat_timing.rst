@@ -206,3 +206,14 @@ side is 251.7 ps of 533, at the ``cfg`` inputs of E0)::
     shift SS setup WNS  2117.0 ps  TNS      0.0 ps  unclocked scan flops 0  untimed scan inputs 0  engine ports over budget 0  PASS
     shift FF hold  WNS     1.4 ps  TNS      0.0 ps  unclocked scan flops 0  untimed scan inputs 0  PASS
     flat timing: PASS
+
+FT15 ran ``make flat-timing`` on E8 and T26 after its repair round (the
+layout of record, commit 0f95c2a)::
+
+    func  SS setup WNS    10.2 ps  TNS      0.0 ps  unclocked scan flops 0  unconstrained endpoints 0  engine ports over budget 0  PASS
+    func  FF hold  WNS     3.6 ps  TNS      0.0 ps  unclocked scan flops 0  unconstrained endpoints 0  PASS
+    shift SS setup WNS  2115.6 ps  TNS      0.0 ps  unclocked scan flops 0  untimed scan inputs 0  engine ports over budget 0  PASS
+    shift FF hold  WNS     1.4 ps  TNS      0.0 ps  unclocked scan flops 0  untimed scan inputs 0  PASS
+
+The worst top side of an engine port is 251.7 ps of its 533 ps budget
+(``u_engine_0`` configuration inputs), as in FT14.
