@@ -460,8 +460,8 @@ below give the tools' own lines, the cause and the fix.
      - 18 router violations after the ECO route (ST11: SIGNOFF FAIL, lvs
        shorts; routing and gatesim open); 7 after a repair round that removed
        the rail stacks at supply shorts (0f95c2a; ST12: 27 passed, routing and
-       lvs open, levels failed on the engine's older report), setup +2.4 ps,
-       hold +1.4 ps
+       lvs open, levels failed on the engine's older report; ST14 after SE7:
+       SIGNOFF OPEN, 28 passed), setup +2.4 ps, hold +1.4 ps
      - n/a
      - 20,469 own cells after the pre-route ECO, 8 engines
 

@@ -802,7 +802,19 @@ engine's sign-off folder when it starts, so ST13 found no engine report:
 no engine power (10.8 mW instead of 534.5 mW), which ``record`` then failed
 against the recorded figure. Every other check reads as in ST12: timing
 (setup +2.4 ps, hold +1.4 ps), gatesim 24 of 24, mutants, drc (no judged
-marker, 3,792 s), ir, and routing and lvs open on their rows. A run of the top
-after SE7 had ended, which would settle ``levels`` and ``power``, was not
-finished within the session. The engine's run and the top's run must not
+marker, 3,792 s), ir, and routing and lvs open on their rows. The engine's run and the top's run must not
 overlap; ``make signoff`` runs them one after the other.
+
+ST14: T26 after SE7
+-------------------
+
+ST14 ran ``signoff run -j 15 signoff/tagger.toml`` at commit eae7fb9 on the
+same files, after SE7 had ended, in 46 minutes (drc 2,409 s). Its last line::
+
+    SIGNOFF OPEN tagger (not signed off): 28 passed; open: routing, lvs; not applicable: frozen, antenna, rebuilt, faults
+
+``levels`` and ``record`` pass. Setup +2.4 ps at SS, hold +1.4 ps at FF, shift
+setup +4,557.9 ps, IR drop 2.25% (15.8 mV at E6), power 534.5 mW, gatesim 24
+of 24, no judged DRC marker. Routing (7 markers) and lvs (the merged VDD short
+and the wells ``tool:`` row) are open on their rows in ``signoff/pending``.
+ST14 is the top's run of record.

@@ -38,9 +38,10 @@ removes the rail stacks at supply shorts (records in
 pin edges. On it, `signoff run signoff/tagger.toml` passed 27 checks (run ST12,
 commit 0f95c2a, `runs/records/tagger_signoff.rst`) and failed `levels`, because
 the engine's report predated the edits of its check blocks. The engine was
-then signed off again (SE7). ST13, the top's run that overlapped SE7, found no
-engine report and failed `levels` and `record` (engine power not counted) for
-that reason alone. A top run after SE7 has not been made. The open items are
+then signed off again (SE7), and ST14, the top's run after it (commit eae7fb9,
+same layout), says `SIGNOFF OPEN tagger (not signed off): 28
+passed; open: routing, lvs`. ST13, which overlapped SE7, found no engine report
+and failed `levels` and `record` for that reason alone. The open items are
 these, each with its row in `signoff/pending`:
 
 - routing: the 7 markers, 4 of them M3 shorts between channel 2 nets and the
@@ -65,15 +66,15 @@ rest on their typical-only views and are estimates.
 
 | Target | Limit | Engine (E8, repaired RTL) | Tagger (T26, repaired RTL) | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 889 ps | +10.2 ps, extracted, routed | +2.4 ps | SE6; ST12 |
-| Hold at FF, both modes | 0 | +8.1 ps, extracted, routed | +1.4 ps | SE6; ST12 |
-| Scan shift clock | 10 ns | setup +854.5 ps, hold +8.1 ps | setup +4,557.9 ps, hold +1.4 ps | SE6; ST11 |
+| Core clock, setup at SS | 889 ps | +10.2 ps, extracted, routed | +2.4 ps | SE6; ST14 |
+| Hold at FF, both modes | 0 | +8.1 ps, extracted, routed | +1.4 ps | SE6; ST14 |
+| Scan shift clock | 10 ns | setup +854.5 ps, hold +8.1 ps | setup +4,557.9 ps, hold +1.4 ps | SE6; ST14 |
 | Register clock | 10 ns | - | crossings bounded by `set_max_delay` of one core period | T2 |
-| Clock slew at TT | 60 ps | 31.3 ps | passes | SE6; ST12 |
-| Clock skew / port skew | - / 44.5 ps | 27.3 ps / 16.2 ps | port skew passes at every corner | SE6; ST12 |
+| Clock slew at TT | 60 ps | 31.3 ps | passes | SE6; ST14 |
+| Clock skew / port skew | - / 44.5 ps | 27.3 ps / 16.2 ps | port skew passes at every corner | SE6; ST14 |
 | Flat timing across the levels | met | - | T26 (repaired RTL, after its repair round): passes, func setup +10.2 ps, hold +3.6 ps; shift setup +2,115.6 ps, hold +1.4 ps; no engine port over its budget (worst top side 251.7 of 533 ps). T25: passed (func +8.6 / +1.5 ps) | FT15 (E8 and T26); FT11 (T25 and E7) |
-| Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | 2.25% (15.8 mV), fed at the bumps | SE6; ST11 |
-| DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | 7 router violations at engine pin edges (4 M3 shorts to VDD stack pads beside E5, spacing markers at E5's and E6's edges); LVS: 1 merged short (VDD to three channel 2 nets), opens and ports pass, wells a `tool:` row; DRC: no judged marker in the 432 of 2,160 windows drawn | SE6; ST12 |
+| Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | 2.25% (15.8 mV), fed at the bumps | SE6; ST14 |
+| DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | 7 router violations at engine pin edges (4 M3 shorts to VDD stack pads beside E5, spacing markers at E5's and E6's edges); LVS: 1 merged short (VDD to three channel 2 nets), opens and ports pass, wells a `tool:` row; DRC: no judged marker in the 432 of 2,160 windows drawn | SE6; ST14 |
 | Engine utilization | 54% | 52.5% as placed (core 122.31 um square, frozen) | - | E8 |
 | Channels between engines | at most 12 um | - | 11.988 um | T12 |
 | Notch share of the box | about a quarter | - | 29.9% (796.9 x 260.8 um box) | T12 |
@@ -82,8 +83,8 @@ rest on their typical-only views and are estimates.
 | Track input to farthest bank write | at most 8 cycles | - | 7 | `scripts/latency.sh` on the current RTL |
 | Engine score to output | at most 6 cycles | - | 5 | `scripts/latency.sh` on the current RTL |
 | Jet interval | at most 253 cycles | 168 | 168 | bench workload, current RTL, both levels |
-| Power | - | 65.5 mW (51.1 mW in the SRAMs) | 534.5 mW at the workload, the eight engines included | SE6; ST12 |
-| Testbench, coverage, mutants | pass | pass, gate simulation 20 of 20 on E8's netlist, mutants 29 of 30 and 19 of 20 (SE7) | bench, coverage, mutants, equivalence, crossings and gate simulation (24 of 24) pass on T26 | SE6; ST12 |
+| Power | - | 65.5 mW (51.1 mW in the SRAMs) | 534.5 mW at the workload, the eight engines included | SE6; ST14 |
+| Testbench, coverage, mutants | pass | pass, gate simulation 20 of 20 on E8's netlist, mutants 29 of 30 and 19 of 20 (SE7) | bench, coverage, mutants, equivalence, crossings and gate simulation (24 of 24) pass on T26 | SE6; ST14 |
 | Scan shift, every chain | pass | pass, 4 chains, E8 routed | pass, 5 chains, T26 after its repair round | `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | pass | pass | `scripts/fourstate.sh`, current RTL |
 
