@@ -96,15 +96,16 @@ flat-timing: engine-place tagger-place | $(LIBS)
 
 # The share of SLVT cells, on the placed levels in CI and on the routed ones at sign-off.
 SLVT_STAGE ?= placed
+TAGGER_SLVT_STAGE ?= $(if $(filter eco,$(SLVT_STAGE)),repair,$(SLVT_STAGE))
 slvt: engine-place tagger-place
 	DB=$(ENGINE)/$(SLVT_STAGE).odb $(OPENROAD) scripts/check_slvt.tcl
-	DB=$(BUILD)/tagger/$(SLVT_STAGE).odb EXTRA_LEF=$(ENGINE)/djt_engine.lef $(OPENROAD) scripts/check_slvt.tcl
+	DB=$(BUILD)/tagger/$(TAGGER_SLVT_STAGE).odb EXTRA_LEF=$(ENGINE)/djt_engine.lef $(OPENROAD) scripts/check_slvt.tcl
 
 # SCAN SHIFT
 # A pattern through every chain of each level, on the routed databases at sign-off and on the
 # placed ones in CI. The two runs go one after the other, each with three threads.
 ENGINE_SCAN_STAGE ?= eco
-TAGGER_SCAN_STAGE ?= eco
+TAGGER_SCAN_STAGE ?= repair
 .PHONY: scan-shift scan-shift-engine scan-shift-tagger
 scan-shift:
 	$(MAKE) scan-shift-engine

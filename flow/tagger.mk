@@ -23,7 +23,7 @@ TAGGER_ENV = STAGE_DIR=$(TAGGER) ENGINE_LEF=$(ENGINE_LEF) ENGINE_LIB_SLOW=$(ENGI
 	ENGINE_LIB_FAST=$(ENGINE_LIB_FAST)
 
 .PHONY: tagger tagger-synth tagger-floorplan tagger-pdn tagger-place tagger-check tagger-image tagger-bumps tagger-ci \
-	tagger-cts tagger-preroute tagger-groute tagger-route tagger-eco tagger-gds tagger-routed-image clean-tagger
+	tagger-cts tagger-preroute tagger-groute tagger-route tagger-eco tagger-repair tagger-gds tagger-routed-image clean-tagger
 
 tagger: tagger-place
 tagger-synth: $(TAGGER)/synth.v
@@ -36,6 +36,7 @@ tagger-preroute: $(TAGGER)/preroute.odb
 tagger-groute: $(TAGGER)/groute.odb
 tagger-route: $(TAGGER)/final.odb
 tagger-eco: $(TAGGER)/eco.odb
+tagger-repair: $(TAGGER)/repair.odb
 tagger-gds: $(TAGGER)/final.gds
 tagger-routed-image: runs/tagger_routed.png
 tagger-image: runs/tagger_placed.png
@@ -151,6 +152,11 @@ $(TAGGER)/final.odb $(TAGGER)/final.def &: $(TAGGER)/fill.stamp
 # route their nets again from eco_routed.odb, the ECO route's own result. The route and its
 # restarts run in a subshell, so that their exit code ends only them and the repair round
 # follows.
+# A repair round whose router stops on a pin without an access point ends with code 3 and
+# is started again, at most five times in all, with that pin's net routed again too.
+repair_attempts = ( rc=3; tries=0; while [ $$rc -eq 3 ] && [ $$tries -lt 5 ]; do \
+	rc=0; $(1) || rc=$$?; tries=$$((tries + 1)); done; exit $$rc )
+
 TAGGER_ROUTE_OPENROAD = $(TAGGER_ENV) openroad -no_init -no_splash -exit -threads $(TAGGER_ROUTE_THREADS)
 TAGGER_REPAIR_OPENROAD = $(TAGGER_ENV) openroad -no_init -no_splash -exit -threads $(TAGGER_REPAIR_THREADS)
 
@@ -167,14 +173,30 @@ $(TAGGER)/eco.odb $(TAGGER)/eco.def &: $(TAGGER)/eco.stamp
 		while [ $$rc -eq 3 ] && [ $$tries -lt 5 ]; do \
 		rc=0; $(TAGGER_ROUTE_OPENROAD) flow/tagger/eco_resume.tcl || rc=$$?; tries=$$((tries + 1)); done; \
 		exit $$rc ) && \
-		$(TAGGER_REPAIR_OPENROAD) flow/tagger/eco_repair.tcl)
+		rm -f $(TAGGER)/eco_repair_access_nets.txt && $(call repair_attempts,$(TAGGER_REPAIR_OPENROAD) flow/tagger/eco_repair.tcl))
+
+# REPAIR
+# One more repair round on the ECO stage's result, eco.odb, for the violations that its last
+# round left: a round of eco_repair.tcl that starts from eco.odb and writes repair.odb. It
+# also blocks M2, M3, M5 and M6 over 0.1 um outside each pin edge, since the wires that the
+# ECO stage left there (an M3 track 27 nm off the edge with M2 via pads, M4 ends 67 nm off)
+# break the spacing to the engine's wide obstruction.
+TAGGER_REPAIR_STRIP = TAGGER_REPAIR_EDGE_STRIP=0.1
+
+$(TAGGER)/repair.stamp: $(TAGGER)/eco.odb $(TAGGER_SDC) $(TAGGER_STAGE) $(TAGGER_VIEWS) flow/tagger/eco_repair.tcl \
+		flow/tagger/eco_droute.tcl flow/tagger/eco_edits.tcl FORCE
+	$(call stamp,$(TAGGER_REPAIR_THREADS) $(TAGGER_REPAIR_STRIP))
+
+$(TAGGER)/repair.odb $(TAGGER)/repair.def &: $(TAGGER)/repair.stamp
+	$(call run_stage,repair,openroad,rm -f $(TAGGER)/repair_access_nets.txt && \
+		$(call repair_attempts,TAGGER_REPAIR_STAGE=repair $(TAGGER_REPAIR_STRIP) $(TAGGER_REPAIR_OPENROAD) flow/tagger/eco_repair.tcl))
 
 # GDS
 # The engine's own layout goes in for its abstract; its SRAMs have none and stay empty cells.
-TAGGER_STREAM = DESIGN=djt_tagger ENGINE=djt_engine SOURCE_DEF=eco CELL_VTS="L R SL" ENGINE_GDS=$(ENGINE_GDS) \
+TAGGER_STREAM = DESIGN=djt_tagger ENGINE=djt_engine SOURCE_DEF=repair CELL_VTS="L R SL" ENGINE_GDS=$(ENGINE_GDS) \
 	EMPTY_CELLS="fakeregfile_64x64 fakeram7_128x64"
 
-$(TAGGER)/gds.stamp: $(TAGGER)/eco.def $(ENGINE_LEF) $(ENGINE_GDS) flow/tagger/gds.py FORCE
+$(TAGGER)/gds.stamp: $(TAGGER)/repair.def $(ENGINE_LEF) $(ENGINE_GDS) flow/tagger/gds.py FORCE
 	$(call stamp,$(TAGGER_STREAM))
 
 $(TAGGER)/final.gds: $(TAGGER)/gds.stamp

@@ -13,8 +13,8 @@ TAGGER_DIR=${TAGGER_DIR:-build/tagger}
 NUM_THREADS=${NUM_THREADS:-4}
 
 # SOURCE DATABASES
-# Each level's latest database: each after its ECO or its route, the tagger also with its
-# clock tree, else both as placed.
+# Each level's latest database: each after its ECO or its route, the tagger also after its
+# repair round or with its clock tree, else both as placed.
 if [[ -f $ENGINE_DIR/eco.odb ]]; then
   engine_source=eco
 elif [[ -f $ENGINE_DIR/final.odb ]]; then
@@ -22,7 +22,9 @@ elif [[ -f $ENGINE_DIR/final.odb ]]; then
 else
   engine_source=placed
 fi
-if [[ -f $TAGGER_DIR/eco.odb ]]; then
+if [[ -f $TAGGER_DIR/repair.odb ]]; then
+  tagger_source=repair
+elif [[ -f $TAGGER_DIR/eco.odb ]]; then
   tagger_source=eco
 elif [[ -f $TAGGER_DIR/final.odb ]]; then
   tagger_source=final
@@ -37,7 +39,7 @@ if [[ $engine_source == placed || $tagger_source == placed ]]; then
 fi
 describe() {
   case $1 in
-    eco|final) echo "extracted by OpenRCX from the routed database" ;;
+    repair|eco|final) echo "extracted by OpenRCX from the routed database" ;;
     *) echo "estimated from the placement (estimate_parasitics -placement)" ;;
   esac
 }

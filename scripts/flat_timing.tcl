@@ -74,7 +74,7 @@ if {$step eq "views"} {
   write_verilog -remove_cells $physical $views/$level.v
 
   # PARASITICS
-  if {$source in {final eco}} {
+  if {$source in {final eco repair}} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $views/$level.spef

@@ -4,7 +4,7 @@ patience = 4
 
 [files]
 synth = "build/tagger/synth.v"
-odb = "build/tagger/eco.odb"
+odb = "build/tagger/repair.odb"
 gds = "build/tagger/final.gds"
 
 [[mode]]

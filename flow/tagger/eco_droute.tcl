@@ -12,12 +12,12 @@ proc fill_rows {} {
   check_placement -verbose
 }
 
-proc write_eco {} {
+proc write_eco {{name eco}} {
   global out
-  write_def $out/eco.def.tmp
-  write_db $out/eco.odb.tmp
-  file rename -force $out/eco.def.tmp $out/eco.def
-  file rename -force $out/eco.odb.tmp $out/eco.odb
+  write_def $out/$name.def.tmp
+  write_db $out/$name.odb.tmp
+  file rename -force $out/$name.def.tmp $out/$name.def
+  file rename -force $out/$name.odb.tmp $out/$name.odb
 }
 
 # The same layer and engine adjustments as the global route stage, so that the nets routed

@@ -6,11 +6,15 @@
 #    M2 and M4 wires that end within 13 to 67 nm of the edge (2 spacing markers).
 # Routing those 4 nets again alone (T24a) gave the same 6 violations a few tracks away.
 # So a round:
-#  0. in the first round, removes the shapes of the rail stacks that a marker with a supply
-#     net touches (below);
+#  0. in the first round, removes the shapes of the rail stacks that stand within
+#     repair_stack_dx across and repair_stack_dy along their strap of a marker with a supply
+#     net (below);
 #  1. blocks M7 over a strip of repair_m7_strip inside each engine's pin edge, where no via
 #     can land (the engine obstructs M1 to M6 to its outline); nets with M7 there are routed
 #     again;
+#     with repair_edge_strip above 0 (the repair stage), it also blocks M2, M3, M5 and M6
+#     over a strip of that width outside each pin edge, and routes again the nets with wires
+#     there;
 #  2. moves each cell of a violating net that stands within repair_edge_gap of a pin edge
 #     to that distance, into its channel, and legalizes it with every other cell locked; the
 #     nets of moved cells are routed again;
@@ -28,7 +32,10 @@
 # result.
 # On T26's ECO route (18 violations, 9 of them shorts and spacing to the VDD stacks of the
 # M7 strap 2.2 um from E5's west edge), a round without step 0 ended at 130 violations, 73 of
-# them to those stacks; with it (56 shapes removed), at 7.
+# them to those stacks. With step 0 at a reach of 0.2 um (56 shapes removed) it ended at 7,
+# 4 of them shorts to the next stacks of the same strap; at 1.0 um across and 3.0 um along
+# (196 shapes), at 3 spacing markers, each a via pad or an M4 end within 72 nm of E5's or
+# E6's edge, which the edge strips of the repair stage keep off.
 source flow/tagger/load.tcl
 source flow/tagger/geometry.tcl
 source flow/tagger/figures.tcl
@@ -38,17 +45,37 @@ source flow/tagger/eco_droute.tcl
 set ::clock_tree_built 1
 set reports $out/reports
 
-# Widths in um; each can be given in the environment as TAGGER_REPAIR_<NAME>.
-foreach {name value} {m7_strip 0.5 edge_gap 2.0 window 1.0} {
+# Widths in um; each can be given in the environment as TAGGER_REPAIR_<NAME>. The stack
+# reach is how far, in x and in y, a rail stack may stand from a supply marker to be removed.
+foreach {name value} {m7_strip 0.5 edge_strip 0 edge_gap 2.0 window 1.0 stack_dx 1.0 stack_dy 3.0} {
   set variable TAGGER_REPAIR_[string toupper $name]
   set repair_$name [expr {[info exists ::env($variable)] ? $::env($variable) : $value}]
 }
 
-if {![file exists $out/eco_routed.odb]} {
-  file copy $out/eco.odb $out/eco_routed.odb
-  file copy -force $out/eco.def $out/eco_routed.def
+# The ECO stage's rounds start from eco_routed.odb, with the ECO route's report, and write
+# eco.odb. The repair stage (TAGGER_REPAIR_STAGE = repair) starts from eco.odb, with the
+# report of the ECO stage's last route, and writes repair.odb; its reports are repair_*.
+set repair_stage [expr {[info exists ::env(TAGGER_REPAIR_STAGE)] ? $::env(TAGGER_REPAIR_STAGE) : "eco"}]
+switch $repair_stage {
+  eco {
+    set source_db eco_routed
+    set result_db eco
+    set prefix eco_repair
+    if {![file exists $out/eco_routed.odb]} {
+      file copy $out/eco.odb $out/eco_routed.odb
+      file copy -force $out/eco.def $out/eco_routed.def
+    }
+  }
+  repair {
+    set source_db eco
+    set result_db repair
+    set prefix repair
+  }
+  default {
+    error "TAGGER_REPAIR_STAGE is $repair_stage, not eco or repair"
+  }
 }
-load_design eco_routed.odb
+load_design $source_db.odb
 set_flow_options
 set block [ord::get_db_block]
 
@@ -60,8 +87,8 @@ foreach {corner tag} {slow SS fast FF} {
   read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_SLVT_${tag}_nldm_220123.lib
 }
 
-# Pin edges of the engines: {x outward y0 y1} in database units, outward -1 for an edge
-# whose engine lies to its west (R0, pins east) and 1 for one whose engine lies east (MY).
+# Pin edges of the engines: {x outward y0 y1} in database units, outward 1 for an edge
+# whose engine lies to its west (R0, pins east) and -1 for one whose engine lies east (MY).
 proc pin_edges {} {
   global engine_master
   set edges {}
@@ -175,11 +202,39 @@ proc read_violations {file} {
   return $count
 }
 
-set violations [read_violations $reports/eco_route_summary.txt]
-set drc_file $reports/eco_route_drc.rpt
+# The ECO stage's last route: its repair rounds' last report, or the ECO route's where it has
+# no round or its database was kept.
+proc last_eco_route {reports} {
+  set fh [open $reports/eco_repair_summary.txt]
+  set text [read $fh]
+  close $fh
+  if {![regexp -line {^repair_rounds\s+(\d+)} $text -> rounds]} {
+    error "$reports/eco_repair_summary.txt has no repair_rounds line"
+  }
+  if {$rounds == 0 || [regexp -line {^kept\s} $text]} {
+    return $reports/eco_route_drc.rpt
+  }
+  return $reports/eco_repair_drc_$rounds.rpt
+}
+
+if {$repair_stage eq "eco"} {
+  set start_summary $reports/eco_route_summary.txt
+  set drc_file $reports/eco_route_drc.rpt
+} else {
+  set start_summary $reports/eco_repair_summary.txt
+  set drc_file [last_eco_route $reports]
+}
+set violations [read_violations $start_summary]
 set rounds [expr {[info exists ::env(TAGGER_REPAIR_ROUNDS)] ? $::env(TAGGER_REPAIR_ROUNDS) : 1}]
 set end_iter [expr {[info exists ::env(TAGGER_REPAIR_END_ITER)] ? $::env(TAGGER_REPAIR_END_ITER) : 10}]
 set summary [list [format "%-22s %d" violations_before $violations]]
+
+# Nets at pins that an earlier attempt's router found without an access point (DRT-1231).
+# Such an attempt ends with code 3, and the stage's recipe starts the script again, which
+# routes these nets again as well.
+set access_file $out/${prefix}_access_nets.txt
+set access_nets [expr {[file exists $access_file] ? [read_list $access_file] : {}}]
+set attempt [expr {[llength $access_nets] + 1}]
 remove_fillers
 set edges [pin_edges]
 
@@ -196,6 +251,41 @@ if {$violations} {
   }
 }
 
+# STRIPS OUTSIDE THE PIN EDGES
+# The engine's obstruction is a wide shape, so an M4 end needs 72 nm from it, and a via pad
+# on M2 next to the first M3 track outside it (27 nm off) breaks M2's spacing. A strip of
+# repair_edge_strip outside each pin edge is blocked on M2, M3, M5 and M6, so that the vias
+# stand off the edge and only M4 crosses it to the pins. Nets with wires there are routed
+# again.
+set edge_strip [to_dbu $repair_edge_strip]
+set edge_strips {}
+if {$violations && $edge_strip > 0} {
+  foreach edge $edges {
+    lassign $edge x outward y0 y1
+    set box [expr {$outward > 0 ? [list $x $y0 [expr {$x + $edge_strip}] $y1] : [list [expr {$x - $edge_strip}] $y0 $x $y1]}]
+    foreach layer {M2 M3 M5 M6} {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box
+    }
+    lappend edge_strips $box
+  }
+  set supply_in_strips 0
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ni {M2 M3 M5 M6}} continue
+        foreach box $edge_strips {
+          lassign $box x0 y0 x1 y1
+          if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
+            incr supply_in_strips
+            break
+          }
+        }
+      }
+    }
+  }
+  puts "edge strips: [llength $edge_strips], $supply_in_strips supply shapes on M2, M3, M5 or M6 in them"
+}
+
 set round 0
 while {$violations && $round < $rounds} {
   incr round
@@ -208,10 +298,32 @@ while {$violations && $round < $rounds} {
     dict set reroute $name report
   }
 
+  if {$round == 1} {
+    foreach name $access_nets {
+      dict set reroute $name access
+    }
+  }
+
   # Nets with M7 in the strips
   if {$round == 1} {
     foreach name [nets_in_boxes $strips M7] {
       dict set reroute $name strip
+    }
+  }
+
+  # Nets with M2, M3, M5 or M6 in the edge strips, by their wire's centre line, within half a
+  # wire of the strip
+  if {$round == 1 && [llength $edge_strips]} {
+    set reach [to_dbu 0.015]
+    set boxes {}
+    foreach box $edge_strips {
+      lassign $box x0 y0 x1 y1
+      lappend boxes [list [expr {$x0 - $reach}] $y0 [expr {$x1 + $reach}] $y1]
+    }
+    foreach name [nets_in_boxes $boxes {M2 M3 M5 M6}] {
+      if {![dict exists $reroute $name]} {
+        dict set reroute $name edge
+      }
     }
   }
 
@@ -222,7 +334,8 @@ while {$violations && $round < $rounds} {
   # removed (vias and pads up to 1 um, so the rails, risers and straps stay), and the rail is
   # fed by its neighbours' stacks and the M3 risers.
   if {$round == 1} {
-    set reach [to_dbu 0.2]
+    set reach_x [to_dbu $repair_stack_dx]
+    set reach_y [to_dbu $repair_stack_dy]
     set removed 0
     set supply_boxes [supply_markers $drc_file]
     foreach net {VDD VSS} {
@@ -232,8 +345,8 @@ while {$violations && $round < $rounds} {
           if {![$shape isVia] && [[$shape getTechLayer] getName] in {M1 M2 M7 M8 M9}} continue
           foreach box $supply_boxes {
             lassign $box x0 y0 x1 y1
-            if {[$shape xMax] < $x0 - $reach || [$shape xMin] > $x1 + $reach} continue
-            if {[$shape yMax] < $y0 - $reach || [$shape yMin] > $y1 + $reach} continue
+            if {[$shape xMax] < $x0 - $reach_x || [$shape xMin] > $x1 + $reach_x} continue
+            if {[$shape yMax] < $y0 - $reach_y || [$shape yMin] > $y1 + $reach_y} continue
             odb::dbSBox_destroy $shape
             incr removed
             break
@@ -316,10 +429,30 @@ while {$violations && $round < $rounds} {
   }
   global_route -end_incremental -allow_congestion
   set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-  set drc_file $reports/eco_repair_drc_$round.rpt
-  tee -file $reports/eco_repair_$round.log [list detailed_route -output_drc $drc_file \
-    -droute_end_iter $end_iter -verbose 1]
-  set fh [open $reports/eco_repair_$round.log]
+  set drc_file $reports/${prefix}_drc_$round.rpt
+  set droute_file $reports/${prefix}_$round.log
+  if {[catch {tee -file $droute_file [list detailed_route -output_drc $drc_file \
+      -droute_end_iter $end_iter -verbose 1]} message]} {
+    set fh [open $droute_file]
+    set droute_log [read $fh]
+    close $fh
+    if {![regexp {Pin (\S+) does not have access point} $droute_log -> pin_name]} {
+      error $message
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ ""} $pin_name]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "DRT-1231 names pin $pin_name, which has no net in the database"
+    }
+    set fh [open $access_file a]
+    puts $fh [[$iterm getNet] getName]
+    close $fh
+    puts "repair attempt $attempt stopped at $pin_name: net [[$iterm getNet] getName] listed for the next attempt"
+    exit 3
+  }
+  set fh [open $droute_file]
   set counts [regexp -all -inline -line {Number of violations = (\d+)} [read $fh]]
   close $fh
   if {![llength $counts]} {
@@ -331,16 +464,17 @@ while {$violations && $round < $rounds} {
     [dict size $reroute] $kinds [llength $moved] $violations]
   if {$violations >= $before} break
 }
-set start [read_violations $reports/eco_route_summary.txt]
+set start [read_violations $start_summary]
 if {$violations > $start} {
   lappend summary [format "%-22s %d" router_violations $start] [format "%-22s %d" repair_rounds $round] \
-    "kept                   the ECO route's database (the last round left $violations)"
-  write_summary $reports/eco_repair_summary.txt $summary
-  file copy -force $out/eco_routed.def $out/eco.def
-  file copy -force $out/eco_routed.odb $out/eco.odb
+    "kept                   the starting database, $source_db.odb (the last round left $violations)"
+  write_summary $reports/${prefix}_summary.txt $summary
+  file copy -force $out/$source_db.def $out/$result_db.def
+  file copy -force $out/$source_db.odb $out/$result_db.odb
 } else {
-  lappend summary [format "%-22s %d" router_violations $violations] [format "%-22s %d" repair_rounds $round]
-  write_summary $reports/eco_repair_summary.txt $summary
+  lappend summary [format "%-22s %d" router_violations $violations] [format "%-22s %d" repair_rounds $round] \
+    [format "%-22s %d" repair_attempts $attempt]
+  write_summary $reports/${prefix}_summary.txt $summary
   fill_rows
-  write_eco
+  write_eco $result_db
 }

@@ -49,6 +49,17 @@ these, each with its row in `signoff/pending`:
 - lvs shorts: those 4 shorts, one merged net;
 - lvs wells: the `tool:` row, tried again with signoff 1.6d.
 
+The flow has since changed after the routed ECO (commit following 2df3449). The
+ECO stage's repair round now removes every rail stack within 1.0 um across and
+3.0 um along its strap of a supply marker. From T26's ECO route this left 3
+spacing markers and no short (run T26b, 196 shapes removed). A new stage,
+`tagger-repair`, then runs one more round from the ECO stage's database, with
+M2, M3, M5 and M6 blocked over 0.1 um outside each engine pin edge, since each
+of the last markers is a via pad or an M4 end within 72 nm of an engine's wide
+obstruction. The GDS and the sign-off now read `repair.odb`. Until that round
+has been run and signed off, the layout of record stays T26 with its figures
+below (records in `runs/records/tagger_route.rst`).
+
 Timing passes: setup +2.4 ps at SS and hold +1.4 ps at FF. So does flat timing
 of E8 with T26 after its repair round (FT15): func setup +10.2 ps, hold +3.6 ps,
 and no engine port over its budget. The gate simulation passes on both levels'
@@ -156,7 +167,9 @@ buffers, slower launching registers and hold delay cells), `tagger-groute`,
 `tagger-route`, `tagger-eco` (the same ECO on the extracted routed top, with the
 SLVT swaps for setup, SLVT drivers on slow nets before any slew buffer, and the
 input buffer of scan hops between facing engines removed, and nets with broken
-routes, routed incrementally), `tagger-gds`,
+routes, routed incrementally, with one repair round), `tagger-repair` (one more repair
+round on the ECO's database, with the strips outside the engines' pin edges
+blocked below and above M4), `tagger-gds`,
 `scan-shift`, `flat-timing`, `fourstate`, `ci`. Build outputs go to `build/`. Each
 stage saves a database and reruns only when the content of its inputs changes, and
 the stamps hold the thread count: `NUM_THREADS` for the engine (eight in `make
