@@ -49,16 +49,19 @@ these, each with its row in `signoff/pending`:
 - lvs shorts: those 4 shorts, one merged net;
 - lvs wells: the `tool:` row, tried again with signoff 1.6d.
 
-The flow has since changed after the routed ECO (commit following 2df3449). The
-ECO stage's repair round now removes every rail stack within 1.0 um across and
+The flow has since changed after the routed ECO (commit 237cb64). The ECO
+stage's repair round now removes every rail stack within 1.0 um across and
 3.0 um along its strap of a supply marker. From T26's ECO route this left 3
-spacing markers and no short (run T26b, 196 shapes removed). A new stage,
-`tagger-repair`, then runs one more round from the ECO stage's database, with
-M2, M3, M5 and M6 blocked over 0.1 um outside each engine pin edge, since each
-of the last markers is a via pad or an M4 end within 72 nm of an engine's wide
-obstruction. The GDS and the sign-off now read `repair.odb`. Until that round
-has been run and signed off, the layout of record stays T26 with its figures
-below (records in `runs/records/tagger_route.rst`).
+spacing markers and no short (run T26b, 196 shapes removed), and T26b is the
+ECO database that the flow now gives. A new stage, `tagger-repair`, runs one
+more round from it, with M2, M3, M5 and M6 blocked over 0.1 um outside each
+engine pin edge, since each of the last markers is a via pad or an M4 end
+within 72 nm of an engine's wide obstruction. Two tries of that round (T26d,
+T26e) stopped on pins without an access point (`DRT-1231`) before their end,
+so the stage has no result yet, and the GDS and sign-off, which now read
+`repair.odb`, have not been run on it. The figures below are those of T26 and
+ST14, the last top layout that was signed off in full (records in
+`runs/records/tagger_route.rst`).
 
 Timing passes: setup +2.4 ps at SS and hold +1.4 ps at FF. So does flat timing
 of E8 with T26 after its repair round (FT15): func setup +10.2 ps, hold +3.6 ps,
