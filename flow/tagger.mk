@@ -5,12 +5,12 @@ TAGGER_SDC := constraints/tagger/flow.sdc constraints/tagger/func.sdc constraint
 TAGGER_CONFIG := flow/tagger/config.tcl
 TAGGER_LOAD := $(TAGGER_CONFIG) flow/tagger/load.tcl flow/tagger/geometry.tcl
 
-# The top's stages run with four threads, its detailed and ECO routes with ten and its repair
-# rounds with seven, as the run of record (T23, T24) did, whatever the engine uses; the router's
-# result can depend on its thread count. The top's detailed route peaks at 14 to 26 GB.
+# The top's stages run with four threads, its detailed, ECO and repair routes with twelve, since
+# they run alone once the engine is built; the router's result can depend on its thread count.
+# The top's detailed route peaks at 14 to 26 GB.
 TAGGER_THREADS ?= 4
-TAGGER_ROUTE_THREADS ?= 10
-TAGGER_REPAIR_THREADS ?= 7
+TAGGER_ROUTE_THREADS ?= 12
+TAGGER_REPAIR_THREADS ?= 12
 TAGGER_OPENROAD := openroad -no_init -no_splash -exit -threads $(TAGGER_THREADS)
 
 # The engine comes in by its abstract and its timing views.
@@ -131,7 +131,8 @@ $(TAGGER)/groute.stamp: $(TAGGER)/preroute.odb $(TAGGER_SDC) $(TAGGER_STAGE) $(T
 $(TAGGER)/groute.odb: $(TAGGER)/groute.stamp
 	$(call run_stage,groute,openroad,$(TAGGER_ENV) TAGGER_GROUTE_PASS=final $(TAGGER_OPENROAD) flow/tagger/groute.tcl)
 
-$(TAGGER)/route.stamp: $(TAGGER)/groute.odb $(TAGGER_SDC) $(TAGGER_STAGE) $(TAGGER_VIEWS) flow/tagger/route.tcl FORCE
+$(TAGGER)/route.stamp: $(TAGGER)/groute.odb $(TAGGER_SDC) $(TAGGER_STAGE) $(TAGGER_VIEWS) flow/tagger/route.tcl \
+		flow/tagger/edge_strips.tcl FORCE
 	$(call stamp,$(TAGGER_ROUTE_THREADS))
 
 $(TAGGER)/routed.odb: $(TAGGER)/route.stamp
@@ -162,7 +163,7 @@ TAGGER_REPAIR_OPENROAD = $(TAGGER_ENV) openroad -no_init -no_splash -exit -threa
 
 $(TAGGER)/eco.stamp: $(TAGGER)/final.odb $(TAGGER_SDC) $(TAGGER_STAGE) $(TAGGER_VIEWS) flow/tagger/eco.tcl \
 		flow/tagger/eco_skew.tcl flow/tagger/eco_edits.tcl flow/tagger/eco_apply.tcl flow/tagger/eco_route.tcl flow/tagger/eco_droute.tcl \
-		flow/tagger/eco_resume.tcl flow/tagger/eco_repair.tcl FORCE
+		flow/tagger/eco_resume.tcl flow/tagger/eco_repair.tcl flow/tagger/edge_strips.tcl FORCE
 	$(call stamp,$(TAGGER_ROUTE_THREADS) $(TAGGER_REPAIR_THREADS))
 
 $(TAGGER)/eco.odb $(TAGGER)/eco.def &: $(TAGGER)/eco.stamp
@@ -184,7 +185,7 @@ $(TAGGER)/eco.odb $(TAGGER)/eco.def &: $(TAGGER)/eco.stamp
 TAGGER_REPAIR_STRIP = TAGGER_REPAIR_EDGE_STRIP=0.1
 
 $(TAGGER)/repair.stamp: $(TAGGER)/eco.odb $(TAGGER_SDC) $(TAGGER_STAGE) $(TAGGER_VIEWS) flow/tagger/eco_repair.tcl \
-		flow/tagger/eco_droute.tcl flow/tagger/eco_edits.tcl FORCE
+		flow/tagger/eco_droute.tcl flow/tagger/eco_edits.tcl flow/tagger/edge_strips.tcl FORCE
 	$(call stamp,$(TAGGER_REPAIR_THREADS) $(TAGGER_REPAIR_STRIP))
 
 $(TAGGER)/repair.odb $(TAGGER)/repair.def &: $(TAGGER)/repair.stamp

@@ -96,6 +96,10 @@ set place_density 0.60
 set repair_slew_margin 30                ;# percent
 set repair_cap_margin 20                 ;# percent
 
+# ROUTING
+set pin_edge_inside 0.5                  ;# um of M7 blocked inside each engine pin edge
+set pin_edge_outside 0.1                 ;# um of M2, M3, M5 and M6 blocked outside it
+
 # SCAN
 set scan_flops SDF*
 set scan_in_port scan_in

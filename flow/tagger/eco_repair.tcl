@@ -42,6 +42,7 @@ source flow/tagger/figures.tcl
 source flow/tagger/legalize.tcl
 source flow/tagger/eco_edits.tcl
 source flow/tagger/eco_droute.tcl
+source flow/tagger/edge_strips.tcl
 set ::clock_tree_built 1
 set reports $out/reports
 
@@ -85,22 +86,6 @@ foreach {corner tag} {slow SS fast FF} {
     read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_SLVT_${tag}_*.lib]
   }
   read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_SLVT_${tag}_nldm_220123.lib
-}
-
-# Pin edges of the engines: {x outward y0 y1} in database units, outward 1 for an edge
-# whose engine lies to its west (R0, pins east) and -1 for one whose engine lies east (MY).
-proc pin_edges {} {
-  global engine_master
-  set edges {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $engine_master} continue
-    set box [$inst getBBox]
-    switch [pin_side [$inst getOrient]] {
-      east { lappend edges [list [$box xMax] 1 [$box yMin] [$box yMax]] }
-      west { lappend edges [list [$box xMin] -1 [$box yMin] [$box yMax]] }
-    }
-  }
-  return $edges
 }
 
 # The violations of a router report: {names boxes}, the signal nets that it names and the
@@ -238,36 +223,15 @@ set attempt [expr {[llength $access_nets] + 1}]
 remove_fillers
 set edges [pin_edges]
 
-# M7 STRIPS INSIDE THE PIN EDGES
-set strip [to_dbu $repair_m7_strip]
-set m7 [[ord::get_db_tech] findLayer M7]
+# STRIPS ALONG THE PIN EDGES
+# M7 inside each pin edge; with repair_edge_strip above 0 (the repair stage), M2, M3, M5 and
+# M6 outside it as well. Nets with wires there are routed again.
 set strips {}
-if {$violations} {
-  foreach edge $edges {
-    lassign $edge x outward y0 y1
-    set box [expr {$outward > 0 ? [list [expr {$x - $strip}] $y0 $x $y1] : [list $x $y0 [expr {$x + $strip}] $y1]}]
-    odb::dbObstruction_create $block $m7 {*}$box
-    lappend strips $box
-  }
-}
-
-# STRIPS OUTSIDE THE PIN EDGES
-# The engine's obstruction is a wide shape, so an M4 end needs 72 nm from it, and a via pad
-# on M2 next to the first M3 track outside it (27 nm off) breaks M2's spacing. A strip of
-# repair_edge_strip outside each pin edge is blocked on M2, M3, M5 and M6, so that the vias
-# stand off the edge and only M4 crosses it to the pins. Nets with wires there are routed
-# again.
-set edge_strip [to_dbu $repair_edge_strip]
 set edge_strips {}
-if {$violations && $edge_strip > 0} {
-  foreach edge $edges {
-    lassign $edge x outward y0 y1
-    set box [expr {$outward > 0 ? [list $x $y0 [expr {$x + $edge_strip}] $y1] : [list [expr {$x - $edge_strip}] $y0 $x $y1]}]
-    foreach layer {M2 M3 M5 M6} {
-      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box
-    }
-    lappend edge_strips $box
-  }
+if {$violations} {
+  lassign [block_pin_edges $repair_m7_strip $repair_edge_strip] strips edge_strips
+}
+if {[llength $edge_strips]} {
   set supply_in_strips 0
   foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {

@@ -1,10 +1,19 @@
 source flow/tagger/load.tcl
+source flow/tagger/geometry.tcl
 source flow/tagger/figures.tcl
+source flow/tagger/edge_strips.tcl
 set ::clock_tree_built 1
 load_design groute.odb
 set_flow_options
 set reports $out/reports
 set block [ord::get_db_block]
+
+# PIN EDGE STRIPS
+# T26's route left 28 violations, every one at an engine pin edge: via pads and wire ends too
+# close to the engine's wide obstruction, and vias from M7 into it. The strips keep the router
+# off those places from the first pass, instead of in repair rounds after the ECO.
+lassign [block_pin_edges $pin_edge_inside $pin_edge_outside] inside_strips outside_strips
+puts "pin edge strips: [llength $inside_strips] on M7 inside, [llength $outside_strips] on M2, M3, M5 and M6 outside"
 
 # DETAILED ROUTE
 # M2 to M7 only, whatever the global router was given. Violations that the router leaves are
