@@ -59,7 +59,8 @@ $(TAGGER)/floorplan.stamp: $(TAGGER)/synth.v $(TAGGER_SDC) $(TAGGER_LOAD) $(TAGG
 $(TAGGER)/floorplan.odb: $(TAGGER)/floorplan.stamp
 	$(call run_stage,floorplan,openroad,$(TAGGER_ENV) $(TAGGER_OPENROAD) flow/tagger/floorplan.tcl)
 
-$(TAGGER)/pdn.stamp: $(TAGGER)/floorplan.odb $(TAGGER_LOAD) flow/tagger/pdn.tcl flow/tagger/bumps.tcl flow/tagger/spine_load.tcl FORCE
+$(TAGGER)/pdn.stamp: $(TAGGER)/floorplan.odb $(TAGGER_LOAD) flow/tagger/pdn.tcl flow/tagger/bumps.tcl flow/tagger/spine_load.tcl \
+		flow/tagger/edge_strips.tcl FORCE
 	$(call stamp,$(TAGGER_THREADS))
 
 $(TAGGER)/pdn.odb: $(TAGGER)/pdn.stamp

@@ -75,6 +75,7 @@ set mouth_width 48.0                     ;# um of spine beside a channel for its
 set strap_m3 {width 0.090 pitch 5.4 offset 1.35}
 set strap_m7 {width 0.544 pitch 10.8 offset 2.7}
 set band_m4 {width 0.216 inset 0.27}     ;# supply band in the halo along each edge of the spine
+set pin_edge_stack_reach 3.0             ;# um from an engine pin edge in which one rail in three keeps its stack
 set strap_m8 {width 1.6 pitch 8.0 offset 2.0}
 set strap_m9 {width 1.6 pitch 8.0 offset 2.0}
 set bump_pitch 40.0                      ;# um between bumps of one rail

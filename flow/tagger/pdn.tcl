@@ -1,5 +1,6 @@
 source flow/tagger/load.tcl
 source flow/tagger/geometry.tcl
+source flow/tagger/edge_strips.tcl
 load_design floorplan.odb
 set_flow_options
 
@@ -85,6 +86,46 @@ foreach net {VDD VSS} {
   }
 }
 puts "removed $removed shapes of rail stacks inside the spine"
+
+# Stacks beside the engines' pin edges
+# Each channel has a strap within 1.5 to 2.2 um of a pin edge, and its stacks put an M4 pad at
+# every rail of its net, across the M4 tracks that fan out to the engine's pins. T26's route
+# left 13 shorts to such pads beside E5. Within pin_edge_stack_reach of a pin edge only every
+# third rail keeps its stack; the others reach it through the M3 risers.
+set step [expr {2 * [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]}]
+set edges [pin_edges]
+set reach [to_dbu $pin_edge_stack_reach]
+set core_y0_dbu [[[ord::get_db_block] getCoreArea] yMin]
+set thinned 0
+foreach net {VDD VSS} {
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        set via [$shape getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$shape getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] ni {M3 M4 M5 M6}} continue
+      } else {
+        if {[[$shape getTechLayer] getName] ni {M3 M4 M5 M6}} continue
+        if {[$shape getDX] > [to_dbu 1.0] || [$shape getDY] > [to_dbu 1.0]} continue
+      }
+      set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      if {(($y - $core_y0_dbu) / $step) % 3 == 0} continue
+      foreach edge $edges {
+        lassign $edge edge_x outward y0 y1
+        if {$y < $y0 || $y > $y1} continue
+        set distance [expr {$outward * ($x - $edge_x)}]
+        if {$distance <= 0 || $distance > $reach} continue
+        odb::dbSBox_destroy $shape
+        incr thinned
+        break
+      }
+    }
+  }
+}
+puts "removed $thinned shapes of rail stacks within $pin_edge_stack_reach um of the engines' pin edges"
 
 # SPINE LOAD
 # Counted before placement, against the tracks that the grid leaves free.
