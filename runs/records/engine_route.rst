@@ -226,3 +226,23 @@ with the bench's 10 runs passing, gate simulation 20 of 20, mutants 29 of 30
 and 19 of 20 in control (survivor 1, the gather's drain count, has no port
 effect that the interface specifies), setup +10.2 ps at SS and the same
 figures as SE6. SE7 is now the engine's run of record.
+
+SE8: E8 rebuilt on a new machine
+--------------------------------
+
+The build folders of the earlier runs were gone on a new machine, so E8 was
+built again from a clean build folder (``make engine-views engine-gds
+ENGINE_VIEW_SOURCE=eco NUM_THREADS=8`` at commit 41c6131, 02:39 to 04:03,
+route 67 minutes). Its figures equal those of MS3: setup +2.7 ps at placement
+and +10.5 ps after the tree, no router violation, 250,923 um of wire, setup
++10.2 ps on the views' extraction and 0 hold swaps in the ECO.
+
+SE8 then ran ``signoff run -j 6 signoff/engine.toml --record`` on it (25
+minutes, beside the top's placement)::
+
+    SIGNOFF PASS engine: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The 13 recorded figures left ``runs/signoff.csv`` unchanged (setup +10.209 ps,
+hold +8.08 ps, 65.46 mW, 250,920 um), and mutants are 29 of 30 and 19 of 20
+in control with the same two survivors as SE7. SE8 is now the engine's run of
+record, and its report is the one that the top's ``levels`` check reads.

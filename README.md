@@ -60,7 +60,8 @@ within 72 nm of an engine's wide obstruction. Two tries of that round (T26d,
 T26e) stopped on pins without an access point (`DRT-1231`) before their end,
 so the stage has no result yet, and the GDS and sign-off, which now read
 `repair.odb`, have not been run on it. The figures below are those of T26 and
-ST14, the last top layout that was signed off in full (records in
+ST14 (commit eae7fb9): T26 is the last top layout that was finished, and it is
+not signed off, since ST14 reads `SIGNOFF OPEN` (records in
 `runs/records/tagger_route.rst`).
 
 Timing passes: setup +2.4 ps at SS and hold +1.4 ps at FF. So does flat timing
@@ -176,7 +177,7 @@ blocked below and above M4), `tagger-gds`,
 `scan-shift`, `flat-timing`, `fourstate`, `ci`. Build outputs go to `build/`. Each
 stage saves a database and reruns only when the content of its inputs changes, and
 the stamps hold the thread count: `NUM_THREADS` for the engine (eight in `make
-signoff`), `TAGGER_THREADS` (four) and `TAGGER_ROUTE_THREADS` (ten, from T23 on) and `TAGGER_REPAIR_THREADS` (seven) for the top.
+signoff`), `TAGGER_THREADS` (four) and `TAGGER_ROUTE_THREADS` and `TAGGER_REPAIR_THREADS` (twelve each; T23 to T26 ran with ten and seven) for the top.
 The top's global route takes `TAGGER_GROUTE_ITERATIONS` congestion iterations (ten),
 its detailed route `TAGGER_DROUTE_END_ITER` passes (20) and the ECO's route
 `TAGGER_ECO_DROUTE_END_ITER` passes (30; T18's ECO used 10, T22 15, T22b 12 at
