@@ -180,18 +180,16 @@ $(TAGGER)/eco.odb $(TAGGER)/eco.def &: $(TAGGER)/eco.stamp
 # REPAIR
 # One more repair round on the ECO stage's result, eco.odb, for the violations that its last
 # round left: a round of eco_repair.tcl that starts from eco.odb and writes repair.odb. It
-# also blocks M2, M3, M5 and M6 over 0.1 um outside each pin edge, since the wires that the
-# ECO stage left there (an M3 track 27 nm off the edge with M2 via pads, M4 ends 67 nm off)
-# break the spacing to the engine's wide obstruction.
-TAGGER_REPAIR_STRIP = TAGGER_REPAIR_EDGE_STRIP=0.1
-
+# also blocks M2, M3, M5 and M6 over pin_edge_outside (0.1 um) outside each pin edge, since the
+# wires that the ECO stage left there (an M3 track 27 nm off the edge with M2 via pads, M4 ends
+# 67 nm off) break the spacing to the engine's wide obstruction.
 $(TAGGER)/repair.stamp: $(TAGGER)/eco.odb $(TAGGER_SDC) $(TAGGER_STAGE) $(TAGGER_VIEWS) flow/tagger/eco_repair.tcl \
 		flow/tagger/eco_droute.tcl flow/tagger/eco_edits.tcl flow/tagger/edge_strips.tcl FORCE
-	$(call stamp,$(TAGGER_REPAIR_THREADS) $(TAGGER_REPAIR_STRIP))
+	$(call stamp,$(TAGGER_REPAIR_THREADS))
 
 $(TAGGER)/repair.odb $(TAGGER)/repair.def &: $(TAGGER)/repair.stamp
 	$(call run_stage,repair,openroad,rm -f $(TAGGER)/repair_access_nets.txt && \
-		$(call repair_attempts,TAGGER_REPAIR_STAGE=repair $(TAGGER_REPAIR_STRIP) $(TAGGER_REPAIR_OPENROAD) flow/tagger/eco_repair.tcl))
+		$(call repair_attempts,TAGGER_REPAIR_STAGE=repair $(TAGGER_REPAIR_OPENROAD) flow/tagger/eco_repair.tcl))
 
 # GDS
 # The engine's own layout goes in for its abstract; its SRAMs have none and stay empty cells.

@@ -76,6 +76,10 @@ switch $repair_stage {
     error "TAGGER_REPAIR_STAGE is $repair_stage, not eco or repair"
   }
 }
+# The repair stage blocks the strips outside the pin edges as well.
+if {$repair_stage eq "repair" && ![info exists ::env(TAGGER_REPAIR_EDGE_STRIP)]} {
+  set repair_edge_strip $pin_edge_outside
+}
 load_design $source_db.odb
 set_flow_options
 set block [ord::get_db_block]

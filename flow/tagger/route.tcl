@@ -9,11 +9,11 @@ set reports $out/reports
 set block [ord::get_db_block]
 
 # PIN EDGE STRIPS
-# T26's route left 28 violations, every one at an engine pin edge: via pads and wire ends too
-# close to the engine's wide obstruction, and vias from M7 into it. The strips keep the router
-# off those places from the first pass, instead of in repair rounds after the ECO.
-lassign [block_pin_edges $pin_edge_inside $pin_edge_outside] inside_strips outside_strips
-puts "pin edge strips: [llength $inside_strips] on M7 inside, [llength $outside_strips] on M2, M3, M5 and M6 outside"
+# M7 only, inside each pin edge, where a via would drop into the engine's obstruction. The strips
+# outside the edge (pin_edge_outside) wait for the repair stage: in the first route they push the
+# router's vias onto the pins inside the engine, and wires beside them take a wide shape's spacing.
+lassign [block_pin_edges $pin_edge_inside 0] inside_strips
+puts "pin edge strips: [llength $inside_strips] on M7 inside"
 
 # DETAILED ROUTE
 # M2 to M7 only, whatever the global router was given. Violations that the router leaves are
