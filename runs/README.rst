@@ -464,6 +464,34 @@ below give the tools' own lines, the cause and the fix.
        SIGNOFF OPEN, 28 passed), setup +2.4 ps, hold +1.4 ps
      - n/a
      - 20,469 own cells after the pre-route ECO, 8 engines
+   * - T27
+     - ca6b83f (233e826 for the route)
+     - tagger
+     - top on E8's views, rebuilt on a new machine: stacks thinned within 3 um of
+       pin edges (3,678 shapes), pre-route ECO (2,514 cells: 2,198 hold, 282
+       slew, 34 clock, 4 moves), final global route; detailed route with M7
+       strips inside and M2, M3, M5, M6 strips outside the pin edges, stopped
+       after pass 10
+     - -101.2 final global route
+     - -13,239.1 at the final global route
+     - -23.6 at FF, final global route
+     - 21 (9 nets at engine edges)
+     - 129 router violations after pass 10 (T26: 43), 89 of them vias on E5's
+       pins inside its outline
+     - n/a
+     - 20,734 own cells after the pre-route ECO, 8 engines
+   * - T28
+     - 96b431f
+     - tagger
+     - T27's global route; detailed route with the M7 strips alone
+     - -101.2 final global route
+     - -13,239.1 at the final global route
+     - -23.6 at FF, final global route
+     - 21 (9 nets at engine edges)
+     - 21 router violations after pass 11 (T26: 43 after pass 10), route
+       still running when this was written
+     - n/a
+     - 20,734 own cells after the pre-route ECO, 8 engines
 
 Sign-off runs of the engine (``signoff run signoff/engine.toml``): SE1 on E6
 failed equivalence (a tie net joined to a scan output) and IR drop (2.09%);
@@ -474,7 +502,8 @@ figures. SE4 and SE5 on the same database, after the result-queue checks were
 armed by a reset in simulation (synthesized netlist unchanged), passed with the
 same figures (``records/engine_route.rst``). E8 is the engine of the repaired RTL (commit
 0be943b), in the frozen outline; SE6 on it passed (``SIGNOFF PASS engine: 27
-passed``) and is now the engine's run of record.
+passed``), as did SE7, and SE8 on E8 rebuilt on a new machine (commit 41c6131,
+same figures), which is now the engine's run of record.
 
 Sign-off runs of the top (``signoff run signoff/tagger.toml``): ST1 on T12
 after its Vt-swap ECO, and ST2a on T12 after the ECO with hold delay cells
@@ -521,9 +550,9 @@ Records:
 - ``records/engine_cts.rst``: runs E4 and E5.
 - ``records/function.rst``: the sign-off function checks (design, bench,
   coverage, mutants) at both levels.
-- ``records/engine_route.rst``: runs E6, E7 and E8, the sign-off runs SE1, SE2 and SE6,
+- ``records/engine_route.rst``: runs E6, E7 and E8, the sign-off runs SE1, SE2, SE6, SE7 and SE8,
   the IR trial and the hold ECO.
-- ``records/tagger_route.rst``: runs T3 to T25, the top's scan, clock tree,
+- ``records/tagger_route.rst``: runs T3 to T28, the top's scan, clock tree,
   pin plan, global route, detailed route and timing ECO, with the ECO trials on
   T12.
 - ``records/make_signoff.rst``: runs MS1, MS2, MS3 (with the top's run T26) and MS4, ``make signoff`` on a clean

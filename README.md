@@ -26,45 +26,41 @@ and the synthesized netlists stayed the same.
 
 The engine `djt_engine` is **signed off** on the repaired RTL:
 `signoff run signoff/engine.toml` says `SIGNOFF PASS` (run SE6 on layout E8,
-commit 4f4754c, figures in `runs/signoff.csv`, and SE7 on E8 again at commit
-0f95c2a, with the armed checks and the new tests: 28 passed). E8 keeps the outline frozen at
-the RTL freeze (core 122.310 um square), so the top's floorplan is unchanged.
+commit 4f4754c, SE7 at commit 0f95c2a with the armed checks, and SE8 at commit
+41c6131 on E8 rebuilt from a clean build folder on a new machine, with the
+same figures; `runs/signoff.csv`). E8 keeps the outline frozen at the RTL
+freeze (core 122.310 um square), so the top's floorplan is unchanged.
 
-The top `djt_tagger` is **not signed off**. Its layout of the repaired RTL is
-T26: synthesis to the final global route in MS3, then the detailed route, the
-routed ECO from commit b0272a3 and one repair round from commit 0f95c2a, which
-removes the rail stacks at supply shorts (records in
-`runs/records/tagger_route.rst`). The round left 7 router violations at engine
-pin edges. On it, `signoff run signoff/tagger.toml` passed 27 checks (run ST12,
-commit 0f95c2a, `runs/records/tagger_signoff.rst`) and failed `levels`, because
-the engine's report predated the edits of its check blocks. The engine was
-then signed off again (SE7), and ST14, the top's run after it (commit eae7fb9,
-same layout), says `SIGNOFF OPEN tagger (not signed off): 28
-passed; open: routing, lvs`. ST13, which overlapped SE7, found no engine report
-and failed `levels` and `record` for that reason alone. The open items are
-these, each with its row in `signoff/pending`:
+The top `djt_tagger` is **not signed off**, and the build at this commit gives
+no finished top layout. The last finished one is T26 (commit eae7fb9): the
+detailed route, the routed ECO and one repair round, on which ST14 says
+`SIGNOFF OPEN tagger (not signed off): 28 passed; open: routing, lvs` (7
+router violations at engine pin edges, 4 of them M3 shorts to the VDD stack
+pads of the M7 strap 2.2 um from E5's west edge, and that merged short in
+LVS). The figures below are T26's and ST14's. Records are in
+`runs/records/tagger_route.rst` and `runs/records/tagger_signoff.rst`.
 
-- routing: the 7 markers, 4 of them M3 shorts between channel 2 nets and the
-  VDD stack pads of the M7 strap 2.2 um from E5's west edge;
-- lvs shorts: those 4 shorts, one merged net;
-- lvs wells: the `tool:` row, tried again with signoff 1.6d.
+The flow has changed since T26, so that the engines' pin edges are kept clear
+from the first route on instead of by repair rounds after the ECO:
 
-The flow has since changed after the routed ECO (commit 237cb64). The ECO
-stage's repair round now removes every rail stack within 1.0 um across and
-3.0 um along its strap of a supply marker. From T26's ECO route this left 3
-spacing markers and no short (run T26b, 196 shapes removed), and T26b is the
-ECO database that the flow now gives. A new stage, `tagger-repair`, runs one
-more round from it, with M2, M3, M5 and M6 blocked over 0.1 um outside each
-engine pin edge, since each of the last markers is a via pad or an M4 end
-within 72 nm of an engine's wide obstruction. Two tries of that round (T26d,
-T26e) stopped on pins without an access point (`DRT-1231`) before their end,
-so the stage has no result yet, and the GDS and sign-off, which now read
-`repair.odb`, have not been run on it. The figures below are those of T26 and
-ST14 (commit eae7fb9): T26 is the last top layout that was finished, and it is
-not signed off, since ST14 reads `SIGNOFF OPEN` (records in
-`runs/records/tagger_route.rst`).
+- the grid keeps the rail stacks of only every third rail within 3 um of a
+  pin edge (commit ca6b83f), which took the final global route from 40
+  overflows and -160.4 ps to 21 overflows and -101.2 ps;
+- the detailed route blocks M7 over 0.5 um inside every pin edge (commit
+  96b431f);
+- the ECO stage's repair round removes every rail stack within 1.0 um across
+  and 3.0 um along its strap of a supply marker (commit 237cb64), and the
+  repair stage, `tagger-repair`, runs one more round with M2, M3, M5 and M6
+  blocked over 0.1 um outside each pin edge. That stage has never reached its
+  end (T26d and T26e stopped on `DRT-1231`), and the same strips in a full
+  route (T27) made the router drop its vias on the engine's pins, so it is the
+  weakest step of the flow.
 
-Timing passes: setup +2.4 ps at SS and hold +1.4 ps at FF. So does flat timing
+T28, the top of this commit on the rebuilt E8, is in its detailed route:
+passes 0 to 11 left 12,152, 3,007, 2,691, 238, 91, 70, 68, 67, 67, 33, 21 and 21 violations (T26: 43 after pass 10, 28 at its end). At pass 5, 25 of the 70 were M3 shorts to the VDD stacks that the grid kept beside E5's west edge (x = 408 um, y = 67 to 94 um). The routed ECO, the repair stage, the GDS, the top's sign-off
+and the flat timing have not been run on it.
+
+On T26, timing passes: setup +2.4 ps at SS and hold +1.4 ps at FF. So does flat timing
 of E8 with T26 after its repair round (FT15): func setup +10.2 ps, hold +3.6 ps,
 and no engine port over its budget. The gate simulation passes on both levels'
 netlists from every start, since every RTL check is armed by a reset held for
@@ -81,15 +77,15 @@ rest on their typical-only views and are estimates.
 
 | Target | Limit | Engine (E8, repaired RTL) | Tagger (T26, repaired RTL) | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 889 ps | +10.2 ps, extracted, routed | +2.4 ps | SE6; ST14 |
-| Hold at FF, both modes | 0 | +8.1 ps, extracted, routed | +1.4 ps | SE6; ST14 |
-| Scan shift clock | 10 ns | setup +854.5 ps, hold +8.1 ps | setup +4,557.9 ps, hold +1.4 ps | SE6; ST14 |
+| Core clock, setup at SS | 889 ps | +10.2 ps, extracted, routed | +2.4 ps | SE6, SE8; ST14 |
+| Hold at FF, both modes | 0 | +8.1 ps, extracted, routed | +1.4 ps | SE6, SE8; ST14 |
+| Scan shift clock | 10 ns | setup +854.5 ps, hold +8.1 ps | setup +4,557.9 ps, hold +1.4 ps | SE6, SE8; ST14 |
 | Register clock | 10 ns | - | crossings bounded by `set_max_delay` of one core period | T2 |
-| Clock slew at TT | 60 ps | 31.3 ps | passes | SE6; ST14 |
-| Clock skew / port skew | - / 44.5 ps | 27.3 ps / 16.2 ps | port skew passes at every corner | SE6; ST14 |
+| Clock slew at TT | 60 ps | 31.3 ps | passes | SE6, SE8; ST14 |
+| Clock skew / port skew | - / 44.5 ps | 27.3 ps / 16.2 ps | port skew passes at every corner | SE6, SE8; ST14 |
 | Flat timing across the levels | met | - | T26 (repaired RTL, after its repair round): passes, func setup +10.2 ps, hold +3.6 ps; shift setup +2,115.6 ps, hold +1.4 ps; no engine port over its budget (worst top side 251.7 of 533 ps). T25: passed (func +8.6 / +1.5 ps) | FT15 (E8 and T26); FT11 (T25 and E7) |
-| Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | 2.25% (15.8 mV), fed at the bumps | SE6; ST14 |
-| DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | 7 router violations at engine pin edges (4 M3 shorts to VDD stack pads beside E5, spacing markers at E5's and E6's edges); LVS: 1 merged short (VDD to three channel 2 nets), opens and ports pass, wells a `tool:` row; DRC: no judged marker in the 432 of 2,160 windows drawn | SE6; ST14 |
+| Static IR drop | 0.5% / 2.5% | 0.39% (2.76 mV), fed over the M6 pins | 2.25% (15.8 mV), fed at the bumps | SE6, SE8; ST14 |
+| DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS pass | 7 router violations at engine pin edges (4 M3 shorts to VDD stack pads beside E5, spacing markers at E5's and E6's edges); LVS: 1 merged short (VDD to three channel 2 nets), opens and ports pass, wells a `tool:` row; DRC: no judged marker in the 432 of 2,160 windows drawn | SE6, SE8; ST14 |
 | Engine utilization | 54% | 52.5% as placed (core 122.31 um square, frozen) | - | E8 |
 | Channels between engines | at most 12 um | - | 11.988 um | T12 |
 | Notch share of the box | about a quarter | - | 29.9% (796.9 x 260.8 um box) | T12 |
@@ -98,8 +94,8 @@ rest on their typical-only views and are estimates.
 | Track input to farthest bank write | at most 8 cycles | - | 7 | `scripts/latency.sh` on the current RTL |
 | Engine score to output | at most 6 cycles | - | 5 | `scripts/latency.sh` on the current RTL |
 | Jet interval | at most 253 cycles | 168 | 168 | bench workload, current RTL, both levels |
-| Power | - | 65.5 mW (51.1 mW in the SRAMs) | 534.5 mW at the workload, the eight engines included | SE6; ST14 |
-| Testbench, coverage, mutants | pass | pass, gate simulation 20 of 20 on E8's netlist, mutants 29 of 30 and 19 of 20 (SE7) | bench, coverage, mutants, equivalence, crossings and gate simulation (24 of 24) pass on T26 | SE6; ST14 |
+| Power | - | 65.5 mW (51.1 mW in the SRAMs) | 534.5 mW at the workload, the eight engines included | SE6, SE8; ST14 |
+| Testbench, coverage, mutants | pass | pass, gate simulation 20 of 20 on E8's netlist, mutants 29 of 30 and 19 of 20 (SE7) | bench, coverage, mutants, equivalence, crossings and gate simulation (24 of 24) pass on T26 | SE6, SE8; ST14 |
 | Scan shift, every chain | pass | pass, 4 chains, E8 routed | pass, 5 chains, T26 after its repair round | `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | pass | pass | `scripts/fourstate.sh`, current RTL |
 
