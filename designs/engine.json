@@ -40,7 +40,8 @@
       "+test=reset +case=mixed +seed=3",
       "+test=slots +case=mixed +seed=4",
       "+test=access_load +case=workload",
-      "+test=late_tracks +case=mixed +seed=5"
+      "+test=late_tracks +case=mixed +seed=5",
+      "+test=stale_tracks +case=mixed +seed=6"
     ]
   },
   "spec": "doc/interface.rst",

@@ -24,6 +24,8 @@ module djt_engine_tb;
   localparam int  ACCESS_LIMIT = 300;    // cycles from cfg_valid to cfg_ack
   localparam logic [31:0] CONE_R2_MAX = 32'd16384;   // reset value and upper limit of CONE_R2
   localparam int  ERROR_LIMIT  = 20;
+  localparam int  STALE_GROUPS = 6;
+  localparam int  STALE_IDLE   = 10;     // cycles without a beat on a stream after its stale beats
 
   // PORTS
   logic        clk   = 1'b0;
@@ -142,6 +144,19 @@ module djt_engine_tb;
   int late_count [0:1];
   int late_ptr [0:1];
   int late_drops = 0;
+  int stale_total = 0;
+  int stale_index = 0;                                  // group being sent
+  int stale_event  [0:STALE_GROUPS-1];
+  int stale_stream [0:STALE_GROUPS-1];
+  int stale_offset [0:STALE_GROUPS-1];                  // beats of the event sent before the stale beats
+  int stale_count  [0:STALE_GROUPS-1];
+  logic [71:0] stale_beat [0:STALE_GROUPS-1][0:1];
+  int stale_expect [0:STALE_GROUPS-1];                  // taken tracks on the other stream while the stream idles
+  int stale_seen   [0:STALE_GROUPS-1];
+  bit stale_aligned = 1'b0;                             // both streams have reached the group's event
+  int stale_ptr  = 0;
+  int stale_idle = 0;
+  int stale_drops = 0;
 
   // SCOREBOARD
   int score_ptr   = 0;                                  // next expected word
@@ -308,6 +323,7 @@ module djt_engine_tb;
 
   // BROADCAST, JET AND CREDIT DRIVERS
   // The gate admits the first beat of an event only into a free page, as the top's ingress does.
+  // Each stream waits at the first beat of an event with stale beats until the other one is there.
   function automatic bit beat_ready(input int stream);
     int i;
     int page;
@@ -315,6 +331,7 @@ module djt_engine_tb;
     if (!traffic_on || i >= beat_length[stream]) return 1'b0;
     page = int'(beat_word[stream][i][69]);
     if (page_busy[page] != 0 && page_busy[page] != beat_event[stream][i]) return 1'b0;
+    if (stale_index < stale_total && !stale_aligned && beat_event[stream][i] >= stale_event[stale_index]) return 1'b0;
     if (beat_stall > 0 && random_below(100) < beat_stall) return 1'b0;
     return 1'b1;
   endfunction
@@ -322,6 +339,8 @@ module djt_engine_tb;
   always @(posedge clk) begin : drivers
     logic [1:0] toggled;
     int i;
+    bit stale_send;
+    bit stale_hold;
 
     // Page releases
     if (rst_n && release_known) begin
@@ -335,6 +354,19 @@ module djt_engine_tb;
     end
     release_last = page_release;
 
+    // Stale beats and the idle cycles after them
+    stale_send = 1'b0;
+    stale_hold = 1'b0;
+    if (traffic_on && stale_index < stale_total) begin
+      if (beat_ptr[0] == event_start[0][stale_event[stale_index]] && beat_ptr[1] == event_start[1][stale_event[stale_index]])
+        stale_aligned = 1'b1;
+      if (stale_aligned && stale_ptr < stale_count[stale_index])
+        stale_send = beat_ptr[stale_stream[stale_index]]
+                     == event_start[stale_stream[stale_index]][stale_event[stale_index]] + stale_offset[stale_index];
+      else if (stale_aligned)
+        stale_hold = 1'b1;
+    end
+
     // Broadcast beats
     for (int s = 0; s < 2; s++) begin
       if (late_on) begin
@@ -346,8 +378,17 @@ module djt_engine_tb;
           bc_valid[s] <= 1'b0;
           bc_data[s] <= 72'h0;
         end
+      end else if (stale_send && s == stale_stream[stale_index]) begin
+        bc_valid[s] <= 1'b1;
+        bc_data[s] <= stale_beat[stale_index][stale_ptr];
+      end else if (stale_hold && s == stale_stream[stale_index]) begin
+        bc_valid[s] <= 1'b0;
+        bc_data[s] <= 72'h0;
       end else if (beat_ready(s)) begin
         i = beat_ptr[s];
+        if (stale_hold && beat_event[s][i] == stale_event[stale_index] && !beat_word[s][i][71] &&
+            engine_takes(beat_word[s][i]))
+          stale_seen[stale_index]++;
         page_busy[int'(beat_word[s][i][69])] = beat_event[s][i];
         if (beat_word[s][i][71]) eoe_cycle[s][beat_event[s][i]] = cycle;
         bc_valid[s] <= 1'b1;
@@ -357,6 +398,18 @@ module djt_engine_tb;
       end else begin
         bc_valid[s] <= 1'b0;
         bc_data[s] <= 72'h0;
+      end
+    end
+
+    // Stale group progress
+    if (stale_send) stale_ptr++;
+    if (stale_hold) begin
+      stale_idle++;
+      if (stale_idle == STALE_IDLE) begin
+        stale_index++;
+        stale_aligned = 1'b0;
+        stale_ptr = 0;
+        stale_idle = 0;
       end
     end
 
@@ -557,6 +610,7 @@ module djt_engine_tb;
         end
     end
     drops += late_drops;
+    drops += stale_drops;
     $display("expected counters: TRACK_DROPS %0d, JETS_SCORED %0d", drops, score_length - score_first);
     cfg_check(10'h230, 32'(drops > 16'hFFFF ? 16'hFFFF : drops));
     cfg_check(10'h231, 32'h0);
@@ -708,6 +762,103 @@ module djt_engine_tb;
       $display("event %0d: %0d and %0d late tracks for the closed page", n, late_count[0] - 1, late_count[1] - 1);
       wait_cycles(4);
       jet_hold_event = t + 1 < found ? targets[t + 1] : NEVER;
+    end
+    wait_done();
+  endtask
+
+  // STALE TRACKS
+  // While a page fills, one stream sends a beat of the event two later, which has the page's
+  // parity but other low event bits, and then idles while the other stream goes on with the
+  // page's own tracks. Each stale track is dropped and counted, and a stale end-of-event beat
+  // is ignored.
+  function automatic int event_length(input int s, input int n);
+    int length;
+    length = 0;
+    while (event_start[s][n] + length < beat_length[s] && !beat_word[s][event_start[s][n] + length][71]) length++;
+    return length;
+  endfunction
+
+  function automatic int taken_tracks(input int s, input int n, input int from, input int to);
+    int count;
+    count = 0;
+    for (int k = from; k < to && k < event_length(s, n); k++)
+      if (engine_takes(beat_word[s][event_start[s][n] + k])) count++;
+    return count;
+  endfunction
+
+  // Offset at which the stale beats leave at least two taken tracks on the other stream while
+  // the stream idles, or -1. A stale track is a copy of one already sent.
+  function automatic int stale_point(input int n, input int s, input int kind);
+    int first;
+    int beats;
+    if (event_start[0][n] == NEVER || event_start[1][n] == NEVER) return -1;
+    if (taken_tracks(0, n, 0, BEAT_DEPTH) >= PAGE_TRACKS || taken_tracks(1, n, 0, BEAT_DEPTH) >= PAGE_TRACKS) return -1;
+    first = 1;
+    if (kind != 1) begin
+      while (first <= event_length(s, n) && taken_tracks(s, n, 0, first) == 0) first++;
+      if (first > event_length(s, n)) return -1;
+    end
+    beats = kind == 2 ? 2 : 1;
+    for (int k = first; k <= event_length(s, n); k++)
+      if (taken_tracks(1 - s, n, k + beats, k + beats + STALE_IDLE) >= 2) return k;
+    return -1;
+  endfunction
+
+  task automatic test_stale_tracks();
+    int n;
+    int s;
+    int kind;
+    int copy;
+    logic [71:0] beat;
+
+    // Stream 1, then 0, with a track, an end-of-event beat, then both
+    n = 1;
+    for (int t = 0; t < STALE_GROUPS; t++) begin
+      s = 1 - t % 2;
+      kind = t / 2;
+      while (n <= event_total && stale_point(n, s, kind) < 0) n++;
+      if (n > event_total)
+        fatal($sformatf("case %s has events for %0d groups of stale beats, not %0d", case_name, t, STALE_GROUPS));
+      stale_event[t] = n;
+      stale_stream[t] = s;
+      stale_offset[t] = stale_point(n, s, kind);
+      stale_count[t] = 0;
+      stale_seen[t] = 0;
+
+      if (kind != 1) begin
+        copy = event_start[s][n];
+        while (!engine_takes(beat_word[s][copy])) copy++;
+        beat = beat_word[s][copy];
+        beat[70] = ~beat[70];
+        stale_beat[t][stale_count[t]] = beat;
+        stale_count[t]++;
+        stale_drops++;
+      end
+
+      if (kind != 0) begin
+        beat = beat_word[s][event_start[s][n] + event_length(s, n)];
+        beat[70] = ~beat[70];
+        beat[7:0] = beat[7:0] + 8'd2;
+        stale_beat[t][stale_count[t]] = beat;
+        stale_count[t]++;
+      end
+
+      stale_expect[t] = taken_tracks(1 - s, n, stale_offset[t] + stale_count[t],
+                                     stale_offset[t] + stale_count[t] + STALE_IDLE);
+
+      // Both streams are still before the next group's event when this group ends
+      n += 2;
+    end
+    stale_total = STALE_GROUPS;
+
+    start_traffic();
+    for (int t = 0; t < STALE_GROUPS; t++) begin
+      while (stale_index <= t) @(posedge clk);
+      $display("event %0d: %0d stale beats on stream %0d after %0d beats, %0d taken tracks on stream %0d while it idles",
+               stale_event[t], stale_count[t], stale_stream[t], stale_offset[t], stale_seen[t], 1 - stale_stream[t]);
+      if (stale_seen[t] != stale_expect[t])
+        error($sformatf("event %0d: %0d taken tracks on stream %0d while stream %0d idles, expected %0d",
+                        stale_event[t], stale_seen[t], 1 - stale_stream[t], stale_stream[t], stale_expect[t]));
     end
     wait_done();
   endtask
@@ -881,6 +1032,7 @@ module djt_engine_tb;
       end
       "reset": test_reset();
       "late_tracks": test_late_tracks();
+      "stale_tracks": test_stale_tracks();
       "access_load": test_access_load();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase

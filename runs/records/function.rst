@@ -189,3 +189,67 @@ netlists are byte-identical to those of E8 and T26, so no layout changed.
 ``signoff run --only bench,gatesim``: top 24 of 24 gate runs pass on T26's
 netlists (run gs15), engine 18 of 18 on E8's (gs15e); the four-state check
 passes.
+
+Stale beats to an open page
+---------------------------
+
+A fault at line 108 of ``djt_bank_write.sv`` (``!page_open[p] && open_here[1]``
+changed to ``!page_open[p] || open_here[1]``) passed every run of both benches.
+With it, each stream-1 beat for an open page writes its event bits into the
+page's record, so after a stale stream-1 beat the page's own later beats are
+dropped as stale. No run sent a beat to an open page with other low event bits,
+which the interface allows at the engine's ports and which the top's event gate
+never sends.
+
+The engine's new run ``stale_tracks`` (case ``mixed``, seed 6) sends six groups
+of stale beats, alternately on stream 1 and stream 0: a copy of a taken track
+with bit 70 flipped, an end-of-event beat with bit 70 flipped and tag + 2, then
+both. Both streams start the group's event in the same cycle, and the stream
+with the stale beats then idles for 10 cycles while the other stream sends at
+least two taken tracks of the page's own event. Every stale track must be
+counted in ``TRACK_DROPS`` (17 expected, 13 of them from the case), and every
+score and page release must stay as the case gives.
+
+The fault was built by hand in a scratch copy of the RTL, with Verilator as
+the bench check builds it:
+
+======================== ================= ===================================
+Build                    ten earlier runs  ``stale_tracks``
+======================== ================= ===================================
+RTL, LANES 8             pass              pass
+fault, LANES 8           pass              fail: scores 10 to 15 wrong, then
+                                           no progress for 30000 cycles
+RTL, LANES 16            9 pass            pass
+fault, LANES 16          9 pass            fail, same seven errors
+======================== ================= ===================================
+
+The first error on the fault is
+``score 10 (event 8, index 0): got 0400ffff06330a10, expected 03820c55fec8090e``
+(the tag byte is printed as the event): stream 0's end-of-event beat of event
+14 arrives while the page holds the stale bits, is ignored, and the page never
+closes. Without that group, the first groups still fail on the count alone
+(``register 230 reads 00000014, expected 0000000f``).
+
+``signoff run signoff/engine.toml --only lock,design,bench,coverage,mutants``
+with the new run (run FN1, RTL of commit 15968f0): bench 14 of 14 items, all 11 runs
+pass; lines 98.7% and branches 97.5%; mutants 29 of 30 (bar 26) and 19 of 20
+in control logic (bar 14), the same draw and survivors as before.
+
+Misses and gaps:
+
+- with LANES 16, ``access_load`` fails on the unchanged RTL (``the traffic ended
+  before the weight accesses``), because the workload ends before the access
+  phases do. Every score of that run is right. The bench is sized for the
+  8 lanes that the design uses;
+- the stream-0 groups check the interface but cannot show this fault, which
+  concerns stream 1 alone;
+- not sent: stale beats on both streams in one cycle, a stale beat in the cycle
+  that opens a page or after the stream's own end-of-event beat, a stale beat
+  to a full page, and a stale track that the engine does not take;
+- a wrongly accepted stale end-of-event beat shows only through wrong scores,
+  a count or a hang, and no group is built so that it must change the count;
+- the run uses one case, sector and seed, without beat stalls, since the
+  groups rely on fixed timing;
+- the tagger's bench was not run on the fault. The top's event gate admits a
+  word only while its page parity is free or holds that same event, so no
+  stale beat reaches an engine there.
