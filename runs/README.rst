@@ -488,8 +488,8 @@ below give the tools' own lines, the cause and the fix.
      - -13,239.1 at the final global route
      - -23.6 at FF, final global route
      - 21 (9 nets at engine edges)
-     - 21 router violations after pass 11 (T26: 43 after pass 10), route
-       still running when this was written
+     - 21 router violations after pass 11 (T26: 43 after pass 10); the
+       route stopped there when the machine was replaced
      - n/a
      - 20,734 own cells after the pre-route ECO, 8 engines
 

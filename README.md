@@ -56,9 +56,10 @@ from the first route on instead of by repair rounds after the ECO:
   route (T27) made the router drop its vias on the engine's pins, so it is the
   weakest step of the flow.
 
-T28, the top of this commit on the rebuilt E8, is in its detailed route:
-passes 0 to 11 left 12,152, 3,007, 2,691, 238, 91, 70, 68, 67, 67, 33, 21 and 21 violations (T26: 43 after pass 10, 28 at its end). At pass 5, 25 of the 70 were M3 shorts to the VDD stacks that the grid kept beside E5's west edge (x = 408 um, y = 67 to 94 um). The routed ECO, the repair stage, the GDS, the top's sign-off
-and the flat timing have not been run on it.
+T28, the top of this flow on the rebuilt E8, stopped in its detailed route when
+the machine was replaced, and its database is lost. Passes 0 to 11 left 12,152, 3,007, 2,691, 238, 91, 70, 68, 67, 67, 33, 21 and 21 violations (T26: 43 after pass 10, 28 at its end). At pass 5, 25 of the 70 were M3 shorts to the VDD stacks that the grid kept beside E5's west edge (x = 408 um, y = 67 to 94 um). The end of the route, the routed ECO,
+the repair stage, the GDS, the top's sign-off and the flat timing have not been
+run on it.
 
 On T26, timing passes: setup +2.4 ps at SS and hold +1.4 ps at FF. So does flat timing
 of E8 with T26 after its repair round (FT15): func setup +10.2 ps, hold +3.6 ps,
