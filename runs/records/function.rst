@@ -235,6 +235,11 @@ with the new run (run FN1, RTL of commit 15968f0): bench 14 of 14 items, all 11 
 pass; lines 98.7% and branches 97.5%; mutants 29 of 30 (bar 26) and 19 of 20
 in control logic (bar 14), the same draw and survivors as before.
 
+``signoff run signoff/engine.toml --only gatesim`` (run FN1g) on E8 rebuilt
+at commit 5e5ae70 with ``make engine-eco NUM_THREADS=8``: 22 of 22 gate runs
+pass, ``stale_tracks`` among them on the synthesized and the final netlist
+from three random starts and from all ones.
+
 Misses and gaps:
 
 - with LANES 16, ``access_load`` fails on the unchanged RTL (``the traffic ended

@@ -66,6 +66,10 @@ of E8 with T26 after its repair round (FT15): func setup +10.2 ps, hold +3.6 ps,
 and no engine port over its budget. The gate simulation passes on both levels'
 netlists from every start, since every RTL check is armed by a reset held for
 8 cycles (netlists unchanged). The scan shift passes on all five chains.
+The engine's bench has an eleventh run, `stale_tracks` (beats of another
+event of the same parity sent to an open page), added after SE8. With it the
+function checks pass (FN1: 11 runs, mutants 29 of 30 and 19 of 20) and the
+gate simulation passes 22 of 22 (FN1g); `runs/records/function.rst`.
 
 T25, the complete top of the earlier RTL (commit 3d4a3dd, engine E7), had
 `SIGNOFF OPEN` in ST10, with 27 checks passed.
